@@ -1,0 +1,23 @@
+module ssm_fp32_decode (
+  input  logic [31:0] value,
+  output logic        sign,
+  output logic [7:0]  exponent,
+  output logic [23:0] significand,
+  output logic        zero,
+  output logic        infinite,
+  output logic        nan
+);
+
+  logic fraction_nonzero;
+
+  assign sign = value[31];
+  assign exponent = value[30:23];
+  assign significand = {1'b1, value[22:0]};
+  assign fraction_nonzero = |value[22:0];
+
+  // subnormal inputs read as zero
+  assign zero = exponent == 8'd0;
+  assign infinite = (&exponent) & !fraction_nonzero;
+  assign nan = (&exponent) & fraction_nonzero;
+
+endmodule
