@@ -1,0 +1,96 @@
+module ssm_operand_distributor
+  import ssm_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    ready_enable,
+
+  input  logic                    op_valid,
+  output logic                    op_ready,
+  input  logic [3:0]              op_kind,
+  input  logic [TILES-1:0]        op_dest,
+  input  logic [OPERAND_BITS-1:0] op_data,
+
+  input  logic [TILES-1:0]        tile_room,
+  output logic [TILES-1:0]        tile_valid,
+  output logic [3:0]              tile_kind,
+  output logic [OPERAND_BITS-1:0] tile_data
+);
+
+  logic [1:0][3:0]              entry_kind;
+  logic [1:0][TILES-1:0]        entry_dest;
+  logic [1:0][OPERAND_BITS-1:0] entry_data;
+  logic [1:0]                   count;
+  logic                         write_pointer;
+  logic                         read_pointer;
+  logic [TILES-1:0]             pending;
+  logic                         accept;
+  logic                         head_free;
+  logic                         retire;
+  logic [1:0]                   count_next;
+
+  // a beat with an empty mask is accepted and dropped
+  assign accept = op_valid & op_ready & (|op_dest);
+
+  // The head retires once every tile still pending has room this cycle. Only the pointers,
+  // the count and the pending mask depend on the rooms, so the long wires from the tiles
+  // see no wide enable.
+  assign head_free = ~|(pending & ~tile_room);
+  assign retire = head_free & (count != 2'd0);
+  assign count_next = count + {1'b0, accept} - {1'b0, retire};
+
+  always_ff @(posedge clk) begin
+    op_ready <= ready_enable & (count_next != 2'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      pending <= '0;
+      tile_valid <= '0;
+    end else begin
+      count <= count_next;
+      if (accept) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (retire) begin
+        read_pointer <= ~read_pointer;
+      end
+
+      // next head from the other entry, or straight from the port
+      if (head_free) begin
+        if (count == 2'd2) begin
+          pending <= entry_dest[~read_pointer];
+        end else if (accept) begin
+          pending <= op_dest;
+        end else begin
+          pending <= '0;
+        end
+      end else begin
+        pending <= pending & ~tile_room;
+      end
+
+      tile_valid <= pending & tile_room;
+    end
+  end
+
+  // a free entry takes the port's beat every cycle, and accept decides whether it stays
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (count != 2'd2 && write_pointer == e[0]) begin
+        entry_kind[e] <= op_kind;
+        entry_dest[e] <= op_dest;
+        entry_data[e] <= op_data;
+      end
+    end
+  end
+
+  // the shared bus carries the head of the previous cycle to the tiles presented with it
+  always_ff @(posedge clk) begin
+    tile_kind <= entry_kind[read_pointer];
+    tile_data <= entry_data[read_pointer];
+  end
+
+endmodule
