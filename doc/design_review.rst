@@ -1,0 +1,181 @@
+==========================
+Bloedite-SSM design review
+==========================
+
+The cluster's plan was reviewed before any design work by working concrete cases through it
+by hand: area and pins against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. The revised pipeline was reviewed
+again in the same way. Every finding below has a failing case, and the design was changed as
+stated. The design is described in *Bloedite-SSM specification* and its ports in
+*Bloedite-SSM interface*. A run marked planned has not been made yet.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - K = 4 in one lane: an adder loop of four partial sums receives 16 (token, column)
+       updates a pair, so token 1's term for column 0 is added to token 0's sum and
+       y_0 + y_1 + y_2 + y_3 comes out.
+     - high
+     - A bank of 4 x 4 partial sums a lane, indexed by token and chain slot, and an output
+       collection that holds K values a column.
+     - workload, mixed K (planned)
+   * - 2
+     - K = 2: skid stages take beats as fast as the state cache offers them, so a beat of
+       pair 1 waits in the tile and leaves 16 cycles after acceptance against a limit of 12.
+       At K = 1 a tile starved of pair beats by another tile's back-pressure holds beats it
+       has accepted.
+     - high
+     - The registered grant admits only a beat that issues in its slot, with its pair beats,
+       column operands and output room present.
+     - random stalls, workload, by the latency assertion (planned)
+   * - 3
+     - At 2.5 W/mm², one 2 um M8 strap a rail in each 40 um row (the kit's widest) drops an
+       estimated 12.9 mV on M8 alone, over the top's 12.6 mV share.
+     - high
+     - Four M8 straps a rail in each row, wide M9 straps under the bumps, M7 at a fixed
+       pitch near 10 um.
+     - IR at the top (planned)
+   * - 4
+     - K = 1: one registered copy of the pair operands a lane is replaced by pair n+1 while
+       pair n is still in the loop, so pair n's output term reads C of pair n+1, and pair
+       n+1's input terms need B before the copy holds it.
+     - medium
+     - Each operand field reaches the stage that uses it, and C travels beside its update
+       through the loop.
+     - workload, mixed K (planned)
+   * - 5
+     - Previous-step inputs carried through the state cache: at K = 1 both state ports are
+       full, and carrying them gives 528 cycles a head (1.03 lane cycles an update).
+     - medium
+     - Previous-step inputs arrive only in operand beats, and the sequencer keeps them in
+       the state cache itself.
+     - workload (planned)
+   * - 6
+     - ``LANES`` = 2: half of each beat waits a cycle at ingress and at egress, giving 9
+       cycles against 8. ``LANES`` = 3: groups of 12 columns take 768 cycles a head (1.125).
+     - medium
+     - The egress buffer loads at the same edge as the fourth loop stage, which gives 7
+       cycles at four lanes and 8 at two. ``LANES`` = 3 is excluded.
+     - workload, random stalls, by the latency assertion at the configured lane count
+       (planned)
+   * - 7
+     - A K = 1 request followed by a K = 4 request with x sent four beats a token: 168
+       beats are needed in the last 128-cycle group.
+     - medium
+     - Each token's x is sent once and a chain reuses it as the next token's previous input,
+       so the worst boundary needs 120 beats. The cost of a change of K is stated.
+     - mixed K (planned)
+   * - 8
+     - ``rst_n`` falls alone while ``state_in_valid`` is high: a registered ready still
+       shows 1 at the next edge, and the beat is taken at the edge that clears the stage and
+       is lost.
+     - medium
+     - Both resets pass through synchronizers, and every ready falls one cycle before its
+       logic enters reset.
+     - resets (planned)
+   * - 9
+     - A tile holds about 9,000 to 11,000 flops, which eight chains of at most 1,000 cannot
+       take.
+     - medium
+     - Sixteen tile chains of at most 800 flops.
+     - scan flush, floorplan check script (planned)
+   * - 10
+     - A 62% utilization taken from the netlist before the scan swap becomes about 70% once
+       every flop grows from 1.08 to 1.35 um.
+     - medium
+     - Utilization is measured on the placed netlist with scan flops, clock gates and tap
+       cells, before the clock tree.
+     - floorplan check script (planned)
+   * - 11
+     - The middle third of a 100 um tile has 520 M6 tracks, 437 after the tile's straps, for
+       390 bus wires (89%), and a 79 um tile at ``LANES`` = 2 has none to spare.
+     - medium
+     - The band holds at least 600 free M6 tracks at any lane count.
+     - top global route, floorplan check script (planned)
+   * - 12
+     - ``clk`` and ``axi_clk`` trees built apart at the top differ by about 80 ps at FF,
+       which breaks hold on the short paths between them and on scan links from one tree to
+       the other.
+     - medium
+     - The ``axi_clk`` tree is built to the ``clk`` tree's insertion delay within 30 ps at
+       every corner, and the ``axi_clk`` registers have a chain of their own.
+     - skew script, scan flush (planned)
+
+Findings on the revised pipeline
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - K = 4: skid buffers in the top accept a state beat that the tile cannot issue yet.
+       The first beat of pair n+1 is accepted in cycle 3 instead of 15 and leaves after 31
+       cycles against a limit of 20.
+     - high
+     - The grant rule, with a two-cycle lead registered in the top. The state-in stage is a
+       plain register loaded only on a granted transfer.
+     - random stalls, workload, by the latency assertion (planned)
+   * - 14
+     - K = 4 with ``out_ready`` low: the last pair of a group produces 64 outputs into a
+       collection of 48 entries.
+     - high
+     - A collection of 64 entries indexed by (t, q), and pair 31 granted only when the
+       previous group has drained.
+     - random stalls (planned)
+   * - 15
+     - The order of operand beats is undefined. Sending a K = 4 group's 88 request and
+       column beats together starves the pair stream, and column beats of group g+2 sent
+       before group g's last pair beats find both banks busy and hang the cluster.
+     - high
+     - The operand ordering rule, and a pair buffer of 8 entries (two pairs at K = 4) sized
+       with it so that a bank is free when a group's column beats arrive.
+     - mixed K, workload (planned)
+   * - 16
+     - Paths between ``clk`` and ``axi_clk`` were signed off with no allowance for skew at
+       the cluster pins, and 30 ps there breaks them.
+     - medium
+     - The chip keeps the two pins within 20 ps, and the SDC adds 20 ps of inter-clock
+       uncertainty for setup and hold.
+     - skew script and every timing run of the cluster (planned)
+   * - 17
+     - Throughput was measured only at K = 4, which loads the operand bus least. A
+       distributor that passes one beat every two cycles meets K = 4 (42% load) and fails
+       K = 1 (56%).
+     - medium
+     - The workload has a sustained K = 1 phase as well, and the worse figure is reported.
+     - workload (planned)
+   * - 18
+     - The loop never stalls, so the plan's two-entry egress either loses beats when
+       ``state_out_ready`` falls or, held by credits, admits two beats in each eight-cycle
+       round trip, a quarter of the rate at K = 1.
+     - high
+     - An egress buffer sized to the round trip (8 or 9 entries), reserved by credits taken
+       at the grant and returned when a beat leaves the tile.
+     - workload, random stalls (planned)
+
+Lesser findings
+---------------
+
+* At K = 4 the weights fill the whole request beat, so K travels in ``op_kind``.
+* One broadcast pair stream serves one K, so all tiles run groups of the same K at a time,
+  and a tile flags a pair beat of another K.
+* The tile's M6 drop depends on the top's M7 pitch, which is therefore fixed near 10 um and
+  divides the tile pitch.
+* Each tile column meets the bumps at another offset, so the top's IR analysis covers every
+  instance.

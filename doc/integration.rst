@@ -1,0 +1,78 @@
+===============================
+Bloedite-SSM integration notes
+===============================
+
+Bloedite-SSM is delivered as one hardened cluster, ``ssm_cluster``, with its eight tiles
+inside it. It abuts the state-cache partition on its west and east edges and takes the
+operand broadcast from the sequencer on its west edge. The ports, formats and registers are
+in *Bloedite-SSM interface*, and the design in *Bloedite-SSM specification*.
+
+Clocks
+------
+
+``clk`` runs at 1.2 GHz and ``axi_clk`` at half that rate, rising with every other ``clk``
+edge. The two are timed as related clocks without a synchronizer between them, so the chip
+must deliver their edges aligned at the cluster pins within the skew allowance of the
+specification (20 ps, section Clocks and modes). The cluster's timing already includes that
+allowance. ``scan_clk`` is asynchronous and is used only with ``test_mode`` = 1. The clock
+pins are on the south edge.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are synchronized inside the cluster, each on its own clock, so
+they may be driven from any source, synchronous or not. Both clocks must run while a reset is
+asserted. Each reset must stay low for at least four cycles of its own clock, and the two may
+be asserted and released in any order. A core reset alone leaves the AXI registers as they
+are, and an AXI reset alone lets the core run on with the reset values of ``CTRL``. With
+``test_mode`` = 1 the reset ports act directly, without their synchronizers.
+
+Operand ordering
+----------------
+
+The sequencer must send operand beats in the order of *Bloedite-SSM interface*, section
+Operand beat order. The rule is not checked by the cluster. A stream that breaks it can stall
+the cluster until a core reset, and a stream that sends too many request and column beats
+between pair beats loses throughput. A change of K costs a short stall at the group boundary,
+given in *Bloedite-SSM specification*, section Cost of a change of K.
+
+Scan
+----
+
+Shift mode needs ``test_mode`` = 1 and ``scan_en`` = 1, with ``scan_clk`` at up to 100 MHz.
+The cluster has 136 chains between ``scan_in`` and ``scan_out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Chain
+   * - 16k + j, k = 0 .. 7, j = 0 .. 15
+     - chain j of tile k, at most 800 flops
+   * - 128 .. 134
+     - the top's chains on ``clk``
+   * - 135
+     - the top's chain on ``axi_clk``
+
+No chain passes from one clock tree to another. Clock gates are open while ``scan_en`` is 1.
+
+Bumps and power
+---------------
+
+The cluster expects bumps on a 40 um pitch over its whole area, VDD and VSS alternating in a
+checkerboard, with each bump landing on the M9 strap of its net. M8 and M9 inside the
+outline carry the cluster's grid and nothing else. The IR drop limit of 3% per rail at 1.25
+times peak power is shared as the specification states (section Power grid), and the chip's
+own drop above the bumps is not part of it. Peak power is that of the testbench's sustained
+workload, as reported by sign-off.
+
+Hand-off views
+--------------
+
+The hand-off holds, for the cluster and for the tile, the GDS, the LEF, Liberty for each
+sign-off corner, the netlist, SPEF for each extraction corner and the SDC of each mode, all
+built by the Makefile from a clean checkout. The cluster's LEF has its signal pins on the
+edges given in the specification (section Floorplan) and its power pins on the M9 straps
+under the bumps. The Liberty views are written from an SDC without a driving cell on the
+clock ports, so that the chip's own clock drivers are counted once.
