@@ -1,0 +1,439 @@
+`timescale 1ns/1ps
+
+package ssm_bench_pkg;
+
+  import ssm_model_pkg::*;
+
+  localparam int TILE_COUNT = 8;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [7:0] dest;
+    logic [127:0] data;
+  } operand_beat_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [2:0] tokens;
+    logic [15:0] group;
+  } state_beat_t;
+
+  // xorshift, so that runs repeat on every simulator
+  class random_source;
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (state == 64'd0) begin
+        state = 64'd1;
+      end
+      void'(next());
+      void'(next());
+    endfunction
+
+    function logic [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 64'(high - low + 1));
+    endfunction
+
+    function logic chance(int percent);
+      return range(0, 99) < percent;
+    endfunction
+
+    function logic [31:0] bits32();
+      return next()[40:9];
+    endfunction
+  endclass
+
+  typedef enum int {
+    DATA_WORKLOAD,
+    DATA_SPECIAL
+  } data_style_t;
+
+  typedef enum int {
+    SPECIAL_MIXED,
+    SPECIAL_TIES,
+    SPECIAL_CANCEL,
+    SPECIAL_OVERFLOW,
+    SPECIAL_UNDERFLOW,
+    SPECIAL_SUBNORMAL,
+    SPECIAL_NAN
+  } special_kind_t;
+
+  class value_source;
+    random_source random;
+    data_style_t style;
+    special_kind_t kind;
+
+    function new(random_source random, data_style_t style);
+      this.random = random;
+      this.style = style;
+      this.kind = SPECIAL_MIXED;
+    endfunction
+
+    function void new_group();
+      if (style == DATA_SPECIAL) begin
+        kind = special_kind_t'(random.range(0, 6));
+      end
+    endfunction
+
+    function logic [15:0] bf16_with_exponent(int low, int high);
+      return {random.chance(50), 8'(random.range(low, high)), 7'(random.bits32())};
+    endfunction
+
+    function logic [15:0] bf16_special();
+      logic [15:0] pool[20];
+      pool = '{16'h0000, 16'h8000, 16'h7F80, 16'hFF80, 16'h7FC0, 16'hFFC1, 16'h7F81, 16'h0001,
+               16'h807F, 16'h0040, 16'h7F7F, 16'hFF7F, 16'h0080, 16'h8080, 16'h3F80, 16'hBF80,
+               16'h3F81, 16'h4000, 16'h3F00, 16'h7FFF};
+      return pool[random.range(0, 19)];
+    endfunction
+
+    function logic [7:0] e4m3_special();
+      logic [7:0] pool[20];
+      pool = '{8'h00, 8'h80, 8'h7F, 8'hFF, 8'h01, 8'h02, 8'h04, 8'h07, 8'h81, 8'h87,
+               8'h7E, 8'hFE, 8'h08, 8'h88, 8'h38, 8'hB8, 8'h30, 8'h40, 8'h77, 8'h7D};
+      return pool[random.range(0, 19)];
+    endfunction
+
+    function logic [15:0] bf16_subnormal();
+      return {random.chance(50), 8'd0, 7'(random.range(1, 127))};
+    endfunction
+
+    function logic [7:0] e4m3_normal();
+      return {random.chance(50), 4'(random.range(4, 10)), 3'(random.bits32())};
+    endfunction
+
+    function logic [7:0] e4m3_subnormal();
+      return {random.chance(50), 4'd0, 3'(random.range(1, 7))};
+    endfunction
+
+    // role: 0 state, 1 coefficient a, 2 projection C, 3 weight
+    function logic [15:0] bf16_value(int role);
+      logic [15:0] value;
+      case (role)
+        0: value = bf16_with_exponent(118, 132);
+        1: value = bf16_with_exponent(125, 126);
+        2: value = bf16_with_exponent(121, 128);
+        default: value = bf16_with_exponent(118, 126);
+      endcase
+      if (style == DATA_WORKLOAD) begin
+        return value;
+      end
+      case (kind)
+        SPECIAL_MIXED: begin
+          if (random.range(0, 999) < 4) value = bf16_special();
+          else if (random.chance(3)) value = {value[15], 8'(random.range(1, 254)), value[6:0]};
+        end
+        SPECIAL_TIES: begin
+          if (role == 1) value = random.chance(60) ? 16'h3F80 : {random.chance(50), 8'd127, 7'(random.range(0, 3))};
+          if (role == 0) value = {random.chance(50), 8'(random.range(126, 128)), 7'(random.bits32())};
+          if (role == 3) value = {1'b0, 8'(random.range(101, 106)), 7'(random.chance(50) ? 0 : random.bits32())};
+        end
+        SPECIAL_CANCEL: begin
+        end
+        SPECIAL_OVERFLOW: begin
+          if ((role == 1 || role == 2) && random.chance(30)) value = bf16_with_exponent(240, 254);
+        end
+        SPECIAL_UNDERFLOW: begin
+          if (role == 1 || role == 3) value = bf16_with_exponent(1, 14);
+          if (role == 0 && random.chance(50)) value = bf16_with_exponent(1, 24);
+        end
+        SPECIAL_SUBNORMAL: begin
+          if (random.chance(25)) value = bf16_subnormal();
+        end
+        default: begin
+          if (random.range(0, 999) < 3) value = random.chance(50) ? {random.chance(50), 8'hFF, 7'd0} : {random.chance(50), 8'hFF, 7'(random.range(1, 127))};
+        end
+      endcase
+      return value;
+    endfunction
+
+    function logic [7:0] e4m3_value();
+      logic [7:0] value;
+      value = e4m3_normal();
+      if (style == DATA_WORKLOAD) begin
+        return value;
+      end
+      case (kind)
+        SPECIAL_MIXED: begin
+          if (random.range(0, 999) < 4) value = e4m3_special();
+          else if (random.chance(3)) value = {value[7], 4'(random.range(0, 15)), 3'(random.range(0, 6))};
+        end
+        SPECIAL_TIES: begin
+          value = random.chance(50) ? 8'h38 : {1'b0, 4'(random.range(6, 8)), 3'(random.range(0, 7))};
+        end
+        SPECIAL_SUBNORMAL: begin
+          if (random.chance(30)) value = e4m3_subnormal();
+          if (random.chance(5)) value = {random.chance(50), 7'd0};
+        end
+        SPECIAL_NAN: begin
+          if (random.range(0, 999) < 2) value = {random.chance(50), 7'h7F};
+          if (random.chance(5)) value = {random.chance(50), 7'h7E};
+        end
+        SPECIAL_UNDERFLOW: begin
+          value = {random.chance(50), 4'(random.range(0, 3)), 3'(random.bits32())};
+        end
+        default: begin
+        end
+      endcase
+      return value;
+    endfunction
+
+    function logic [31:0] complex_value(int role);
+      logic [15:0] real_part;
+      logic [15:0] imaginary_part;
+      real_part = bf16_value(role);
+      imaginary_part = bf16_value(role);
+      if (style == DATA_SPECIAL && kind == SPECIAL_CANCEL && random.chance(50)) begin
+        imaginary_part = (role == 2 && random.chance(50)) ? real_part ^ 16'h8000 : real_part;
+      end
+      if (style == DATA_SPECIAL && kind == SPECIAL_TIES && role == 1 && random.chance(70)) begin
+        imaginary_part = 16'h0000;
+      end
+      return {imaginary_part, real_part};
+    endfunction
+
+    function logic [31:0] b_value();
+      logic [31:0] value;
+      for (int i = 0; i < 4; i++) begin
+        value[8 * i +: 8] = e4m3_value();
+      end
+      if (style == DATA_SPECIAL && kind == SPECIAL_CANCEL && random.chance(50)) begin
+        value[23:16] = value[7:0] ^ 8'h80;
+        value[31:24] = value[15:8] ^ 8'h80;
+      end
+      return value;
+    endfunction
+  endclass
+
+  // one request of K tokens over one column group, for all tiles
+  class group_plan;
+    int tokens;
+    logic [7:0] pair_parts[$];
+    logic [7:0] kind_error_tiles;
+    logic [7:0] format_error_tiles;
+    logic share_columns;
+  endclass
+
+  class session;
+    int lanes;
+    random_source random;
+    value_source values;
+    group_plan plans[$];
+    operand_beat_t operands[$];
+    state_beat_t state_beats[TILE_COUNT][$];
+    logic [127:0] expected_state[TILE_COUNT][$];
+    logic [31:0] expected_output[TILE_COUNT][$];
+    logic [127:0] request_beats[TILE_COUNT];
+    logic [127:0] column_beats[TILE_COUNT][10];
+    int column_beat_count;
+
+    function new(int lanes, random_source random, data_style_t style);
+      this.lanes = lanes;
+      this.random = random;
+      this.values = new(random, style);
+    endfunction
+
+    function group_plan add_group(int tokens);
+      group_plan plan;
+      plan = new();
+      plan.tokens = tokens;
+      plan.pair_parts.push_back(8'hFF);
+      plan.kind_error_tiles = 8'h00;
+      plan.format_error_tiles = 8'h00;
+      plan.share_columns = 1'b0;
+      plans.push_back(plan);
+      return plan;
+    endfunction
+
+    function int beats_per_group();
+      return 32 * lanes;
+    endfunction
+
+    function logic [3:0] kind_of(logic [1:0] kind, int tokens);
+      return {2'(tokens - 1), kind};
+    endfunction
+
+    // request and column beats of one group, round robin over the tiles
+    function void group_operands(int group, ref operand_beat_t beats[$]);
+      group_plan plan;
+      logic [7:0] mask;
+      int tokens;
+      plan = plans[group];
+      tokens = plan.tokens;
+      beats.delete();
+      for (int tile = 0; tile < TILE_COUNT; tile++) begin
+        if (plan.share_columns && tile % 2 == 1) begin
+          continue;
+        end
+        mask = (plan.share_columns) ? 8'(3 << tile) : 8'(1 << tile);
+        beats.push_back('{kind: kind_of(2'd2, tokens), dest: mask, data: request_beats[tile]});
+      end
+      for (int index = 0; index < column_beat_count; index++) begin
+        for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          if (plan.share_columns && tile % 2 == 1) begin
+            continue;
+          end
+          mask = (plan.share_columns) ? 8'(3 << tile) : 8'(1 << tile);
+          beats.push_back('{kind: kind_of(2'd1, tokens), dest: mask, data: column_beats[tile][index]});
+        end
+      end
+    endfunction
+
+    function void build();
+      operand_beat_t beats[$];
+      operand_beat_t side_beats[$];
+      operand_beat_t pair_beats[$];
+      int side_start[$];
+      int pair_start[$];
+      logic [127:0] pair_data[8][32][4];
+      ssm_group_model model;
+      group_plan plan;
+      int tokens;
+      int part_count;
+      int part_of_tile[TILE_COUNT];
+      int side_next;
+      int side_end;
+      int first_gap;
+      int gaps_left;
+      int quota;
+      logic [127:0] pair_beat;
+
+      for (int group = 0; group < plans.size(); group++) begin
+        plan = plans[group];
+        tokens = plan.tokens;
+        values.new_group();
+        part_count = plan.pair_parts.size();
+        for (int part = 0; part < part_count; part++) begin
+          for (int tile = 0; tile < TILE_COUNT; tile++) begin
+            if (plan.pair_parts[part][tile]) begin
+              part_of_tile[tile] = part;
+            end
+          end
+        end
+
+        // operands of this group
+        column_beat_count = (tokens + 1) * (lanes / 2);
+        for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          if (plan.share_columns && tile % 2 == 1) begin
+            request_beats[tile] = request_beats[tile - 1];
+            for (int index = 0; index < column_beat_count; index++) begin
+              column_beats[tile][index] = column_beats[tile - 1][index];
+            end
+            continue;
+          end
+          for (int t = 0; t < 4; t++) begin
+            request_beats[tile][32 * t +: 16] = values.bf16_value(3);
+            request_beats[tile][32 * t + 16 +: 16] = values.bf16_value(3);
+          end
+          for (int index = 0; index < column_beat_count; index++) begin
+            for (int i = 0; i < 16; i++) begin
+              column_beats[tile][index][8 * i +: 8] = values.e4m3_value();
+            end
+          end
+        end
+        for (int part = 0; part < part_count; part++) begin
+          for (int n = 0; n < 32; n++) begin
+            for (int t = 0; t < tokens; t++) begin
+              pair_data[part][n][t] = {values.b_value(), values.b_value(), values.complex_value(2), values.complex_value(1)};
+            end
+          end
+        end
+
+        // expected results
+        for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          model = new(lanes, tokens);
+          model.load_request(request_beats[tile]);
+          for (int index = 0; index < column_beat_count; index++) begin
+            model.load_column(index / (lanes / 2), index % (lanes / 2), column_beats[tile][index]);
+          end
+          for (int n = 0; n < 32; n++) begin
+            for (int t = 0; t < tokens; t++) begin
+              model.load_pair(n, t, pair_data[part_of_tile[tile]][n][t]);
+            end
+          end
+          for (int beat = 0; beat < beats_per_group(); beat++) begin
+            for (int element = 0; element < 4; element++) begin
+              model.state_in[beat][32 * element +: 32] = values.complex_value(0);
+            end
+            state_beats[tile].push_back('{data: model.state_in[beat], tokens: 3'(tokens), group: 16'(group)});
+          end
+          model.run();
+          for (int beat = 0; beat < beats_per_group(); beat++) begin
+            expected_state[tile].push_back(model.state_out[beat]);
+          end
+          for (int t = 0; t < tokens; t++) begin
+            for (int q = 0; q < model.column_count(); q++) begin
+              expected_output[tile].push_back(model.y[t][q]);
+            end
+          end
+        end
+
+        // request and column beats
+        side_start.push_back(side_beats.size());
+        group_operands(group, beats);
+        foreach (beats[i]) begin
+          side_beats.push_back(beats[i]);
+        end
+
+        // pair beats, one copy per part, with a wrong K on one pair beat where asked
+        pair_start.push_back(pair_beats.size());
+        for (int n = 0; n < 32; n++) begin
+          for (int t = 0; t < tokens; t++) begin
+            for (int part = 0; part < part_count; part++) begin
+              pair_beat = pair_data[part][n][t];
+              if (n == 5 && t == 0 && (plan.pair_parts[part] & plan.kind_error_tiles) != 8'h00) begin
+                pair_beats.push_back('{kind: kind_of(2'd0, tokens % 4 + 1), dest: plan.pair_parts[part] & plan.kind_error_tiles, data: pair_beat});
+                if ((plan.pair_parts[part] & ~plan.kind_error_tiles) != 8'h00) begin
+                  pair_beats.push_back('{kind: kind_of(2'd0, tokens), dest: plan.pair_parts[part] & ~plan.kind_error_tiles, data: pair_beat});
+                end
+              end else begin
+                pair_beats.push_back('{kind: kind_of(2'd0, tokens), dest: plan.pair_parts[part], data: pair_beat});
+              end
+            end
+          end
+        end
+      end
+      side_start.push_back(side_beats.size());
+      pair_start.push_back(pair_beats.size());
+
+      // group 0's request and column beats go first
+      for (int i = side_start[0]; i < side_start[1]; i++) begin
+        operands.push_back(side_beats[i]);
+      end
+
+      // the next group's request and column beats follow the first 12 pair beats of this group
+      for (int group = 0; group < plans.size(); group++) begin
+        plan = plans[group];
+        first_gap = pair_start[group] + 12 * plan.pair_parts.size() - 1;
+        side_next = side_start[group + 1];
+        side_end = (group + 1 < plans.size()) ? side_start[group + 2] : side_next;
+        for (int i = pair_start[group]; i < pair_start[group + 1]; i++) begin
+          operands.push_back(pair_beats[i]);
+          if (i == pair_start[group] + 2 && plan.format_error_tiles != 8'h00) begin
+            operands.push_back('{kind: kind_of(2'd3, plan.tokens), dest: plan.format_error_tiles, data: {random.bits32(), random.bits32(), random.bits32(), random.bits32()}});
+          end
+          if (i >= first_gap) begin
+            gaps_left = pair_start[group + 1] - i;
+            quota = (side_end - side_next + gaps_left - 1) / gaps_left;
+            if (gaps_left > 1 && quota > 3) begin
+              quota = 3;
+            end
+            for (int j = 0; j < quota; j++) begin
+              operands.push_back(side_beats[side_next]);
+              side_next++;
+            end
+          end
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
