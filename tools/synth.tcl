@@ -1,0 +1,29 @@
+set_thread_count $::env(NUM_CORES)
+
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# registers stay one for one with the source so that the netlist checks can pair them
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+foreach box $::env(SYNTH_BLACKBOXES) {
+  read_rtl -blackbox $box
+}
+read_rtl -top $::env(DESIGN_NAME) -include $::env(VERILOG_INCLUDE_DIRS) {*}$::env(VERILOG_FILES) {*}$::env(BLACKBOX_FILES)
+link_design $::env(DESIGN_NAME)
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# clock gates and clock muxes pass through untouched
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ssm_clock_mux"]
+
+synthesize
+
+write_netlist -flat $::env(RESULTS_DIR)/synth/netlist.v
+report_results > $::env(RESULTS_DIR)/synth/results.txt
+report_cell_usage -flat > $::env(RESULTS_DIR)/synth/cell_counts.txt
+report_design_area
