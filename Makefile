@@ -1,0 +1,142 @@
+LEVELS := ssm_tile ssm_cluster
+LEVEL ?= $(LEVELS)
+
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+BUILD_DIR ?= build
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SLOW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+# synthesis libraries: slow corner, LVT and RVT
+SYNTH_LIBS := $(foreach vt,LVT RVT, \
+  $(SLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(SLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(SLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(SLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+# DFFHQx4 has no scan twin, scan flops come in after the floorplan, and no SLVT
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR*
+
+VERILOG_DIRS_ssm_tile := common lane tile
+VERILOG_DIRS_ssm_cluster := common cluster
+BLACKBOXES_ssm_tile :=
+BLACKBOXES_ssm_cluster := ssm_tile
+BLACKBOX_FILES_ssm_tile :=
+BLACKBOX_FILES_ssm_cluster := $(RTL_DIR)/tile/ssm_tile.sv
+
+STEP_DIR := flow/steps
+LIBRARY_FILES := $(sort $(wildcard flow/lib/*.tcl)) $(STEP_DIR)/common.tcl
+
+digest = $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(2)'; } | sha256sum | cut -c1-16)
+run_logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
+
+define level_rules
+$(1)_OUT := $(BUILD_DIR)/$(1)
+$(1)_RTL := $$(sort $$(foreach dir,$$(VERILOG_DIRS_$(1)),$$(wildcard $(RTL_DIR)/$$(dir)/*.sv)))
+$(1)_SDC := $$(firstword $$(wildcard $(SDC_DIR)/$(1).flow.sdc) $(SDC_DIR)/$(1).func.sdc)
+$(1)_SETUP := flow/$(1)/setup.tcl
+$(1)_ENV := DESIGN_NAME=$(1) RESULTS_DIR=$$($(1)_OUT) SDC_FILE=$$($(1)_SDC) SDC_DIR=$(SDC_DIR) \
+  RTL_DIR=$(RTL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views
+
+$(1)_SYNTH_KEY := $$(call digest,$$($(1)_RTL) $$(BLACKBOX_FILES_$(1)) $$($(1)_SDC) $(TOOL_FILES),$(1) $(SYNTH_LIBS) $(DONT_USE_CELLS))
+$(1)_FLOORPLAN_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/floorplan.tcl $$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(RTL_DIR)/common/ssm_pkg.sv,$$($(1)_SYNTH_KEY) $$(if $$(BLACKBOXES_$(1)),$$(ssm_tile_VIEWS_KEY)))
+$(1)_PLACE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/place.tcl $(STEP_DIR)/image.tcl $$($(1)_SETUP) flow/$(1)/scan.tcl,$$($(1)_FLOORPLAN_KEY))
+$(1)_CTS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/cts.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl,$$($(1)_PLACE_KEY))
+$(1)_ROUTE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/route.tcl $$($(1)_SETUP),$$($(1)_CTS_KEY))
+$(1)_ECO_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/eco.tcl $$($(1)_SETUP) flow/$(1)/eco.tcl,$$($(1)_ROUTE_KEY))
+$(1)_VIEWS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/abstract.tcl $(STEP_DIR)/timing_view.tcl $$($(1)_SETUP),$$($(1)_$(VIEW_STAGE)_KEY))
+
+$$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY):
+	@test -f $$($(1)_SDC) || { echo "no constraints for $(1): $$($(1)_SDC)"; exit 1; }
+	rm -rf $$($(1)_OUT)/synth
+	mkdir -p $$($(1)_OUT)/synth
+	$$(call run_logged,$$($(1)_ENV) LIB_FILES="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  VERILOG_FILES="$$($(1)_RTL)" VERILOG_INCLUDE_DIRS=$(RTL_DIR)/common SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	  BLACKBOX_FILES="$$(BLACKBOX_FILES_$(1))" $$(SYNTHESIZE),$$($(1)_OUT)/synth/synth.log)
+	touch $$@
+
+$$($(1)_OUT)/floorplan/done.$$($(1)_FLOORPLAN_KEY): | $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY) $$(if $$(BLACKBOXES_$(1)),views-ssm_tile)
+	rm -rf $$($(1)_OUT)/floorplan
+	mkdir -p $$($(1)_OUT)/floorplan
+	$$(call run_logged,$$($(1)_ENV) $$(LAYOUT) $(STEP_DIR)/floorplan.tcl,$$($(1)_OUT)/floorplan/floorplan.log)
+	touch $$@
+
+$$($(1)_OUT)/place/done.$$($(1)_PLACE_KEY): | $$($(1)_OUT)/floorplan/done.$$($(1)_FLOORPLAN_KEY)
+	rm -rf $$($(1)_OUT)/place
+	mkdir -p $$($(1)_OUT)/place
+	$$(call run_logged,$$($(1)_ENV) $$(LAYOUT) $(STEP_DIR)/place.tcl,$$($(1)_OUT)/place/place.log)
+	$$(call run_logged,$$($(1)_ENV) STAGE=place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(STEP_DIR)/image.tcl,$$($(1)_OUT)/place/image.log)
+	touch $$@
+
+$$($(1)_OUT)/cts/done.$$($(1)_CTS_KEY): | $$($(1)_OUT)/place/done.$$($(1)_PLACE_KEY)
+	rm -rf $$($(1)_OUT)/cts
+	mkdir -p $$($(1)_OUT)/cts
+	$$(call run_logged,$$($(1)_ENV) $$(LAYOUT) $(STEP_DIR)/cts.tcl,$$($(1)_OUT)/cts/cts.log)
+	touch $$@
+
+$$($(1)_OUT)/route/done.$$($(1)_ROUTE_KEY): | $$($(1)_OUT)/cts/done.$$($(1)_CTS_KEY)
+	rm -rf $$($(1)_OUT)/route
+	mkdir -p $$($(1)_OUT)/route
+	$$(call run_logged,$$($(1)_ENV) $$(LAYOUT) $(STEP_DIR)/route.tcl,$$($(1)_OUT)/route/route.log)
+	touch $$@
+
+$$($(1)_OUT)/eco/done.$$($(1)_ECO_KEY): | $$($(1)_OUT)/route/done.$$($(1)_ROUTE_KEY)
+	rm -rf $$($(1)_OUT)/eco
+	mkdir -p $$($(1)_OUT)/eco
+	$$(call run_logged,$$($(1)_ENV) $$(LAYOUT) $(STEP_DIR)/eco.tcl,$$($(1)_OUT)/eco/eco.log)
+	touch $$@
+
+$$($(1)_OUT)/views/done.$$($(1)_VIEWS_KEY): | $$($(1)_OUT)/$(call lower,$(VIEW_STAGE))/done.$$($(1)_$(VIEW_STAGE)_KEY)
+	rm -rf $$($(1)_OUT)/views
+	mkdir -p $$($(1)_OUT)/views
+	$$(call run_logged,$$($(1)_ENV) STAGE=$(call lower,$(VIEW_STAGE)) $$(LAYOUT) $(STEP_DIR)/abstract.tcl,$$($(1)_OUT)/views/abstract.log)
+	for corner in slow fast typical; do \
+	  $$($(1)_ENV) STAGE=$(call lower,$(VIEW_STAGE)) CORNER=$$$$corner $$(LAYOUT) $(STEP_DIR)/timing_view.tcl > $$($(1)_OUT)/views/$$$$corner.log 2>&1 \
+	    || { tail -n 40 $$($(1)_OUT)/views/$$$$corner.log; exit 1; }; \
+	done
+	touch $$@
+
+synth-$(1): $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY)
+floorplan-$(1): $$($(1)_OUT)/floorplan/done.$$($(1)_FLOORPLAN_KEY)
+place-$(1): $$($(1)_OUT)/place/done.$$($(1)_PLACE_KEY)
+cts-$(1): $$($(1)_OUT)/cts/done.$$($(1)_CTS_KEY)
+route-$(1): $$($(1)_OUT)/route/done.$$($(1)_ROUTE_KEY)
+eco-$(1): $$($(1)_OUT)/eco/done.$$($(1)_ECO_KEY)
+views-$(1): $$($(1)_OUT)/views/done.$$($(1)_VIEWS_KEY)
+
+check-$(1): $(1)-$(CI_STAGE)
+	$$(call run_logged,$$($(1)_ENV) STAGE=$(call lower,$(CI_STAGE)) PENDING=signoff/pending openroad -no_init -no_splash -exit $(STEP_DIR)/check.tcl,$$($(1)_OUT)/check.log)
+endef
+
+lower = $(subst PLACE,place,$(subst ROUTE,route,$(subst CTS,cts,$(subst ECO,eco,$(1)))))
+
+# the tile's views come from its database after the clock tree, and CI runs each level as far as the flow goes
+VIEW_STAGE ?= CTS
+CI_STAGE ?= place
+
+$(foreach level,ssm_tile ssm_cluster,$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(level)-place: place-$(level)))
+$(foreach level,$(LEVELS),$(eval $(level)-cts: cts-$(level)))
+$(foreach level,$(LEVELS),$(eval $(level)-route: route-$(level)))
+$(foreach level,$(LEVELS),$(eval $(level)-eco: eco-$(level)))
+
+synth floorplan place cts route eco: %: $(foreach level,$(LEVEL),%-$(level))
+
+views: views-ssm_tile
+
+flow-ci: $(foreach level,$(LEVELS),check-$(level))
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
+
+.PHONY: synth floorplan place cts route eco views flow-ci clean \
+  $(foreach stage,synth floorplan place cts route eco views check,$(foreach level,$(LEVELS),$(stage)-$(level)))

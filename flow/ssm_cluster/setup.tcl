@@ -1,0 +1,46 @@
+set threshold_flavors {LVT RVT}
+set threshold_tags {L R}
+set macro_lefs [list $::env(TILE_VIEWS)/ssm_tile.lef]
+set macro_libs [dict create \
+  slow [list $::env(TILE_VIEWS)/ssm_tile.slow.lib] \
+  fast [list $::env(TILE_VIEWS)/ssm_tile.fast.lib] \
+  typical [list $::env(TILE_VIEWS)/ssm_tile.typical.lib]]
+
+set ::env(CORE_UTILIZATION) 55
+set ::env(CORE_MARGIN) 2.16
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE) 25
+set ::env(MACRO_PLACE_HALO) {1.08 1.08}
+set ::env(PLACE_DENSITY) 0.70
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(TNS_END_PERCENT) 100
+
+set package [read [open $::env(RTL_DIR)/common/ssm_pkg.sv]]
+regexp {TILES\s*=\s*(\d+)} $package -> tiles
+regexp {TILE_CHAINS\s*=\s*(\d+)} $package -> tile_chains
+regexp {TOP_CHAINS\s*=\s*(\d+)} $package -> top_chains
+
+# tile array, four columns west to east and two rows, tile k in column k % 4 and row k / 4
+set tile_columns 4
+set tile_rows 2
+set channel 10.0
+
+# strips are sized for their cells at this utilization, and keep room for the buses that turn into the array
+set strip_utilization 0.5
+set strip_minimum 20.0
+
+# scan, the last of the top's chains on axi_clk
+set scan_chain_limit 800
+
+# power bumps
+set bump_pitch 40.0
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR*}
+set max_fanout 24
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

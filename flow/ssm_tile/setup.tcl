@@ -1,0 +1,36 @@
+set threshold_flavors {LVT RVT}
+set threshold_tags {L R}
+set macro_lefs {}
+set macro_libs {slow {} fast {} typical {}}
+
+set ::env(CORE_UTILIZATION) 62
+set ::env(CORE_MARGIN) 1.08
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M6
+set ::env(MIN_CLK_ROUTING_LAYER) M4
+set ::env(IO_PLACER_H) M4
+set ::env(IO_PLACER_V) M5
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
+set ::env(TAPCELL_DISTANCE) 25
+set ::env(PLACE_DENSITY) 0.75
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(TNS_END_PERCENT) 100
+
+# buffers added by placement repair, as a share of the scan netlist's area
+set placement_growth 0.045
+
+set package [read [open $::env(RTL_DIR)/common/ssm_pkg.sv]]
+regexp {LANES\s*=\s*(\d+)} $package -> lanes
+regexp {TILE_CHAINS\s*=\s*(\d+)} $package -> scan_chains
+set element_bits 32
+
+# scan
+set scan_chain_limit 800
+
+# band of M6 tracks left to the cluster's state buses
+set band_free_tracks 600
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR*}
+set max_fanout 24
+set filler_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

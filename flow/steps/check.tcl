@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set stage $::env(STAGE)
+set failures {}
+
+read_libraries
+read_def $::env(RESULTS_DIR)/$stage/$stage.def
+
+# every pattern that the constraints give must match an object
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query flow_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set options [lrange $args 0 end-1]
+    if {[lsearch -exact $args -quiet] < 0 && [lsearch -exact $args -of_objects] < 0} {
+      foreach pattern [lindex $args end] {
+        if {[llength [flow_QUERY -quiet {*}$options $pattern]] == 0} {
+          lappend ::unmatched "QUERY $pattern"
+        }
+      }
+    }
+    return [flow_QUERY {*}$args]
+  }]
+}
+if {$stage != "place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC_FILE)
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query ""
+  rename flow_$query $query
+}
+foreach item $unmatched {
+  lappend failures "constraint matches nothing: $item"
+}
+if {$stage != "place"} {
+  set_propagated_clock [all_clocks]
+}
+set_layer_parasitics
+if {$stage == "route" || $stage == "eco"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage/$stage.spef
+  }
+} else {
+  estimate_parasitics -placement
+}
+
+# endpoints without a clock or a path constraint, which check_setup reports by returning 0
+if {![check_setup -unconstrained_endpoints -no_clock]} {
+  lappend failures "unconstrained endpoints or unclocked registers, see the warnings above"
+}
+
+# supply pins of every cell and block on their nets
+set block [ord::get_db_block]
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  lappend failures "$open_supplies supply pins unconnected"
+}
+
+# signal nets without wires, once the design is routed
+if {$stage == "route" || $stage == "eco"} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] == "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted > 0} {
+    lappend failures "$unrouted nets unrouted"
+  }
+}
+
+# negative slack fails unless the pending list names it
+set pending {}
+if {[file exists $::env(PENDING)]} {
+  set channel [open $::env(PENDING)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*([^#\s]\S*)} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+
+# hold counts once the clock tree exists
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set checked [list setup $setup]
+if {$stage != "place"} {
+  lappend checked hold $hold
+}
+foreach {kind slack} $checked {
+  set key "$::env(DESIGN_NAME)_flow_$kind"
+  if {$slack < 0 && [lsearch -exact $pending $key] < 0} {
+    lappend failures "$kind slack [format %.1f $slack] ps, not listed as $key"
+  }
+}
+
+puts "check: $stage setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+foreach failure $failures {
+  puts "check: FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "check: pass"

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage place
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $dont_use_cells
+
+source $flow_dir/$::env(DESIGN_NAME)/clock.tcl
+
+# port budgets count from the mean arrival at the registers once the tree exists, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage cts
+report_utilization cts
+report_clock_slack cts
+report_clock_skew > $::env(RESULTS_DIR)/cts/clock_skew.txt
