@@ -1,0 +1,158 @@
+module ssm_ingress
+  import ssm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         op_valid,
+  input  logic [3:0]   op_kind,
+  input  logic [127:0] op_data,
+  output logic         op_room,
+
+  input  logic [3:0]   pair_free,
+  output logic         pair_write,
+  output logic [127:0] pair_data,
+
+  output logic         queue_valid,
+  output logic         queue_request,
+  output logic [1:0]   queue_tokens,
+  output logic [127:0] queue_data,
+  input  logic         queue_pop,
+
+  output logic         busy,
+  output logic         kind_error,
+  output logic         format_error
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  // operand input register
+  logic         input_valid;
+  logic [3:0]   input_kind;
+  logic [127:0] input_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      input_valid <= 1'b0;
+    else
+      input_valid <= op_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    input_kind <= op_kind;
+    input_data <= op_data;
+  end
+
+  logic input_pair;
+  logic input_queue;
+  logic input_request;
+  logic input_malformed;
+
+  assign input_pair = input_valid && input_kind[1:0] == OP_PAIR;
+  assign input_request = input_valid && input_kind[1:0] == OP_REQUEST;
+  assign input_queue = input_valid && (input_kind[1:0] == OP_COLUMN || input_kind[1:0] == OP_REQUEST);
+  assign input_malformed = input_valid && input_kind[1:0] == OP_MALFORMED;
+
+  assign pair_write = input_pair;
+  assign pair_data = input_data;
+
+  // operand input queue
+  logic [QUEUE_DEPTH-1:0][127:0] queue_entry_data;
+  logic [QUEUE_DEPTH-1:0]        queue_entry_request;
+  logic [QUEUE_DEPTH-1:0][1:0]   queue_entry_tokens;
+  logic [1:0]                    queue_write_pointer;
+  logic [1:0]                    queue_read_pointer;
+  logic [2:0]                    queue_used;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+      queue_used <= '0;
+    end else begin
+      if (input_queue)
+        queue_write_pointer <= queue_write_pointer + 2'd1;
+      if (queue_pop)
+        queue_read_pointer <= queue_read_pointer + 2'd1;
+      queue_used <= queue_used + 3'(input_queue) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_queue) begin
+      queue_entry_data[queue_write_pointer] <= input_data;
+      queue_entry_request[queue_write_pointer] <= input_kind[1:0] == OP_REQUEST;
+      queue_entry_tokens[queue_write_pointer] <= input_kind[3:2];
+    end
+  end
+
+  assign queue_valid = queue_used != 3'd0;
+  assign queue_request = queue_entry_request[queue_read_pointer];
+  assign queue_tokens = queue_entry_tokens[queue_read_pointer];
+  assign queue_data = queue_entry_data[queue_read_pointer];
+
+  // operand room
+  // A promise covers a beat two cycles ahead, so the beats promised in this and the last
+  // cycle and the one in the input register are counted as stored, whatever their kind.
+  logic       room_previous;
+  logic [2:0] in_flight;
+  logic [3:0] pair_claimed;
+  logic [3:0] queue_claimed;
+
+  assign in_flight = 3'(op_room) + 3'(room_previous) + 3'd1;
+  assign pair_claimed = 4'(in_flight) + 4'(input_pair);
+  assign queue_claimed = 4'(in_flight) + 4'(input_queue) + 4'(queue_used);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_room <= 1'b0;
+      room_previous <= 1'b0;
+    end else begin
+      op_room <= (pair_claimed <= pair_free) && (queue_claimed <= 4'(QUEUE_DEPTH));
+      room_previous <= op_room;
+    end
+  end
+
+  // pair beat count check
+  logic [1:0] request_tokens;
+  logic [1:0] group_tokens;
+  logic [6:0] pair_index;
+  logic [1:0] expected_tokens;
+
+  assign expected_tokens = pair_index == 7'd0 ? request_tokens : group_tokens;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_tokens <= '0;
+      group_tokens <= '0;
+      pair_index <= '0;
+    end else begin
+      if (input_request)
+        request_tokens <= input_kind[3:2];
+      if (input_pair) begin
+        group_tokens <= expected_tokens;
+        if (pair_index == {expected_tokens, 5'd31})
+          pair_index <= '0;
+        else
+          pair_index <= pair_index + 7'd1;
+      end
+    end
+  end
+
+  // status pulses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kind_error <= 1'b0;
+      format_error <= 1'b0;
+    end else begin
+      kind_error <= input_pair && input_kind[3:2] != expected_tokens;
+      format_error <= input_malformed;
+    end
+  end
+
+  assign busy = input_valid || queue_used != 3'd0;
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(input_queue && queue_used == 3'(QUEUE_DEPTH)));
+
+endmodule
