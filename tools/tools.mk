@@ -11,3 +11,4 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+include tools/equiv.mk
