@@ -135,8 +135,19 @@ views: views-ssm_tile
 
 flow-ci: $(foreach level,$(LEVELS),check-$(level))
 
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+
+# floorplan and scan targets on the placed layout of a level
+check-floorplan-%: place-%
+	DEF=$(BUILD_DIR)/$*/place/place.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
+
+# the test command: function, flow, early sign-off, floorplan and equivalence
+ci:
+	scripts/ci.sh
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
-.PHONY: synth floorplan place cts route eco views flow-ci clean \
+.PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean \
   $(foreach stage,synth floorplan place cts route eco views check,$(foreach level,$(LEVELS),$(stage)-$(level)))

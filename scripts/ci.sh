@@ -1,0 +1,49 @@
+#!/bin/bash
+# every check that CI runs, in order, each with its log under build/ci
+set -u
+cd "$(dirname "$0")/.."
+export NUM_CORES="${NUM_CORES:-4}"
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -n 25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+  grep -E '^SIGNOFF ' "$log_dir/$name.log" | tail -n 1 | sed 's/^/      /'
+}
+
+# function at both levels
+step tile-function signoff run signoff/ssm_tile.toml --only lock,design,bench --out "$log_dir/tile-function"
+step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,bench,mutants --out "$log_dir/cluster-function"
+
+# the flow at full size as far as it goes, with its own checks
+step flow make flow-ci
+
+# constraints and taps on the placed layouts
+step tile-early signoff run signoff/ssm_tile.toml --early build/ssm_tile/place/place.def --out "$log_dir/tile-early"
+step cluster-early signoff run signoff/ssm_cluster.toml --early build/ssm_cluster/place/place.def --out "$log_dir/cluster-early"
+
+# floorplan and scan targets, and the check's own bad case
+step floorplan-tile make check-floorplan-ssm_tile
+step floorplan-cluster make check-floorplan-ssm_cluster
+step floorplan-rejects tests/check_floorplan_rejects.sh
+
+# last netlist of the flow against the RTL
+step equivalence make equiv
+step equivalence-rejects make equiv-selftest
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
