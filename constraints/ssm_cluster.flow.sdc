@@ -67,17 +67,18 @@ set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1666.6 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
-# scan ports, with the top's last chain on axi_clk
-set_input_delay {*}$core -max 416.7 [get_ports scan_en]
+# Scan ports, with the top's last chain on axi_clk. The shift mode times them at 10 ns, so here they carry no
+# external delay and the 833 ps of the functional clocks go to the wires across the cluster.
+set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set axi_chain {scan_in[135] scan_out[135]}
 set core_scan_in [lmap port [get_ports scan_in*] { if {[get_full_name $port] in $axi_chain} continue; set port }]
 set core_scan_out [lmap port [get_ports scan_out*] { if {[get_full_name $port] in $axi_chain} continue; set port }]
-set_input_delay {*}$core -max 416.7 $core_scan_in
+set_input_delay {*}$core -max 0 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 416.7 $core_scan_out
+set_output_delay {*}$core -max 0 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 833.3 [get_ports {scan_in[135]}]
+set_input_delay {*}$axi -max 0 [get_ports {scan_in[135]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[135]}]
-set_output_delay {*}$axi -max 833.3 [get_ports {scan_out[135]}]
+set_output_delay {*}$axi -max 0 [get_ports {scan_out[135]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[135]}]

@@ -45,8 +45,9 @@ set_output_delay {*}$core -max 305 [get_ports sts_*]
 set_output_delay {*}$core -min 0 [get_ports sts_*]
 
 # The flow times the scan paths at the core clock, so scan_en and test_mode stay free here and the shift paths get
-# hold repair. The sign-off modes hold both by case analysis.
-set_input_delay {*}$core -max 416.7 [get_ports {scan_in* scan_en test_mode}]
+# hold repair. The sign-off modes hold both by case analysis and time shift at 10 ns, so the scan ports carry no
+# external delay here, which keeps the 833 ps budget for the wires that reach every flop.
+set_input_delay {*}$core -max 0 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
-set_output_delay {*}$core -max 416.7 [get_ports scan_out*]
+set_output_delay {*}$core -max 0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
