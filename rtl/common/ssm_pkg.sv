@@ -3,7 +3,7 @@ package ssm_pkg;
   localparam int TILES = 8;
   localparam int PAIRS = 32;
   localparam int MAX_TOKENS = 4;
-  localparam int LANES = 4;
+  localparam int LANES = 2;
 
   localparam int COLUMNS_PER_LANE = 4;
   localparam int GROUP_COLUMNS = COLUMNS_PER_LANE * LANES;

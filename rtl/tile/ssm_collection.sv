@@ -100,7 +100,15 @@ module ssm_collection
 
   assign busy = !clear || pending != 5'd0 || written != '0 || out_valid;
 
-  collection_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the flops start from any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  collection_overwrite: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (write_select & written) == '0);
 
 endmodule

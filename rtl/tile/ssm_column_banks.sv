@@ -107,7 +107,15 @@ module ssm_column_banks
 
   assign busy = bank_filling != 2'd0 || bank_ready != 2'd0;
 
-  release_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the flops start from any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  release_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(release_bank && !bank_ready[release_index]));
 
 endmodule

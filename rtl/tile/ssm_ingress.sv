@@ -152,7 +152,15 @@ module ssm_ingress
 
   assign busy = input_valid || queue_used != 3'd0;
 
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the flops start from any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(input_queue && queue_used == 3'(QUEUE_DEPTH)));
 
 endmodule

@@ -42,10 +42,18 @@ module ssm_pair_buffer (
   assign read_data = entry_data[read_entry];
   assign busy = used != 5'd0;
 
-  pair_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks start once a reset has been seen, since the flops start from any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  pair_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(write && used == 5'(DEPTH)));
 
-  pair_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  pair_underflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(release_entry && used == 5'd0));
 
 endmodule

@@ -125,6 +125,7 @@ module ssm_tile
   logic [1:0]             collection_tokens;
   logic [3:0]             egress_free;
   logic                   egress_push;
+  logic                   egress_hold;
   logic                   issue_valid;
   logic                   issue_new;
   logic [LANES-1:0][31:0] issue_state;
@@ -169,6 +170,7 @@ module ssm_tile
     .collection_tokens  (collection_tokens),
     .egress_free        (egress_free),
     .egress_push        (egress_push),
+    .egress_hold        (egress_hold),
     .issue_valid        (issue_valid),
     .issue_new          (issue_new),
     .issue_state        (issue_state),
@@ -249,8 +251,9 @@ module ssm_tile
     .rst_n           (rst_n),
     .reserve         (state_in_valid),
     .free            (egress_free),
+    .hold            (egress_hold),
     .push            (egress_push),
-    .push_data       (result_state),
+    .result          (result_state),
     .state_out_valid (state_out_valid),
     .state_out_ready (state_out_ready),
     .state_out_data  (state_out_data),
@@ -286,7 +289,15 @@ module ssm_tile
                   || collection_busy || lane_busy != '0;
   end
 
-  result_in_step: assert property (@(posedge clk) disable iff (!rst_n)
-    result_valid == {LANES{egress_push}});
+  // checks start once a reset has been seen, since the flops start from any value
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  result_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    result_valid == {LANES{egress_push || egress_hold}});
 
 endmodule
