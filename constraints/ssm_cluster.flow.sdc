@@ -82,3 +82,8 @@ set_input_delay {*}$axi -max 0 [get_ports {scan_in[135]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[135]}]
 set_output_delay {*}$axi -max 0 [get_ports {scan_out[135]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[135]}]
+
+# The tile's view puts 400 ps of setup on its scan_en pin, the spread of that enable over the tile's flops. In
+# functional mode scan_en is held low, and the shift mode times it at 10 ns, so the flow drops only the setup check
+# into those pins and still repairs the chains' hold.
+set_false_path -setup -to [get_pins u_tile*/scan_en]
