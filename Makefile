@@ -114,7 +114,7 @@ eco-$(1): $$($(1)_OUT)/eco/done.$$($(1)_ECO_KEY)
 views-$(1): $$($(1)_OUT)/views/done.$$($(1)_VIEWS_KEY)
 
 check-$(1): $(1)-$(CI_STAGE)
-	$$(call run_logged,$$($(1)_ENV) STAGE=$(call lower,$(CI_STAGE)) PENDING=signoff/pending openroad -no_init -no_splash -exit $(STEP_DIR)/check.tcl,$$($(1)_OUT)/check.log)
+	$$(call run_logged,$$($(1)_ENV) STAGE=$(call lower,$(CI_STAGE)) PENDING=signoff/pending $$(LAYOUT) $(STEP_DIR)/check.tcl,$$($(1)_OUT)/check.log)
 endef
 
 lower = $(subst PLACE,place,$(subst ROUTE,route,$(subst CTS,cts,$(subst ECO,eco,$(1)))))
