@@ -2,12 +2,15 @@
 Bloedite-SSM design review
 ==========================
 
-The cluster's plan was reviewed before any design work by working concrete cases through it
-by hand: area and pins against the floorplan, timing budgets across boundaries and corners,
-the clock and power plans, and the design's own hazards. The revised pipeline was reviewed
-again in the same way. Every finding below has a failing case, and the design was changed as
-stated. The design is described in *Bloedite-SSM specification* and its ports in
-*Bloedite-SSM interface*. A run marked planned has not been made yet.
+The cluster's plan was reviewed before any design work by working concrete cases through it by
+hand: area and pins against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. The revised pipeline was reviewed again in
+the same way. The plan was written for ``LANES`` = 4, and the first table keeps its cases at
+four lanes. The build uses ``LANES`` = 2 (finding 19), and the later tables give each figure
+that depends on the lane count at two lanes, with the four-lane figure beside it. Every finding
+below has a failing case, and the design was changed as stated. The design is described in
+*Bloedite-SSM specification* and its ports in *Bloedite-SSM interface*. A run marked planned
+has not been made yet.
 
 Findings on the plan
 --------------------
@@ -125,23 +128,26 @@ Findings on the revised pipeline
      - Covered by
    * - 13
      - K = 4: skid buffers in the top accept a state beat that the tile cannot issue yet.
-       The first beat of pair n+1 is accepted in cycle 3 instead of 15 and leaves after 31
-       cycles against a limit of 20.
+       The first beat of pair n+1 is accepted 12 cycles before its loop slot is free and
+       leaves after 32 cycles (31 at four lanes) against a limit of 20.
      - high
      - The grant rule, with a two-cycle lead registered in the top. The state-in stage is a
        plain register loaded only on a granted transfer.
      - random stalls, workload, by the latency assertion (planned)
    * - 14
-     - K = 4 with ``out_ready`` low: the last pair of a group produces 64 outputs into a
-       collection of 48 entries.
+     - K = 4 with ``out_ready`` low: the last pair of a group produces all 8K = 32 outputs of
+       the group into a collection sized for the drain rate, 16 entries (64 outputs into 48
+       at four lanes).
      - high
-     - A collection of 64 entries indexed by (t, q), and pair 31 granted only when the
-       previous group has drained.
+     - A collection of 4 x ``LANES`` x 4 entries indexed by (t, q), 32 at two lanes, drained
+       in the order t, then q = 0 .. 7, and pair 31 granted only when the previous group has
+       drained.
      - random stalls (planned)
    * - 15
-     - The order of operand beats is undefined. Sending a K = 4 group's 88 request and
-       column beats together starves the pair stream, and column beats of group g+2 sent
-       before group g's last pair beats find both banks busy and hang the cluster.
+     - The order of operand beats is undefined. Sending a K = 4 group's 48 request and
+       column beats together (88 at four lanes) starves the pair stream, and column beats of
+       group g+2 sent before group g's last pair beats find both banks busy and hang the
+       cluster.
      - high
      - The operand ordering rule, and a pair buffer of 8 entries (two pairs at K = 4) sized
        with it so that a bank is free when a group's column beats arrive.
@@ -154,20 +160,57 @@ Findings on the revised pipeline
        uncertainty for setup and hold.
      - skew script and every timing run of the cluster (planned)
    * - 17
-     - Throughput was measured only at K = 4, which loads the operand bus least. A
-       distributor that passes one beat every two cycles meets K = 4 (42% load) and fails
-       K = 1 (56%).
+     - Throughput was measured only at K = 4, which loads the operand bus least (34%,
+       against 44% at K = 1). At four lanes a distributor that passes one beat every two
+       cycles meets K = 4 (42%) and fails K = 1 (56%).
      - medium
      - The workload has a sustained K = 1 phase as well, and the worse figure is reported.
      - workload (planned)
    * - 18
      - The loop never stalls, so the plan's two-entry egress either loses beats when
-       ``state_out_ready`` falls or, held by credits, admits two beats in each eight-cycle
-       round trip, a quarter of the rate at K = 1.
+       ``state_out_ready`` falls or, held by credits, admits two beats in each nine-cycle
+       round trip, under half the rate of one beat every two cycles at K = 1 (a quarter at
+       four lanes).
      - high
-     - An egress buffer sized to the round trip (8 or 9 entries), reserved by credits taken
-       at the grant and returned when a beat leaves the tile.
+     - An egress buffer sized to the round trip, 5 entries at two lanes and 9 at four,
+       reserved by credits taken at the grant and returned when a beat leaves the tile.
      - workload, random stalls (planned)
+
+Findings after the first synthesis
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - At ``LANES`` = 4 the tile synthesizes to 94,390 cells and 15,399 flops (run
+       tile-lanes4-synth), against 38,000 cells planned and a ceiling of 76,000, and 16
+       chains of 800 take only 12,800 flops. Placed, it is 158.76 um a side (run
+       tile-lanes4-place), and the cluster grows to 729.22 x 373.68 um (run
+       cluster-lanes4-place), which puts the far tiles beyond the distances of the tile
+       port budgets.
+     - high
+     - ``LANES`` = 2: 52,267 cells and 9,040 registers (run tile-synth), chains of at most
+       565 flops, an outline of 118.80 um and a cluster of 570.24 x 293.76 um (runs
+       tile-place and cluster-place-2).
+       A group is 8 columns, a head 8 groups in 1,024K cycles, and the latency is exactly
+       8 + 4(K-1).
+     - synthesis and placement of the two-lane tile, floorplan check script, scan flush,
+       workload (planned)
+   * - 20
+     - K = 4 followed by K = 1 with a gap before the last beat of pair 31: that beat's
+       chains run for 16 cycles after it issues, and a one-token beat of the next group
+       issued into a loop slot freed earlier finishes within 4 cycles, ahead of it. State
+       beats then leave out of the order of acceptance. Found by the random-stall runs.
+     - high
+     - A beat is granted only if its last token completes after that of every older chain.
+     - random stalls, mixed K
 
 Lesser findings
 ---------------

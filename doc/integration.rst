@@ -17,6 +17,10 @@ specification (20 ps, section Clocks and modes). The cluster's timing already in
 allowance. ``scan_clk`` is asynchronous and is used only with ``test_mode`` = 1. The clock
 pins are on the south edge.
 
+The clock multiplexers at the roots of ``clk`` and ``axi_clk`` are built from kit cells, so
+chip-level timing sees an ordinary AO22 on each clock path. Case analysis on ``test_mode``
+stops the deselected clock there, and the chip's constraints must set it in every mode.
+
 Resets
 ------
 
@@ -26,6 +30,16 @@ asserted. Each reset must stay low for at least four cycles of its own clock, an
 be asserted and released in any order. A core reset alone leaves the AXI registers as they
 are, and an AXI reset alone lets the core run on with the reset values of ``CTRL``. With
 ``test_mode`` = 1 the reset ports act directly, without their synchronizers.
+
+State streams
+-------------
+
+The cluster is built with ``LANES`` = 2, which the ``ID`` register reports. Each tile takes
+at most one state beat every two cycles, so ``state_in_ready[k]`` is never 1 in two
+successive cycles, and a head of 2,048 elements takes 1,024K cycles for a request of K
+tokens. Each updated beat is presented exactly 8 + 4(K-1) cycles after it was accepted while
+``state_out_ready[k]`` stays high, and beats leave each slice in the order in which they were
+accepted. The state cache's write-back queue must allow for that latency.
 
 Operand ordering
 ----------------

@@ -7,8 +7,8 @@ direction, the sequencer on one 128-bit operand bus, the output consumer on eigh
 output ports, and the configuration bus on an AXI4-Lite slave. Slice k of every cluster bus
 belongs to tile k. The tile ``ssm_tile`` is instantiated eight times, and its ports are given
 here because the cluster's behaviour is specified through them. Sizes are those of
-*Bloedite-SSM specification*, section Function, with ``LANES`` = 4 unless a value for
-``LANES`` = 2 is given.
+*Bloedite-SSM specification*, section Function, with ``LANES`` = 2. Where ``LANES`` = 4, which
+the parameter also allows, changes a format or an order, that value is given as well.
 
 Cluster ports
 -------------
@@ -317,9 +317,14 @@ State beats
 
 A state beat holds four elements of 32 bits, element i in [32i+31:32i]. Each element is a
 complex BF16 value with the real part in [15:0] and the imaginary part in [31:16]. A group g
-covers head columns 16g to 16g+15 (8g to 8g+7 at ``LANES`` = 2), and q below is the column
-within the group. The beats of a group come in the order pair n = 0 .. 31, then c (or j)
-ascending, which is 128 beats a group (64 at ``LANES`` = 2).
+covers head columns 8g to 8g+7, and q below is the column within the group. A pair has two
+beats, j = 0 and 1, and the beats of a group come in the order pair n = 0 .. 31, then j
+ascending, which is 64 beats a group. Element i of beat (n, j) belongs to lane i mod 2 and
+chain slot c = 2j + i div 2, which is column q = 4 (i mod 2) + c. Beat (n, 0) therefore
+carries columns 0, 4, 1 and 5, and beat (n, 1) columns 2, 6, 3 and 7.
+
+At ``LANES`` = 4 a group covers head columns 16g to 16g+15 and has 128 beats, four a pair,
+(n, c) for c = 0 .. 3, and element i of beat (n, c) is column q = 4i + c of lane i.
 
 .. list-table::
    :header-rows: 1
@@ -330,16 +335,16 @@ ascending, which is 128 beats a group (64 at ``LANES`` = 2).
      - Element i
      - Lane, chain slot
      - Column q
-   * - 4
-     - (n, c), c = 0 .. 3
-     - 0 .. 3
-     - i, c
-     - 4i + c
    * - 2
      - (n, j), j = 0 .. 1
      - 0 .. 3
      - i mod 2, 2j + i div 2
      - 4 (i mod 2) + 2j + i div 2
+   * - 4
+     - (n, c), c = 0 .. 3
+     - 0 .. 3
+     - i, c
+     - 4i + c
 
 Updated state beats leave each slice in exactly the order in which that slice's input beats
 were accepted, in the same layout.
@@ -395,10 +400,11 @@ Pair beat (n, t):
    * - [127:96]
      - B_{t-1}[n] in the layout of [95:64]. For t = 0 it is the previous step's B.
 
-Column beat (slot s, half h): for i = 0 .. 7, bits [16i+7:16i] hold x[q][0] and bits
-[16i+15:16i+8] hold x[q][1] of column q = 8h + i, each E4M3. Slot 0 holds x_{-1}, the
-previous step's x, and slot s holds x_{s-1}. Token t uses slot t as its previous input and
-slot t+1 as its current input. At ``LANES`` = 2 there is one beat a slot, half 0.
+Column beat (slot s): for i = 0 .. 7, bits [16i+7:16i] hold x[q][0] and bits
+[16i+15:16i+8] hold x[q][1] of column q = i, each E4M3. There is one column beat a token
+slot. Slot 0 holds x_{-1}, the previous step's x, and slot s holds x_{s-1}. Token t uses slot
+t as its previous input and slot t+1 as its current input. At ``LANES`` = 4 a slot has two
+beats, half h = 0 and 1, and the beat of half h holds column q = 8h + i in the same place.
 
 Request beat: for t = 0 .. 3, bits [32t+15:32t] hold beta_t and bits [32t+31:32t+16] hold
 gamma_t, each BF16. The weights of tokens t >= K are ignored.
@@ -409,9 +415,9 @@ Operand beat order
 The sender must keep these rules. They hold for the order of transfers on the cluster's
 operand port.
 
-1. For each tile and group, the request beat comes first, then 2(K+1) column beats in the
-   order slot 0 half 0, slot 0 half 1, slot 1 half 0, and so on to slot K half 1 (K+1
-   beats, half 0 only, at ``LANES`` = 2).
+1. For each tile and group, the request beat comes first, then K+1 column beats in the
+   order slot 0 to slot K. At ``LANES`` = 4 there are 2(K+1) column beats, in the order
+   slot 0 half 0, slot 0 half 1, slot 1 half 0, and so on to slot K half 1.
 2. Pair beats of a group come in the order n = 0 .. 31, and t = 0 .. K-1 within n. A
    group's pair beats all come before the next group's.
 3. A tile's request and column beats of group g+1 come after the first 12 pair beats of
@@ -430,9 +436,9 @@ Output beats
 ~~~~~~~~~~~~
 
 Each tile's outputs leave on its own output port, one FP32 value a beat. For each group they
-come in the order y_t[q] for t = 0 .. K-1, with q = 0 .. 15 inner (q = 0 .. 7 at ``LANES`` =
-2), which is 16K values a group (8K at ``LANES`` = 2). Column q of group g is head column
-16g + q (8g + q at ``LANES`` = 2).
+come in the order y_t[q] for t = 0 .. K-1, with q = 0 .. 7 inner, which is 8K values a group.
+Column q of group g is head column 8g + q. At ``LANES`` = 4, q runs from 0 to 15, a group has
+16K values, and column q of group g is head column 16g + q.
 
 Handshakes
 ----------
@@ -443,6 +449,8 @@ and ready are both 1. No ready depends on the valid of its own port in the same 
 * ``state_in_ready[k]`` is 1 in cycle G+1 exactly when tile k granted in cycle G. The state
   cache may present a beat in any cycle, and the cluster takes it only in a cycle with ready.
   A ready cycle without a beat is lost, and tile k grants the same beat again later.
+  ``state_in_ready[k]`` is never 1 in two successive cycles, because each state beat takes
+  two cycles of the tile's lanes.
 * ``op_ready`` is backed by a two-entry skid buffer, so a beat presented while it is 1 is
   never lost. The sender need not keep ``op_valid`` high until the transfer.
 * ``state_out_valid[k]`` and ``out_valid[k]``, once 1, stay 1 with the same data until the
@@ -456,7 +464,8 @@ Tile handshakes
 
 * ``state_in_grant`` 1 in cycle G means that a beat which the cluster port accepts in cycle
   G+1 will be taken by this tile. The beat arrives at the tile in cycle G+2 with
-  ``state_in_valid`` = 1 and issues. ``state_in_valid`` is 1 only in a cycle G+2 after a
+  ``state_in_valid`` = 1, and its first half issues (the second half a cycle later).
+  ``state_in_valid`` is 1 only in a cycle G+2 after a
   grant in cycle G. The tile has no ready on this port.
 * ``op_room`` 1 in cycle X promises that a beat presented in cycle X+1 is stored, whatever
   its kind. The distributor presents a beat to a tile (``op_valid`` = 1) only in a cycle
@@ -482,8 +491,8 @@ The registers are 32 bits wide at byte addresses on the AXI4-Lite slave. They ar
    * - 0x000
      - ``ID``
      - RO
-     - 0x5353_0408
-     - [31:16] 0x5353, [15:8] ``LANES``, [7:0] tiles (0x5353_0208 at ``LANES`` = 2)
+     - 0x5353_0208
+     - [31:16] 0x5353, [15:8] ``LANES``, [7:0] tiles (0x5353_0408 at ``LANES`` = 4)
    * - 0x004
      - ``CTRL``
      - RW

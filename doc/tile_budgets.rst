@@ -9,8 +9,12 @@ together give a full cycle to each path between a top register and a tile regist
 The figures follow the floorplan of the cluster. The top's registers sit in the west, east and south strips,
 and the farthest tile lies about 450 um from the strip that serves it, counted along the channels and the M6
 band over the nearer tiles. Repeaters for the long wires sit in the channels. The budgets hold while the farthest tile stays
-within that distance, which a tile of about 110 um a side gives. The planning figures at the slow corner,
-with the 5% derate, are:
+within that distance. At ``LANES`` = 2 the tile is 118.80 um a side (run tile-place) and the far column of tiles starts
+about 390 um east of the west strip (run cluster-place-2), so the operand bus reaches the middle of the far tile's west
+edge in about 450 um.
+At ``LANES`` = 4 the tile was 158.76 um a side (run tile-lanes4-place), the far column started about 520 um from the
+west strip, and the cluster failed setup by 563 ps (run cluster-lanes4-place), mostly on these long wires and on the
+scan ports. The planning figures at the slow corner, with the 5% derate, are:
 
 =====================================  ================
 Item                                   Value
@@ -86,5 +90,8 @@ and the skew. Hold budgets are 0 ps throughout.
      - a fifth of the scan period, 2000 ps
 
 In functional mode ``scan_en`` and ``test_mode`` are held low, and in scan shift both are held high, so
-neither has a budget. Inside the tile each input budget leaves at least 413 ps to the first register, and
+neither has a budget. The sign-off modes keep the budgets above. The flow's own constraints time the scan paths at the
+core clock with ``scan_en`` free, so that they get hold repair, and there the scan ports carry no external delay,
+because the shift mode times them at 10 ns and the whole core clock period goes to the wires that cross the
+cluster. Inside the tile each input budget leaves at least 413 ps to the first register, and
 each output budget at least 463 ps from the last register, after the 25 ps setup uncertainty.
