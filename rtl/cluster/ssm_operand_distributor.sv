@@ -26,21 +26,38 @@ module ssm_operand_distributor
   logic [TILES-1:0]             pending;
   logic                         accept;
   logic                         head_free;
-  logic                         retire;
-  logic [1:0]                   count_next;
+  logic                         occupied;
+  logic [1:0]                   count_held;
+  logic [1:0]                   count_retired;
+  logic                         full_held;
+  logic                         full_retired;
+  logic [TILES-1:0]             pending_next;
 
   // a beat with an empty mask is accepted and dropped
   assign accept = op_valid & op_ready & (|op_dest);
 
-  // The head retires once every tile still pending has room this cycle. Only the pointers,
-  // the count and the pending mask depend on the rooms, so the long wires from the tiles
-  // see no wide enable.
+  // The head retires once every tile still pending has room this cycle. The rooms come over
+  // the longest wires of the cluster, so every register that depends on them selects between
+  // two values prepared without them, and head_free drives only the selects.
   assign head_free = ~|(pending & ~tile_room);
-  assign retire = head_free & (count != 2'd0);
-  assign count_next = count + {1'b0, accept} - {1'b0, retire};
+  assign occupied = count != 2'd0;
+  assign count_held = count + {1'b0, accept};
+  assign count_retired = count + {1'b0, accept} - {1'b0, occupied};
+  assign full_held = ready_enable & (count_held != 2'd2);
+  assign full_retired = ready_enable & (count_retired != 2'd2);
 
   always_ff @(posedge clk) begin
-    op_ready <= ready_enable & (count_next != 2'd2);
+    op_ready <= head_free ? full_retired : full_held;
+  end
+
+  // next head from the other entry, or straight from the port
+  always_comb begin
+    if (count == 2'd2)
+      pending_next = entry_dest[~read_pointer];
+    else if (accept)
+      pending_next = op_dest;
+    else
+      pending_next = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -51,26 +68,12 @@ module ssm_operand_distributor
       pending <= '0;
       tile_valid <= '0;
     end else begin
-      count <= count_next;
+      count <= head_free ? count_retired : count_held;
       if (accept) begin
         write_pointer <= ~write_pointer;
       end
-      if (retire) begin
-        read_pointer <= ~read_pointer;
-      end
-
-      // next head from the other entry, or straight from the port
-      if (head_free) begin
-        if (count == 2'd2) begin
-          pending <= entry_dest[~read_pointer];
-        end else if (accept) begin
-          pending <= op_dest;
-        end else begin
-          pending <= '0;
-        end
-      end else begin
-        pending <= pending & ~tile_room;
-      end
+      read_pointer <= head_free ? read_pointer ^ occupied : read_pointer;
+      pending <= head_free ? pending_next : pending & ~tile_room;
 
       tile_valid <= pending & tile_room;
     end
