@@ -55,11 +55,12 @@ set_input_delay {*}$axi -min 0 $axil_inputs
 set_output_delay {*}$axi -max 833 $axil_outputs
 set_output_delay {*}$axi -min 0 $axil_outputs
 
-# resets
-set_input_delay {*}$core -max 416.7 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
-set_input_delay {*}$axi -max 833.3 [get_ports axi_rst_n]
-set_input_delay {*}$axi -min 0 [get_ports axi_rst_n]
+# Resets count from the clock pins, not from the tree's mean arrival, since their only bound below ignores clock
+# latency and the tree's latency would otherwise be counted into the wire.
+set_input_delay -clock clk -max 416.7 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock axi_clk -max 833.3 [get_ports axi_rst_n]
+set_input_delay -clock axi_clk -min 0 [get_ports axi_rst_n]
 
 # The reset ports are asynchronous and reach only the first stage of their synchronizers. Each wire is bounded to one
 # period of its clock, and hold is left out because the synchronizer takes the reset at any phase.
