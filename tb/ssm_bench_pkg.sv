@@ -63,23 +63,41 @@ package ssm_bench_pkg;
     SPECIAL_OVERFLOW,
     SPECIAL_UNDERFLOW,
     SPECIAL_SUBNORMAL,
-    SPECIAL_NAN
+    SPECIAL_NAN,
+    SPECIAL_TIE_SWEEP,
+    SPECIAL_LIMIT_SWEEP,
+    SPECIAL_CANCEL_SWEEP,
+    SPECIAL_RANDOM
   } special_kind_t;
 
   class value_source;
     random_source random;
     data_style_t style;
     special_kind_t kind;
+    int tokens;
+    int tile;
+    int tile_exponent[8];
+    int limit_round;
 
     function new(random_source random, data_style_t style);
       this.random = random;
       this.style = style;
       this.kind = SPECIAL_MIXED;
+      this.limit_round = -1;
     endfunction
 
-    function void new_group();
+    function void new_group(int tokens, special_kind_t requested);
+      this.tokens = tokens;
       if (style == DATA_SPECIAL) begin
-        kind = special_kind_t'(random.range(0, 6));
+        kind = (requested == SPECIAL_RANDOM) ? special_kind_t'(random.range(0, 6)) : requested;
+      end
+      if (kind == SPECIAL_LIMIT_SWEEP) begin
+        limit_round++;
+      end
+      if (kind == SPECIAL_TIE_SWEEP) begin
+        foreach (tile_exponent[k]) begin
+          tile_exponent[k] = random.range(-20, 20);
+        end
       end
     endfunction
 
@@ -148,8 +166,10 @@ package ssm_bench_pkg;
         SPECIAL_SUBNORMAL: begin
           if (random.chance(25)) value = bf16_subnormal();
         end
-        default: begin
+        SPECIAL_NAN: begin
           if (random.range(0, 999) < 3) value = random.chance(50) ? {random.chance(50), 8'hFF, 7'd0} : {random.chance(50), 8'hFF, 7'(random.range(1, 127))};
+        end
+        default: begin
         end
       endcase
       return value;
@@ -211,6 +231,106 @@ package ssm_bench_pkg;
       end
       return value;
     endfunction
+
+    // exponents one bit away from the all-ones and the all-zero codes, walking over the field
+    function logic [15:0] bf16_limit(int index);
+      logic [7:0] exponent;
+      exponent = (index % 16 < 8) ? ~(8'd1 << (index % 8)) : (8'd1 << (index % 8));
+      return {random.chance(50), exponent, 7'(random.range(1, 127))};
+    endfunction
+
+    // one bit away from the NaN code S.1111.111 and from zero
+    function logic [7:0] e4m3_limit();
+      int index;
+      index = random.range(0, 13);
+      return {random.chance(50), (index < 7) ? ~(7'd1 << index) : (7'd1 << (index - 7))};
+    endfunction
+
+    function logic [31:0] limit_complex(int role);
+      logic [15:0] real_part;
+      logic [15:0] imaginary_part;
+      real_part = random.chance(25) ? bf16_limit(random.range(0, 15)) : bf16_value(role);
+      imaginary_part = random.chance(25) ? bf16_limit(random.range(0, 15)) : bf16_value(role);
+      return {imaginary_part, real_part};
+    endfunction
+
+    function logic [31:0] limit_b();
+      logic [31:0] value;
+      for (int i = 0; i < 4; i++) begin
+        value[8 * i +: 8] = random.chance(30) ? e4m3_limit() : e4m3_normal();
+      end
+      return value;
+    endfunction
+
+    // 1, 1/2, 2 and 0 in E4M3, so that input terms are exact powers of two
+    function logic [7:0] e4m3_small_power();
+      logic [7:0] pool[7];
+      pool = '{8'h00, 8'h38, 8'hB8, 8'h30, 8'hB0, 8'h40, 8'hC0};
+      return pool[random.range(0, 6)];
+    endfunction
+
+    // The rounding sweep leaves the state alone until the last token, which adds
+    // beta * xp0 + gamma * x0 with beta one 2^-8 and gamma one 2^-24 of the state's binade.
+    function logic [15:0] weight(int t, logic second);
+      case (kind)
+        SPECIAL_TIE_SWEEP: begin
+          if (t != tokens - 1) return 16'h0000;
+          return {1'b0, 8'(127 + tile_exponent[tile] - (second ? 24 : 8)), 7'd0};
+        end
+        SPECIAL_LIMIT_SWEEP: return bf16_limit(limit_round + tile + 4 * t + (second ? 8 : 0));
+        default: return bf16_value(3);
+      endcase
+    endfunction
+
+    // by chain slot, an FP32 round-up onto a BF16 tie, a BF16 tie, an FP32 tie and random powers
+    function logic [7:0] column_value(int slot, int q, int r);
+      case (kind)
+        SPECIAL_TIE_SWEEP: begin
+          if (r == 1 || slot < tokens - 1) return e4m3_normal();
+          case (q % 4)
+            0: return (slot == tokens) ? 8'hB8 : 8'h38;
+            1: return (slot == tokens) ? 8'h00 : 8'h38;
+            2: return (slot == tokens) ? 8'h38 : 8'h00;
+            default: return e4m3_small_power();
+          endcase
+        end
+        SPECIAL_LIMIT_SWEEP: return random.chance(30) ? e4m3_limit() : e4m3_normal();
+        default: return e4m3_value();
+      endcase
+    endfunction
+
+    // The cancellation sweep has Im C = -Re C and equal parts of h, so the two products of
+    // pairs 1 to 31 cancel and the partial sum is left at a depth set by the state's exponent.
+    function logic [127:0] pair_beat(int n, int t);
+      logic [15:0] scale;
+      case (kind)
+        SPECIAL_TIE_SWEEP: return {32'h0000_3838, 32'h0000_3838, complex_value(2), 32'h0000_3F80};
+        SPECIAL_LIMIT_SWEEP: return {limit_b(), limit_b(), limit_complex(2), limit_complex(1)};
+        SPECIAL_CANCEL_SWEEP: begin
+          scale = {random.chance(50), 8'd127, 7'(random.bits32())};
+          if (n == 0) return {64'd0, 16'h0000, scale, 32'h0000_3F80};
+          return {64'd0, scale ^ 16'h8000, scale, 32'h0000_3F80};
+        end
+        default: return {b_value(), b_value(), complex_value(2), complex_value(1)};
+      endcase
+    endfunction
+
+    function logic [31:0] state_value(int n, int q);
+      logic [15:0] part;
+      case (kind)
+        SPECIAL_TIE_SWEEP: begin
+          part = {random.chance(25), 8'(127 + tile_exponent[tile]), 7'(random.bits32())};
+          return {random.chance(25), 8'(127 + tile_exponent[tile]), 7'(random.bits32()), part};
+        end
+        SPECIAL_LIMIT_SWEEP: return limit_complex(0);
+        SPECIAL_CANCEL_SWEEP: begin
+          if (n == 0) return {random.chance(50), 8'd127, 7'(random.bits32()), random.chance(50), 8'd127, 7'(random.bits32())};
+          part = {random.chance(50), 8'(127 + (n - 1 + 7 * q) % 32), 7'(random.bits32())};
+          return {part, part};
+        end
+        default: return complex_value(0);
+      endcase
+    endfunction
   endclass
 
   // one request of K tokens over one column group, for all tiles
@@ -220,6 +340,7 @@ package ssm_bench_pkg;
     logic [7:0] kind_error_tiles;
     logic [7:0] format_error_tiles;
     logic share_columns;
+    special_kind_t special;
   endclass
 
   class session;
@@ -249,6 +370,7 @@ package ssm_bench_pkg;
       plan.kind_error_tiles = 8'h00;
       plan.format_error_tiles = 8'h00;
       plan.share_columns = 1'b0;
+      plan.special = SPECIAL_RANDOM;
       plans.push_back(plan);
       return plan;
     endfunction
@@ -309,7 +431,7 @@ package ssm_bench_pkg;
       for (int group = 0; group < plans.size(); group++) begin
         plan = plans[group];
         tokens = plan.tokens;
-        values.new_group();
+        values.new_group(tokens, plan.special);
         part_count = plan.pair_parts.size();
         for (int part = 0; part < part_count; part++) begin
           for (int tile = 0; tile < TILE_COUNT; tile++) begin
@@ -322,6 +444,7 @@ package ssm_bench_pkg;
         // operands of this group
         column_beat_count = (tokens + 1) * (lanes / 2);
         for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          values.tile = tile;
           if (plan.share_columns && tile % 2 == 1) begin
             request_beats[tile] = request_beats[tile - 1];
             for (int index = 0; index < column_beat_count; index++) begin
@@ -330,19 +453,19 @@ package ssm_bench_pkg;
             continue;
           end
           for (int t = 0; t < 4; t++) begin
-            request_beats[tile][32 * t +: 16] = values.bf16_value(3);
-            request_beats[tile][32 * t + 16 +: 16] = values.bf16_value(3);
+            request_beats[tile][32 * t +: 16] = values.weight(t, 1'b0);
+            request_beats[tile][32 * t + 16 +: 16] = values.weight(t, 1'b1);
           end
           for (int index = 0; index < column_beat_count; index++) begin
             for (int i = 0; i < 16; i++) begin
-              column_beats[tile][index][8 * i +: 8] = values.e4m3_value();
+              column_beats[tile][index][8 * i +: 8] = values.column_value(index / (lanes / 2), 8 * (index % (lanes / 2)) + i / 2, i % 2);
             end
           end
         end
         for (int part = 0; part < part_count; part++) begin
           for (int n = 0; n < 32; n++) begin
             for (int t = 0; t < tokens; t++) begin
-              pair_data[part][n][t] = {values.b_value(), values.b_value(), values.complex_value(2), values.complex_value(1)};
+              pair_data[part][n][t] = values.pair_beat(n, t);
             end
           end
         end
@@ -350,6 +473,7 @@ package ssm_bench_pkg;
         // expected results
         for (int tile = 0; tile < TILE_COUNT; tile++) begin
           model = new(lanes, tokens);
+          values.tile = tile;
           model.load_request(request_beats[tile]);
           for (int index = 0; index < column_beat_count; index++) begin
             model.load_column(index / (lanes / 2), index % (lanes / 2), column_beats[tile][index]);
@@ -361,7 +485,7 @@ package ssm_bench_pkg;
           end
           for (int beat = 0; beat < beats_per_group(); beat++) begin
             for (int element = 0; element < 4; element++) begin
-              model.state_in[beat][32 * element +: 32] = values.complex_value(0);
+              model.state_in[beat][32 * element +: 32] = values.state_value(model.beat_pair(beat), model.element_column(beat, element));
             end
             state_beats[tile].push_back('{data: model.state_in[beat], tokens: 3'(tokens), group: 16'(group)});
           end

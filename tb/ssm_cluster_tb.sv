@@ -132,6 +132,7 @@ module ssm_cluster_tb;
   int state_ready_percent = 100;
   int out_ready_percent = 100;
   logic [7:0] state_ready_hold_low = 8'h00;
+  logic [7:0] out_ready_hold_low = 8'h00;
   int bready_percent = 100;
   int rready_percent = 100;
 
@@ -151,6 +152,7 @@ module ssm_cluster_tb;
   logic presented[TILES];
   longint last_ready_low[TILES];
   int last_group[TILES];
+  int accepted_in_group[TILES];
   int group_base = 0;
   int group_tokens[MAX_GROUPS];
   longint first_accept[TILES][MAX_GROUPS];
@@ -269,7 +271,9 @@ module ssm_cluster_tb;
       flush_traffic();
       core_flush_pending = 1'b0;
     end
-    if (in_core_reset_window(2, 1)) begin
+    // The third synchronizer stage lets the logic run from the fourth edge that samples the port
+    // high, and the readies stay low until then.
+    if (in_core_reset_window(2, 2)) begin
       if (state_in_ready !== 8'h00 || op_ready !== 1'b0) begin
         report_error($sformatf("ready high in core reset: state_in_ready %b op_ready %b", state_in_ready, op_ready));
       end
@@ -287,7 +291,7 @@ module ssm_cluster_tb;
         state_in_data[128 * k +: 128] = state_queue[k][0].data;
       end
       state_out_ready[k] = !state_ready_hold_low[k] && random.chance(state_ready_percent);
-      out_ready[k] = random.chance(out_ready_percent);
+      out_ready[k] = !out_ready_hold_low[k] && random.chance(out_ready_percent);
     end
     if (!op_valid && operand_queue.size() > 0 && random.chance(op_valid_percent)) begin
       op_valid = 1'b1;
@@ -301,8 +305,10 @@ module ssm_cluster_tb;
       if (state_in_valid[k] && state_in_ready[k]) begin
         beat = state_queue[k].pop_front();
         in_flight[k].push_back('{accepted: cycle, tokens: int'(beat.tokens)});
+        accepted_in_group[k]++;
         if (int'(beat.group) != last_group[k]) begin
           last_group[k] = int'(beat.group);
+          accepted_in_group[k] = 1;
           first_accept[k][beat.group] = cycle;
           first_accept_time[k][beat.group] = $realtime;
         end
@@ -456,6 +462,7 @@ module ssm_cluster_tb;
     logic [1:0] response;
     logic [31:0] data;
     longint accepted;
+    longint presented;
     longint responded;
   } axi_result_t;
 
@@ -469,9 +476,11 @@ module ssm_cluster_tb;
   int address_wait;
   int data_wait;
   longint write_accepted;
+  longint write_presented;
   logic read_busy = 1'b0;
   logic read_address_done;
   longint read_accepted;
+  longint read_presented;
   int axi_aborted = 0;
   int axi_wait = 0;
 
@@ -500,7 +509,7 @@ module ssm_cluster_tb;
     end
 
     // reset checks
-    if (in_axi_reset_window(2, 1)) begin
+    if (in_axi_reset_window(2, 2)) begin
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0) begin
         report_error($sformatf("AXI ready high in reset: aw %b w %b ar %b", axil_awready, axil_wready, axil_arready));
       end
@@ -555,6 +564,7 @@ module ssm_cluster_tb;
     if (!write_busy && write_commands.size() > 0 && axi_rst_n && axi_reset_cycles_left == 0) begin
       command = write_commands.pop_front();
       write_busy = 1'b1;
+      write_presented = -1;
       address_done = 1'b0;
       data_done = 1'b0;
       address_wait = command.address_delay;
@@ -576,6 +586,7 @@ module ssm_cluster_tb;
     if (!read_busy && read_commands.size() > 0 && axi_rst_n && axi_reset_cycles_left == 0) begin
       axil_araddr = read_commands.pop_front();
       read_busy = 1'b1;
+      read_presented = -1;
       read_address_done = 1'b0;
       axil_arvalid = 1'b1;
     end
@@ -598,10 +609,14 @@ module ssm_cluster_tb;
         if (!in_axi_reset_window(0, 0) || in_axi_reset_window(3, 2)) begin
           report_error("write response with no write outstanding");
         end
-      end else if (axil_bready) begin
+      end else begin
+        if (write_presented < 0) write_presented = cycle;
+      end
+      if (write_busy && write_presented >= 0 && axil_bready) begin
         result.response = axil_bresp;
         result.data = 32'd0;
         result.accepted = write_accepted;
+        result.presented = write_presented;
         result.responded = cycle;
         write_results.push_back(result);
         write_busy = 1'b0;
@@ -617,10 +632,14 @@ module ssm_cluster_tb;
         if (!in_axi_reset_window(0, 0) || in_axi_reset_window(3, 2)) begin
           report_error("read response with no read outstanding");
         end
-      end else if (axil_rready) begin
+      end else begin
+        if (read_presented < 0) read_presented = cycle;
+      end
+      if (read_busy && read_presented >= 0 && axil_rready) begin
         result.response = axil_rresp;
         result.data = axil_rdata;
         result.accepted = read_accepted;
+        result.presented = read_presented;
         result.responded = cycle;
         read_results.push_back(result);
         read_busy = 1'b0;
@@ -657,7 +676,7 @@ module ssm_cluster_tb;
 
   task automatic axi_write_result(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected_response, output axi_result_t result, input int address_delay = 0, input int data_delay = 0);
     int aborted;
-    result = '{response: 2'bxx, data: 32'd0, accepted: 0, responded: 0};
+    result = '{response: 2'bxx, data: 32'd0, accepted: 0, presented: 0, responded: 0};
     aborted = axi_aborted;
     write_commands.push_back('{address: address, data: data, strobe: strobe, address_delay: address_delay, data_delay: data_delay});
     while (write_results.size() == 0 && axi_aborted == aborted) wait_cycles(1);
@@ -674,7 +693,7 @@ module ssm_cluster_tb;
     int aborted;
     aborted = axi_aborted;
     read_commands.push_back(address);
-    result = '{response: 2'bxx, data: 32'hxxxx_xxxx, accepted: 0, responded: 0};
+    result = '{response: 2'bxx, data: 32'hxxxx_xxxx, accepted: 0, presented: 0, responded: 0};
     while (read_results.size() == 0 && axi_aborted == aborted) wait_cycles(1);
     if (read_results.size() > 0) begin
       result = read_results.pop_front();
@@ -920,12 +939,28 @@ module ssm_cluster_tb;
   task automatic run_special();
     int tokens[$];
     session traffic;
+    group_plan plan;
     int state_classes[4];
     int output_classes[4];
     logic [15:0] half;
     logic [31:0] word;
     for (int g = 0; g < 10; g++) tokens.push_back(random.range(1, 4));
-    traffic = built_session(DATA_SPECIAL, tokens);
+    traffic = new_session(DATA_SPECIAL, tokens);
+
+    // rounding ties, exponents next to the special codes in every field, output cancellation
+    for (int g = 0; g < 2; g++) begin
+      plan = traffic.add_group(random.range(1, 4));
+      plan.special = SPECIAL_TIE_SWEEP;
+    end
+    for (int g = 0; g < 16; g++) begin
+      plan = traffic.add_group(1);
+      plan.special = SPECIAL_LIMIT_SWEEP;
+    end
+    for (int g = 0; g < 2; g++) begin
+      plan = traffic.add_group(random.range(1, 4));
+      plan.special = SPECIAL_CANCEL_SWEEP;
+    end
+    traffic.build();
 
     // classes of the expected results: NaN, infinity, zero, negative zero
     state_classes = '{0, 0, 0, 0};
@@ -973,11 +1008,64 @@ module ssm_cluster_tb;
     end
   endtask
 
-  // random valid and ready everywhere, pair streams split between tiles, one tile held
+  function automatic void shuffle_tiles(ref int order[TILES]);
+    int other;
+    int swap;
+    for (int k = 0; k < TILES; k++) order[k] = k;
+    for (int k = TILES - 1; k > 0; k--) begin
+      other = random.range(0, k);
+      swap = order[k];
+      order[k] = order[other];
+      order[other] = swap;
+    end
+  endfunction
+
+  // one long hold for the latency check, then short ones on every other tile
+  task automatic hold_state_outputs(int order[TILES]);
+    int length;
+    wait_cycles(300);
+    for (int i = 0; i < TILES && !finished; i++) begin
+      length = (i == 0) ? 1500 : random.range(20, 300);
+      state_ready_hold_low = 8'(1 << order[i]);
+      $display("holding state_out_ready of tile %0d low for %0d cycles", order[i], length);
+      wait_cycles(length);
+      state_ready_hold_low = 8'h00;
+      wait_cycles(random.range(20, 200));
+    end
+  endtask
+
+  // Outputs of the previous group stay in the collection, so pair 31 of this group must wait
+  // for the release. The hold ends once pair 30 has been accepted and pair 31 could follow.
+  task automatic hold_token_outputs(logic [7:0] tiles, int group);
+    logic waiting;
+    waiting = 1'b1;
+    while (waiting && !finished && traffic_pending()) begin
+      waiting = 1'b0;
+      for (int k = 0; k < TILES; k++) begin
+        if (tiles[k] && last_group[k] < group) waiting = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    out_ready_hold_low = tiles;
+    $display("holding out_ready of tiles %b low across the start of group %0d", tiles, group);
+    waiting = 1'b1;
+    while (waiting && !finished && traffic_pending()) begin
+      waiting = 1'b0;
+      for (int k = 0; k < TILES; k++) begin
+        if (tiles[k] && last_group[k] == group && accepted_in_group[k] < BEATS_PER_GROUP - BEATS_PER_GROUP / 32) waiting = 1'b1;
+      end
+      wait_cycles(1);
+    end
+    wait_cycles(64);
+    out_ready_hold_low = 8'h00;
+  endtask
+
+  // random valid and ready everywhere, pair streams split between tiles, every tile held in turn
   task automatic run_stalls();
     session traffic;
     group_plan plan;
-    int held;
+    int order[TILES];
+    int first_group;
     logic [7:0] mask;
     state_valid_percent = 60;
     op_valid_percent = 70;
@@ -986,8 +1074,8 @@ module ssm_cluster_tb;
     bready_percent = 50;
     rready_percent = 50;
     traffic = new(LANES, random, DATA_WORKLOAD);
-    for (int g = 0; g < 9; g++) begin
-      plan = traffic.add_group(random.range(1, 4));
+    for (int g = 0; g < 10; g++) begin
+      plan = traffic.add_group((g >= 1 && g <= 5) ? 4 : random.range(1, 4));
       if (random.chance(40)) begin
         mask = 8'(random.bits32());
         if (mask != 8'h00 && mask != 8'hFF) begin
@@ -997,19 +1085,35 @@ module ssm_cluster_tb;
       plan.share_columns = random.chance(40);
     end
     traffic.build();
+    first_group = group_base;
     load_session(traffic);
-    held = random.range(0, TILES - 1);
+    shuffle_tiles(order);
     fork
       background_reads(40);
+      hold_state_outputs(order);
       begin
-        wait_cycles(600);
-        state_ready_hold_low = 8'(1 << held);
-        $display("holding state_out_ready of tile %0d low", held);
-        wait_cycles(2500);
-        state_ready_hold_low = 8'h00;
+        shuffle_tiles(order);
+        for (int i = 0; i < TILES / 2; i++) begin
+          hold_token_outputs(8'((1 << order[2 * i]) | (1 << order[2 * i + 1])), first_group + 2 + i);
+        end
       end
     join
     wait_idle();
+  endtask
+
+  // A clear acts at the clk edge after the axi_clk edge at which its bvalid rises, and a read
+  // returns the count of the last clk cycle before the edge at which its rvalid rises.
+  task automatic check_cycle_count(axi_result_t result, longint clear_edges[$]);
+    longint last_clear;
+    longint expected;
+    last_clear = -1;
+    foreach (clear_edges[i]) begin
+      if (clear_edges[i] <= result.presented - 1) last_clear = clear_edges[i];
+    end
+    expected = result.presented - 1 - last_clear;
+    if (result.response !== OKAY || result.data !== 32'(expected)) begin
+      report_error($sformatf("CYCLE_COUNT %0d read at the edge of cycle %0d, expected %0d after the clear at the edge of cycle %0d", result.data, result.presented, expected, last_clear));
+    end
   endtask
 
   // registers, strobes, responses, collisions and error flags
@@ -1022,6 +1126,7 @@ module ssm_cluster_tb;
     group_plan plan;
     logic [31:0] value;
     logic [31:0] second;
+    longint clear_edges[$];
     longint count_before;
     longint count_after;
     int tokens[$];
@@ -1113,6 +1218,26 @@ module ssm_cluster_tb;
     axi_write(ADDRESS_COUNT_CLEAR, 32'h0000_0001, 4'h1, OKAY);
     axi_check(ADDRESS_BEAT_COUNT, 32'h0000_0000);
     axi_check(ADDRESS_CYCLE_COUNT, 32'h0000_0000);
+
+    // exact cycle of each clear while counting, read at once and a few cycles later
+    axi_write(ADDRESS_CTRL, 32'h0000_0001, 4'hF, OKAY);
+    axi_write_result(ADDRESS_COUNT_CLEAR, 32'h0000_0001, 4'h1, OKAY, clear_result);
+    clear_edges = '{clear_result.presented + 1};
+    for (int i = 0; i < 12; i++) begin
+      wait_axi_cycles(i % 3);
+      write_commands.push_back('{address: ADDRESS_COUNT_CLEAR, data: 32'h1, strobe: 4'h1, address_delay: i % 2, data_delay: (i / 2) % 3});
+      read_commands.push_back(ADDRESS_CYCLE_COUNT);
+      while (write_results.size() == 0 || read_results.size() == 0) wait_cycles(1);
+      clear_edges.push_back(write_results.pop_front().presented + 1);
+      wait_axi_cycles(i % 4);
+      read_commands.push_back(ADDRESS_CYCLE_COUNT);
+      while (read_results.size() < 2) wait_cycles(1);
+      while (read_results.size() > 0) begin
+        read_result = read_results.pop_front();
+        check_cycle_count(read_result, clear_edges);
+      end
+    end
+    axi_write(ADDRESS_CTRL, 32'h0000_0002, 4'hF, OKAY);
 
     // read and write of CTRL in one cycle: the read returns the old value
     for (int i = 0; i < 4; i++) begin
