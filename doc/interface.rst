@@ -619,6 +619,8 @@ Resets. The resets may be asserted and released in any order.
    * - both
      - each of the above
    * - release
-     - a port's ready rises at most five cycles of its clock after its reset input is first
-       sampled high. An access presented in the first cycle after the release waits for
-       that ready and is then served normally.
+     - Counting the rising edges of the port's own clock, a ready falls at the third edge
+       that samples its reset input low, and the logic behind it is cleared at the fourth.
+       After the release, the ready rises at the fourth edge that samples the input high,
+       and stays 0 before it. An access presented in the first cycle after the release waits
+       for that ready and is then served normally.
