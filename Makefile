@@ -34,7 +34,7 @@ BLACKBOX_FILES_ssm_tile :=
 BLACKBOX_FILES_ssm_cluster := $(RTL_DIR)/tile/ssm_tile.sv
 
 STEP_DIR := flow/steps
-LIBRARY_FILES := $(sort $(wildcard flow/lib/*.tcl)) $(STEP_DIR)/common.tcl
+LIBRARY_FILES := $(sort $(wildcard flow/lib/*.tcl)) $(STEP_DIR)/common.tcl $(LAYOUT_TOOL_FILES)
 
 digest = $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(2)'; } | sha256sum | cut -c1-16)
 run_logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
@@ -54,6 +54,7 @@ $(1)_CTS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/cts.tcl $$($(1)_SETU
 $(1)_ROUTE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/route.tcl $$($(1)_SETUP),$$($(1)_CTS_KEY))
 $(1)_ECO_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/eco.tcl $$($(1)_SETUP) flow/$(1)/eco.tcl,$$($(1)_ROUTE_KEY))
 $(1)_VIEWS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/abstract.tcl $(STEP_DIR)/timing_view.tcl $$($(1)_SETUP),$$($(1)_$(VIEW_STAGE)_KEY))
+$(1)_GDS_KEY := $$(call digest,$(KIT_GDS),$$($(1)_$(FINAL_STAGE)_KEY) $$(if $$(BLACKBOXES_$(1)),$$(ssm_tile_GDS_KEY)))
 
 $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY):
 	@test -f $$($(1)_SDC) || { echo "no constraints for $(1): $$($(1)_SDC)"; exit 1; }
@@ -105,6 +106,22 @@ $$($(1)_OUT)/views/done.$$($(1)_VIEWS_KEY): | $$($(1)_OUT)/$(call lower,$(VIEW_S
 	done
 	touch $$@
 
+# the final files of the level, and its layout streamed with the kit's cells and, at the top, the tile's layout
+$$($(1)_OUT)/gds/done.$$($(1)_GDS_KEY): | $$($(1)_OUT)/$(call lower,$(FINAL_STAGE))/done.$$($(1)_$(FINAL_STAGE)_KEY) $$(if $$(BLACKBOXES_$(1)),gds-ssm_tile)
+	rm -rf $$($(1)_OUT)/gds $$($(1)_OUT)/final.*
+	mkdir -p $$($(1)_OUT)/gds
+	for suffix in odb def v sdc spef; do \
+	  cp $$($(1)_OUT)/$(call lower,$(FINAL_STAGE))/$(call lower,$(FINAL_STAGE)).$$$$suffix $$($(1)_OUT)/final.$$$$suffix; \
+	done
+	$$(call run_logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$($(1)_OUT)/gds/layout.lyt --reference-dir $$($(1)_OUT) \
+	  --lef-files $(KIT_LEFS) $$(if $$(BLACKBOXES_$(1)),$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef),$$($(1)_OUT)/gds/tech.log)
+	$$(call run_logged,klayout -zz -rd design_name=$(1) -rd in_def=$$($(1)_OUT)/final.def \
+	  -rd in_files="$(KIT_GDS) $$(if $$(BLACKBOXES_$(1)),$(BUILD_DIR)/ssm_tile/final.gds)" -rd seal_file="" \
+	  -rd out_file=$$($(1)_OUT)/final.gds -rd tech_file=$$($(1)_OUT)/gds/layout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py,$$($(1)_OUT)/gds/merge.log)
+	touch $$@
+
 synth-$(1): $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY)
 floorplan-$(1): $$($(1)_OUT)/floorplan/done.$$($(1)_FLOORPLAN_KEY)
 place-$(1): $$($(1)_OUT)/place/done.$$($(1)_PLACE_KEY)
@@ -112,6 +129,7 @@ cts-$(1): $$($(1)_OUT)/cts/done.$$($(1)_CTS_KEY)
 route-$(1): $$($(1)_OUT)/route/done.$$($(1)_ROUTE_KEY)
 eco-$(1): $$($(1)_OUT)/eco/done.$$($(1)_ECO_KEY)
 views-$(1): $$($(1)_OUT)/views/done.$$($(1)_VIEWS_KEY)
+gds-$(1): $$($(1)_OUT)/gds/done.$$($(1)_GDS_KEY)
 
 check-$(1): $(1)-$(CI_STAGE)
 	$$(call run_logged,$$($(1)_ENV) STAGE=$(call lower,$(CI_STAGE)) PENDING=signoff/pending $$(LAYOUT) $(STEP_DIR)/check.tcl,$$($(1)_OUT)/check.log)
@@ -119,9 +137,13 @@ endef
 
 lower = $(subst PLACE,place,$(subst ROUTE,route,$(subst CTS,cts,$(subst ECO,eco,$(1)))))
 
-# the tile's views come from its database after the clock tree, and CI runs each level as far as the flow goes
-VIEW_STAGE ?= CTS
-CI_STAGE ?= place
+# the tile's views come from its last database, and CI runs each level through routing and its ECO
+VIEW_STAGE ?= ECO
+FINAL_STAGE ?= ECO
+CI_STAGE ?= eco
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+KIT_GDS := $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PYTHON_EXE ?= python3
 
 $(foreach level,ssm_tile ssm_cluster,$(eval $(call level_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(level)-place: place-$(level)))
@@ -129,7 +151,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-cts: cts-$(level)))
 $(foreach level,$(LEVELS),$(eval $(level)-route: route-$(level)))
 $(foreach level,$(LEVELS),$(eval $(level)-eco: eco-$(level)))
 
-synth floorplan place cts route eco: %: $(foreach level,$(LEVEL),%-$(level))
+synth floorplan place cts route eco gds: %: $(foreach level,$(LEVEL),%-$(level))
 
 views: views-ssm_tile
 
@@ -142,6 +164,21 @@ check-floorplan-%: place-%
 	DEF=$(BUILD_DIR)/$*/place/place.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
+# scan flush and four-state reset check on the final netlists
+GATE_NETLISTS = --tile-netlist $(BUILD_DIR)/ssm_tile/final.v --cluster-netlist $(BUILD_DIR)/ssm_cluster/final.v
+
+scan-flush-%: gds-%
+	$(PYTHON_EXE) scripts/scan_flush.py $* $(GATE_NETLISTS)
+
+reset-xcheck-%: gds-%
+	$(PYTHON_EXE) scripts/reset_xcheck.py $* $(GATE_NETLISTS)
+
+gate-rejects: gds-ssm_cluster
+	TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v scripts/scan_flush_rejects.sh
+	TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v scripts/reset_xcheck_rejects.sh
+
+gate-checks: $(foreach level,$(LEVELS),scan-flush-$(level) reset-xcheck-$(level)) gate-rejects
+
 # the test command: function, flow, early sign-off, floorplan and equivalence
 ci:
 	scripts/ci.sh
@@ -149,5 +186,5 @@ ci:
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
-.PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean \
-  $(foreach stage,synth floorplan place cts route eco views check,$(foreach level,$(LEVELS),$(stage)-$(level)))
+.PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects \
+  $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))

@@ -27,9 +27,9 @@ step() {
 
 # function at both levels
 step tile-function signoff run signoff/ssm_tile.toml --only lock,design,bench --out "$log_dir/tile-function"
-step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,bench,mutants --out "$log_dir/cluster-function"
+step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,bench,coverage,mutants --out "$log_dir/cluster-function"
 
-# the flow at full size as far as it goes, with its own checks
+# the flow at full size through routing, with its own checks
 step flow make flow-ci
 
 # constraints and taps on the placed layouts
@@ -40,6 +40,9 @@ step cluster-early signoff run signoff/ssm_cluster.toml --early build/ssm_cluste
 step floorplan-tile make check-floorplan-ssm_tile
 step floorplan-cluster make check-floorplan-ssm_cluster
 step floorplan-rejects tests/check_floorplan_rejects.sh
+
+# scan flush and four-state reset check on the final netlists, and their bad cases
+step gate-checks make gate-checks
 
 # last netlist of the flow against the RTL
 step equivalence make equiv

@@ -11,7 +11,7 @@ tile = "build/ssm_tile"
 
 [files]
 synth = "$build/synth/netlist.v"
-def = "$build/route/route.def"
+def = "$build/final.def"
 gds = "$build/final.gds"
 
 [[mode]]

@@ -7,7 +7,7 @@ build = "build/ssm_tile"
 
 [files]
 synth = "$build/synth/netlist.v"
-def = "$build/route/route.def"
+def = "$build/final.def"
 gds = "$build/final.gds"
 
 [[mode]]

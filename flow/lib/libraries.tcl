@@ -42,6 +42,10 @@ proc set_layer_parasitics {} {
 proc open_stage {stage} {
   read_libraries
   read_db $::env(RESULTS_DIR)/$stage/$stage.odb
+  set ::clock_tree_options {}
+  if {[info exists ::env(LAYOUT_SETTINGS)]} {
+    source $::env(LAYOUT_SETTINGS)
+  }
   read_sdc $::env(SDC_FILE)
   set_layer_parasitics
   set_thread_count $::env(NUM_CORES)

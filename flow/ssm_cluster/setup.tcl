@@ -1,5 +1,5 @@
-set threshold_flavors {LVT RVT}
-set threshold_tags {L R}
+set threshold_flavors {LVT RVT SLVT}
+set threshold_tags {L R SL}
 set macro_lefs [list $::env(TILE_VIEWS)/ssm_tile.lef]
 set macro_libs [dict create \
   slow [list $::env(TILE_VIEWS)/ssm_tile.slow.lib] \
@@ -44,7 +44,7 @@ set bump_pitch 40.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR*}
 set max_fanout 24
 set filler_cells {}
-foreach tag {R L} {
+foreach tag $threshold_tags {
   lappend filler_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
     DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
 }

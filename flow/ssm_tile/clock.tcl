@@ -1,7 +1,7 @@
 # one tree from the south clock pin through the four lane clock gates, balanced in levels across the gates
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -balance_levels
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 50 -balance_levels {*}$::clock_tree_options
 repair_clock_nets
 detailed_placement
 

@@ -106,6 +106,23 @@ foreach {kind slack} $checked {
   }
 }
 
+# the router's own violations, once the design is routed
+if {$stage == "route" || $stage == "eco"} {
+  set report $::env(RESULTS_DIR)/$stage/drc.rpt
+  if {![file exists $report]} {
+    lappend failures "no router violation report $report"
+  } else {
+    set channel [open $report]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    set key "$::env(DESIGN_NAME)_flow_drc"
+    if {$violations > 0 && [lsearch -exact $pending $key] < 0} {
+      lappend failures "$violations router violations, not listed as $key"
+    }
+    puts "check: $stage router violations $violations"
+  }
+}
+
 puts "check: $stage setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 foreach failure $failures {
   puts "check: FAIL $failure"

@@ -6,6 +6,9 @@ set_dont_use $dont_use_cells
 
 source $flow_dir/$::env(DESIGN_NAME)/clock.tcl
 
+# the clock gates keep the size that the tree was balanced with
+set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
+
 # port budgets count from the mean arrival at the registers once the tree exists, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

@@ -7,10 +7,49 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 
+# where every cell stands before the edits, so that only the nets of moved, resized or new cells are routed again
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
 source $flow_dir/$::env(DESIGN_NAME)/eco.tcl
+
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net != "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed_nets] nets routed again"
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(RESULTS_DIR)/eco/drc.rpt
+# the specification allows SLVT on at most 25% of the cells at each level
+limit_slvt_share 24.0 10.0
+
+filler_placement $filler_cells
+global_connect
+check_placement
 
 save_stage eco
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/eco/eco.spef
+read_spef $::env(RESULTS_DIR)/eco/eco.spef
 report_utilization eco
 report_clock_slack eco

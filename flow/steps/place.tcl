@@ -7,6 +7,30 @@ set_dont_use $dont_use_cells
 # first placement, then chains stitched by location and placed again
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source $flow_dir/$::env(DESIGN_NAME)/scan.tcl
+
+# each port drives or loads one buffer of its own, the scan ports too
+buffer_ports -inputs -outputs
+
+# inputs that the logic never reads keep no buffer, which would end in an unconstrained pin
+set input_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] == "INPUT" && [$port getNet] != "NULL"} {
+    foreach load [[$port getNet] getITerms] {
+      lappend input_buffers [$load getInst]
+    }
+  }
+}
+foreach buffer $input_buffers {
+  set output [$buffer findITerm Y]
+  if {$output == "NULL"} {
+    continue
+  }
+  if {[$output getNet] == "NULL"} {
+    odb::dbInst_destroy $buffer
+  } else {
+    remove_unloaded_drivers [$output getNet]
+  }
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1 -incremental
 
 estimate_parasitics -placement

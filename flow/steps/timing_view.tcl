@@ -23,6 +23,11 @@ if {$::env(STAGE) != "place"} {
   set_propagated_clock [all_clocks]
 }
 set_layer_parasitics
-estimate_parasitics -placement
+set parasitics $::env(RESULTS_DIR)/$::env(STAGE)/$::env(STAGE).spef
+if {[file exists $parasitics]} {
+  read_spef $parasitics
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) $::env(RESULTS_DIR)/views/$::env(DESIGN_NAME).$::env(CORNER).lib
