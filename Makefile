@@ -183,8 +183,12 @@ gate-checks: $(foreach level,$(LEVELS),scan-flush-$(level) reset-xcheck-$(level)
 ci:
 	scripts/ci.sh
 
+# the layout tool's command line, for scripts that run one flow step alone
+print-layout:
+	@echo $(LAYOUT)
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
-.PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects \
+.PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))

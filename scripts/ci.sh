@@ -31,6 +31,7 @@ step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,be
 
 # the flow at full size through routing, with its own checks
 step flow make flow-ci
+step flow-rejects tests/check_flow_rejects.sh
 
 # constraints and taps on the placed layouts
 step tile-early signoff run signoff/ssm_tile.toml --early build/ssm_tile/place/place.def --out "$log_dir/tile-early"

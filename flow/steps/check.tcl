@@ -45,9 +45,38 @@ if {$stage == "route" || $stage == "eco"} {
   estimate_parasitics -placement
 }
 
-# endpoints without a clock or a path constraint, which check_setup reports by returning 0
-if {![check_setup -unconstrained_endpoints -no_clock]} {
-  lappend failures "unconstrained endpoints or unclocked registers, see the warnings above"
+# Endpoints without a clock or a path constraint. An input port that no logic reads (the unused
+# AXI address and data bits) is counted too once port delays follow the tree, and is passed.
+with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock }
+puts $setup_report
+set unread_inputs {}
+foreach port [all_inputs] {
+  set net [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$net != "NULL" && ([$net getNet] == "NULL" || [llength [[$net getNet] getITerms]] == 0)} {
+    lappend unread_inputs [get_full_name $port]
+  }
+}
+set listing none
+foreach line [split $setup_report \n] {
+  if {[string trim $line] == ""} {
+    continue
+  }
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    set listing endpoints
+  } elseif {[regexp {^\s+(\S+)$} $line -> name] && $listing != "none"} {
+    if {$listing == "endpoints" && [lsearch -exact $unread_inputs $name] < 0} {
+      lappend failures "unconstrained endpoint $name"
+    }
+  } elseif {[regexp {^Warning: } $line]} {
+    lappend failures "check_setup: $line"
+    set listing other
+  } else {
+    lappend failures "check_setup, not understood: $line"
+    set listing none
+  }
+}
+if {[llength $unread_inputs] > 0} {
+  puts "check: [llength $unread_inputs] input ports read by nothing"
 }
 
 # supply pins of every cell and block on their nets
@@ -124,8 +153,11 @@ if {$stage == "route" || $stage == "eco"} {
 }
 
 puts "check: $stage setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-foreach failure $failures {
+foreach failure [lrange $failures 0 19] {
   puts "check: FAIL $failure"
+}
+if {[llength $failures] > 20} {
+  puts "check: FAIL and [expr {[llength $failures] - 20}] more"
 }
 if {[llength $failures] > 0} {
   exit 1
