@@ -183,6 +183,42 @@ gate-checks: $(foreach level,$(LEVELS),scan-flush-$(level) reset-xcheck-$(level)
 ci:
 	scripts/ci.sh
 
+# clock trees, SLVT share and flat timing on the final layouts, each corner and mode in a session of its own
+CHECK_DIR := $(BUILD_DIR)/checks
+FINAL_TILE := TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v TILE_SPEF=$(BUILD_DIR)/ssm_tile/final.spef
+FINAL_CLUSTER := CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v CLUSTER_SPEF=$(BUILD_DIR)/ssm_cluster/final.spef
+
+clock-trees: gds-ssm_cluster
+	DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) scripts/timing_sessions.sh openroad scripts/clock_trees.tcl $(CHECK_DIR)/clock_trees
+
+slvt-share-%: gds-%
+	DESIGN=$(BUILD_DIR)/$*/final.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/slvt_share.tcl
+
+tile-timing: gds-ssm_tile
+	$(FINAL_TILE) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/tile_timing
+
+flat-timing: gds-ssm_cluster
+	$(FINAL_TILE) $(FINAL_CLUSTER) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/flat_timing
+
+timing-rejects: gds-ssm_cluster
+	BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tests/check_timing_scripts_reject.sh
+
+own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects
+
+# every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
+signoff: $(foreach level,$(LEVELS),gds-$(level))
+	status=0; \
+	signoff run signoff/ssm_tile.toml --out $(BUILD_DIR)/signoff/ssm_tile || status=1; \
+	signoff run signoff/ssm_cluster.toml --out $(BUILD_DIR)/signoff/ssm_cluster || status=1; \
+	for target in gate-checks own-checks tile-timing flat-timing check-floorplan-ssm_tile check-floorplan-ssm_cluster; do \
+	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # the layout tool's command line, for scripts that run one flow step alone
 print-layout:
 	@echo $(LAYOUT)
@@ -191,4 +227,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
 .PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
+  clock-trees tile-timing flat-timing timing-rejects own-checks signoff \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))

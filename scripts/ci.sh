@@ -45,6 +45,9 @@ step floorplan-rejects tests/check_floorplan_rejects.sh
 # scan flush and four-state reset check on the final netlists, and their bad cases
 step gate-checks make gate-checks
 
+# clock trees and SLVT share on the final layouts, and the bad cases of those and of flat timing
+step own-checks make own-checks
+
 # last netlist of the flow against the RTL
 step equivalence make equiv
 step equivalence-rejects make equiv-selftest
