@@ -67,6 +67,8 @@ package ssm_bench_pkg;
     SPECIAL_TIE_SWEEP,
     SPECIAL_LIMIT_SWEEP,
     SPECIAL_CANCEL_SWEEP,
+    SPECIAL_SIGN_SWEEP,
+    SPECIAL_LEADING_SWEEP,
     SPECIAL_RANDOM
   } special_kind_t;
 
@@ -77,13 +79,16 @@ package ssm_bench_pkg;
     int tokens;
     int tile;
     int tile_exponent[8];
+    logic [15:0] tile_magnitude[8];
     int limit_round;
+    logic limit_zero_fraction;
 
     function new(random_source random, data_style_t style);
       this.random = random;
       this.style = style;
       this.kind = SPECIAL_MIXED;
       this.limit_round = -1;
+      this.limit_zero_fraction = 1'b0;
     endfunction
 
     function void new_group(int tokens, special_kind_t requested);
@@ -93,6 +98,12 @@ package ssm_bench_pkg;
       end
       if (kind == SPECIAL_LIMIT_SWEEP) begin
         limit_round++;
+        limit_zero_fraction = limit_round % 32 >= 16;
+      end
+      if (kind == SPECIAL_SIGN_SWEEP) begin
+        foreach (tile_magnitude[k]) begin
+          tile_magnitude[k] = {1'b0, 8'(random.range(120, 134)), 7'(random.bits32())};
+        end
       end
       if (kind == SPECIAL_TIE_SWEEP) begin
         foreach (tile_exponent[k]) begin
@@ -232,11 +243,14 @@ package ssm_bench_pkg;
       return value;
     endfunction
 
-    // exponents one bit away from the all-ones and the all-zero codes, walking over the field
+    // Exponents one bit away from the all-ones and the all-zero codes, walking over the field.
+    // The second pass has zero fractions, where a wrong infinity would show.
     function logic [15:0] bf16_limit(int index);
       logic [7:0] exponent;
+      logic [6:0] fraction;
       exponent = (index % 16 < 8) ? ~(8'd1 << (index % 8)) : (8'd1 << (index % 8));
-      return {random.chance(50), exponent, 7'(random.range(1, 127))};
+      fraction = limit_zero_fraction ? 7'd0 : 7'(random.range(1, 127));
+      return {random.chance(50), exponent, fraction};
     endfunction
 
     // one bit away from the NaN code S.1111.111 and from zero
@@ -278,6 +292,8 @@ package ssm_bench_pkg;
           return {1'b0, 8'(127 + tile_exponent[tile] - (second ? 24 : 8)), 7'd0};
         end
         SPECIAL_LIMIT_SWEEP: return bf16_limit(limit_round + tile + 4 * t + (second ? 8 : 0));
+        SPECIAL_SIGN_SWEEP: return tile_magnitude[tile];
+        SPECIAL_LEADING_SWEEP: return 16'h3FFF;
         default: return bf16_value(3);
       endcase
     endfunction
@@ -295,7 +311,60 @@ package ssm_bench_pkg;
           endcase
         end
         SPECIAL_LIMIT_SWEEP: return random.chance(30) ? e4m3_limit() : e4m3_normal();
+        SPECIAL_SIGN_SWEEP: return 8'h38;
+        SPECIAL_LEADING_SWEEP: return 8'h3F;
         default: return e4m3_value();
+      endcase
+    endfunction
+
+    // E4M3 components {Im1, Re1, Im0, Re0} of magnitude 'magnitude', negative where asked
+    function logic [31:0] signed_b(logic [6:0] magnitude, logic [1:0] real_negative, logic [1:0] imaginary_negative);
+      return {imaginary_negative[1], magnitude, real_negative[1], magnitude, imaginary_negative[0], magnitude, real_negative[0], magnitude};
+    endfunction
+
+    // 'count' of the four input terms negative, starting at term 'start'
+    function logic [3:0] negative_terms(int count, int start);
+      logic [3:0] terms;
+      terms = 4'd0;
+      for (int i = 0; i < count; i++) begin
+        terms[(start + i) % 4] = 1'b1;
+      end
+      return terms;
+    endfunction
+
+    // The sign sweep gives every term of both sums the same magnitude, a of 1 + i, B of +-1,
+    // x of 1 and h of +-w +-wi with w the weight, so that a sum is (6 - 2k) w for k negative
+    // terms. The input terms' signs come from B, k = 0 to 4 over the pairs, and the rotation
+    // terms' from the signs of h, which turn over the chain slots.
+    function logic [127:0] sign_sweep_pair(int n);
+      logic [3:0] real_negative;
+      logic [3:0] imaginary_negative;
+      real_negative = negative_terms(n % 5, n / 5);
+      imaginary_negative = negative_terms((3 * n + 1) % 5, n / 3);
+      return {signed_b(7'h38, real_negative[1:0], imaginary_negative[1:0]),
+              signed_b(7'h38, real_negative[3:2], imaginary_negative[3:2]),
+              complex_value(2), 32'h3F80_3F80};
+    endfunction
+
+    // The leading-one sweep has two kinds of pair. Pairs 0 to 27 have two previous-input
+    // terms of 2^8 that cancel exactly, no current-input terms and a = 1, so that the sum is
+    // h alone, d = 0 to 34 binades below the largest term, and its leading one lands at bit
+    // 32 - d of the window. Pairs 28 to 31 add up to six terms at the largest significands
+    // with one exponent and mixed signs, which carries the leading one to bits 33 to 37.
+    function logic [127:0] leading_sweep_pair(int n);
+      logic [7:0] real_part;
+      logic [7:0] imaginary_part;
+      if (n < 28) begin
+        real_part = {random.chance(50), 4'hF, 3'(random.range(0, 6))};
+        imaginary_part = {random.chance(50), 4'hF, 3'(random.range(0, 6))};
+        return {imaginary_part ^ 8'h80, real_part ^ 8'h80, imaginary_part, real_part,
+                32'h0000_0000, complex_value(2), random.chance(50), 15'd0, 16'h3F80};
+      end
+      case (n)
+        28: return {signed_b(7'h3F, 2'b00, 2'b00), signed_b(7'h3F, 2'b00, 2'b00), complex_value(2), 32'h3FFF_3FFF};
+        29: return {signed_b(7'h3F, 2'b10, 2'b00), signed_b(7'h3F, 2'b10, 2'b10), complex_value(2), 32'h0000_3FFF};
+        30: return {signed_b(7'h3F, 2'b00, 2'b11), signed_b(7'h3F, 2'b10, 2'b01), complex_value(2), 32'h3FFF_3FFF};
+        default: return {signed_b(7'h3F, 2'b00, 2'b10), signed_b(7'h3F, 2'b00, 2'b01), complex_value(2), 32'h0000_3FFF};
       endcase
     endfunction
 
@@ -304,6 +373,8 @@ package ssm_bench_pkg;
     function logic [127:0] pair_beat(int n, int t);
       logic [15:0] scale;
       case (kind)
+        SPECIAL_SIGN_SWEEP: return sign_sweep_pair(n);
+        SPECIAL_LEADING_SWEEP: return leading_sweep_pair(n);
         SPECIAL_TIE_SWEEP: return {32'h0000_3838, 32'h0000_3838, complex_value(2), 32'h0000_3F80};
         SPECIAL_LIMIT_SWEEP: return {limit_b(), limit_b(), limit_complex(2), limit_complex(1)};
         SPECIAL_CANCEL_SWEEP: begin
@@ -315,8 +386,14 @@ package ssm_bench_pkg;
       endcase
     endfunction
 
+    // depth d = step % 35 below the cancelled terms, both signs at every depth
+    function logic [15:0] leading_sweep_state(int step);
+      return {1'(step / 35), 8'(135 - step % 35), 7'(random.bits32())};
+    endfunction
+
     function logic [31:0] state_value(int n, int q);
       logic [15:0] part;
+      int slot;
       case (kind)
         SPECIAL_TIE_SWEEP: begin
           part = {random.chance(25), 8'(127 + tile_exponent[tile]), 7'(random.bits32())};
@@ -327,6 +404,14 @@ package ssm_bench_pkg;
           if (n == 0) return {random.chance(50), 8'd127, 7'(random.bits32()), random.chance(50), 8'd127, 7'(random.bits32())};
           part = {random.chance(50), 8'(127 + (n - 1 + 7 * q) % 32), 7'(random.bits32())};
           return {part, part};
+        end
+        SPECIAL_SIGN_SWEEP: begin
+          slot = (q + n) % 4;
+          return {slot[0], tile_magnitude[tile][14:0], slot[1], tile_magnitude[tile][14:0]};
+        end
+        SPECIAL_LEADING_SWEEP: begin
+          if (n >= 28) return {q[0], 15'h3FFF, q[1], 15'h3FFF};
+          return {leading_sweep_state(4 * n + q % 4 + 3 * tile + 17), leading_sweep_state(4 * n + q % 4 + 3 * tile)};
         end
         default: return complex_value(0);
       endcase

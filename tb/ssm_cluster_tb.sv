@@ -150,6 +150,10 @@ module ssm_cluster_tb;
   operand_beat_t operand_queue[$];
   flight_t in_flight[TILES][$];
   logic presented[TILES];
+  logic state_out_waiting[TILES];
+  logic [127:0] state_out_held[TILES];
+  logic out_waiting[TILES];
+  logic [31:0] out_held[TILES];
   longint last_ready_low[TILES];
   int last_group[TILES];
   int accepted_in_group[TILES];
@@ -234,6 +238,8 @@ module ssm_cluster_tb;
       expected_output[k].delete();
       in_flight[k].delete();
       presented[k] = 1'b0;
+      state_out_waiting[k] = 1'b0;
+      out_waiting[k] = 1'b0;
       state_in_valid[k] = 1'b0;
       state_in_taken[k] = 1'b0;
     end
@@ -302,6 +308,20 @@ module ssm_cluster_tb;
 
     // transfers at the next rising edge; outputs mean nothing before the power-on reset has acted
     for (int k = 0; k < TILES && cycle >= 4; k++) begin
+      // a presented beat or output stays, with its data, until it is taken
+      if (!in_core_reset_window(0, 2)) begin
+        if (state_out_waiting[k] && (state_out_valid[k] !== 1'b1 || state_out_data[128 * k +: 128] !== state_out_held[k])) begin
+          report_error($sformatf("tile %0d state beat %h withdrawn or changed before its transfer: valid %b data %h", k, state_out_held[k], state_out_valid[k], state_out_data[128 * k +: 128]));
+        end
+        if (out_waiting[k] && (out_valid[k] !== 1'b1 || out_data[32 * k +: 32] !== out_held[k])) begin
+          report_error($sformatf("tile %0d output %h withdrawn or changed before its transfer: valid %b data %h", k, out_held[k], out_valid[k], out_data[32 * k +: 32]));
+        end
+      end
+      state_out_waiting[k] = state_out_valid[k] === 1'b1 && !state_out_ready[k];
+      state_out_held[k] = state_out_data[128 * k +: 128];
+      out_waiting[k] = out_valid[k] === 1'b1 && !out_ready[k];
+      out_held[k] = out_data[32 * k +: 32];
+
       if (state_in_valid[k] && state_in_ready[k]) begin
         beat = state_queue[k].pop_front();
         in_flight[k].push_back('{accepted: cycle, tokens: int'(beat.tokens)});
@@ -947,18 +967,27 @@ module ssm_cluster_tb;
     for (int g = 0; g < 10; g++) tokens.push_back(random.range(1, 4));
     traffic = new_session(DATA_SPECIAL, tokens);
 
-    // rounding ties, exponents next to the special codes in every field, output cancellation
+    // rounding ties, exponents next to the special codes in every field, output cancellation,
+    // every count of negative terms and the update sum's leading one at every bit
     for (int g = 0; g < 2; g++) begin
       plan = traffic.add_group(random.range(1, 4));
       plan.special = SPECIAL_TIE_SWEEP;
     end
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < 32; g++) begin
       plan = traffic.add_group(1);
       plan.special = SPECIAL_LIMIT_SWEEP;
     end
     for (int g = 0; g < 2; g++) begin
       plan = traffic.add_group(random.range(1, 4));
       plan.special = SPECIAL_CANCEL_SWEEP;
+    end
+    for (int g = 0; g < 2; g++) begin
+      plan = traffic.add_group((g == 0) ? 1 : random.range(2, 4));
+      plan.special = SPECIAL_SIGN_SWEEP;
+    end
+    for (int g = 0; g < 2; g++) begin
+      plan = traffic.add_group((g == 0) ? 1 : random.range(2, 4));
+      plan.special = SPECIAL_LEADING_SWEEP;
     end
     traffic.build();
 
@@ -1060,6 +1089,42 @@ module ssm_cluster_tb;
     out_ready_hold_low = 8'h00;
   endtask
 
+  // Every tile's state_out_ready falls for one to three cycles at each offset of one to eight
+  // cycles after one of its beats leaves, over groups of every K with the streams full.
+  task automatic sweep_ready_phases();
+    int offset_left[TILES];
+    int low_left[TILES];
+    int round[TILES];
+    longint seen[TILES];
+    for (int k = 0; k < TILES; k++) begin
+      offset_left[k] = 0;
+      low_left[k] = 0;
+      round[k] = 0;
+      seen[k] = state_out_count[k];
+    end
+    while (traffic_pending() && !finished) begin
+      for (int k = 0; k < TILES; k++) begin
+        if (low_left[k] > 0) begin
+          low_left[k]--;
+          if (low_left[k] == 0) state_ready_hold_low[k] = 1'b0;
+        end else if (offset_left[k] > 0) begin
+          offset_left[k]--;
+          if (offset_left[k] == 0) begin
+            state_ready_hold_low[k] = 1'b1;
+            low_left[k] = 1 + (round[k] / 8) % 3;
+            round[k]++;
+          end
+        end else if (state_out_count[k] != seen[k]) begin
+          seen[k] = state_out_count[k];
+          offset_left[k] = 1 + (round[k] + k) % 8;
+        end
+      end
+      wait_cycles(1);
+    end
+    state_ready_hold_low = 8'h00;
+    $display("state_out_ready phase sweep: %0d low phases on tile 0", round[0]);
+  endtask
+
   // random valid and ready everywhere, pair streams split between tiles, every tile held in turn
   task automatic run_stalls();
     session traffic;
@@ -1098,6 +1163,15 @@ module ssm_cluster_tb;
         end
       end
     join
+    wait_idle();
+
+    // short low phases of state_out_ready against full streams
+    state_valid_percent = 100;
+    op_valid_percent = 100;
+    state_ready_percent = 100;
+    out_ready_percent = 100;
+    run_traffic(DATA_WORKLOAD, '{1, 2, 3, 4, 1});
+    sweep_ready_phases();
     wait_idle();
   endtask
 
@@ -1539,6 +1613,8 @@ module ssm_cluster_tb;
       output_count[k] = 0;
       last_ready_low[k] = -1;
       state_in_taken[k] = 1'b0;
+      state_out_waiting[k] = 1'b0;
+      out_waiting[k] = 1'b0;
     end
     reset_output_tracking();
     test_mode = 1'b0;
