@@ -31,7 +31,7 @@ Findings on the plan
      - high
      - A bank of 4 x 4 partial sums a lane, indexed by token and chain slot, and an output
        collection that holds K values a column.
-     - workload, mixed K (planned)
+     - workload, mixed K
    * - 2
      - K = 2: skid stages take beats as fast as the state cache offers them, so a beat of
        pair 1 waits in the tile and leaves 16 cycles after acceptance against a limit of 12.
@@ -40,7 +40,7 @@ Findings on the plan
      - high
      - The registered grant admits only a beat that issues in its slot, with its pair beats,
        column operands and output room present.
-     - random stalls, workload, by the latency assertion (planned)
+     - random stalls, workload, by the latency assertion
    * - 3
      - At 2.5 W/mm², one 2 um M8 strap a rail in each 40 um row (the kit's widest) drops an
        estimated 12.9 mV on M8 alone, over the top's 12.6 mV share.
@@ -55,14 +55,14 @@ Findings on the plan
      - medium
      - Each operand field reaches the stage that uses it, and C travels beside its update
        through the loop.
-     - workload, mixed K (planned)
+     - workload, mixed K
    * - 5
      - Previous-step inputs carried through the state cache: at K = 1 both state ports are
        full, and carrying them gives 528 cycles a head (1.03 lane cycles an update).
      - medium
      - Previous-step inputs arrive only in operand beats, and the sequencer keeps them in
        the state cache itself.
-     - workload (planned)
+     - workload
    * - 6
      - ``LANES`` = 2: half of each beat waits a cycle at ingress and at egress, giving 9
        cycles against 8. ``LANES`` = 3: groups of 12 columns take 768 cycles a head (1.125).
@@ -70,14 +70,13 @@ Findings on the plan
      - The egress buffer loads at the same edge as the fourth loop stage, which gives 7
        cycles at four lanes and 8 at two. ``LANES`` = 3 is excluded.
      - workload, random stalls, by the latency assertion at the configured lane count
-       (planned)
    * - 7
      - A K = 1 request followed by a K = 4 request with x sent four beats a token: 168
        beats are needed in the last 128-cycle group.
      - medium
      - Each token's x is sent once and a chain reuses it as the next token's previous input,
        so the worst boundary needs 120 beats. The cost of a change of K is stated.
-     - mixed K (planned)
+     - mixed K
    * - 8
      - ``rst_n`` falls alone while ``state_in_valid`` is high: a registered ready still
        shows 1 at the next edge, and the beat is taken at the edge that clears the stage and
@@ -85,26 +84,26 @@ Findings on the plan
      - medium
      - Both resets pass through synchronizers, and every ready falls one cycle before its
        logic enters reset.
-     - resets (planned)
+     - resets
    * - 9
      - A tile holds about 9,000 to 11,000 flops, which eight chains of at most 1,000 cannot
        take.
      - medium
      - Sixteen tile chains of at most 800 flops.
-     - scan flush, floorplan check script (planned)
+     - scan flush, floorplan check script
    * - 10
      - A 62% utilization taken from the netlist before the scan swap becomes about 70% once
        every flop grows from 1.08 to 1.35 um.
      - medium
      - Utilization is measured on the placed netlist with scan flops, clock gates and tap
        cells, before the clock tree.
-     - floorplan check script (planned)
+     - floorplan check script
    * - 11
      - The middle third of a 100 um tile has 520 M6 tracks, 437 after the tile's straps, for
        390 bus wires (89%), and a 79 um tile at ``LANES`` = 2 has none to spare.
      - medium
      - The band holds at least 600 free M6 tracks at any lane count.
-     - top global route, floorplan check script (planned)
+     - top global route, floorplan check script
    * - 12
      - ``clk`` and ``axi_clk`` trees built apart at the top differ by about 80 ps at FF,
        which breaks hold on the short paths between them and on scan links from one tree to
@@ -112,7 +111,8 @@ Findings on the plan
      - medium
      - The ``axi_clk`` tree is built to the ``clk`` tree's insertion delay within 30 ps at
        every corner, and the ``axi_clk`` registers have a chain of their own.
-     - skew script, scan flush (planned)
+     - the axi_clk delay chain of the cluster flow (run cluster-cts-2), skew script
+       (planned), scan flush
 
 Findings on the revised pipeline
 --------------------------------
@@ -133,7 +133,7 @@ Findings on the revised pipeline
      - high
      - The grant rule, with a two-cycle lead registered in the top. The state-in stage is a
        plain register loaded only on a granted transfer.
-     - random stalls, workload, by the latency assertion (planned)
+     - random stalls, workload, by the latency assertion
    * - 14
      - K = 4 with ``out_ready`` low: the last pair of a group produces all 8K = 32 outputs of
        the group into a collection sized for the drain rate, 16 entries (64 outputs into 48
@@ -142,7 +142,7 @@ Findings on the revised pipeline
      - A collection of 4 x ``LANES`` x 4 entries indexed by (t, q), 32 at two lanes, drained
        in the order t, then q = 0 .. 7, and pair 31 granted only when the previous group has
        drained.
-     - random stalls (planned)
+     - random stalls
    * - 15
      - The order of operand beats is undefined. Sending a K = 4 group's 48 request and
        column beats together (88 at four lanes) starves the pair stream, and column beats of
@@ -151,21 +151,21 @@ Findings on the revised pipeline
      - high
      - The operand ordering rule, and a pair buffer of 8 entries (two pairs at K = 4) sized
        with it so that a bank is free when a group's column beats arrive.
-     - mixed K, workload (planned)
+     - mixed K, workload
    * - 16
      - Paths between ``clk`` and ``axi_clk`` were signed off with no allowance for skew at
        the cluster pins, and 30 ps there breaks them.
      - medium
      - The chip keeps the two pins within 20 ps, and the SDC adds 20 ps of inter-clock
        uncertainty for setup and hold.
-     - skew script and every timing run of the cluster (planned)
+     - every timing run of the cluster, skew script (planned)
    * - 17
      - Throughput was measured only at K = 4, which loads the operand bus least (34%,
        against 44% at K = 1). At four lanes a distributor that passes one beat every two
        cycles meets K = 4 (42%) and fails K = 1 (56%).
      - medium
      - The workload has a sustained K = 1 phase as well, and the worse figure is reported.
-     - workload (planned)
+     - workload
    * - 18
      - The loop never stalls, so the plan's two-entry egress either loses beats when
        ``state_out_ready`` falls or, held by credits, admits two beats in each nine-cycle
@@ -174,7 +174,7 @@ Findings on the revised pipeline
      - high
      - An egress buffer sized to the round trip, 5 entries at two lanes and 9 at four,
        reserved by credits taken at the grant and returned when a beat leaves the tile.
-     - workload, random stalls (planned)
+     - workload, random stalls
 
 Findings after the first synthesis
 ----------------------------------
@@ -202,7 +202,7 @@ Findings after the first synthesis
        A group is 8 columns, a head 8 groups in 1,024K cycles, and the latency is exactly
        8 + 4(K-1).
      - synthesis and placement of the two-lane tile, floorplan check script, scan flush,
-       workload (planned)
+       workload
    * - 20
      - K = 4 followed by K = 1 with a gap before the last beat of pair 31: that beat's
        chains run for 16 cycles after it issues, and a one-token beat of the next group
