@@ -17,7 +17,7 @@ rm -rf $(2)
 mkdir -p $(2)
 python3 tools/equivalence_job.py --work $(2) --top $(1) \
   $(if $(EQUIVALENCE_NETLIST),--netlist $(EQUIVALENCE_NETLIST),--stamps $(call equivalence_stamps,$(1))) \
-  --libs $(SYNTH_LIBS) --clocks $(EQUIVALENCE_CLOCKS_$(1)) --constants scan_en=0 test_mode=0 \
+  --libs $(NETLIST_LIBS) --clocks $(EQUIVALENCE_CLOCKS_$(1)) --constants scan_en=0 test_mode=0 \
   --remove-ports scan_out --ignored-cells $(EQUIVALENCE_IGNORED_CELLS) \
   --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL_SECONDS) $(3)
 $(call run_logged,gatesyn ref --top $(1) --threads $(EQUIVALENCE_THREADS) $(addprefix --lib ,$(SYNTH_LIBS)) \
