@@ -58,12 +58,10 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port enters a three-flop synchronizer on its own clock"
 
-# test mode takes the reset ports past their synchronizers
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset ports drive the synchronized resets directly, and the tester holds them steady while it shifts"
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "accesses are whole words and every writable field lies in bits 15 to 0, so the byte offset, the upper data half and its strobes reach no register"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -78,5 +76,5 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
-sources.VDD = [["M9", 31.748, 25.160], ["M9", 31.748, 31.160], ["M9", 31.748, 37.160], ["M9", 31.748, 105.160], ["M9", 31.748, 111.160], ["M9", 31.748, 117.160], ["M9", 31.748, 185.160], ["M9", 31.748, 191.160], ["M9", 31.748, 197.160], ["M9", 31.748, 265.160], ["M9", 31.748, 271.160], ["M9", 31.748, 277.160], ["M9", 31.748, 345.160], ["M9", 31.748, 351.160], ["M9", 31.748, 357.160], ["M9", 71.748, 65.160], ["M9", 71.748, 71.160], ["M9", 71.748, 77.160], ["M9", 71.748, 145.160], ["M9", 71.748, 151.160], ["M9", 71.748, 157.160], ["M9", 71.748, 225.160], ["M9", 71.748, 231.160], ["M9", 71.748, 237.160], ["M9", 71.748, 305.160], ["M9", 71.748, 311.160], ["M9", 71.748, 317.160], ["M9", 111.748, 25.160], ["M9", 111.748, 31.160], ["M9", 111.748, 37.160], ["M9", 111.748, 105.160], ["M9", 111.748, 111.160], ["M9", 111.748, 117.160], ["M9", 111.748, 185.160], ["M9", 111.748, 191.160], ["M9", 111.748, 197.160], ["M9", 111.748, 265.160], ["M9", 111.748, 271.160], ["M9", 111.748, 277.160], ["M9", 111.748, 345.160], ["M9", 111.748, 351.160], ["M9", 111.748, 357.160], ["M9", 151.748, 65.160], ["M9", 151.748, 71.160], ["M9", 151.748, 77.160], ["M9", 151.748, 145.160], ["M9", 151.748, 151.160], ["M9", 151.748, 157.160], ["M9", 151.748, 225.160], ["M9", 151.748, 231.160], ["M9", 151.748, 237.160], ["M9", 151.748, 305.160], ["M9", 151.748, 311.160], ["M9", 151.748, 317.160], ["M9", 191.748, 25.160], ["M9", 191.748, 31.160], ["M9", 191.748, 37.160], ["M9", 191.748, 105.160], ["M9", 191.748, 111.160], ["M9", 191.748, 117.160], ["M9", 191.748, 185.160], ["M9", 191.748, 191.160], ["M9", 191.748, 197.160], ["M9", 191.748, 265.160], ["M9", 191.748, 271.160], ["M9", 191.748, 277.160], ["M9", 191.748, 345.160], ["M9", 191.748, 351.160], ["M9", 191.748, 357.160], ["M9", 231.748, 65.160], ["M9", 231.748, 71.160], ["M9", 231.748, 77.160], ["M9", 231.748, 145.160], ["M9", 231.748, 151.160], ["M9", 231.748, 157.160], ["M9", 231.748, 225.160], ["M9", 231.748, 231.160], ["M9", 231.748, 237.160], ["M9", 231.748, 305.160], ["M9", 231.748, 311.160], ["M9", 231.748, 317.160], ["M9", 271.748, 25.160], ["M9", 271.748, 31.160], ["M9", 271.748, 37.160], ["M9", 271.748, 105.160], ["M9", 271.748, 111.160], ["M9", 271.748, 117.160], ["M9", 271.748, 185.160], ["M9", 271.748, 191.160], ["M9", 271.748, 197.160], ["M9", 271.748, 265.160], ["M9", 271.748, 271.160], ["M9", 271.748, 277.160], ["M9", 271.748, 345.160], ["M9", 271.748, 351.160], ["M9", 271.748, 357.160], ["M9", 311.748, 65.160], ["M9", 311.748, 71.160], ["M9", 311.748, 77.160], ["M9", 311.748, 145.160], ["M9", 311.748, 151.160], ["M9", 311.748, 157.160], ["M9", 311.748, 225.160], ["M9", 311.748, 231.160], ["M9", 311.748, 237.160], ["M9", 311.748, 305.160], ["M9", 311.748, 311.160], ["M9", 311.748, 317.160], ["M9", 351.748, 25.160], ["M9", 351.748, 31.160], ["M9", 351.748, 37.160], ["M9", 351.748, 105.160], ["M9", 351.748, 111.160], ["M9", 351.748, 117.160], ["M9", 351.748, 185.160], ["M9", 351.748, 191.160], ["M9", 351.748, 197.160], ["M9", 351.748, 265.160], ["M9", 351.748, 271.160], ["M9", 351.748, 277.160], ["M9", 351.748, 345.160], ["M9", 351.748, 351.160], ["M9", 351.748, 357.160], ["M9", 391.748, 65.160], ["M9", 391.748, 71.160], ["M9", 391.748, 77.160], ["M9", 391.748, 145.160], ["M9", 391.748, 151.160], ["M9", 391.748, 157.160], ["M9", 391.748, 225.160], ["M9", 391.748, 231.160], ["M9", 391.748, 237.160], ["M9", 391.748, 305.160], ["M9", 391.748, 311.160], ["M9", 391.748, 317.160], ["M9", 431.748, 25.160], ["M9", 431.748, 31.160], ["M9", 431.748, 37.160], ["M9", 431.748, 105.160], ["M9", 431.748, 111.160], ["M9", 431.748, 117.160], ["M9", 431.748, 185.160], ["M9", 431.748, 191.160], ["M9", 431.748, 197.160], ["M9", 431.748, 265.160], ["M9", 431.748, 271.160], ["M9", 431.748, 277.160], ["M9", 431.748, 345.160], ["M9", 431.748, 351.160], ["M9", 431.748, 357.160], ["M9", 471.748, 65.160], ["M9", 471.748, 71.160], ["M9", 471.748, 77.160], ["M9", 471.748, 145.160], ["M9", 471.748, 151.160], ["M9", 471.748, 157.160], ["M9", 471.748, 225.160], ["M9", 471.748, 231.160], ["M9", 471.748, 237.160], ["M9", 471.748, 305.160], ["M9", 471.748, 311.160], ["M9", 471.748, 317.160], ["M9", 511.748, 25.160], ["M9", 511.748, 31.160], ["M9", 511.748, 37.160], ["M9", 511.748, 105.160], ["M9", 511.748, 111.160], ["M9", 511.748, 117.160], ["M9", 511.748, 185.160], ["M9", 511.748, 191.160], ["M9", 511.748, 197.160], ["M9", 511.748, 265.160], ["M9", 511.748, 271.160], ["M9", 511.748, 277.160], ["M9", 511.748, 345.160], ["M9", 511.748, 351.160], ["M9", 511.748, 357.160], ["M9", 551.748, 65.160], ["M9", 551.748, 71.160], ["M9", 551.748, 77.160], ["M9", 551.748, 145.160], ["M9", 551.748, 151.160], ["M9", 551.748, 157.160], ["M9", 551.748, 225.160], ["M9", 551.748, 231.160], ["M9", 551.748, 237.160], ["M9", 551.748, 305.160], ["M9", 551.748, 311.160], ["M9", 551.748, 317.160], ["M9", 591.748, 25.160], ["M9", 591.748, 31.160], ["M9", 591.748, 37.160], ["M9", 591.748, 105.160], ["M9", 591.748, 111.160], ["M9", 591.748, 117.160], ["M9", 591.748, 185.160], ["M9", 591.748, 191.160], ["M9", 591.748, 197.160], ["M9", 591.748, 265.160], ["M9", 591.748, 271.160], ["M9", 591.748, 277.160], ["M9", 591.748, 345.160], ["M9", 591.748, 351.160], ["M9", 591.748, 357.160], ["M9", 631.748, 65.160], ["M9", 631.748, 71.160], ["M9", 631.748, 77.160], ["M9", 631.748, 145.160], ["M9", 631.748, 151.160], ["M9", 631.748, 157.160], ["M9", 631.748, 225.160], ["M9", 631.748, 231.160], ["M9", 631.748, 237.160], ["M9", 631.748, 305.160], ["M9", 631.748, 311.160], ["M9", 631.748, 317.160], ["M9", 671.748, 25.160], ["M9", 671.748, 31.160], ["M9", 671.748, 37.160], ["M9", 671.748, 105.160], ["M9", 671.748, 111.160], ["M9", 671.748, 117.160], ["M9", 671.748, 185.160], ["M9", 671.748, 191.160], ["M9", 671.748, 197.160], ["M9", 671.748, 265.160], ["M9", 671.748, 271.160], ["M9", 671.748, 277.160], ["M9", 671.748, 345.160], ["M9", 671.748, 351.160], ["M9", 671.748, 357.160], ["M9", 711.748, 65.160], ["M9", 711.748, 71.160], ["M9", 711.748, 77.160], ["M9", 711.748, 145.160], ["M9", 711.748, 151.160], ["M9", 711.748, 157.160], ["M9", 711.748, 225.160], ["M9", 711.748, 231.160], ["M9", 711.748, 237.160], ["M9", 711.748, 305.160], ["M9", 711.748, 311.160], ["M9", 711.748, 317.160]]
-sources.VSS = [["M9", 34.748, 65.160], ["M9", 34.748, 71.160], ["M9", 34.748, 77.160], ["M9", 34.748, 145.160], ["M9", 34.748, 151.160], ["M9", 34.748, 157.160], ["M9", 34.748, 225.160], ["M9", 34.748, 231.160], ["M9", 34.748, 237.160], ["M9", 34.748, 305.160], ["M9", 34.748, 311.160], ["M9", 34.748, 317.160], ["M9", 74.748, 25.160], ["M9", 74.748, 31.160], ["M9", 74.748, 37.160], ["M9", 74.748, 105.160], ["M9", 74.748, 111.160], ["M9", 74.748, 117.160], ["M9", 74.748, 185.160], ["M9", 74.748, 191.160], ["M9", 74.748, 197.160], ["M9", 74.748, 265.160], ["M9", 74.748, 271.160], ["M9", 74.748, 277.160], ["M9", 74.748, 345.160], ["M9", 74.748, 351.160], ["M9", 74.748, 357.160], ["M9", 114.748, 65.160], ["M9", 114.748, 71.160], ["M9", 114.748, 77.160], ["M9", 114.748, 145.160], ["M9", 114.748, 151.160], ["M9", 114.748, 157.160], ["M9", 114.748, 225.160], ["M9", 114.748, 231.160], ["M9", 114.748, 237.160], ["M9", 114.748, 305.160], ["M9", 114.748, 311.160], ["M9", 114.748, 317.160], ["M9", 154.748, 25.160], ["M9", 154.748, 31.160], ["M9", 154.748, 37.160], ["M9", 154.748, 105.160], ["M9", 154.748, 111.160], ["M9", 154.748, 117.160], ["M9", 154.748, 185.160], ["M9", 154.748, 191.160], ["M9", 154.748, 197.160], ["M9", 154.748, 265.160], ["M9", 154.748, 271.160], ["M9", 154.748, 277.160], ["M9", 154.748, 345.160], ["M9", 154.748, 351.160], ["M9", 154.748, 357.160], ["M9", 194.748, 65.160], ["M9", 194.748, 71.160], ["M9", 194.748, 77.160], ["M9", 194.748, 145.160], ["M9", 194.748, 151.160], ["M9", 194.748, 157.160], ["M9", 194.748, 225.160], ["M9", 194.748, 231.160], ["M9", 194.748, 237.160], ["M9", 194.748, 305.160], ["M9", 194.748, 311.160], ["M9", 194.748, 317.160], ["M9", 234.748, 25.160], ["M9", 234.748, 31.160], ["M9", 234.748, 37.160], ["M9", 234.748, 105.160], ["M9", 234.748, 111.160], ["M9", 234.748, 117.160], ["M9", 234.748, 185.160], ["M9", 234.748, 191.160], ["M9", 234.748, 197.160], ["M9", 234.748, 265.160], ["M9", 234.748, 271.160], ["M9", 234.748, 277.160], ["M9", 234.748, 345.160], ["M9", 234.748, 351.160], ["M9", 234.748, 357.160], ["M9", 274.748, 65.160], ["M9", 274.748, 71.160], ["M9", 274.748, 77.160], ["M9", 274.748, 145.160], ["M9", 274.748, 151.160], ["M9", 274.748, 157.160], ["M9", 274.748, 225.160], ["M9", 274.748, 231.160], ["M9", 274.748, 237.160], ["M9", 274.748, 305.160], ["M9", 274.748, 311.160], ["M9", 274.748, 317.160], ["M9", 314.748, 25.160], ["M9", 314.748, 31.160], ["M9", 314.748, 37.160], ["M9", 314.748, 105.160], ["M9", 314.748, 111.160], ["M9", 314.748, 117.160], ["M9", 314.748, 185.160], ["M9", 314.748, 191.160], ["M9", 314.748, 197.160], ["M9", 314.748, 265.160], ["M9", 314.748, 271.160], ["M9", 314.748, 277.160], ["M9", 314.748, 345.160], ["M9", 314.748, 351.160], ["M9", 314.748, 357.160], ["M9", 354.748, 65.160], ["M9", 354.748, 71.160], ["M9", 354.748, 77.160], ["M9", 354.748, 145.160], ["M9", 354.748, 151.160], ["M9", 354.748, 157.160], ["M9", 354.748, 225.160], ["M9", 354.748, 231.160], ["M9", 354.748, 237.160], ["M9", 354.748, 305.160], ["M9", 354.748, 311.160], ["M9", 354.748, 317.160], ["M9", 394.748, 25.160], ["M9", 394.748, 31.160], ["M9", 394.748, 37.160], ["M9", 394.748, 105.160], ["M9", 394.748, 111.160], ["M9", 394.748, 117.160], ["M9", 394.748, 185.160], ["M9", 394.748, 191.160], ["M9", 394.748, 197.160], ["M9", 394.748, 265.160], ["M9", 394.748, 271.160], ["M9", 394.748, 277.160], ["M9", 394.748, 345.160], ["M9", 394.748, 351.160], ["M9", 394.748, 357.160], ["M9", 434.748, 65.160], ["M9", 434.748, 71.160], ["M9", 434.748, 77.160], ["M9", 434.748, 145.160], ["M9", 434.748, 151.160], ["M9", 434.748, 157.160], ["M9", 434.748, 225.160], ["M9", 434.748, 231.160], ["M9", 434.748, 237.160], ["M9", 434.748, 305.160], ["M9", 434.748, 311.160], ["M9", 434.748, 317.160], ["M9", 474.748, 25.160], ["M9", 474.748, 31.160], ["M9", 474.748, 37.160], ["M9", 474.748, 105.160], ["M9", 474.748, 111.160], ["M9", 474.748, 117.160], ["M9", 474.748, 185.160], ["M9", 474.748, 191.160], ["M9", 474.748, 197.160], ["M9", 474.748, 265.160], ["M9", 474.748, 271.160], ["M9", 474.748, 277.160], ["M9", 474.748, 345.160], ["M9", 474.748, 351.160], ["M9", 474.748, 357.160], ["M9", 514.748, 65.160], ["M9", 514.748, 71.160], ["M9", 514.748, 77.160], ["M9", 514.748, 145.160], ["M9", 514.748, 151.160], ["M9", 514.748, 157.160], ["M9", 514.748, 225.160], ["M9", 514.748, 231.160], ["M9", 514.748, 237.160], ["M9", 514.748, 305.160], ["M9", 514.748, 311.160], ["M9", 514.748, 317.160], ["M9", 554.748, 25.160], ["M9", 554.748, 31.160], ["M9", 554.748, 37.160], ["M9", 554.748, 105.160], ["M9", 554.748, 111.160], ["M9", 554.748, 117.160], ["M9", 554.748, 185.160], ["M9", 554.748, 191.160], ["M9", 554.748, 197.160], ["M9", 554.748, 265.160], ["M9", 554.748, 271.160], ["M9", 554.748, 277.160], ["M9", 554.748, 345.160], ["M9", 554.748, 351.160], ["M9", 554.748, 357.160], ["M9", 594.748, 65.160], ["M9", 594.748, 71.160], ["M9", 594.748, 77.160], ["M9", 594.748, 145.160], ["M9", 594.748, 151.160], ["M9", 594.748, 157.160], ["M9", 594.748, 225.160], ["M9", 594.748, 231.160], ["M9", 594.748, 237.160], ["M9", 594.748, 305.160], ["M9", 594.748, 311.160], ["M9", 594.748, 317.160], ["M9", 634.748, 25.160], ["M9", 634.748, 31.160], ["M9", 634.748, 37.160], ["M9", 634.748, 105.160], ["M9", 634.748, 111.160], ["M9", 634.748, 117.160], ["M9", 634.748, 185.160], ["M9", 634.748, 191.160], ["M9", 634.748, 197.160], ["M9", 634.748, 265.160], ["M9", 634.748, 271.160], ["M9", 634.748, 277.160], ["M9", 634.748, 345.160], ["M9", 634.748, 351.160], ["M9", 634.748, 357.160], ["M9", 674.748, 65.160], ["M9", 674.748, 71.160], ["M9", 674.748, 77.160], ["M9", 674.748, 145.160], ["M9", 674.748, 151.160], ["M9", 674.748, 157.160], ["M9", 674.748, 225.160], ["M9", 674.748, 231.160], ["M9", 674.748, 237.160], ["M9", 674.748, 305.160], ["M9", 674.748, 311.160], ["M9", 674.748, 317.160], ["M9", 714.748, 25.160], ["M9", 714.748, 31.160], ["M9", 714.748, 37.160], ["M9", 714.748, 105.160], ["M9", 714.748, 111.160], ["M9", 714.748, 117.160], ["M9", 714.748, 185.160], ["M9", 714.748, 191.160], ["M9", 714.748, 197.160], ["M9", 714.748, 265.160], ["M9", 714.748, 271.160], ["M9", 714.748, 277.160], ["M9", 714.748, 345.160], ["M9", 714.748, 351.160], ["M9", 714.748, 357.160]]
+sources.VDD = [["M9", 23.620, 20.880], ["M9", 23.620, 26.880], ["M9", 23.620, 32.880], ["M9", 23.620, 100.880], ["M9", 23.620, 106.880], ["M9", 23.620, 112.880], ["M9", 23.620, 180.880], ["M9", 23.620, 186.880], ["M9", 23.620, 192.880], ["M9", 23.620, 260.880], ["M9", 23.620, 266.880], ["M9", 23.620, 272.880], ["M9", 63.620, 60.880], ["M9", 63.620, 66.880], ["M9", 63.620, 72.880], ["M9", 63.620, 140.880], ["M9", 63.620, 146.880], ["M9", 63.620, 152.880], ["M9", 63.620, 220.880], ["M9", 63.620, 226.880], ["M9", 63.620, 232.880], ["M9", 103.620, 20.880], ["M9", 103.620, 26.880], ["M9", 103.620, 32.880], ["M9", 103.620, 100.880], ["M9", 103.620, 106.880], ["M9", 103.620, 112.880], ["M9", 103.620, 180.880], ["M9", 103.620, 186.880], ["M9", 103.620, 192.880], ["M9", 103.620, 260.880], ["M9", 103.620, 266.880], ["M9", 103.620, 272.880], ["M9", 143.620, 60.880], ["M9", 143.620, 66.880], ["M9", 143.620, 72.880], ["M9", 143.620, 140.880], ["M9", 143.620, 146.880], ["M9", 143.620, 152.880], ["M9", 143.620, 220.880], ["M9", 143.620, 226.880], ["M9", 143.620, 232.880], ["M9", 183.620, 20.880], ["M9", 183.620, 26.880], ["M9", 183.620, 32.880], ["M9", 183.620, 100.880], ["M9", 183.620, 106.880], ["M9", 183.620, 112.880], ["M9", 183.620, 180.880], ["M9", 183.620, 186.880], ["M9", 183.620, 192.880], ["M9", 183.620, 260.880], ["M9", 183.620, 266.880], ["M9", 183.620, 272.880], ["M9", 223.620, 60.880], ["M9", 223.620, 66.880], ["M9", 223.620, 72.880], ["M9", 223.620, 140.880], ["M9", 223.620, 146.880], ["M9", 223.620, 152.880], ["M9", 223.620, 220.880], ["M9", 223.620, 226.880], ["M9", 223.620, 232.880], ["M9", 263.620, 20.880], ["M9", 263.620, 26.880], ["M9", 263.620, 32.880], ["M9", 263.620, 100.880], ["M9", 263.620, 106.880], ["M9", 263.620, 112.880], ["M9", 263.620, 180.880], ["M9", 263.620, 186.880], ["M9", 263.620, 192.880], ["M9", 263.620, 260.880], ["M9", 263.620, 266.880], ["M9", 263.620, 272.880], ["M9", 303.620, 60.880], ["M9", 303.620, 66.880], ["M9", 303.620, 72.880], ["M9", 303.620, 140.880], ["M9", 303.620, 146.880], ["M9", 303.620, 152.880], ["M9", 303.620, 220.880], ["M9", 303.620, 226.880], ["M9", 303.620, 232.880], ["M9", 343.620, 20.880], ["M9", 343.620, 26.880], ["M9", 343.620, 32.880], ["M9", 343.620, 100.880], ["M9", 343.620, 106.880], ["M9", 343.620, 112.880], ["M9", 343.620, 180.880], ["M9", 343.620, 186.880], ["M9", 343.620, 192.880], ["M9", 343.620, 260.880], ["M9", 343.620, 266.880], ["M9", 343.620, 272.880], ["M9", 383.620, 60.880], ["M9", 383.620, 66.880], ["M9", 383.620, 72.880], ["M9", 383.620, 140.880], ["M9", 383.620, 146.880], ["M9", 383.620, 152.880], ["M9", 383.620, 220.880], ["M9", 383.620, 226.880], ["M9", 383.620, 232.880], ["M9", 423.620, 20.880], ["M9", 423.620, 26.880], ["M9", 423.620, 32.880], ["M9", 423.620, 100.880], ["M9", 423.620, 106.880], ["M9", 423.620, 112.880], ["M9", 423.620, 180.880], ["M9", 423.620, 186.880], ["M9", 423.620, 192.880], ["M9", 423.620, 260.880], ["M9", 423.620, 266.880], ["M9", 423.620, 272.880], ["M9", 463.620, 60.880], ["M9", 463.620, 66.880], ["M9", 463.620, 72.880], ["M9", 463.620, 140.880], ["M9", 463.620, 146.880], ["M9", 463.620, 152.880], ["M9", 463.620, 220.880], ["M9", 463.620, 226.880], ["M9", 463.620, 232.880], ["M9", 503.620, 20.880], ["M9", 503.620, 26.880], ["M9", 503.620, 32.880], ["M9", 503.620, 100.880], ["M9", 503.620, 106.880], ["M9", 503.620, 112.880], ["M9", 503.620, 180.880], ["M9", 503.620, 186.880], ["M9", 503.620, 192.880], ["M9", 503.620, 260.880], ["M9", 503.620, 266.880], ["M9", 503.620, 272.880], ["M9", 543.620, 60.880], ["M9", 543.620, 66.880], ["M9", 543.620, 72.880], ["M9", 543.620, 140.880], ["M9", 543.620, 146.880], ["M9", 543.620, 152.880], ["M9", 543.620, 220.880], ["M9", 543.620, 226.880], ["M9", 543.620, 232.880]]
+sources.VSS = [["M9", 26.620, 60.880], ["M9", 26.620, 66.880], ["M9", 26.620, 72.880], ["M9", 26.620, 140.880], ["M9", 26.620, 146.880], ["M9", 26.620, 152.880], ["M9", 26.620, 220.880], ["M9", 26.620, 226.880], ["M9", 26.620, 232.880], ["M9", 66.620, 20.880], ["M9", 66.620, 26.880], ["M9", 66.620, 32.880], ["M9", 66.620, 100.880], ["M9", 66.620, 106.880], ["M9", 66.620, 112.880], ["M9", 66.620, 180.880], ["M9", 66.620, 186.880], ["M9", 66.620, 192.880], ["M9", 66.620, 260.880], ["M9", 66.620, 266.880], ["M9", 66.620, 272.880], ["M9", 106.620, 60.880], ["M9", 106.620, 66.880], ["M9", 106.620, 72.880], ["M9", 106.620, 140.880], ["M9", 106.620, 146.880], ["M9", 106.620, 152.880], ["M9", 106.620, 220.880], ["M9", 106.620, 226.880], ["M9", 106.620, 232.880], ["M9", 146.620, 20.880], ["M9", 146.620, 26.880], ["M9", 146.620, 32.880], ["M9", 146.620, 100.880], ["M9", 146.620, 106.880], ["M9", 146.620, 112.880], ["M9", 146.620, 180.880], ["M9", 146.620, 186.880], ["M9", 146.620, 192.880], ["M9", 146.620, 260.880], ["M9", 146.620, 266.880], ["M9", 146.620, 272.880], ["M9", 186.620, 60.880], ["M9", 186.620, 66.880], ["M9", 186.620, 72.880], ["M9", 186.620, 140.880], ["M9", 186.620, 146.880], ["M9", 186.620, 152.880], ["M9", 186.620, 220.880], ["M9", 186.620, 226.880], ["M9", 186.620, 232.880], ["M9", 226.620, 20.880], ["M9", 226.620, 26.880], ["M9", 226.620, 32.880], ["M9", 226.620, 100.880], ["M9", 226.620, 106.880], ["M9", 226.620, 112.880], ["M9", 226.620, 180.880], ["M9", 226.620, 186.880], ["M9", 226.620, 192.880], ["M9", 226.620, 260.880], ["M9", 226.620, 266.880], ["M9", 226.620, 272.880], ["M9", 266.620, 60.880], ["M9", 266.620, 66.880], ["M9", 266.620, 72.880], ["M9", 266.620, 140.880], ["M9", 266.620, 146.880], ["M9", 266.620, 152.880], ["M9", 266.620, 220.880], ["M9", 266.620, 226.880], ["M9", 266.620, 232.880], ["M9", 306.620, 20.880], ["M9", 306.620, 26.880], ["M9", 306.620, 32.880], ["M9", 306.620, 100.880], ["M9", 306.620, 106.880], ["M9", 306.620, 112.880], ["M9", 306.620, 180.880], ["M9", 306.620, 186.880], ["M9", 306.620, 192.880], ["M9", 306.620, 260.880], ["M9", 306.620, 266.880], ["M9", 306.620, 272.880], ["M9", 346.620, 60.880], ["M9", 346.620, 66.880], ["M9", 346.620, 72.880], ["M9", 346.620, 140.880], ["M9", 346.620, 146.880], ["M9", 346.620, 152.880], ["M9", 346.620, 220.880], ["M9", 346.620, 226.880], ["M9", 346.620, 232.880], ["M9", 386.620, 20.880], ["M9", 386.620, 26.880], ["M9", 386.620, 32.880], ["M9", 386.620, 100.880], ["M9", 386.620, 106.880], ["M9", 386.620, 112.880], ["M9", 386.620, 180.880], ["M9", 386.620, 186.880], ["M9", 386.620, 192.880], ["M9", 386.620, 260.880], ["M9", 386.620, 266.880], ["M9", 386.620, 272.880], ["M9", 426.620, 60.880], ["M9", 426.620, 66.880], ["M9", 426.620, 72.880], ["M9", 426.620, 140.880], ["M9", 426.620, 146.880], ["M9", 426.620, 152.880], ["M9", 426.620, 220.880], ["M9", 426.620, 226.880], ["M9", 426.620, 232.880], ["M9", 466.620, 20.880], ["M9", 466.620, 26.880], ["M9", 466.620, 32.880], ["M9", 466.620, 100.880], ["M9", 466.620, 106.880], ["M9", 466.620, 112.880], ["M9", 466.620, 180.880], ["M9", 466.620, 186.880], ["M9", 466.620, 192.880], ["M9", 466.620, 260.880], ["M9", 466.620, 266.880], ["M9", 466.620, 272.880], ["M9", 506.620, 60.880], ["M9", 506.620, 66.880], ["M9", 506.620, 72.880], ["M9", 506.620, 140.880], ["M9", 506.620, 146.880], ["M9", 506.620, 152.880], ["M9", 506.620, 220.880], ["M9", 506.620, 226.880], ["M9", 506.620, 232.880], ["M9", 546.620, 20.880], ["M9", 546.620, 26.880], ["M9", 546.620, 32.880], ["M9", 546.620, 100.880], ["M9", 546.620, 106.880], ["M9", 546.620, 112.880], ["M9", 546.620, 180.880], ["M9", 546.620, 186.880], ["M9", 546.620, 192.880], ["M9", 546.620, 260.880], ["M9", 546.620, 266.880], ["M9", 546.620, 272.880]]
