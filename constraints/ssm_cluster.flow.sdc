@@ -68,21 +68,27 @@ set_max_delay -ignore_clock_latency 833.3 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1666.6 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
-# Scan ports, with the top's last chain on axi_clk. The shift mode times them at 10 ns, so here they carry no
-# external delay and the 833 ps of the functional clocks go to the wires across the cluster.
+# Scan ports, with the top's last chain on axi_clk, at the functional mode's half period, as sign-off times them there.
+# scan_en carries no external delay, as the functional mode holds it low and the shift mode times it at 10 ns.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set axi_chain {scan_in[135] scan_out[135]}
 set core_scan_in [lmap port [get_ports scan_in*] { if {[get_full_name $port] in $axi_chain} continue; set port }]
 set core_scan_out [lmap port [get_ports scan_out*] { if {[get_full_name $port] in $axi_chain} continue; set port }]
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 416.7 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 416.7 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$axi -max 0 [get_ports {scan_in[135]}]
+set_input_delay {*}$axi -max 833.3 [get_ports {scan_in[135]}]
 set_input_delay {*}$axi -min 0 [get_ports {scan_in[135]}]
-set_output_delay {*}$axi -max 0 [get_ports {scan_out[135]}]
+set_output_delay {*}$axi -max 833.3 [get_ports {scan_out[135]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[135]}]
+
+# Functional mode holds scan_en low, so scan_in reaches only scan inputs that no flop loads, and scan_out carries no
+# defined value outside shift. The equivalence check, run with scan_en = 0 against the RTL, which reads no scan_in
+# and ties scan_out low, proves that no register and no other output depends on them. Shift mode times these paths.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 
 # The tile's view puts 400 ps of setup on its scan_en pin, the spread of that enable over the tile's flops. In
 # functional mode scan_en is held low, and the shift mode times it at 10 ns, so the flow drops only the setup check
