@@ -82,6 +82,9 @@ set_output_delay {*}$axi -min 0 [get_ports {scan_out[135]}]
 
 # Functional mode holds scan_en low, so scan_in reaches only scan inputs that no flop loads, and scan_out carries no
 # defined value outside shift. The equivalence check, run with scan_en = 0 against the RTL, which reads no scan_in
-# and ties scan_out low, proves that no register and no other output depends on them. Shift mode times these paths.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# and ties scan_out low, proves that no register and no other output depends on them. Shift mode times these paths,
+# so here they keep only a bound of one scan period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_in*]
+set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]
+set_false_path -hold -from [get_ports scan_in*]
+set_false_path -hold -to [get_ports scan_out*]
