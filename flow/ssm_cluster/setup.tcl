@@ -48,3 +48,7 @@ foreach tag $threshold_tags {
   lappend filler_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
     DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
 }
+
+# rounds of repair and routing on the routed database: the first round's own routing left a few port and tile
+# paths short (run cluster-route-6)
+set eco_rounds 2

@@ -38,3 +38,6 @@ foreach tag $threshold_tags {
   lappend filler_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \
     DECAPx4_ASAP7_75t_$tag DECAPx6_ASAP7_75t_$tag DECAPx10_ASAP7_75t_$tag
 }
+
+# rounds of repair and routing on the routed database
+set eco_rounds 1

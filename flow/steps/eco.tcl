@@ -47,6 +47,51 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
+# further rounds repair on the parasitics extracted from the round before
+for {set round 2} {$round <= $eco_rounds} {incr round} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
+  read_spef -corner slow $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
+  read_spef -corner fast $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+
+  set changed_nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net != "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco round $round: [dict size $changed_nets] nets routed again"
+  foreach net [dict values $changed_nets] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(RESULTS_DIR)/eco/drc.rpt
+  limit_slvt_share 24.0 10.0
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+}
+
 save_stage eco
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/eco/eco.spef
