@@ -7,3 +7,22 @@ tile-place,c765184,ssm_tile,placement,2,57270,13605,61.37,20.3,0,-13.1,,,118.8 u
 tile-cts,c765184,ssm_tile,clock tree,2,59429,13605,63.02,-11.3,-62.0,2.1,,,views for the cluster written from this database
 cluster-place-1,c765184,ssm_cluster,placement,2,37247,163800,71.22,-214.4,-4390,1.2,,,570.24 x 293.76 um; worst paths scan_en into the tiles
 cluster-place-2,2185150,ssm_cluster,placement,2,35693,163800,71.11,-34.0,-332.9,-6.1,,,setup into the tiles' scan_en pins dropped from the flow constraints
+tile-route-1,c01924a,ssm_tile,routing,2,59621,8594,63.17,-23.8,-1620.0,1.0,0,0,views from the tree stage; clock gates sized up after the tree
+tile-eco-1,c01924a,ssm_tile,ECO,2,,,,-22.6,-961.5,1.5,0,0,repair stopped after five resized cells
+tile-route-2,bd2e623,ssm_tile,ECO,2,61443,8728,64.15,-9.6,-72.5,16.0,0,0,clock gates kept at their tree size; route WNS -13.0
+tile-route-3,bd2e623,ssm_tile,ECO,2,,,,-13.4,-133.0,6.5,0,0,repair aimed at +15 ps; dropped
+tile-route-4,bd2e623,ssm_tile,ECO,2,,,,-20.7,-531.0,9.4,0,0,port buffers and tree skew bounded to 30 ps
+tile-route-5,bd2e623,ssm_tile,ECO,2,,,,-17.1,-306.2,16.2,0,0,port buffers without the skew bound
+tile-route-6,bd2e623,ssm_tile,ECO,2,60361,8681,63.81,29.9,0,16.1,0,0,SLVT in repair then 24.0% after the ECO's swap back; route WNS 22.9
+signoff-tile-1,bd2e623,ssm_tile,sign-off,2,,,,-2.9,-11.2,13.4,,0,layout of tile-route-2; failed slack and port buffers
+signoff-tile-2,bd2e623,ssm_tile,sign-off,2,,8631,,37.6,0,13.4,,0,layout of tile-route-6; SIGNOFF PASS
+cluster-cts-1,6576bed,ssm_cluster,clock tree,2,,,,-269.6,,3.3,,,rst_n bound counted the tree's latency; axi_clk tree unbalanced
+cluster-cts-2,6576bed,ssm_cluster,clock tree,2,,,,-88.5,-2109.2,1.4,,,axi_clk delay chain of 15 buffers
+cluster-route-1,a6f1d9d,ssm_cluster,routing,2,47954,5242,72.13,-210.7,-77711.8,0.9,0,0,tree skew spent on timing; hold buffers on port paths
+cluster-route-2,a6f1d9d,ssm_cluster,routing,2,,,,-215.7,-34458.4,5.9,0,0,top tree skew bounded to 30 ps
+cluster-route-3,a6f1d9d,ssm_cluster,ECO,2,,,,-69.9,-1191.2,13.7,0,0,distributor control unfenced and port buffers; route WNS -145.4
+cluster-route-4,bd2e623,ssm_cluster,ECO,2,47615,5114,72.05,-6.8,-41.6,15.1,0,0,SLVT in repair; route WNS -109.8
+signoff-cluster-1,bd2e623,ssm_cluster,sign-off,2,,4759,,-180.5,,-62.3,,0,layout of cluster-route-4; scan ports in func and reset hold in shift failed
+cluster-route-5,cb8d376,ssm_cluster,ECO,2,,,,-83.9,-6422.1,15.1,0,0,scan ports at the functional half period in the flow; route WNS -196.3
+cluster-route-6,8e227ee,ssm_cluster,ECO,2,50531,5743,72.44,1.4,0,15.1,0,0,scan ports cut from functional timing; their endpoints unconstrained
+cluster-route-7,609e45d,ssm_cluster,ECO,2,50230,4828,71.88,-1.2,-4.0,15.1,0,0,scan ports bounded to one scan period; two ECO rounds (first -29.3)

@@ -50,5 +50,5 @@ foreach tag $threshold_tags {
 }
 
 # rounds of repair and routing on the routed database: the first round's own routing left a few port and tile
-# paths short (run cluster-route-6)
+# paths short (runs cluster-route-5 and cluster-route-7)
 set eco_rounds 2

@@ -1,0 +1,98 @@
+Cluster clock tree, routing and ECO
+===================================
+
+Run cluster-cts-1 built the cluster's trees on the placement of cluster-place-2 and missed
+setup by 270 ps. Three causes stood out in its paths:
+
+* ``rst_n`` missed its 833 ps bound by 262 ps. The bound ignores clock latency, but the input
+  delay was given at the tree's mean arrival, so the tree's 770 ps of latency was counted
+  into the wire. The reset ports now count from their clock pins.
+* The ``axi_clk`` tree reached its 91 registers in 149 to 177 ps, while the ``clk`` tree,
+  balanced against the tiles' own insertion delay, reached the top's registers at about
+  630 ps. Paths between the clocks missed by 55 ps. A chain of buffers at the ``axi_clk``
+  root now brings that tree to the ``clk`` tree's mean arrival (run cluster-cts-2: 15
+  buffers, 656 against 632 ps).
+* The far tile's ``op_room`` reached the distributor's count through five gates and an
+  adder, after 300 ps of wire, and missed by 100 ps.
+
+The distributor's registers now select between values prepared without the rooms (commit
+6576bed). Run cluster-route-1 still missed by 211 ps after routing, with 77.7 ns of TNS.
+Its failing endpoints by class, from the routed database:
+
+.. code-block:: text
+
+   endpoints  worst (ps)  class
+         771     -193.2   state_out_ready -> u_state_out.state_out_data
+           8     -184.0   u_tile3 -> u_distributor.pending
+         254     -110.5   op_data -> u_distributor.entry_data
+         690      -42.1   state_in_data -> u_state_in.tile_data
+
+The port paths carried up to four hold buffers at the input and three at the register. The
+tree builder had spent skew on timing, which left registers on port paths up to 80 ps from
+the mean arrival that the port budgets count from, and hold repair then padded the inputs,
+whose minimum delay is zero. Bounding the top's tree skew to 30 ps (run cluster-route-2)
+halved the TNS. The distributor's control was then unfenced, so that the placer puts it
+between the tiles whose rooms it reads, every port got its own buffer, and repair was
+allowed SLVT cells under the 25% share (runs cluster-route-3 and cluster-route-4).
+
+=================  ================  ================  ================  ================
+figure             cluster-route-1   cluster-route-2   cluster-route-3   cluster-route-4
+=================  ================  ================  ================  ================
+placed WNS         -86.9 ps          -86.9 ps          -27.9 ps          +14.8 ps
+tree WNS           -184.0 ps         -142.0 ps         -99.9 ps          +0.5 ps
+routed WNS         -210.7 ps         -215.7 ps         -145.4 ps         -109.8 ps
+routed TNS         -77.7 ns          -34.5 ns          -5.35 ns          -2.33 ns
+ECO WNS            not run           not run           -69.9 ps          -6.8 ps
+ECO TNS            not run           not run           -1.19 ns          -41.6 ps
+hold (ECO)         not run           not run           +13.7 ps          +15.1 ps
+router DRC         0                 0                 0                 0
+=================  ================  ================  ================  ================
+
+Slack is the flow's own figure at the slow corner, after extraction. In cluster-route-4 the
+classes left after routing were the operand port into the distributor's control (-93 ps,
+``op_dest`` to ``op_ready``, since the control now stands between the tiles), paths from the
+AXI registers into the status counters (-73 ps) and one far tile's room (-34 ps). The ECO
+repaired all but -6.8 ps.
+
+The paths between ``clk`` and ``axi_clk`` carry hold buffers that leave over 100 ps of hold
+slack at the fast corner, and they then miss setup at the slow one. Not yet found: which
+corner and mode asked for them.
+
+Sign-off of the routed cluster
+------------------------------
+
+Run signoff-cluster-1, on the layout of cluster-route-4, failed slack on two classes that
+the flow had not timed as sign-off does. The scan ports were given no external delay in the
+flow's constraints but half a period in the functional mode, so ``scan_in`` into the tiles
+and the top's last flops into ``scan_out`` missed by up to 180 ps. In shift mode the reset
+ports reached the synchronizers' first stages 62 ps short of hold, a check that the flow's
+functional constraints do not make. It also read bump points left from the four-lane
+floorplan (``ir`` could not run), 22 unread AXI inputs that the configuration did not list,
+and a crossing entry for shift mode that matched nothing. DRC, LVS, clocks, power,
+equivalence, the bench, coverage and mutants passed.
+
+With the scan budgets in the flow too (run cluster-route-5), the scan paths took the worst
+slack of the layout, -84 ps after the ECO. Functional mode
+holds ``scan_en`` low and the equivalence check with ``scan_en`` = 0 proves that nothing but
+``scan_out`` depends on ``scan_in``, so both ports are now bounded to one scan period in
+functional mode and timed in shift mode. A full false path, tried first (run
+cluster-route-6, +1.4 ps), left the tiles' scan inputs unconstrained. The cluster's ECO
+places four buffers in front of each reset synchronizer's first stage, and now runs two
+rounds, the second on the wires extracted after the first (run cluster-route-7).
+
+================  ==================  ==================
+figure            cluster-route-4     cluster-route-7
+================  ==================  ==================
+placed WNS        +14.8 ps            +40.4 ps
+tree WNS          +0.5 ps             -4.6 ps
+ECO WNS           -6.8 ps             -1.2 ps
+ECO TNS           -41.6 ps            -4.0 ps
+hold (ECO)        +15.1 ps            +15.1 ps
+cells             47,615              50,230
+utilization       72.05%              71.88%
+router DRC        0                   0
+================  ==================  ==================
+
+The routed WNS of cluster-route-7 reads -203 ps in the flow's own report after extraction
+but -69 ps in a session that reads the written SPEF at each corner, which is how the ECO
+and the CI check time it. The cause of the difference was not looked into.
