@@ -58,6 +58,13 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port enters a three-flop synchronizer on its own clock"
 
+# scan_in is timed only in shift mode, and bounded to one scan period in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "functional mode holds scan_en low, so scan_in reaches only scan inputs that no flop loads"
+
 [[allow]]
 what = "unread_input"
 names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
