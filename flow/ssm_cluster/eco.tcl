@@ -3,21 +3,26 @@ read_spef -corner slow $::env(RESULTS_DIR)/route/route.spef
 read_spef -corner fast $::env(RESULTS_DIR)/route/route.spef
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # In shift mode the reset ports reach the synchronizers' first stages at the scan clock's mean arrival, and sign-off
 # found them 62 ps short of hold (run signoff-cluster-1). The flow's functional constraints leave these paths without
 # a hold check, so four buffers in front of each first stage are placed here, well inside the functional bound of
 # 833 ps on the reset wire.
+set first_stages 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_(core|axi)_reset_sync\.stage\[0\]} [$inst getName]]} {
+  if {![regexp {^u_(core|axi)_reset_sync\.stage\\?\[0\\?\]} [$inst getName]]} {
     continue
   }
-  set data [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "name == D"]
+  incr first_stages
+  set data [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
   for {set i 0} {$i < 4} {incr i} {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $data -buffer_name reset_hold -net_name reset_hold
   }
+}
+if {$first_stages != 2} {
+  error "eco: found $first_stages reset synchronizer first stages, not 2"
 }
 set_dont_touch [get_cells reset_hold*]
 detailed_placement

@@ -57,7 +57,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
 
-# bump list for the IR analysis, three points along each bump's own strap
+# Bump list for the IR analysis, three points along each bump's own strap. A stripe's offset places its centre line,
+# so the VDD strap's centre is 2.5 um and the VSS strap's 0.5 um from the bump's centre line.
 set channel [open $::env(RESULTS_DIR)/floorplan/bumps.toml w]
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
@@ -68,7 +69,10 @@ foreach net {VDD VSS} {
         continue
       }
       set x [expr {$bump_x0 + $i * $bump_pitch}]
-      set strap [expr {$net == "VDD" ? $x - ($m9_width + $m9_spacing) / 2.0 : $x + ($m9_width + $m9_spacing) / 2.0}]
+      set strap [expr {$x - $m9_width - $m9_spacing / 2.0}]
+      if {$net == "VSS"} {
+        set strap [expr {$strap + $m9_width + $m9_spacing}]
+      }
       foreach dy {-6.0 0.0 6.0} {
         lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$bump_y0 + $j * $bump_pitch + $dy}]]
       }

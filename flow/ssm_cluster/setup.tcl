@@ -52,3 +52,10 @@ foreach tag $threshold_tags {
 # rounds of repair and routing on the routed database: the first round's own routing left a few port and tile
 # paths short (runs cluster-route-5 and cluster-route-7)
 set eco_rounds 2
+
+# Setup slack that the ECO aims for. Sign-off read the cluster 17 ps worse than the flow's own extraction on the
+# operand port paths (run signoff-cluster-2), so the ECO keeps that much in hand.
+set eco_setup_margin 20
+
+# share of each routing layer held back from global routing
+set route_layer_adjustment 0.3

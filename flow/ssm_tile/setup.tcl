@@ -41,3 +41,9 @@ foreach tag $threshold_tags {
 
 # rounds of repair and routing on the routed database
 set eco_rounds 1
+
+# setup slack that the ECO aims for
+set eco_setup_margin 0
+
+# share of each routing layer held back from global routing
+set route_layer_adjustment 0.3

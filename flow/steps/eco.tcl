@@ -60,7 +60,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
 
