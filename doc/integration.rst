@@ -81,6 +81,86 @@ times peak power is shared as the specification states (section Power grid), and
 own drop above the bumps is not part of it. Peak power is that of the testbench's sustained
 workload, as reported by sign-off.
 
+Grid note (draft)
+-----------------
+
+The grid below is as built by the flow (``flow/ssm_tile/pdn.tcl`` and
+``flow/ssm_cluster/pdn.tcl``). Widths and pitches are in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - Layer
+     - Width
+     - Spacing in a pair
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - cell rails, both levels
+   * - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - vertical pairs, both levels
+   * - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - horizontal pairs, both levels; the tile's power pins
+   * - M7
+     - 0.544
+     - 0.544
+     - 10.728
+     - cluster only, a pitch that divides the tile pitch, so every tile meets the same straps
+   * - M8
+     - 1.6
+     - 1.0
+     - 10
+     - cluster only, four pairs a bump row
+   * - M9
+     - 2.0
+     - 1.0
+     - 40
+     - cluster only, one pair centred under each bump column
+
+The bumps sit on a 40 um grid centred on the die, 14 columns by 7 rows at the cluster's
+570.24 x 293.76 um, VDD where column plus row is even: 49 VDD and 49 VSS bumps. Each feeds
+its own M9 strap, and sign-off takes three points along that strap under the bump as the
+rail's sources.
+
+Static IR drop, in percent of 0.7 V at the workload's peak power and at 1.25 times it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and rail
+     - Peak
+     - 1.25 x peak
+     - Share of the limit
+     - Run
+   * - tile, VDD
+     - 0.305
+     - 0.381
+     - 0.6 at peak
+     - signoff-tile-2
+   * - tile, VSS
+     - 0.302
+     - 0.378
+     - 0.6 at peak
+     - signoff-tile-2
+   * - cluster, VDD
+     - CLUSTER_IR_VDD
+   * - cluster, VSS
+     - CLUSTER_IR_VSS
+
+The tile's figure is for one tile with ideal supplies at its M6 pins. The drop at the top over
+each tile instance, and the sum of the two levels per instance, have not been computed yet.
+
 Hand-off views
 --------------
 

@@ -96,3 +96,21 @@ router DRC        0                   0
 The routed WNS of cluster-route-7 reads -203 ps in the flow's own report after extraction
 but -69 ps in a session that reads the written SPEF at each corner, which is how the ECO
 and the CI check time it. The cause of the difference was not looked into.
+
+Run signoff-cluster-2, on the layout of cluster-route-7, was stopped once its slack and IR
+results were in. Setup at SS missed by 18 ps on the operand port into the distributor's
+entries (361 endpoints, 2.78 ns in all), where the flow's own extraction read -1.2 ps. In
+shift mode, hold missed by 82 ps from ``scan_in[135]`` into the top's ``axi_clk`` chain and
+by 45 ps at TT from the reset ports: the ECO's buffers in front of the synchronizers had not
+been placed, as the instance names carry escaped brackets. The ``test_mode`` net to the eight
+tiles had 0.86 ns of slew against 0.32 ns, since its case analysis keeps repair off it. The
+bump points lay on the edges of their M9 straps, because a stripe's offset places its
+centre line, so ``ir`` could not run.
+
+Runs cluster-route-8 and cluster-route-9 centred the M8 and M9 pairs on the bumps, buffered
+``test_mode`` before the tree, and kept hold on the scan ports for repair. Global routing then
+overflowed in the horizontal channel between the tile rows, 3% of the die up to 152%, at a
+layer adjustment of 0.3 and of 0.2. Those three changes were taken back. The bump points now
+follow the straps as they are built, the ECO places the reset buffers by escaped name and
+aims its setup repair at +20 ps, and the scan-port hold in shift mode and the ``test_mode``
+slew stay open.

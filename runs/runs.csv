@@ -26,3 +26,7 @@ signoff-cluster-1,bd2e623,ssm_cluster,sign-off,2,,4759,,-180.5,,-62.3,,0,layout 
 cluster-route-5,cb8d376,ssm_cluster,ECO,2,,,,-83.9,-6422.1,15.1,0,0,scan ports at the functional half period in the flow; route WNS -196.3
 cluster-route-6,8e227ee,ssm_cluster,ECO,2,50531,5743,72.44,1.4,0,15.1,0,0,scan ports cut from functional timing; their endpoints unconstrained
 cluster-route-7,609e45d,ssm_cluster,ECO,2,50230,4828,71.88,-1.2,-4.0,15.1,0,0,scan ports bounded to one scan period; two ECO rounds (first -29.3)
+signoff-cluster-2,609e45d,ssm_cluster,sign-off,2,,,,-18.0,-2784,-45.1,,,layout of cluster-route-7; stopped after slack and ir; test_mode slew 0.86 ns; shift hold; bump points off their straps
+cluster-route-8,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,M8 and M9 pairs centred on the bumps; test_mode buffered; scan hold repaired; global route overflowed in the middle channel
+cluster-route-9,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,the same with a layer adjustment of 0.2; overflowed again
+cluster-route-10,HEAD,ssm_cluster,ECO,2,,,,-19.7,-21.1,14.7,0,0,ECO aims at +20 ps and places the reset hold buffers; two endpoints from tile 0 into the state-out stage

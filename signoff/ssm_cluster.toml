@@ -83,5 +83,5 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
-sources.VDD = [["M9", 23.620, 20.880], ["M9", 23.620, 26.880], ["M9", 23.620, 32.880], ["M9", 23.620, 100.880], ["M9", 23.620, 106.880], ["M9", 23.620, 112.880], ["M9", 23.620, 180.880], ["M9", 23.620, 186.880], ["M9", 23.620, 192.880], ["M9", 23.620, 260.880], ["M9", 23.620, 266.880], ["M9", 23.620, 272.880], ["M9", 63.620, 60.880], ["M9", 63.620, 66.880], ["M9", 63.620, 72.880], ["M9", 63.620, 140.880], ["M9", 63.620, 146.880], ["M9", 63.620, 152.880], ["M9", 63.620, 220.880], ["M9", 63.620, 226.880], ["M9", 63.620, 232.880], ["M9", 103.620, 20.880], ["M9", 103.620, 26.880], ["M9", 103.620, 32.880], ["M9", 103.620, 100.880], ["M9", 103.620, 106.880], ["M9", 103.620, 112.880], ["M9", 103.620, 180.880], ["M9", 103.620, 186.880], ["M9", 103.620, 192.880], ["M9", 103.620, 260.880], ["M9", 103.620, 266.880], ["M9", 103.620, 272.880], ["M9", 143.620, 60.880], ["M9", 143.620, 66.880], ["M9", 143.620, 72.880], ["M9", 143.620, 140.880], ["M9", 143.620, 146.880], ["M9", 143.620, 152.880], ["M9", 143.620, 220.880], ["M9", 143.620, 226.880], ["M9", 143.620, 232.880], ["M9", 183.620, 20.880], ["M9", 183.620, 26.880], ["M9", 183.620, 32.880], ["M9", 183.620, 100.880], ["M9", 183.620, 106.880], ["M9", 183.620, 112.880], ["M9", 183.620, 180.880], ["M9", 183.620, 186.880], ["M9", 183.620, 192.880], ["M9", 183.620, 260.880], ["M9", 183.620, 266.880], ["M9", 183.620, 272.880], ["M9", 223.620, 60.880], ["M9", 223.620, 66.880], ["M9", 223.620, 72.880], ["M9", 223.620, 140.880], ["M9", 223.620, 146.880], ["M9", 223.620, 152.880], ["M9", 223.620, 220.880], ["M9", 223.620, 226.880], ["M9", 223.620, 232.880], ["M9", 263.620, 20.880], ["M9", 263.620, 26.880], ["M9", 263.620, 32.880], ["M9", 263.620, 100.880], ["M9", 263.620, 106.880], ["M9", 263.620, 112.880], ["M9", 263.620, 180.880], ["M9", 263.620, 186.880], ["M9", 263.620, 192.880], ["M9", 263.620, 260.880], ["M9", 263.620, 266.880], ["M9", 263.620, 272.880], ["M9", 303.620, 60.880], ["M9", 303.620, 66.880], ["M9", 303.620, 72.880], ["M9", 303.620, 140.880], ["M9", 303.620, 146.880], ["M9", 303.620, 152.880], ["M9", 303.620, 220.880], ["M9", 303.620, 226.880], ["M9", 303.620, 232.880], ["M9", 343.620, 20.880], ["M9", 343.620, 26.880], ["M9", 343.620, 32.880], ["M9", 343.620, 100.880], ["M9", 343.620, 106.880], ["M9", 343.620, 112.880], ["M9", 343.620, 180.880], ["M9", 343.620, 186.880], ["M9", 343.620, 192.880], ["M9", 343.620, 260.880], ["M9", 343.620, 266.880], ["M9", 343.620, 272.880], ["M9", 383.620, 60.880], ["M9", 383.620, 66.880], ["M9", 383.620, 72.880], ["M9", 383.620, 140.880], ["M9", 383.620, 146.880], ["M9", 383.620, 152.880], ["M9", 383.620, 220.880], ["M9", 383.620, 226.880], ["M9", 383.620, 232.880], ["M9", 423.620, 20.880], ["M9", 423.620, 26.880], ["M9", 423.620, 32.880], ["M9", 423.620, 100.880], ["M9", 423.620, 106.880], ["M9", 423.620, 112.880], ["M9", 423.620, 180.880], ["M9", 423.620, 186.880], ["M9", 423.620, 192.880], ["M9", 423.620, 260.880], ["M9", 423.620, 266.880], ["M9", 423.620, 272.880], ["M9", 463.620, 60.880], ["M9", 463.620, 66.880], ["M9", 463.620, 72.880], ["M9", 463.620, 140.880], ["M9", 463.620, 146.880], ["M9", 463.620, 152.880], ["M9", 463.620, 220.880], ["M9", 463.620, 226.880], ["M9", 463.620, 232.880], ["M9", 503.620, 20.880], ["M9", 503.620, 26.880], ["M9", 503.620, 32.880], ["M9", 503.620, 100.880], ["M9", 503.620, 106.880], ["M9", 503.620, 112.880], ["M9", 503.620, 180.880], ["M9", 503.620, 186.880], ["M9", 503.620, 192.880], ["M9", 503.620, 260.880], ["M9", 503.620, 266.880], ["M9", 503.620, 272.880], ["M9", 543.620, 60.880], ["M9", 543.620, 66.880], ["M9", 543.620, 72.880], ["M9", 543.620, 140.880], ["M9", 543.620, 146.880], ["M9", 543.620, 152.880], ["M9", 543.620, 220.880], ["M9", 543.620, 226.880], ["M9", 543.620, 232.880]]
-sources.VSS = [["M9", 26.620, 60.880], ["M9", 26.620, 66.880], ["M9", 26.620, 72.880], ["M9", 26.620, 140.880], ["M9", 26.620, 146.880], ["M9", 26.620, 152.880], ["M9", 26.620, 220.880], ["M9", 26.620, 226.880], ["M9", 26.620, 232.880], ["M9", 66.620, 20.880], ["M9", 66.620, 26.880], ["M9", 66.620, 32.880], ["M9", 66.620, 100.880], ["M9", 66.620, 106.880], ["M9", 66.620, 112.880], ["M9", 66.620, 180.880], ["M9", 66.620, 186.880], ["M9", 66.620, 192.880], ["M9", 66.620, 260.880], ["M9", 66.620, 266.880], ["M9", 66.620, 272.880], ["M9", 106.620, 60.880], ["M9", 106.620, 66.880], ["M9", 106.620, 72.880], ["M9", 106.620, 140.880], ["M9", 106.620, 146.880], ["M9", 106.620, 152.880], ["M9", 106.620, 220.880], ["M9", 106.620, 226.880], ["M9", 106.620, 232.880], ["M9", 146.620, 20.880], ["M9", 146.620, 26.880], ["M9", 146.620, 32.880], ["M9", 146.620, 100.880], ["M9", 146.620, 106.880], ["M9", 146.620, 112.880], ["M9", 146.620, 180.880], ["M9", 146.620, 186.880], ["M9", 146.620, 192.880], ["M9", 146.620, 260.880], ["M9", 146.620, 266.880], ["M9", 146.620, 272.880], ["M9", 186.620, 60.880], ["M9", 186.620, 66.880], ["M9", 186.620, 72.880], ["M9", 186.620, 140.880], ["M9", 186.620, 146.880], ["M9", 186.620, 152.880], ["M9", 186.620, 220.880], ["M9", 186.620, 226.880], ["M9", 186.620, 232.880], ["M9", 226.620, 20.880], ["M9", 226.620, 26.880], ["M9", 226.620, 32.880], ["M9", 226.620, 100.880], ["M9", 226.620, 106.880], ["M9", 226.620, 112.880], ["M9", 226.620, 180.880], ["M9", 226.620, 186.880], ["M9", 226.620, 192.880], ["M9", 226.620, 260.880], ["M9", 226.620, 266.880], ["M9", 226.620, 272.880], ["M9", 266.620, 60.880], ["M9", 266.620, 66.880], ["M9", 266.620, 72.880], ["M9", 266.620, 140.880], ["M9", 266.620, 146.880], ["M9", 266.620, 152.880], ["M9", 266.620, 220.880], ["M9", 266.620, 226.880], ["M9", 266.620, 232.880], ["M9", 306.620, 20.880], ["M9", 306.620, 26.880], ["M9", 306.620, 32.880], ["M9", 306.620, 100.880], ["M9", 306.620, 106.880], ["M9", 306.620, 112.880], ["M9", 306.620, 180.880], ["M9", 306.620, 186.880], ["M9", 306.620, 192.880], ["M9", 306.620, 260.880], ["M9", 306.620, 266.880], ["M9", 306.620, 272.880], ["M9", 346.620, 60.880], ["M9", 346.620, 66.880], ["M9", 346.620, 72.880], ["M9", 346.620, 140.880], ["M9", 346.620, 146.880], ["M9", 346.620, 152.880], ["M9", 346.620, 220.880], ["M9", 346.620, 226.880], ["M9", 346.620, 232.880], ["M9", 386.620, 20.880], ["M9", 386.620, 26.880], ["M9", 386.620, 32.880], ["M9", 386.620, 100.880], ["M9", 386.620, 106.880], ["M9", 386.620, 112.880], ["M9", 386.620, 180.880], ["M9", 386.620, 186.880], ["M9", 386.620, 192.880], ["M9", 386.620, 260.880], ["M9", 386.620, 266.880], ["M9", 386.620, 272.880], ["M9", 426.620, 60.880], ["M9", 426.620, 66.880], ["M9", 426.620, 72.880], ["M9", 426.620, 140.880], ["M9", 426.620, 146.880], ["M9", 426.620, 152.880], ["M9", 426.620, 220.880], ["M9", 426.620, 226.880], ["M9", 426.620, 232.880], ["M9", 466.620, 20.880], ["M9", 466.620, 26.880], ["M9", 466.620, 32.880], ["M9", 466.620, 100.880], ["M9", 466.620, 106.880], ["M9", 466.620, 112.880], ["M9", 466.620, 180.880], ["M9", 466.620, 186.880], ["M9", 466.620, 192.880], ["M9", 466.620, 260.880], ["M9", 466.620, 266.880], ["M9", 466.620, 272.880], ["M9", 506.620, 60.880], ["M9", 506.620, 66.880], ["M9", 506.620, 72.880], ["M9", 506.620, 140.880], ["M9", 506.620, 146.880], ["M9", 506.620, 152.880], ["M9", 506.620, 220.880], ["M9", 506.620, 226.880], ["M9", 506.620, 232.880], ["M9", 546.620, 20.880], ["M9", 546.620, 26.880], ["M9", 546.620, 32.880], ["M9", 546.620, 100.880], ["M9", 546.620, 106.880], ["M9", 546.620, 112.880], ["M9", 546.620, 180.880], ["M9", 546.620, 186.880], ["M9", 546.620, 192.880], ["M9", 546.620, 260.880], ["M9", 546.620, 266.880], ["M9", 546.620, 272.880]]
+sources.VDD = [["M9", 22.620, 20.880], ["M9", 22.620, 26.880], ["M9", 22.620, 32.880], ["M9", 22.620, 100.880], ["M9", 22.620, 106.880], ["M9", 22.620, 112.880], ["M9", 22.620, 180.880], ["M9", 22.620, 186.880], ["M9", 22.620, 192.880], ["M9", 22.620, 260.880], ["M9", 22.620, 266.880], ["M9", 22.620, 272.880], ["M9", 62.620, 60.880], ["M9", 62.620, 66.880], ["M9", 62.620, 72.880], ["M9", 62.620, 140.880], ["M9", 62.620, 146.880], ["M9", 62.620, 152.880], ["M9", 62.620, 220.880], ["M9", 62.620, 226.880], ["M9", 62.620, 232.880], ["M9", 102.620, 20.880], ["M9", 102.620, 26.880], ["M9", 102.620, 32.880], ["M9", 102.620, 100.880], ["M9", 102.620, 106.880], ["M9", 102.620, 112.880], ["M9", 102.620, 180.880], ["M9", 102.620, 186.880], ["M9", 102.620, 192.880], ["M9", 102.620, 260.880], ["M9", 102.620, 266.880], ["M9", 102.620, 272.880], ["M9", 142.620, 60.880], ["M9", 142.620, 66.880], ["M9", 142.620, 72.880], ["M9", 142.620, 140.880], ["M9", 142.620, 146.880], ["M9", 142.620, 152.880], ["M9", 142.620, 220.880], ["M9", 142.620, 226.880], ["M9", 142.620, 232.880], ["M9", 182.620, 20.880], ["M9", 182.620, 26.880], ["M9", 182.620, 32.880], ["M9", 182.620, 100.880], ["M9", 182.620, 106.880], ["M9", 182.620, 112.880], ["M9", 182.620, 180.880], ["M9", 182.620, 186.880], ["M9", 182.620, 192.880], ["M9", 182.620, 260.880], ["M9", 182.620, 266.880], ["M9", 182.620, 272.880], ["M9", 222.620, 60.880], ["M9", 222.620, 66.880], ["M9", 222.620, 72.880], ["M9", 222.620, 140.880], ["M9", 222.620, 146.880], ["M9", 222.620, 152.880], ["M9", 222.620, 220.880], ["M9", 222.620, 226.880], ["M9", 222.620, 232.880], ["M9", 262.620, 20.880], ["M9", 262.620, 26.880], ["M9", 262.620, 32.880], ["M9", 262.620, 100.880], ["M9", 262.620, 106.880], ["M9", 262.620, 112.880], ["M9", 262.620, 180.880], ["M9", 262.620, 186.880], ["M9", 262.620, 192.880], ["M9", 262.620, 260.880], ["M9", 262.620, 266.880], ["M9", 262.620, 272.880], ["M9", 302.620, 60.880], ["M9", 302.620, 66.880], ["M9", 302.620, 72.880], ["M9", 302.620, 140.880], ["M9", 302.620, 146.880], ["M9", 302.620, 152.880], ["M9", 302.620, 220.880], ["M9", 302.620, 226.880], ["M9", 302.620, 232.880], ["M9", 342.620, 20.880], ["M9", 342.620, 26.880], ["M9", 342.620, 32.880], ["M9", 342.620, 100.880], ["M9", 342.620, 106.880], ["M9", 342.620, 112.880], ["M9", 342.620, 180.880], ["M9", 342.620, 186.880], ["M9", 342.620, 192.880], ["M9", 342.620, 260.880], ["M9", 342.620, 266.880], ["M9", 342.620, 272.880], ["M9", 382.620, 60.880], ["M9", 382.620, 66.880], ["M9", 382.620, 72.880], ["M9", 382.620, 140.880], ["M9", 382.620, 146.880], ["M9", 382.620, 152.880], ["M9", 382.620, 220.880], ["M9", 382.620, 226.880], ["M9", 382.620, 232.880], ["M9", 422.620, 20.880], ["M9", 422.620, 26.880], ["M9", 422.620, 32.880], ["M9", 422.620, 100.880], ["M9", 422.620, 106.880], ["M9", 422.620, 112.880], ["M9", 422.620, 180.880], ["M9", 422.620, 186.880], ["M9", 422.620, 192.880], ["M9", 422.620, 260.880], ["M9", 422.620, 266.880], ["M9", 422.620, 272.880], ["M9", 462.620, 60.880], ["M9", 462.620, 66.880], ["M9", 462.620, 72.880], ["M9", 462.620, 140.880], ["M9", 462.620, 146.880], ["M9", 462.620, 152.880], ["M9", 462.620, 220.880], ["M9", 462.620, 226.880], ["M9", 462.620, 232.880], ["M9", 502.620, 20.880], ["M9", 502.620, 26.880], ["M9", 502.620, 32.880], ["M9", 502.620, 100.880], ["M9", 502.620, 106.880], ["M9", 502.620, 112.880], ["M9", 502.620, 180.880], ["M9", 502.620, 186.880], ["M9", 502.620, 192.880], ["M9", 502.620, 260.880], ["M9", 502.620, 266.880], ["M9", 502.620, 272.880], ["M9", 542.620, 60.880], ["M9", 542.620, 66.880], ["M9", 542.620, 72.880], ["M9", 542.620, 140.880], ["M9", 542.620, 146.880], ["M9", 542.620, 152.880], ["M9", 542.620, 220.880], ["M9", 542.620, 226.880], ["M9", 542.620, 232.880]]
+sources.VSS = [["M9", 25.620, 60.880], ["M9", 25.620, 66.880], ["M9", 25.620, 72.880], ["M9", 25.620, 140.880], ["M9", 25.620, 146.880], ["M9", 25.620, 152.880], ["M9", 25.620, 220.880], ["M9", 25.620, 226.880], ["M9", 25.620, 232.880], ["M9", 65.620, 20.880], ["M9", 65.620, 26.880], ["M9", 65.620, 32.880], ["M9", 65.620, 100.880], ["M9", 65.620, 106.880], ["M9", 65.620, 112.880], ["M9", 65.620, 180.880], ["M9", 65.620, 186.880], ["M9", 65.620, 192.880], ["M9", 65.620, 260.880], ["M9", 65.620, 266.880], ["M9", 65.620, 272.880], ["M9", 105.620, 60.880], ["M9", 105.620, 66.880], ["M9", 105.620, 72.880], ["M9", 105.620, 140.880], ["M9", 105.620, 146.880], ["M9", 105.620, 152.880], ["M9", 105.620, 220.880], ["M9", 105.620, 226.880], ["M9", 105.620, 232.880], ["M9", 145.620, 20.880], ["M9", 145.620, 26.880], ["M9", 145.620, 32.880], ["M9", 145.620, 100.880], ["M9", 145.620, 106.880], ["M9", 145.620, 112.880], ["M9", 145.620, 180.880], ["M9", 145.620, 186.880], ["M9", 145.620, 192.880], ["M9", 145.620, 260.880], ["M9", 145.620, 266.880], ["M9", 145.620, 272.880], ["M9", 185.620, 60.880], ["M9", 185.620, 66.880], ["M9", 185.620, 72.880], ["M9", 185.620, 140.880], ["M9", 185.620, 146.880], ["M9", 185.620, 152.880], ["M9", 185.620, 220.880], ["M9", 185.620, 226.880], ["M9", 185.620, 232.880], ["M9", 225.620, 20.880], ["M9", 225.620, 26.880], ["M9", 225.620, 32.880], ["M9", 225.620, 100.880], ["M9", 225.620, 106.880], ["M9", 225.620, 112.880], ["M9", 225.620, 180.880], ["M9", 225.620, 186.880], ["M9", 225.620, 192.880], ["M9", 225.620, 260.880], ["M9", 225.620, 266.880], ["M9", 225.620, 272.880], ["M9", 265.620, 60.880], ["M9", 265.620, 66.880], ["M9", 265.620, 72.880], ["M9", 265.620, 140.880], ["M9", 265.620, 146.880], ["M9", 265.620, 152.880], ["M9", 265.620, 220.880], ["M9", 265.620, 226.880], ["M9", 265.620, 232.880], ["M9", 305.620, 20.880], ["M9", 305.620, 26.880], ["M9", 305.620, 32.880], ["M9", 305.620, 100.880], ["M9", 305.620, 106.880], ["M9", 305.620, 112.880], ["M9", 305.620, 180.880], ["M9", 305.620, 186.880], ["M9", 305.620, 192.880], ["M9", 305.620, 260.880], ["M9", 305.620, 266.880], ["M9", 305.620, 272.880], ["M9", 345.620, 60.880], ["M9", 345.620, 66.880], ["M9", 345.620, 72.880], ["M9", 345.620, 140.880], ["M9", 345.620, 146.880], ["M9", 345.620, 152.880], ["M9", 345.620, 220.880], ["M9", 345.620, 226.880], ["M9", 345.620, 232.880], ["M9", 385.620, 20.880], ["M9", 385.620, 26.880], ["M9", 385.620, 32.880], ["M9", 385.620, 100.880], ["M9", 385.620, 106.880], ["M9", 385.620, 112.880], ["M9", 385.620, 180.880], ["M9", 385.620, 186.880], ["M9", 385.620, 192.880], ["M9", 385.620, 260.880], ["M9", 385.620, 266.880], ["M9", 385.620, 272.880], ["M9", 425.620, 60.880], ["M9", 425.620, 66.880], ["M9", 425.620, 72.880], ["M9", 425.620, 140.880], ["M9", 425.620, 146.880], ["M9", 425.620, 152.880], ["M9", 425.620, 220.880], ["M9", 425.620, 226.880], ["M9", 425.620, 232.880], ["M9", 465.620, 20.880], ["M9", 465.620, 26.880], ["M9", 465.620, 32.880], ["M9", 465.620, 100.880], ["M9", 465.620, 106.880], ["M9", 465.620, 112.880], ["M9", 465.620, 180.880], ["M9", 465.620, 186.880], ["M9", 465.620, 192.880], ["M9", 465.620, 260.880], ["M9", 465.620, 266.880], ["M9", 465.620, 272.880], ["M9", 505.620, 60.880], ["M9", 505.620, 66.880], ["M9", 505.620, 72.880], ["M9", 505.620, 140.880], ["M9", 505.620, 146.880], ["M9", 505.620, 152.880], ["M9", 505.620, 220.880], ["M9", 505.620, 226.880], ["M9", 505.620, 232.880], ["M9", 545.620, 20.880], ["M9", 545.620, 26.880], ["M9", 545.620, 32.880], ["M9", 545.620, 100.880], ["M9", 545.620, 106.880], ["M9", 545.620, 112.880], ["M9", 545.620, 180.880], ["M9", 545.620, 186.880], ["M9", 545.620, 192.880], ["M9", 545.620, 260.880], ["M9", 545.620, 266.880], ["M9", 545.620, 272.880]]
