@@ -29,4 +29,4 @@ cluster-route-7,609e45d,ssm_cluster,ECO,2,50230,4828,71.88,-1.2,-4.0,15.1,0,0,sc
 signoff-cluster-2,609e45d,ssm_cluster,sign-off,2,,,,-18.0,-2784,-45.1,,,layout of cluster-route-7; stopped after slack and ir; test_mode slew 0.86 ns; shift hold; bump points off their straps
 cluster-route-8,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,M8 and M9 pairs centred on the bumps; test_mode buffered; scan hold repaired; global route overflowed in the middle channel
 cluster-route-9,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,the same with a layer adjustment of 0.2; overflowed again
-cluster-route-10,HEAD,ssm_cluster,ECO,2,,,,-19.7,-21.1,14.7,0,0,ECO aims at +20 ps and places the reset hold buffers; two endpoints from tile 0 into the state-out stage
+cluster-route-10,406739e,ssm_cluster,ECO,2,50290,4845,71.89,-19.7,-21.1,14.7,0,0,ECO aims at +20 ps and places the reset hold buffers; two endpoints from tile 0 into the state-out stage
