@@ -10,10 +10,12 @@ one state-element update a cycle.
 The design is **not signed off**. Both levels are placed, clock-tree built and routed, and
 the open items are listed in `signoff/pending` and in the table below.
 
-![Placed tile](doc/images/ssm_tile_place.png)
+![Routed cluster](doc/images/ssm_cluster_route.png)
 
-The placed tile (run tile-place): lanes run as horizontal stripes, ingress and the sequencer
-on the west side, egress and output collection on the east side.
+The routed cluster (run cluster-route-10): eight tiles in a 2 x 4 array with the state
+stages in the west and east strips, the output pipeline and AXI registers in the south
+strip, under the M7 to M9 grid. The routed tile (run tile-route-6) is in
+`doc/images/ssm_tile_route.png`, and both placements in `doc/images/`.
 
 ## Targets and results
 
