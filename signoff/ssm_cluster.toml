@@ -83,5 +83,5 @@ from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
-sources.VDD = [["M9", 22.620, 20.880], ["M9", 22.620, 26.880], ["M9", 22.620, 32.880], ["M9", 22.620, 100.880], ["M9", 22.620, 106.880], ["M9", 22.620, 112.880], ["M9", 22.620, 180.880], ["M9", 22.620, 186.880], ["M9", 22.620, 192.880], ["M9", 22.620, 260.880], ["M9", 22.620, 266.880], ["M9", 22.620, 272.880], ["M9", 62.620, 60.880], ["M9", 62.620, 66.880], ["M9", 62.620, 72.880], ["M9", 62.620, 140.880], ["M9", 62.620, 146.880], ["M9", 62.620, 152.880], ["M9", 62.620, 220.880], ["M9", 62.620, 226.880], ["M9", 62.620, 232.880], ["M9", 102.620, 20.880], ["M9", 102.620, 26.880], ["M9", 102.620, 32.880], ["M9", 102.620, 100.880], ["M9", 102.620, 106.880], ["M9", 102.620, 112.880], ["M9", 102.620, 180.880], ["M9", 102.620, 186.880], ["M9", 102.620, 192.880], ["M9", 102.620, 260.880], ["M9", 102.620, 266.880], ["M9", 102.620, 272.880], ["M9", 142.620, 60.880], ["M9", 142.620, 66.880], ["M9", 142.620, 72.880], ["M9", 142.620, 140.880], ["M9", 142.620, 146.880], ["M9", 142.620, 152.880], ["M9", 142.620, 220.880], ["M9", 142.620, 226.880], ["M9", 142.620, 232.880], ["M9", 182.620, 20.880], ["M9", 182.620, 26.880], ["M9", 182.620, 32.880], ["M9", 182.620, 100.880], ["M9", 182.620, 106.880], ["M9", 182.620, 112.880], ["M9", 182.620, 180.880], ["M9", 182.620, 186.880], ["M9", 182.620, 192.880], ["M9", 182.620, 260.880], ["M9", 182.620, 266.880], ["M9", 182.620, 272.880], ["M9", 222.620, 60.880], ["M9", 222.620, 66.880], ["M9", 222.620, 72.880], ["M9", 222.620, 140.880], ["M9", 222.620, 146.880], ["M9", 222.620, 152.880], ["M9", 222.620, 220.880], ["M9", 222.620, 226.880], ["M9", 222.620, 232.880], ["M9", 262.620, 20.880], ["M9", 262.620, 26.880], ["M9", 262.620, 32.880], ["M9", 262.620, 100.880], ["M9", 262.620, 106.880], ["M9", 262.620, 112.880], ["M9", 262.620, 180.880], ["M9", 262.620, 186.880], ["M9", 262.620, 192.880], ["M9", 262.620, 260.880], ["M9", 262.620, 266.880], ["M9", 262.620, 272.880], ["M9", 302.620, 60.880], ["M9", 302.620, 66.880], ["M9", 302.620, 72.880], ["M9", 302.620, 140.880], ["M9", 302.620, 146.880], ["M9", 302.620, 152.880], ["M9", 302.620, 220.880], ["M9", 302.620, 226.880], ["M9", 302.620, 232.880], ["M9", 342.620, 20.880], ["M9", 342.620, 26.880], ["M9", 342.620, 32.880], ["M9", 342.620, 100.880], ["M9", 342.620, 106.880], ["M9", 342.620, 112.880], ["M9", 342.620, 180.880], ["M9", 342.620, 186.880], ["M9", 342.620, 192.880], ["M9", 342.620, 260.880], ["M9", 342.620, 266.880], ["M9", 342.620, 272.880], ["M9", 382.620, 60.880], ["M9", 382.620, 66.880], ["M9", 382.620, 72.880], ["M9", 382.620, 140.880], ["M9", 382.620, 146.880], ["M9", 382.620, 152.880], ["M9", 382.620, 220.880], ["M9", 382.620, 226.880], ["M9", 382.620, 232.880], ["M9", 422.620, 20.880], ["M9", 422.620, 26.880], ["M9", 422.620, 32.880], ["M9", 422.620, 100.880], ["M9", 422.620, 106.880], ["M9", 422.620, 112.880], ["M9", 422.620, 180.880], ["M9", 422.620, 186.880], ["M9", 422.620, 192.880], ["M9", 422.620, 260.880], ["M9", 422.620, 266.880], ["M9", 422.620, 272.880], ["M9", 462.620, 60.880], ["M9", 462.620, 66.880], ["M9", 462.620, 72.880], ["M9", 462.620, 140.880], ["M9", 462.620, 146.880], ["M9", 462.620, 152.880], ["M9", 462.620, 220.880], ["M9", 462.620, 226.880], ["M9", 462.620, 232.880], ["M9", 502.620, 20.880], ["M9", 502.620, 26.880], ["M9", 502.620, 32.880], ["M9", 502.620, 100.880], ["M9", 502.620, 106.880], ["M9", 502.620, 112.880], ["M9", 502.620, 180.880], ["M9", 502.620, 186.880], ["M9", 502.620, 192.880], ["M9", 502.620, 260.880], ["M9", 502.620, 266.880], ["M9", 502.620, 272.880], ["M9", 542.620, 60.880], ["M9", 542.620, 66.880], ["M9", 542.620, 72.880], ["M9", 542.620, 140.880], ["M9", 542.620, 146.880], ["M9", 542.620, 152.880], ["M9", 542.620, 220.880], ["M9", 542.620, 226.880], ["M9", 542.620, 232.880]]
-sources.VSS = [["M9", 25.620, 60.880], ["M9", 25.620, 66.880], ["M9", 25.620, 72.880], ["M9", 25.620, 140.880], ["M9", 25.620, 146.880], ["M9", 25.620, 152.880], ["M9", 25.620, 220.880], ["M9", 25.620, 226.880], ["M9", 25.620, 232.880], ["M9", 65.620, 20.880], ["M9", 65.620, 26.880], ["M9", 65.620, 32.880], ["M9", 65.620, 100.880], ["M9", 65.620, 106.880], ["M9", 65.620, 112.880], ["M9", 65.620, 180.880], ["M9", 65.620, 186.880], ["M9", 65.620, 192.880], ["M9", 65.620, 260.880], ["M9", 65.620, 266.880], ["M9", 65.620, 272.880], ["M9", 105.620, 60.880], ["M9", 105.620, 66.880], ["M9", 105.620, 72.880], ["M9", 105.620, 140.880], ["M9", 105.620, 146.880], ["M9", 105.620, 152.880], ["M9", 105.620, 220.880], ["M9", 105.620, 226.880], ["M9", 105.620, 232.880], ["M9", 145.620, 20.880], ["M9", 145.620, 26.880], ["M9", 145.620, 32.880], ["M9", 145.620, 100.880], ["M9", 145.620, 106.880], ["M9", 145.620, 112.880], ["M9", 145.620, 180.880], ["M9", 145.620, 186.880], ["M9", 145.620, 192.880], ["M9", 145.620, 260.880], ["M9", 145.620, 266.880], ["M9", 145.620, 272.880], ["M9", 185.620, 60.880], ["M9", 185.620, 66.880], ["M9", 185.620, 72.880], ["M9", 185.620, 140.880], ["M9", 185.620, 146.880], ["M9", 185.620, 152.880], ["M9", 185.620, 220.880], ["M9", 185.620, 226.880], ["M9", 185.620, 232.880], ["M9", 225.620, 20.880], ["M9", 225.620, 26.880], ["M9", 225.620, 32.880], ["M9", 225.620, 100.880], ["M9", 225.620, 106.880], ["M9", 225.620, 112.880], ["M9", 225.620, 180.880], ["M9", 225.620, 186.880], ["M9", 225.620, 192.880], ["M9", 225.620, 260.880], ["M9", 225.620, 266.880], ["M9", 225.620, 272.880], ["M9", 265.620, 60.880], ["M9", 265.620, 66.880], ["M9", 265.620, 72.880], ["M9", 265.620, 140.880], ["M9", 265.620, 146.880], ["M9", 265.620, 152.880], ["M9", 265.620, 220.880], ["M9", 265.620, 226.880], ["M9", 265.620, 232.880], ["M9", 305.620, 20.880], ["M9", 305.620, 26.880], ["M9", 305.620, 32.880], ["M9", 305.620, 100.880], ["M9", 305.620, 106.880], ["M9", 305.620, 112.880], ["M9", 305.620, 180.880], ["M9", 305.620, 186.880], ["M9", 305.620, 192.880], ["M9", 305.620, 260.880], ["M9", 305.620, 266.880], ["M9", 305.620, 272.880], ["M9", 345.620, 60.880], ["M9", 345.620, 66.880], ["M9", 345.620, 72.880], ["M9", 345.620, 140.880], ["M9", 345.620, 146.880], ["M9", 345.620, 152.880], ["M9", 345.620, 220.880], ["M9", 345.620, 226.880], ["M9", 345.620, 232.880], ["M9", 385.620, 20.880], ["M9", 385.620, 26.880], ["M9", 385.620, 32.880], ["M9", 385.620, 100.880], ["M9", 385.620, 106.880], ["M9", 385.620, 112.880], ["M9", 385.620, 180.880], ["M9", 385.620, 186.880], ["M9", 385.620, 192.880], ["M9", 385.620, 260.880], ["M9", 385.620, 266.880], ["M9", 385.620, 272.880], ["M9", 425.620, 60.880], ["M9", 425.620, 66.880], ["M9", 425.620, 72.880], ["M9", 425.620, 140.880], ["M9", 425.620, 146.880], ["M9", 425.620, 152.880], ["M9", 425.620, 220.880], ["M9", 425.620, 226.880], ["M9", 425.620, 232.880], ["M9", 465.620, 20.880], ["M9", 465.620, 26.880], ["M9", 465.620, 32.880], ["M9", 465.620, 100.880], ["M9", 465.620, 106.880], ["M9", 465.620, 112.880], ["M9", 465.620, 180.880], ["M9", 465.620, 186.880], ["M9", 465.620, 192.880], ["M9", 465.620, 260.880], ["M9", 465.620, 266.880], ["M9", 465.620, 272.880], ["M9", 505.620, 60.880], ["M9", 505.620, 66.880], ["M9", 505.620, 72.880], ["M9", 505.620, 140.880], ["M9", 505.620, 146.880], ["M9", 505.620, 152.880], ["M9", 505.620, 220.880], ["M9", 505.620, 226.880], ["M9", 505.620, 232.880], ["M9", 545.620, 20.880], ["M9", 545.620, 26.880], ["M9", 545.620, 32.880], ["M9", 545.620, 100.880], ["M9", 545.620, 106.880], ["M9", 545.620, 112.880], ["M9", 545.620, 180.880], ["M9", 545.620, 186.880], ["M9", 545.620, 192.880], ["M9", 545.620, 260.880], ["M9", 545.620, 266.880], ["M9", 545.620, 272.880]]
+sources.VDD = [["M9", 25.620, 20.880], ["M9", 25.620, 26.880], ["M9", 25.620, 32.880], ["M9", 25.620, 100.880], ["M9", 25.620, 106.880], ["M9", 25.620, 112.880], ["M9", 25.620, 180.880], ["M9", 25.620, 186.880], ["M9", 25.620, 192.880], ["M9", 25.620, 260.880], ["M9", 25.620, 266.880], ["M9", 25.620, 272.880], ["M9", 65.620, 60.880], ["M9", 65.620, 66.880], ["M9", 65.620, 72.880], ["M9", 65.620, 140.880], ["M9", 65.620, 146.880], ["M9", 65.620, 152.880], ["M9", 65.620, 220.880], ["M9", 65.620, 226.880], ["M9", 65.620, 232.880], ["M9", 105.620, 20.880], ["M9", 105.620, 26.880], ["M9", 105.620, 32.880], ["M9", 105.620, 100.880], ["M9", 105.620, 106.880], ["M9", 105.620, 112.880], ["M9", 105.620, 180.880], ["M9", 105.620, 186.880], ["M9", 105.620, 192.880], ["M9", 105.620, 260.880], ["M9", 105.620, 266.880], ["M9", 105.620, 272.880], ["M9", 145.620, 60.880], ["M9", 145.620, 66.880], ["M9", 145.620, 72.880], ["M9", 145.620, 140.880], ["M9", 145.620, 146.880], ["M9", 145.620, 152.880], ["M9", 145.620, 220.880], ["M9", 145.620, 226.880], ["M9", 145.620, 232.880], ["M9", 185.620, 20.880], ["M9", 185.620, 26.880], ["M9", 185.620, 32.880], ["M9", 185.620, 100.880], ["M9", 185.620, 106.880], ["M9", 185.620, 112.880], ["M9", 185.620, 180.880], ["M9", 185.620, 186.880], ["M9", 185.620, 192.880], ["M9", 185.620, 260.880], ["M9", 185.620, 266.880], ["M9", 185.620, 272.880], ["M9", 225.620, 60.880], ["M9", 225.620, 66.880], ["M9", 225.620, 72.880], ["M9", 225.620, 140.880], ["M9", 225.620, 146.880], ["M9", 225.620, 152.880], ["M9", 225.620, 220.880], ["M9", 225.620, 226.880], ["M9", 225.620, 232.880], ["M9", 265.620, 20.880], ["M9", 265.620, 26.880], ["M9", 265.620, 32.880], ["M9", 265.620, 100.880], ["M9", 265.620, 106.880], ["M9", 265.620, 112.880], ["M9", 265.620, 180.880], ["M9", 265.620, 186.880], ["M9", 265.620, 192.880], ["M9", 265.620, 260.880], ["M9", 265.620, 266.880], ["M9", 265.620, 272.880], ["M9", 305.620, 60.880], ["M9", 305.620, 66.880], ["M9", 305.620, 72.880], ["M9", 305.620, 140.880], ["M9", 305.620, 146.880], ["M9", 305.620, 152.880], ["M9", 305.620, 220.880], ["M9", 305.620, 226.880], ["M9", 305.620, 232.880], ["M9", 345.620, 20.880], ["M9", 345.620, 26.880], ["M9", 345.620, 32.880], ["M9", 345.620, 100.880], ["M9", 345.620, 106.880], ["M9", 345.620, 112.880], ["M9", 345.620, 180.880], ["M9", 345.620, 186.880], ["M9", 345.620, 192.880], ["M9", 345.620, 260.880], ["M9", 345.620, 266.880], ["M9", 345.620, 272.880], ["M9", 385.620, 60.880], ["M9", 385.620, 66.880], ["M9", 385.620, 72.880], ["M9", 385.620, 140.880], ["M9", 385.620, 146.880], ["M9", 385.620, 152.880], ["M9", 385.620, 220.880], ["M9", 385.620, 226.880], ["M9", 385.620, 232.880], ["M9", 425.620, 20.880], ["M9", 425.620, 26.880], ["M9", 425.620, 32.880], ["M9", 425.620, 100.880], ["M9", 425.620, 106.880], ["M9", 425.620, 112.880], ["M9", 425.620, 180.880], ["M9", 425.620, 186.880], ["M9", 425.620, 192.880], ["M9", 425.620, 260.880], ["M9", 425.620, 266.880], ["M9", 425.620, 272.880], ["M9", 465.620, 60.880], ["M9", 465.620, 66.880], ["M9", 465.620, 72.880], ["M9", 465.620, 140.880], ["M9", 465.620, 146.880], ["M9", 465.620, 152.880], ["M9", 465.620, 220.880], ["M9", 465.620, 226.880], ["M9", 465.620, 232.880], ["M9", 505.620, 20.880], ["M9", 505.620, 26.880], ["M9", 505.620, 32.880], ["M9", 505.620, 100.880], ["M9", 505.620, 106.880], ["M9", 505.620, 112.880], ["M9", 505.620, 180.880], ["M9", 505.620, 186.880], ["M9", 505.620, 192.880], ["M9", 505.620, 260.880], ["M9", 505.620, 266.880], ["M9", 505.620, 272.880], ["M9", 545.620, 60.880], ["M9", 545.620, 66.880], ["M9", 545.620, 72.880], ["M9", 545.620, 140.880], ["M9", 545.620, 146.880], ["M9", 545.620, 152.880], ["M9", 545.620, 220.880], ["M9", 545.620, 226.880], ["M9", 545.620, 232.880]]
+sources.VSS = [["M9", 22.620, 60.880], ["M9", 22.620, 66.880], ["M9", 22.620, 72.880], ["M9", 22.620, 140.880], ["M9", 22.620, 146.880], ["M9", 22.620, 152.880], ["M9", 22.620, 220.880], ["M9", 22.620, 226.880], ["M9", 22.620, 232.880], ["M9", 62.620, 20.880], ["M9", 62.620, 26.880], ["M9", 62.620, 32.880], ["M9", 62.620, 100.880], ["M9", 62.620, 106.880], ["M9", 62.620, 112.880], ["M9", 62.620, 180.880], ["M9", 62.620, 186.880], ["M9", 62.620, 192.880], ["M9", 62.620, 260.880], ["M9", 62.620, 266.880], ["M9", 62.620, 272.880], ["M9", 102.620, 60.880], ["M9", 102.620, 66.880], ["M9", 102.620, 72.880], ["M9", 102.620, 140.880], ["M9", 102.620, 146.880], ["M9", 102.620, 152.880], ["M9", 102.620, 220.880], ["M9", 102.620, 226.880], ["M9", 102.620, 232.880], ["M9", 142.620, 20.880], ["M9", 142.620, 26.880], ["M9", 142.620, 32.880], ["M9", 142.620, 100.880], ["M9", 142.620, 106.880], ["M9", 142.620, 112.880], ["M9", 142.620, 180.880], ["M9", 142.620, 186.880], ["M9", 142.620, 192.880], ["M9", 142.620, 260.880], ["M9", 142.620, 266.880], ["M9", 142.620, 272.880], ["M9", 182.620, 60.880], ["M9", 182.620, 66.880], ["M9", 182.620, 72.880], ["M9", 182.620, 140.880], ["M9", 182.620, 146.880], ["M9", 182.620, 152.880], ["M9", 182.620, 220.880], ["M9", 182.620, 226.880], ["M9", 182.620, 232.880], ["M9", 222.620, 20.880], ["M9", 222.620, 26.880], ["M9", 222.620, 32.880], ["M9", 222.620, 100.880], ["M9", 222.620, 106.880], ["M9", 222.620, 112.880], ["M9", 222.620, 180.880], ["M9", 222.620, 186.880], ["M9", 222.620, 192.880], ["M9", 222.620, 260.880], ["M9", 222.620, 266.880], ["M9", 222.620, 272.880], ["M9", 262.620, 60.880], ["M9", 262.620, 66.880], ["M9", 262.620, 72.880], ["M9", 262.620, 140.880], ["M9", 262.620, 146.880], ["M9", 262.620, 152.880], ["M9", 262.620, 220.880], ["M9", 262.620, 226.880], ["M9", 262.620, 232.880], ["M9", 302.620, 20.880], ["M9", 302.620, 26.880], ["M9", 302.620, 32.880], ["M9", 302.620, 100.880], ["M9", 302.620, 106.880], ["M9", 302.620, 112.880], ["M9", 302.620, 180.880], ["M9", 302.620, 186.880], ["M9", 302.620, 192.880], ["M9", 302.620, 260.880], ["M9", 302.620, 266.880], ["M9", 302.620, 272.880], ["M9", 342.620, 60.880], ["M9", 342.620, 66.880], ["M9", 342.620, 72.880], ["M9", 342.620, 140.880], ["M9", 342.620, 146.880], ["M9", 342.620, 152.880], ["M9", 342.620, 220.880], ["M9", 342.620, 226.880], ["M9", 342.620, 232.880], ["M9", 382.620, 20.880], ["M9", 382.620, 26.880], ["M9", 382.620, 32.880], ["M9", 382.620, 100.880], ["M9", 382.620, 106.880], ["M9", 382.620, 112.880], ["M9", 382.620, 180.880], ["M9", 382.620, 186.880], ["M9", 382.620, 192.880], ["M9", 382.620, 260.880], ["M9", 382.620, 266.880], ["M9", 382.620, 272.880], ["M9", 422.620, 60.880], ["M9", 422.620, 66.880], ["M9", 422.620, 72.880], ["M9", 422.620, 140.880], ["M9", 422.620, 146.880], ["M9", 422.620, 152.880], ["M9", 422.620, 220.880], ["M9", 422.620, 226.880], ["M9", 422.620, 232.880], ["M9", 462.620, 20.880], ["M9", 462.620, 26.880], ["M9", 462.620, 32.880], ["M9", 462.620, 100.880], ["M9", 462.620, 106.880], ["M9", 462.620, 112.880], ["M9", 462.620, 180.880], ["M9", 462.620, 186.880], ["M9", 462.620, 192.880], ["M9", 462.620, 260.880], ["M9", 462.620, 266.880], ["M9", 462.620, 272.880], ["M9", 502.620, 60.880], ["M9", 502.620, 66.880], ["M9", 502.620, 72.880], ["M9", 502.620, 140.880], ["M9", 502.620, 146.880], ["M9", 502.620, 152.880], ["M9", 502.620, 220.880], ["M9", 502.620, 226.880], ["M9", 502.620, 232.880], ["M9", 542.620, 20.880], ["M9", 542.620, 26.880], ["M9", 542.620, 32.880], ["M9", 542.620, 100.880], ["M9", 542.620, 106.880], ["M9", 542.620, 112.880], ["M9", 542.620, 180.880], ["M9", 542.620, 186.880], ["M9", 542.620, 192.880], ["M9", 542.620, 260.880], ["M9", 542.620, 266.880], ["M9", 542.620, 272.880]]

@@ -58,7 +58,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
 # Bump list for the IR analysis, three points along each bump's own strap. A stripe's offset places its centre line,
-# so the VDD strap's centre is 2.5 um and the VSS strap's 0.5 um from the bump's centre line.
+# and the grid lays VSS first, so the VSS strap's centre is 2.5 um left of the bump's centre line and the VDD strap's
+# 0.5 um right of it.
 set channel [open $::env(RESULTS_DIR)/floorplan/bumps.toml w]
 puts $channel "\[power\]"
 foreach net {VDD VSS} {
@@ -70,7 +71,7 @@ foreach net {VDD VSS} {
       }
       set x [expr {$bump_x0 + $i * $bump_pitch}]
       set strap [expr {$x - $m9_width - $m9_spacing / 2.0}]
-      if {$net == "VSS"} {
+      if {$net == "VDD"} {
         set strap [expr {$strap + $m9_width + $m9_spacing}]
       }
       foreach dy {-6.0 0.0 6.0} {
