@@ -47,7 +47,8 @@ Findings on the plan
      - high
      - Four M8 straps a rail in each row, wide M9 straps under the bumps, M7 at a fixed
        pitch near 10 um.
-     - IR at the top (planned)
+     - IR at the top with the bumps as sources: 0.73% VDD and 0.82% VSS against 1.8% (run
+       signoff-cluster-3-ir)
    * - 4
      - K = 1: one registered copy of the pair operands a lane is replaced by pair n+1 while
        pair n is still in the loop, so pair n's output term reads C of pair n+1, and pair

@@ -154,12 +154,20 @@ Static IR drop, in percent of 0.7 V at the workload's peak power and at 1.25 tim
      - 0.6 at peak
      - signoff-tile-2
    * - cluster, VDD
-     - CLUSTER_IR_VDD
+     - 0.730
+     - 0.913
+     - 1.8 at peak
+     - signoff-cluster-3-ir
    * - cluster, VSS
-     - CLUSTER_IR_VSS
+     - 0.819
+     - 1.024
+     - 1.8 at peak
+     - signoff-cluster-3-ir
 
-The tile's figure is for one tile with ideal supplies at its M6 pins. The drop at the top over
-each tile instance, and the sum of the two levels per instance, have not been computed yet.
+The tile's figure is for one tile with ideal supplies at its M6 pins, and the cluster's is
+from the bumps to the tiles' pins and the top's own cells. Their sum at 1.25 times peak is
+1.29% for VDD and 1.40% for VSS, against 3%. The drop at the top over each tile instance has
+not been computed yet, so the sum is taken with the top's worst point.
 
 Hand-off views
 --------------

@@ -30,3 +30,5 @@ signoff-cluster-2,609e45d,ssm_cluster,sign-off,2,,,,-18.0,-2784,-45.1,,,layout o
 cluster-route-8,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,M8 and M9 pairs centred on the bumps; test_mode buffered; scan hold repaired; global route overflowed in the middle channel
 cluster-route-9,609e45d,ssm_cluster,global route,2,,,,,,,3% over,,the same with a layer adjustment of 0.2; overflowed again
 cluster-route-10,406739e,ssm_cluster,ECO,2,50290,4845,71.89,-19.7,-21.1,14.7,0,0,ECO aims at +20 ps and places the reset hold buffers; two endpoints from tile 0 into the state-out stage
+signoff-cluster-3,406739e,ssm_cluster,sign-off,2,,4489,,-3.4,-20.0,-80.5,,0,layout of cluster-route-10; 25 passed; slack and test_mode slew failed; ir points on the wrong rail; levels asked for the tile's run
+signoff-cluster-3-ir,60f678e,ssm_cluster,sign-off ir,2,,,,,,,,,same layout; ir passed at 0.73% VDD and 0.82% VSS

@@ -19,13 +19,13 @@ strip, under the M7 to M9 grid. The routed tile (run tile-route-6) is in
 
 ## Targets and results
 
-The figures come from commit 406739e (layouts of runs tile-route-6 and cluster-route-10). Each names the run that made it (see
+The figures come from commit 60f678e (layouts of runs tile-route-6 and cluster-route-10). Each names the run that made it (see
 `runs/runs.csv` and the records in `runs/`); sign-off runs are the `signoff` command's.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +37.6 ps (signoff-tile-2) | -19.7 ps in the flow, two endpoints (cluster-route-10); -18.0 ps at sign-off on the layout before (signoff-cluster-2) |
-| Hold slack at every corner | at least 0 | +13.4 ps (signoff-tile-2) | +14.7 ps in the flow (cluster-route-10); shift mode -82 ps from `scan_in[135]` (signoff-cluster-2) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +37.6 ps (signoff-tile-2) | -3.4 ps on 12 endpoints (signoff-cluster-3) |
+| Hold slack at every corner | at least 0 | +13.4 ps (signoff-tile-2) | +4.1 ps in functional mode (FF); shift mode -80.5 ps on 2 endpoints from `scan_in` (signoff-cluster-3) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4 (bench, workload run) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
 | Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,267 synthesized, 60,361 placed and routed (tile-route-6) | 13,239 synthesized, 50,290 placed and routed (cluster-route-10); 533,178 in all |
@@ -33,24 +33,27 @@ The figures come from commit 406739e (layouts of runs tile-route-6 and cluster-r
 | Channels between tiles | at most 10 um | | 9.94 um (floorplan check) |
 | Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-6) | M2 to M7, no router violation (cluster-route-10) |
 | SLVT cells | at most 25% at each level | 24.0% (tile-route-6) | 18.1% (cluster-route-10) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.30% VDD, 0.30% VSS (signoff-tile-2) | not yet measured: the bump points lay off their straps (signoff-cluster-2) |
-| Power at the workload | | 36.9 mW (signoff-tile-2) | 23.6 mW for the top's own cells (signoff-cluster-1) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.30% VDD, 0.30% VSS (signoff-tile-2) | 0.73% VDD, 0.82% VSS from the bumps (signoff-cluster-3-ir); with the tile's, 1.29% and 1.40% at 1.25 times peak |
+| Power at the workload | | 36.9 mW (signoff-tile-2) | 22.4 mW for the top's own cells (signoff-cluster-3) |
 | Scan chains | 16 a tile of at most 800 flops | 16 of 565 flops, flushed (gate checks) | 136 chains of 94 to 601 flops through the cluster's ports, flushed |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 and 18 of 20 on the tile (signoff-tile-2) | 29 of 30 and 19 of 20 (bench runs) |
 | Coverage | 90% of lines and branches | | 100% of lines, 99.3% of branches |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-2) | not signed off (signoff-cluster-2: slack, electrical, ir) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-2) | not signed off (signoff-cluster-3: slack and electrical, see below) |
 
 ## Open items
 
 What is not met or not done, with its figure where there is one:
 
-- The cluster is not signed off. Its last whole run (signoff-cluster-2) failed setup at SS by
-  18 ps on the operand port into the distributor's entries, shift-mode hold by 82 ps from
-  `scan_in[135]` into the top's `axi_clk` chain and by 45 ps from the reset ports, the slew
-  of the `test_mode` net to the tiles (0.86 ns against 0.32 ns), and could not run IR, as the
-  bump points lay off their straps. The reset hold buffers and the bump points are mended in
-  the layout of cluster-route-10, whose flow slack is -19.7 ps on two endpoints. Each miss
-  stands in `signoff/pending`.
+- The cluster is not signed off. Its last whole run (signoff-cluster-3) passed 25 checks,
+  DRC and LVS among them, and failed setup at SS by 3.4 ps on 12 endpoints of the operand
+  port into the distributor's entries, shift-mode hold by 80.5 ps on two endpoints from
+  `scan_in` into the first flops of the top's own chains (the flow's constraints repair no
+  hold on the scan ports, and repairing it overflowed global routing in run
+  cluster-route-8), and the slew of the `test_mode` net to the tiles (0.86 ns against
+  0.32 ns, since its case analysis keeps repair off it). Its IR check could not run, as the
+  bump points lay on the other rail's straps; with them mended, `--only ir` on the same
+  layout passed (0.73% and 0.82%, run signoff-cluster-3-ir). Its `levels` check asked for the
+  tile's own run on the rebuilt tile GDS. Each miss stands in `signoff/pending`.
 - The cells as placed (533,178, runs tile-route-6 and cluster-route-10) exceed the statement's
   330,000. The tile synthesizes to 52,267 cells at two lanes against 38,000 planned, and the
   top to 13,239 against 28,000; the top's count after routing is mostly repair buffers,
