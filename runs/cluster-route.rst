@@ -114,3 +114,19 @@ layer adjustment of 0.3 and of 0.2. Those three changes were taken back. The bum
 follow the straps as they are built, the ECO places the reset buffers by escaped name and
 aims its setup repair at +20 ps, and the scan-port hold in shift mode and the ``test_mode``
 slew stay open.
+
+Run signoff-cluster-3, on the layout of cluster-route-10, passed 25 checks, DRC (44 minutes)
+and LVS among them. The reset hold buffers closed the reset ports' hold in shift mode, and
+setup at SS came to -3.4 ps on 12 endpoints of the operand port, where the flow read the
+state-out stage at -19.7 ps: the two timers still disagree by up to 20 ps in both
+directions. Left open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.003378 ns, op_data[121] to u_distributor.entry_data[121]/D; 12 of 10859 endpoints
+   fail hold/shift/SS: -0.080544 ns, scan_in[135] to u_axi.error_clear_request[1]/SI; 2 of 10856 endpoints
+   fail slew/func/SS: 22 pins over; worst u_tile4/test_mode 0.8595 ns (at most 0.32)
+
+The IR check still could not run: the grid lays the VSS strap of each M9 pair first, so the
+VDD points fell on VSS straps. With the points moved, ``--only ir`` on the same layout
+(run signoff-cluster-3-ir) read 0.73% on VDD and 0.82% on VSS against the top's 1.8%.
