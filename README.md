@@ -53,7 +53,8 @@ What is not met or not done, with its figure where there is one:
   0.32 ns, since its case analysis keeps repair off it). Its IR check could not run, as the
   bump points lay on the other rail's straps; with them mended, `--only ir` on the same
   layout passed (0.73% and 0.82%, run signoff-cluster-3-ir). Its `levels` check asked for the
-  tile's own run on the rebuilt tile GDS. Each miss stands in `signoff/pending`.
+  tile's own run on the rebuilt tile GDS; the tile's run signoff-tile-3 on that GDS gave
+  SIGNOFF PASS again, and `--only levels` then passed. Each miss stands in `signoff/pending`.
 - The cells as placed (533,178, runs tile-route-6 and cluster-route-10) exceed the statement's
   330,000. The tile synthesizes to 52,267 cells at two lanes against 38,000 planned, and the
   top to 13,239 against 28,000; the top's count after routing is mostly repair buffers,
