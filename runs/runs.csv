@@ -33,3 +33,4 @@ cluster-route-10,406739e,ssm_cluster,ECO,2,50290,4845,71.89,-19.7,-21.1,14.7,0,0
 signoff-cluster-3,406739e,ssm_cluster,sign-off,2,,4489,,-3.4,-20.0,-80.5,,0,layout of cluster-route-10; 25 passed; slack and test_mode slew failed; ir points on the wrong rail; levels asked for the tile's run
 signoff-cluster-3-ir,60f678e,ssm_cluster,sign-off ir,2,,,,,,,,,same layout; ir passed at 0.73% VDD and 0.82% VSS
 signoff-tile-3,3b86e70,ssm_tile,sign-off,2,,8631,,37.6,0,13.4,,0,same layout as signoff-tile-2 with its GDS streamed again; SIGNOFF PASS; the cluster's levels check then passed
+flat-timing-1,e2f119d,ssm_cluster,flat timing,2,,,,-18.3,,-112.6,,,both netlists with each tile copy's parasitics; func SS -18.3 and hold -4.5, FF hold -8.1, shift hold -112.6 (SS) and -47.5 (FF)

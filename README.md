@@ -69,9 +69,11 @@ What is not met or not done, with its figure where there is one:
 - The far tiles' operand rooms reach the distributor over about 450 um of wire in one cycle.
   A registered room at the top, with one more cycle of credit in the tile, would take the
   wire out of the path.
-- Flat timing across the hierarchy (make flat-timing) has run once, on the layouts of runs
-  tile-route-6 and cluster-route-4, before the scan ports were cut in functional mode; it
-  read the same scan-port and reset misses as sign-off.
+- Flat timing across the hierarchy (make flat-timing, run flat-timing-1 on the layouts of
+  tile-route-6 and cluster-route-10) fails: setup at SS -18.3 ps from tile 0's egress into
+  the state-out stage, functional hold -4.5 ps at SS and -8.1 ps at FF on the operand port
+  (the port reference there counts the tiles' registers too), and shift hold -112.6 ps at SS
+  from `scan_in` into the top's own chains. Paths inside the tiles pass (+30.3 ps setup).
 - Not written yet: a script for IR drop over every tile instance at the top, and the grid
   note's IR figures per tile instance.
 - Synthesis warns that `test_mode` reaches the reset of the skid stages by two paths
