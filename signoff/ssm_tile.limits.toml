@@ -33,3 +33,9 @@ uncertainty_ns = [0.010, 0.025]
 [[goal]]
 figure = "bench_lane_cycles_per_update"
 max = 1.0
+
+# tile outline fixed at RTL freeze: 118.80 um square, from 62% starting utilization with scan flops and taps
+[[goal]]
+figure = "die_area_um2"
+min = 14113.3
+max = 14113.6
