@@ -60,7 +60,7 @@ $(1)_FLOORPLAN_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/floorplan.tcl 
 $(1)_PLACE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/place.tcl $(STEP_DIR)/image.tcl $$($(1)_SETUP) flow/$(1)/scan.tcl,$$($(1)_FLOORPLAN_KEY))
 $(1)_CTS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/cts.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl,$$($(1)_PLACE_KEY))
 $(1)_ROUTE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/route.tcl $$($(1)_SETUP),$$($(1)_CTS_KEY))
-$(1)_ECO_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/eco.tcl $$($(1)_SETUP) flow/$(1)/eco.tcl $$(wildcard flow/$(1)/eco_patch.tcl),$$($(1)_ROUTE_KEY))
+$(1)_ECO_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/eco.tcl $(STEP_DIR)/extract.tcl $$($(1)_SETUP) flow/$(1)/eco.tcl $$(wildcard flow/$(1)/eco_patch.tcl),$$($(1)_ROUTE_KEY))
 $(1)_VIEWS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/abstract.tcl $(STEP_DIR)/timing_view.tcl $$($(1)_SETUP),$$($(1)_$(VIEW_STAGE)_KEY))
 $(1)_GDS_KEY := $$(call digest,$(KIT_GDS),$$($(1)_$(FINAL_STAGE)_KEY) $$(if $$(BLACKBOXES_$(1)),$$(ssm_tile_GDS_KEY)))
 
@@ -229,6 +229,45 @@ top-ir: gds-ssm_cluster
 ir-rejects: gds-ssm_cluster
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_top_ir_rejects.sh
 
+# insertion delay at each clock pin for the integration notes, each mode and corner in a session of its own
+clock-insertion: gds-ssm_cluster
+	mkdir -p $(CHECK_DIR)/clock_insertion
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    log=$(CHECK_DIR)/clock_insertion/$$mode.$$corner.log; \
+	    MODE=$$mode CORNER=$$corner DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef \
+	      TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_insertion.tcl > $$log 2>&1 || true; \
+	    grep '^clock_insertion ' $$log; \
+	    grep -q '^clock_insertion pass$$' $$log || { echo "clock_insertion failed, see $$log"; exit 1; }; \
+	  done; \
+	done
+
+# the bump table of the grid note, from the grid step's feed points and the routed M9 straps
+bump-table: gds-ssm_cluster
+	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(BUILD_DIR)/ssm_cluster/final.def
+
+bump-table-rejects:
+	if $(PYTHON_EXE) scripts/bump_table.py tests/cases/bump_table_swapped.toml tests/cases/bump_table_straps.def; then \
+	  echo "bump_table passed a bump on the other net's straps"; exit 1; fi
+
+.PHONY: clock-insertion bump-table bump-table-rejects
+
+# placed cells by class at each level, which must add to sign-off's count of cells as placed
+CELL_CLASS_DIR ?= $(CHECK_DIR)/cell_classes
+signoff_figure = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(BUILD_DIR)/signoff/$(1)/report.json $(2)
+
+cell-classes-%:
+	mkdir -p $(CELL_CLASS_DIR)
+	placed=$$($(call signoff_figure,$*,placed_cells)); \
+	DEF=$(BUILD_DIR)/$*/final.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED_CELLS=$$placed OUT=$(CELL_CLASS_DIR)/$*.txt openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/cell_classes.tcl
+
+cell-classes-rejects:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_cell_classes_rejects.sh
+
+cell-classes: $(foreach level,$(LEVELS),cell-classes-$(level)) cell-classes-rejects
+
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
 # every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
@@ -249,5 +288,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
 .PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
-  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff \
+  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff cell-classes cell-classes-rejects \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))

@@ -74,3 +74,6 @@ own-checks-2,30869b5,both,own checks,2,,,,,,,,,working tree on the layouts of ti
 ci-2,759feb2,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 failed in about 38 minutes
 make-signoff-2,6c7972c,both,make signoff,2,,,,2.9,,1.1,,,in the clean clone of ci-1 (levels built there from commit 30869b5 and pulled to 6c7972c without a changed input); both SIGNOFF PASS with record passed; gate checks own checks top IR tile and flat timing and floorplan checks pass; exit 0 in 89 minutes
 ci-3,00d3332,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 failed in about 26 minutes
+signoff-cluster-12-slack,150890b,ssm_cluster,sign-off slack,2,,,,2.9,,10.0,,,layout of cluster-route-21 with --only slack; setup 2.9 func SS and hold 13.9 func FF and 10.0 shift FF as in signoff-cluster-11
+signoff-tile-6-slack,150890b,ssm_tile,sign-off slack,2,,,,37.6,,13.4,,,layout of tile-route-6 with --only slack; setup 37.6 func SS and hold 13.4 func FF as in signoff-tile-5
+timer-correlation-1,150890b,both,timer correlation,2,,,,,,,,,the ECO's timing against sign-off's on the layouts of tile-route-6 and cluster-route-21; cluster setup within 50 ps read -12.6 to +30.4 ps from sign-off on the flow's extraction and -6.7 to +2.1 on sign-off's; ECO setup margin 3 ps cluster and 1 ps tile

@@ -112,7 +112,7 @@ trade_hold_buffers $eco_setup_margin 27
 set patch_setup_margin 30
 repair_timing -setup -setup_margin $patch_setup_margin -sequence vt_swap -skip_cell_moves -skip_pin_swap
 
-# The flow's extraction puts the clock at the far tiles about 16 ps earlier than sign-off's does (this patch's trials),
+# The layout tool's own extraction put the clock at the far tiles about 16 ps earlier than sign-off's (this patch's trials),
 # and the room path is SLVT throughout after the swaps above. The registers that capture the nearest misses take their
 # SLVT twin, whose setup time is shorter, with the same footprint and pins.
 set capture_slack_limit 20
@@ -227,6 +227,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_se
 # of them down, and gave +7.5 ps without moving any other cell (patch-trial-2); but made before the edits above were
 # routed, it was lost in their routing (run signoff-cluster-9-se, -3.7 ps). So the edits so far are routed and extracted here, and the repair is timed on
 # their wires; the step's caller then routes again only the nets of the cells that the repair changes.
+# The repair now reads sign-off's extraction, so it aims at the ECO's own setup margin.
 detailed_placement
 set routed_now [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -251,10 +252,7 @@ foreach net [dict values $routed_now] {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(RESULTS_DIR)/eco/drc.rpt
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco/patch_routed.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco/patch_routed.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco/patch_routed.spef
+read_signoff_parasitics patch_routed
 
 # the caller compares with this state from here on
 set before [dict create]
@@ -262,4 +260,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [list [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 8 -skip_pin_swap
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

@@ -55,9 +55,10 @@ foreach tag $threshold_tags {
 # violations (run cluster-route-17). One round is run, and the layout patch mends what it leaves.
 set eco_rounds 1
 
-# Setup slack that the ECO aims for. Sign-off read the cluster 17 ps worse than the flow's own extraction on the
-# operand port paths (run signoff-cluster-2), so the ECO keeps that much in hand.
-set eco_setup_margin 20
+# Setup slack that the ECO aims for. The ECO times the layout on sign-off's extraction, and then read setup at most
+# 2.1 ps better than sign-off on every endpoint within 148 ps of failing, since its two corners pick another register
+# for the port budgets (run timer-correlation-1). The margin covers that, rounded up.
+set eco_setup_margin 3
 
 # share of each routing layer held back from global routing
 set route_layer_adjustment 0.3

@@ -1,6 +1,5 @@
-# timing repair on the routed database, with its extracted parasitics at each corner
-read_spef -corner slow $::env(RESULTS_DIR)/route/route.spef
-read_spef -corner fast $::env(RESULTS_DIR)/route/route.spef
+# timing repair on the routed database, extracted as sign-off extracts it, at each corner
+read_signoff_parasitics route
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap

@@ -42,8 +42,9 @@ foreach tag $threshold_tags {
 # rounds of repair and routing on the routed database
 set eco_rounds 1
 
-# setup slack that the ECO aims for
-set eco_setup_margin 0
+# Setup slack that the ECO aims for. On sign-off's extraction the ECO read setup at most 0.7 ps better than sign-off
+# on every endpoint within 70 ps of failing (run timer-correlation-1).
+set eco_setup_margin 1
 
 # share of each routing layer held back from global routing
 set route_layer_adjustment 0.3

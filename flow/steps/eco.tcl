@@ -7,6 +7,27 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $dont_use_cells
 
+# Repair times the layout on sign-off's extraction: the layout goes out as DEF, and OpenROAD extracts it as sign-off
+# does. The layout tool's own extraction read net capacitance 6% (cluster) and 11% (tile) higher and cut resistance
+# lower, which moved slack by -13 to +30 ps against sign-off (run timer-correlation-1). The constraints are read again
+# on the new parasitics, because the port budgets count from the register nearest the mean clock arrival at the time
+# they are read, and the parasitics once more after them, as sign-off does.
+proc read_signoff_parasitics {name} {
+  set def $::env(RESULTS_DIR)/eco/$name.def
+  set spef $::env(RESULTS_DIR)/eco/$name.spef
+  write_def $def
+  exec env PLATFORM_DIR=$::env(PLATFORM_DIR) MACRO_LEFS=$::macro_lefs DEF=$def SPEF=$spef \
+    openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::flow_dir/steps/extract.tcl > $::env(RESULTS_DIR)/eco/$name.extract.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # where every cell stands before the edits, so that only the nets of moved, resized or new cells are routed again
 set block [ord::get_db_block]
 set before [dict create]
@@ -49,10 +70,7 @@ check_placement
 
 # further rounds repair on the parasitics extracted from the round before
 for {set round 2} {$round <= $eco_rounds} {incr round} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
-  read_spef -corner slow $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
-  read_spef -corner fast $::env(RESULTS_DIR)/eco/round[expr {$round - 1}].spef
+  read_signoff_parasitics round[expr {$round - 1}]
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -96,10 +114,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
 # the cells that these edits add, move or resize are routed again.
 set patch $flow_dir/$::env(DESIGN_NAME)/eco_patch.tcl
 if {[file exists $patch]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/eco/patch.spef
-  read_spef -corner slow $::env(RESULTS_DIR)/eco/patch.spef
-  read_spef -corner fast $::env(RESULTS_DIR)/eco/patch.spef
+  read_signoff_parasitics patch
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -140,8 +155,6 @@ if {[file exists $patch]} {
 }
 
 save_stage eco
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/eco/eco.spef
-read_spef $::env(RESULTS_DIR)/eco/eco.spef
+read_signoff_parasitics eco
 report_utilization eco
 report_clock_slack eco
