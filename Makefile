@@ -268,6 +268,10 @@ cell-classes-rejects:
 
 cell-classes: $(foreach level,$(LEVELS),cell-classes-$(level)) cell-classes-rejects
 
+# cycle model of the operand rooms, whose table the specification gives in its section Operand room
+room-model:
+	$(PYTHON_EXE) scripts/operand_room_model.py
+
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
 # every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
@@ -288,5 +292,5 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
 .PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
-  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff cell-classes cell-classes-rejects \
+  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff cell-classes cell-classes-rejects room-model \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))

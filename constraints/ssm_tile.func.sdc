@@ -27,8 +27,8 @@ set_output_delay {*}$core -min 0 [get_ports state_in_grant]
 # operands from the distributor
 set_input_delay {*}$core -max 395 [get_ports {op_valid op_kind* op_data*}]
 set_input_delay {*}$core -min 0 [get_ports {op_valid op_kind* op_data*}]
-set_output_delay {*}$core -max 345 [get_ports op_room]
-set_output_delay {*}$core -min 0 [get_ports op_room]
+set_output_delay {*}$core -max 345 [get_ports {op_pair_room op_queue_room}]
+set_output_delay {*}$core -min 0 [get_ports {op_pair_room op_queue_room}]
 
 # state out to the top's state-out stage
 set_output_delay {*}$core -max 345 [get_ports {state_out_valid state_out_data*}]

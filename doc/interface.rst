@@ -275,7 +275,11 @@ Tile ports
      - in
      - 128
      - as at the cluster
-   * - ``op_room``
+   * - ``op_pair_room``
+     - out
+     - 1
+     - registered, see Tile handshakes
+   * - ``op_queue_room``
      - out
      - 1
      - registered, see Tile handshakes
@@ -444,7 +448,9 @@ Handshakes
 ----------
 
 At the cluster, a transfer takes place at a rising edge of the port's clock at which valid
-and ready are both 1. No ready depends on the valid of its own port in the same cycle.
+and ready are both 1. No ready depends on the valid of its own port in the same cycle. Data,
+kind, destination, address and strobes presented while their valid is 0 are ignored and may
+take any value.
 
 * ``state_in_ready[k]`` is 1 in cycle G+1 exactly when tile k granted in cycle G. The state
   cache may present a beat in any cycle, and the cluster takes it only in a cycle with ready.
@@ -467,9 +473,12 @@ Tile handshakes
   ``state_in_valid`` = 1, and its first half issues (the second half a cycle later).
   ``state_in_valid`` is 1 only in a cycle G+2 after a
   grant in cycle G. The tile has no ready on this port.
-* ``op_room`` 1 in cycle X promises that a beat presented in cycle X+1 is stored, whatever
-  its kind. The distributor presents a beat to a tile (``op_valid`` = 1) only in a cycle
-  after that tile's ``op_room`` was 1.
+* ``op_pair_room`` 1 in cycle X promises that a pair beat presented in cycle X+2 is stored.
+  ``op_queue_room`` 1 in cycle X promises the same for a request, column or malformed beat.
+  The distributor registers both rooms as they arrive, and presents a beat to a tile
+  (``op_valid`` = 1) only two cycles after that tile's room for the beat's kind was 1. Each
+  promise admits at most one beat. The tile raises each room by the rule given in
+  *Bloedite-SSM specification*, section Operand room.
 * ``state_out`` and ``out`` are valid-ready ports with the rules of the cluster's outputs.
 * Each ``sts_*`` pulse lasts one cycle for each event.
 
@@ -585,7 +594,7 @@ Collisions
    * - a beat with ``op_dest`` = 0
      - it is taken and discarded, reaches no tile and sets no flag
    * - a pair beat sent to a tile that receives no request, column or state beats
-     - the tile's pair buffer fills, its ``op_room`` stays 0, and the distributor holds
+     - the tile's pair buffer fills, its ``op_pair_room`` stays 0, and the distributor holds
        every later beat for all tiles
    * - ``state_in_valid[k]`` = 1 in a cycle without ``state_in_ready[k]``
      - the beat is not taken

@@ -48,8 +48,8 @@ and the skew. Hold budgets are 0 ps throughout.
      - distributor, west strip, shared by all tiles
      - 450 um, 270 ps
      - input 395 ps
-   * - ``op_room``
-     - distributor, west strip
+   * - ``op_pair_room``, ``op_queue_room``
+     - room registers of the distributor, west strip
      - 450 um, 270 ps
      - output 345 ps
    * - ``state_out_valid``, ``state_out_data``

@@ -26,7 +26,7 @@ modes = ["func"]
 input_ns = [0.0, 0.370]
 
 [[timing.port]]
-name = ["state_in_grant", "op_room", "state_out_valid", "state_out_data"]
+name = ["state_in_grant", "op_pair_room", "op_queue_room", "state_out_valid", "state_out_data"]
 modes = ["func"]
 output_ns = [0.0, 0.345]
 

@@ -90,11 +90,9 @@ foreach inst $tile_insts {
 set array_top [expr {$array_y + $array_height}]
 set core_right [expr {$die_width - $margin}]
 set core_top [expr {$die_height - $margin}]
-# The distributor's control reads the rooms of all eight tiles, and from the west strip the far tiles' rooms missed setup
-# by 184 ps after the clock tree (run cluster-cts-1). Only its operand registers are fenced, and the placer puts the
-# control between the tiles.
-fence_cells west_strip [list $margin $array_y [expr {$array_x - $channel / 2}] $core_top] \
-  {u_state_in.* u_distributor.entry_* u_distributor.tile_data* u_distributor.tile_kind*}
+# The distributor registers the tiles' rooms as they arrive, so its control stays beside the operand port with the rest
+# of it. Unregistered, the far tiles' rooms had missed setup from there by 184 ps (run cluster-cts-1).
+fence_cells west_strip [list $margin $array_y [expr {$array_x - $channel / 2}] $core_top] {u_state_in.* u_distributor.*}
 fence_cells east_strip [list [expr {$core_right - $east_width - $channel / 2}] $array_y $core_right $core_top] {u_state_out.*}
 fence_cells south_strip [list $margin $margin $core_right [expr {$array_y - $channel / 2}]] \
   {u_output.* u_status.* u_axi.* u_core_reset_sync.* u_axi_reset_sync.* u_core_clock_mux* u_axi_clock_mux*}

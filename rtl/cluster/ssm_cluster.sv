@@ -65,7 +65,8 @@ module ssm_cluster
   logic [TILES-1:0]                 tile_state_out_valid;
   logic [TILES-1:0]                 tile_state_out_ready;
   logic [TILES-1:0][STATE_BITS-1:0] tile_state_out_data;
-  logic [TILES-1:0]                 tile_op_room;
+  logic [TILES-1:0]                 tile_op_pair_room;
+  logic [TILES-1:0]                 tile_op_queue_room;
   logic [TILES-1:0]                 tile_op_valid;
   logic [3:0]                       tile_op_kind;
   logic [OPERAND_BITS-1:0]          tile_op_data;
@@ -172,7 +173,8 @@ module ssm_cluster
     .op_kind      (op_kind),
     .op_dest      (op_dest),
     .op_data      (op_data),
-    .tile_room    (tile_op_room),
+    .tile_pair_room (tile_op_pair_room),
+    .tile_queue_room (tile_op_queue_room),
     .tile_valid   (tile_op_valid),
     .tile_kind    (tile_op_kind),
     .tile_data    (tile_op_data)
@@ -263,7 +265,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[0]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[0]),
+    .op_pair_room          (tile_op_pair_room[0]),
+    .op_queue_room         (tile_op_queue_room[0]),
     .out_valid             (tile_out_valid[0]),
     .out_ready             (tile_out_ready[0]),
     .out_data              (tile_out_data[0]),
@@ -290,7 +293,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[1]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[1]),
+    .op_pair_room          (tile_op_pair_room[1]),
+    .op_queue_room         (tile_op_queue_room[1]),
     .out_valid             (tile_out_valid[1]),
     .out_ready             (tile_out_ready[1]),
     .out_data              (tile_out_data[1]),
@@ -317,7 +321,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[2]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[2]),
+    .op_pair_room          (tile_op_pair_room[2]),
+    .op_queue_room         (tile_op_queue_room[2]),
     .out_valid             (tile_out_valid[2]),
     .out_ready             (tile_out_ready[2]),
     .out_data              (tile_out_data[2]),
@@ -344,7 +349,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[3]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[3]),
+    .op_pair_room          (tile_op_pair_room[3]),
+    .op_queue_room         (tile_op_queue_room[3]),
     .out_valid             (tile_out_valid[3]),
     .out_ready             (tile_out_ready[3]),
     .out_data              (tile_out_data[3]),
@@ -371,7 +377,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[4]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[4]),
+    .op_pair_room          (tile_op_pair_room[4]),
+    .op_queue_room         (tile_op_queue_room[4]),
     .out_valid             (tile_out_valid[4]),
     .out_ready             (tile_out_ready[4]),
     .out_data              (tile_out_data[4]),
@@ -398,7 +405,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[5]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[5]),
+    .op_pair_room          (tile_op_pair_room[5]),
+    .op_queue_room         (tile_op_queue_room[5]),
     .out_valid             (tile_out_valid[5]),
     .out_ready             (tile_out_ready[5]),
     .out_data              (tile_out_data[5]),
@@ -425,7 +433,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[6]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[6]),
+    .op_pair_room          (tile_op_pair_room[6]),
+    .op_queue_room         (tile_op_queue_room[6]),
     .out_valid             (tile_out_valid[6]),
     .out_ready             (tile_out_ready[6]),
     .out_data              (tile_out_data[6]),
@@ -452,7 +461,8 @@ module ssm_cluster
     .op_valid              (tile_op_valid[7]),
     .op_kind               (tile_op_kind),
     .op_data               (tile_op_data),
-    .op_room               (tile_op_room[7]),
+    .op_pair_room          (tile_op_pair_room[7]),
+    .op_queue_room         (tile_op_queue_room[7]),
     .out_valid             (tile_out_valid[7]),
     .out_ready             (tile_out_ready[7]),
     .out_data              (tile_out_data[7]),

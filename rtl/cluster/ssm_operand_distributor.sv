@@ -11,7 +11,8 @@ module ssm_operand_distributor
   input  logic [TILES-1:0]        op_dest,
   input  logic [OPERAND_BITS-1:0] op_data,
 
-  input  logic [TILES-1:0]        tile_room,
+  input  logic [TILES-1:0]        tile_pair_room,
+  input  logic [TILES-1:0]        tile_queue_room,
   output logic [TILES-1:0]        tile_valid,
   output logic [3:0]              tile_kind,
   output logic [OPERAND_BITS-1:0] tile_data
@@ -32,14 +33,29 @@ module ssm_operand_distributor
   logic                         full_held;
   logic                         full_retired;
   logic [TILES-1:0]             pending_next;
+  logic [TILES-1:0]             pair_room;
+  logic [TILES-1:0]             queue_room;
+  logic                         head_pair;
+  logic [TILES-1:0]             room;
 
   // a beat with an empty mask is accepted and dropped
   assign accept = op_valid & op_ready & (|op_dest);
 
-  // The head retires once every tile still pending has room this cycle. The rooms come over
-  // the longest wires of the cluster, so every register that depends on them selects between
-  // two values prepared without them, and head_free drives only the selects.
-  assign head_free = ~|(pending & ~tile_room);
+  // The rooms come over the longest wires of the cluster and land on registers here, so no
+  // logic follows the wire in the cycle it is crossed. The tiles count the extra cycle into
+  // their promises. The registers have no reset, because the pending mask clears with them and
+  // the tiles hold their rooms at 0 from the cycle after.
+  always_ff @(posedge clk) begin
+    pair_room <= tile_pair_room;
+    queue_room <= tile_queue_room;
+  end
+
+  // a pair beat needs a tile's pair room, any other kind its queue room
+  assign head_pair = entry_kind[read_pointer][1:0] == OP_PAIR;
+  assign room = head_pair ? pair_room : queue_room;
+
+  // the head retires once every tile still pending has room
+  assign head_free = ~|(pending & ~room);
   assign occupied = count != 2'd0;
   assign count_held = count + {1'b0, accept};
   assign count_retired = count + {1'b0, accept} - {1'b0, occupied};
@@ -73,9 +89,9 @@ module ssm_operand_distributor
         write_pointer <= ~write_pointer;
       end
       read_pointer <= head_free ? read_pointer ^ occupied : read_pointer;
-      pending <= head_free ? pending_next : pending & ~tile_room;
+      pending <= head_free ? pending_next : pending & ~room;
 
-      tile_valid <= pending & tile_room;
+      tile_valid <= pending & room;
     end
   end
 

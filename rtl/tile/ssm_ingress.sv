@@ -7,9 +7,11 @@ module ssm_ingress
   input  logic         op_valid,
   input  logic [3:0]   op_kind,
   input  logic [127:0] op_data,
-  output logic         op_room,
+  output logic         op_pair_room,
+  output logic         op_queue_room,
 
   input  logic [3:0]   pair_free,
+  input  logic         pair_release,
   output logic         pair_write,
   output logic [127:0] pair_data,
 
@@ -91,25 +93,39 @@ module ssm_ingress
   assign queue_tokens = queue_entry_tokens[queue_read_pointer];
   assign queue_data = queue_entry_data[queue_read_pointer];
 
-  // operand room
-  // A promise covers a beat two cycles ahead, so the beats promised in this and the last
-  // cycle and the one in the input register are counted as stored, whatever their kind.
-  logic       room_previous;
-  logic [2:0] in_flight;
-  logic [3:0] pair_claimed;
+  // operand rooms
+  // The distributor registers each room before it uses it, so a room of 1 promises a beat of
+  // its kind that is presented two cycles later. The beats that the promises of this and the
+  // last two cycles may bring, the beat in the input register and the beat of the new promise
+  // must all fit. An entry that is freed in this cycle already counts as free, which keeps the
+  // round trip from a release to its refill as short as with an unregistered room.
+  logic [1:0] pair_room_previous;
+  logic [1:0] queue_room_previous;
+  logic [2:0] pair_in_flight;
+  logic [2:0] queue_in_flight;
+  logic [4:0] pair_claimed;
+  logic [4:0] pair_available;
   logic [3:0] queue_claimed;
+  logic [3:0] queue_available;
 
-  assign in_flight = 3'(op_room) + 3'(room_previous) + 3'd1;
-  assign pair_claimed = 4'(in_flight) + 4'(input_pair);
-  assign queue_claimed = 4'(in_flight) + 4'(input_queue) + 4'(queue_used);
+  assign pair_in_flight = 3'(op_pair_room) + 3'(pair_room_previous[0]) + 3'(pair_room_previous[1]) + 3'd1;
+  assign queue_in_flight = 3'(op_queue_room) + 3'(queue_room_previous[0]) + 3'(queue_room_previous[1]) + 3'd1;
+  assign pair_claimed = 5'(pair_in_flight) + 5'(input_pair);
+  assign pair_available = 5'(pair_free) + 5'(pair_release);
+  assign queue_claimed = 4'(queue_in_flight) + 4'(input_queue) + 4'(queue_used);
+  assign queue_available = 4'(QUEUE_DEPTH) + 4'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op_room <= 1'b0;
-      room_previous <= 1'b0;
+      op_pair_room <= 1'b0;
+      op_queue_room <= 1'b0;
+      pair_room_previous <= '0;
+      queue_room_previous <= '0;
     end else begin
-      op_room <= (pair_claimed <= pair_free) && (queue_claimed <= 4'(QUEUE_DEPTH));
-      room_previous <= op_room;
+      op_pair_room <= (pair_claimed <= pair_available);
+      op_queue_room <= (queue_claimed <= queue_available);
+      pair_room_previous <= {pair_room_previous[0], op_pair_room};
+      queue_room_previous <= {queue_room_previous[0], op_queue_room};
     end
   end
 

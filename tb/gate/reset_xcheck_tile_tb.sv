@@ -4,13 +4,14 @@ module reset_xcheck_tile_tb;
 
   localparam int RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 64;
-  localparam int CONTROLS = 8;
+  localparam int CONTROLS = 9;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   wire  [CONTROLS-1:0] control;
-  string names [CONTROLS] = '{"state_in_grant", "state_out_valid", "op_room", "out_valid",
-                              "sts_busy", "sts_beat_done", "sts_kind_error", "sts_format_error"};
+  string names [CONTROLS] = '{"state_in_grant", "state_out_valid", "op_pair_room", "out_valid",
+                              "sts_busy", "sts_beat_done", "sts_kind_error", "sts_format_error",
+                              "op_queue_room"};
   int unknown_cycles [CONTROLS];
   int start_unknown = 0;
   int faults = 0;
@@ -32,7 +33,8 @@ module reset_xcheck_tile_tb;
     .op_valid              (1'b0),
     .op_kind               ('x),
     .op_data               ('x),
-    .op_room               (control[2]),
+    .op_pair_room          (control[2]),
+    .op_queue_room         (control[8]),
     .out_valid             (control[3]),
     .out_ready             (1'b1),
     .out_data              (),
