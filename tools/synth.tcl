@@ -21,7 +21,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ssm_clock_mux"]
 
-synthesize
+# without -provable the RTL check leaves most of the lanes' exponent maxima and shift distances unproved
+synthesize -provable
 
 write_netlist -flat $::env(RESULTS_DIR)/synth/netlist.v
 report_results > $::env(RESULTS_DIR)/synth/results.txt
