@@ -5,233 +5,384 @@ Bloedite-SSM integration notes
 Bloedite-SSM is delivered as one hardened cluster, ``ssm_cluster``, with its eight tiles
 inside it. It abuts the state-cache partition on its west and east edges and takes the
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
-in *Bloedite-SSM interface*, and the design in *Bloedite-SSM specification*.
+in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
+bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
+them. The sign-off runs are signoff-tile-5 and signoff-cluster-11, on the layouts of
+tile-route-6 and cluster-route-21.
 
 Clocks
 ------
 
-``clk`` runs at 1.2 GHz and ``axi_clk`` at half that rate, rising with every other ``clk``
-edge. The two are timed as related clocks without a synchronizer between them, so the chip
-must deliver their edges aligned at the cluster pins within the skew allowance of the
-specification (20 ps, section Clocks and modes). The cluster's timing already includes that
-allowance. ``scan_clk`` is asynchronous and is used only with ``test_mode`` = 1. The clock
-pins are on the south edge.
+``clk`` runs at 1.2 GHz (833.3 ps) and ``axi_clk`` at half that rate. ``scan_clk`` runs at up
+to 100 MHz and is used only with ``test_mode`` = 1. The clock pins are on the south edge.
+
+The chip must derive ``axi_clk`` from ``clk`` by a divider by two, so that every
+``axi_clk`` edge rises with a ``clk`` edge, and deliver both to the cluster's pins with those
+edges within 20 ps of each other at every corner. The two are timed as related clocks
+without a synchronizer between them, and the cluster's constraints carry the 20 ps as
+uncertainty on the paths between them (45 ps for setup and 30 ps for hold in all). Inside,
+the ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree. The two trees differ
+by at most 19.8 ps in their mean insertion, in shift mode at the slow corner (run
+own-checks-2), against a bound of 30 ps, so the chip needs no offset between the two pins.
 
 The clock multiplexers at the roots of ``clk`` and ``axi_clk`` are built from kit cells, so
 chip-level timing sees an ordinary AO22 on each clock path. Case analysis on ``test_mode``
-stops the deselected clock there, and the chip's constraints must set it in every mode.
+stops the deselected clock there, and the chip's constraints must set it in every mode. In
+functional mode ``scan_clk`` reaches no register, and in shift mode ``clk`` and ``axi_clk``
+reach none.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay runs from a clock pin of the cluster to the clock pins of the registers,
+through the top's tree and, for the registers in the tiles, through each tile's own tree.
+``make clock-insertion`` (``scripts/clock_insertion.tcl``) measures it on the final layout
+of the cluster with the flow's parasitics and the tile's timing views, in one session for
+each mode and corner. The ranges over the top's 4,206 ``clk`` registers, its 94 ``axi_clk``
+registers and the registers of the eight tiles (from each tile's clock pin and its view's
+earliest and latest register) are nominal, without the 5% derates. The mean arrival is the
+figure that the port budgets below count from, as the constraints compute it: the mean over
+the registers of the midpoint between the early and the late arrival, with the derates. In
+shift mode ``scan_clk`` drives both trees and has one mean. Figures are in ps, from run
+clock-insertion-1 on the layouts of tile-route-6 and cluster-route-21, and the last column
+is the mean arrival that sign-off computed on the same layout with its own extraction (run
+signoff-cluster-11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 16 16 12 14
+
+   * - Pin
+     - Mode
+     - Corner
+     - Top registers
+     - Tile registers
+     - Mean arrival
+     - Mean in sign-off
+   * - ``clk``
+     - func
+     - slow
+     - 620 to 680
+     - 604 to 662
+     - 648.4
+     - 663.8
+   * - ``axi_clk``
+     - func
+     - slow
+     - 659 to 675
+     -
+     - 667.3
+     - 664.9
+   * - ``clk``
+     - func
+     - typical
+     - 442 to 485
+     - 432 to 474
+     - 463.8
+     - 477.3
+   * - ``axi_clk``
+     - func
+     - typical
+     - 458 to 469
+     -
+     - 463.8
+     - 462.3
+   * - ``clk``
+     - func
+     - fast
+     - 340 to 374
+     - 333 to 369
+     - 358.0
+     - 369.9
+   * - ``axi_clk``
+     - func
+     - fast
+     - 343 to 352
+     -
+     - 347.8
+     - 346.8
+   * - ``scan_clk``, ``clk`` tree
+     - shift
+     - slow
+     - 625 to 684
+     - 609 to 666
+     - 653.0
+     - 664.6
+   * - ``scan_clk``, ``axi_clk`` tree
+     - shift
+     - slow
+     - 664 to 680
+     -
+     - 653.0
+     - 664.6
+   * - ``scan_clk``, ``clk`` tree
+     - shift
+     - typical
+     - 444 to 486
+     - 433 to 475
+     - 465.2
+     - 476.2
+   * - ``scan_clk``, ``axi_clk`` tree
+     - shift
+     - typical
+     - 460 to 471
+     -
+     - 465.2
+     - 476.2
+   * - ``scan_clk``, ``clk`` tree
+     - shift
+     - fast
+     - 340 to 374
+     - 333 to 369
+     - 357.8
+     - 368.1
+   * - ``scan_clk``, ``axi_clk`` tree
+     - shift
+     - fast
+     - 344 to 352
+     -
+     - 357.8
+     - 368.1
+
+The flow's extraction puts the mean arrival 12 to 15 ps earlier than sign-off's for ``clk``.
+The top's tree is balanced against the tiles' own trees of about 240 ps at the slow corner,
+so the registers of the top and of the tiles are reached within the ranges above. Chip-level
+timing must count this delay on every path to and from the cluster's ports.
+
+Port budgets
+------------
+
+Each budget is the external delay that the chip may take on a port, outside the cluster,
+with 0 ps on the hold side. The budgets of the data ports count from the mean clock arrival
+at the cluster's registers given above, not from the clock pin. For an input, the chip's
+launch and wire take at most the budget and at least 0 ps after the mean arrival of the
+launching edge. For an output, the chip's wire and setup take at most the budget before the
+mean arrival of the capturing edge, and its hold requirement is at most 0 ps. A chip register
+at the far end of a port that is clocked at the cluster's mean arrival therefore sees the full
+budget. The registers on port paths lie within 22.4 ps of the mean arrival (run
+signoff-cluster-11), where sign-off allows 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 16 38
+
+   * - Ports
+     - Clock
+     - Budget
+     - Counted from
+   * - ``state_in_*``, ``state_out_*`` (state cache)
+     - ``clk``
+     - 375 ps
+     - mean arrival
+   * - ``op_*`` (sequencer)
+     - ``clk``
+     - 455 ps
+     - mean arrival
+   * - ``out_*``
+     - ``clk``
+     - 333 ps
+     - mean arrival
+   * - ``axil_*``
+     - ``axi_clk``
+     - 833 ps
+     - mean arrival
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``clk`` (bit 135 ``axi_clk``)
+     - half the period
+     - mean arrival, with a bound of 10 ns on the wire
+   * - ``rst_n``, ``axi_rst_n``
+     - own clock
+     - half the period
+     - the clock pin, with a bound of one period on the wire
+   * - every port in shift mode
+     - ``scan_clk``
+     - 2 ns (20%)
+     - mean arrival
+
+Every input is driven in the cluster's timing by a ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF. The resets are asynchronous inputs to their synchronizers, so only their
+wire to the synchronizer's first stage is bounded, to one period of their clock without
+clock latency. The scan ports in functional mode are bounded the same way to one scan
+period, since ``scan_en`` = 0 keeps them from any register.
 
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are synchronized inside the cluster, each on its own clock, so
-they may be driven from any source, synchronous or not. Both clocks must run while a reset is
-asserted. Each reset must stay low for at least four cycles of its own clock, and the two may
-be asserted and released in any order. A core reset alone leaves the AXI registers as they
-are, and an AXI reset alone lets the core run on with the reset values of ``CTRL``. With
-``test_mode`` = 1 the reset ports act directly, without their synchronizers.
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is synchronized inside
+the cluster on its own clock by three flops with synchronous assertion and release, so it may
+be driven from any source. Both clocks must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - clears the core domain and discards the beats in flight; the AXI registers keep
+       their values and AXI reads of core registers return their reset values
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - returns the AXI slave and ``CTRL`` to their reset values and abandons a transaction
+       without a response; the core runs on with the reset values of ``CTRL``
+
+The two resets may be asserted and released in any order, together or apart. Every ready at
+a port falls one cycle before the logic behind it enters reset and rises at the fourth edge
+of its clock that samples the reset input high, so an access presented right after the
+release waits for its ready and is then served. With ``test_mode`` = 1 the reset ports act
+directly, without their synchronizers. The outcomes at the ports are listed in
+*Bloedite-SSM interface*, section Resets.
 
 State streams
 -------------
 
-The cluster is built with ``LANES`` = 2, which the ``ID`` register reports. Each tile takes
-at most one state beat every two cycles, so ``state_in_ready[k]`` is never 1 in two
-successive cycles, and a head of 2,048 elements takes 1,024K cycles for a request of K
-tokens. Each updated beat is presented exactly 8 + 4(K-1) cycles after it was accepted while
-``state_out_ready[k]`` stays high, and beats leave each slice in the order in which they were
-accepted. The state cache's write-back queue must allow for that latency.
+The cluster is built with ``LANES`` = 2, which the ``ID`` register reports (0x5353_0208).
+Each tile takes at most one state beat every two cycles, so ``state_in_ready[k]`` is never 1
+in two successive cycles, and a head of 2,048 elements takes 1,024K cycles for a request of
+K tokens. Each updated beat is presented exactly 8 + 4(K-1) cycles after it was accepted
+while ``state_out_ready[k]`` stays high, and beats leave each slice in the order in which
+they were accepted. The state cache's write-back queue must allow for that latency.
 
-Operand ordering
-----------------
+Operands
+--------
 
 The sequencer must send operand beats in the order of *Bloedite-SSM interface*, section
-Operand beat order. The rule is not checked by the cluster. A stream that breaks it can stall
-the cluster until a core reset, and a stream that sends too many request and column beats
-between pair beats loses throughput. A change of K costs a short stall at the group boundary,
-given in *Bloedite-SSM specification*, section Cost of a change of K.
+Operand beat order: for each tile and group the request beat and then the column beats, the
+pair beats of a group in order, a tile's beats of the next group after the first 12 pair
+beats of the current one, at most three request or column beats between two pair beats,
+and the same K on every tile at a time. The cluster does not check the order. A stream that
+breaks one of the first three rules can stall the cluster until a core reset, and a stream
+that sends too many request and column beats between pair beats loses throughput. A change
+of K costs a short stall at the group boundary, given in *Bloedite-SSM specification*,
+section Cost of a change of K.
 
-Scan
-----
+At the cluster port, ``op_ready`` is a register backed by a two-entry skid buffer, so a beat
+presented while it is 1 is never lost, and ``op_valid`` need not stay high until the
+transfer. Behind it, the operand distributor hands each beat to the tiles of its
+destination mask on credit. Each tile has two rooms, ``op_pair_room`` for pair beats and
+``op_queue_room`` for request, column and malformed beats. A room of 1 in cycle X promises
+that a beat of its kind presented in cycle X+2 is stored, and each promise admits at most one
+beat. The distributor registers the rooms as they arrive, so no logic follows the longest
+wires of the cluster, and presents a beat to a tile only two cycles after the tile's room for
+its kind was 1. The tile counts as taken the beats that its last three promises can still
+bring and the beat in its input register. With this credit the order rules hold unchanged,
+and at K = 4 the last pair beat of a pair keeps 5 to 9 cycles of slack on the bus in the
+cases of the specification's cycle model (*Bloedite-SSM specification*, section Operand
+room, and *Bloedite-SSM interface*, section Tile handshakes). A beat stays at the head of
+the distributor until every tile of its mask has taken it, and ``op_ready`` falls while both
+entries of the skid buffer are full.
 
-Shift mode needs ``test_mode`` = 1 and ``scan_en`` = 1, with ``scan_clk`` at up to 100 MHz.
-The cluster has 136 chains between ``scan_in`` and ``scan_out``:
+Scan and test
+-------------
+
+Every register is on a scan chain. The cluster has 136 chains from ``scan_in`` to
+``scan_out``, each within one clock tree, so no chain has a lockup latch. Clock gates pass
+the clock while ``scan_en`` is 1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 16 16 40
 
    * - Bits
+     - Flops
+     - Clock tree
      - Chain
    * - 16k + j, k = 0 .. 7, j = 0 .. 15
-     - chain j of tile k, at most 800 flops
-   * - 128 .. 134
-     - the top's chains on ``clk``
+     - 565
+     - ``clk``
+     - chain j of tile k
+   * - 128 .. 133
+     - 601
+     - ``clk``
+     - the top's chains 0 to 5
+   * - 134
+     - 600
+     - ``clk``
+     - the top's chain 6
    * - 135
+     - 94
+     - ``axi_clk``
      - the top's chain on ``axi_clk``
 
-No chain passes from one clock tree to another. Clock gates are open while ``scan_en`` is 1.
+Chain lengths are those of the scan flush on the layouts of tile-route-6 and
+cluster-route-21. The chains are stitched by location, so their order within a chain
+follows the layout, and the netlist is the reference for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks and resets
+   * - functional
+     - 0
+     - 0
+     - ``clk`` and ``axi_clk``, resets through their synchronizers
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` at up to 100 MHz on both trees, every clock gate open
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk`` on both trees, the reset ports straight to the logic
+
+A chain of 601 flops takes 6.01 us to load at 100 MHz. The cluster is signed off in the
+functional and shift modes only, so a capture cycle is not timed as a mode of its own. In test
+mode the reset ports reach the logic directly, so they must be held high in capture unless a
+reset is meant.
 
 Bumps and power
 ---------------
 
 The cluster expects bumps on a 40 um pitch over its whole area, VDD and VSS alternating in a
-checkerboard, with each bump landing on the M9 straps of its net. M8 and M9 inside the
-outline carry the cluster's grid and nothing else. The IR drop limit of 3% per rail at 1.25
-times peak power is shared as the specification states (section Power grid), and the chip's
-own drop above the bumps is not part of it. Peak power is that of the testbench's sustained
-workload, as reported by sign-off.
+checkerboard, 98 in all, with each bump landing on the two M9 straps of its net under it. M8
+and M9 inside the outline carry the cluster's grid and nothing else, and M7 is its highest
+signal layer. The bump table, the grid of each level, the peak power and the IR drop at
+every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
+3% per rail at 1.25 times peak power is shared between the tile (0.6% at peak) and the top
+(1.8% at peak). It covers the drop from the bumps down, and the chip's own drop above the
+bumps is not part of it. Peak power is 318.81 mW for the cluster with its tiles (run
+signoff-cluster-11), from the testbench's sustained workload.
 
-Grid note (draft)
+Lane count
+----------
+
+The build value is ``LANES`` = 2, and every view and figure of the hand-off is for it. The
+parameter also allows 4, and 3 is excluded because 64 columns are not a multiple of 12. At
+four lanes the tile synthesized to 94,390 cells and 15,399 registers (run
+tile-lanes4-synth), which 16 chains of 800 flops cannot hold, the cluster grew to
+729.22 x 373.68 um and missed setup by 563 ps at placement (run cluster-lanes4-place).
+The testbench's random-stall run fails at four lanes on the committed RTL, with a state
+latency of 9 cycles at K = 1 against the limit of 8, from a backlog in the egress and the
+top's skid buffer after ``state_out_ready`` returns (*Lane count at the first synthesis*).
+Four lanes have no routed layout and no sign-off.
+
+Known limitations
 -----------------
 
-The grid below is as built by the flow (``flow/ssm_tile/pdn.tcl`` and
-``flow/ssm_cluster/pdn.tcl``). Widths and pitches are in um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 18 18 36
-
-   * - Layer
-     - Width
-     - Spacing in a pair
-     - Pitch
-     - Use
-   * - M1, M2
-     - 0.018
-     -
-     - 0.54
-     - cell rails, both levels
-   * - M5
-     - 0.12
-     - 0.072
-     - 5.4
-     - vertical pairs, both levels
-   * - M6
-     - 0.288
-     - 0.096
-     - 5.4
-     - horizontal pairs, both levels; the tile's power pins
-   * - M7
-     - 0.544
-     - 0.544
-     - 10.728
-     - cluster only, a pitch that divides the tile pitch, so every tile meets the same straps; the pair
-       centred on the tiles' middle
-   * - M8
-     - 2.0
-     - 1.0
-     - 6
-     - cluster only, 6.7 straps a rail in each 40 um bump row
-   * - M9
-     - 2.0
-     - 2.2
-     - 40
-     - cluster only, two pairs (VSS, VDD, VSS, VDD) in a group 14.6 um wide centred under each
-       bump column
-
-The bumps sit on a 40 um grid centred on the die, 14 columns by 7 rows at the cluster's
-570.24 x 293.76 um, VDD where column plus row is even: 49 VDD and 49 VSS bumps. Each lands on
-the two M9 straps of its net in the group under it, and sign-off takes three points 6 um apart
-along each of them (six a bump, 294 a rail) as the rail's sources. The bump list is written by
-the grid step (``build/ssm_cluster/floorplan/bumps.toml``) and copied into the cluster's
-sign-off configuration by ``scripts/bump_sources.tcl``.
-
-Static IR drop, in percent of 0.7 V at the workload's peak power and at 1.25 times it:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Level and rail
-     - Peak
-     - 1.25 x peak
-     - Share of the limit
-     - Run
-   * - tile, VDD
-     - 0.305
-     - 0.381
-     - 0.6 at peak
-     - signoff-tile-5
-   * - tile, VSS
-     - 0.302
-     - 0.378
-     - 0.6 at peak
-     - signoff-tile-5
-   * - cluster, VDD
-     - 1.155
-     - 1.444
-     - 1.8 at peak
-     - signoff-cluster-11
-   * - cluster, VSS
-     - 1.150
-     - 1.438
-     - 1.8 at peak
-     - signoff-cluster-11
-
-The tile's figure is for one tile with ideal supplies at its M6 pins. The cluster's figure
-counts each tile's current (its own sign-off run's power) and the top's cells, fed at the
-bump points above. The project's own analysis (``make top-ir``, run top-ir-2) feeds the same
-points and lets each tile draw its sign-off power of 36.92 mW. It gives, in percent of 0.7 V,
-the worst node of each tile instance at peak, and with the tile's own drop added (0.305%, the
-figure of the tile's sign-off run signoff-tile-5, on both rails) at 1.25 times peak:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 12 12 12 12 12 12 12 12
-
-   * - Rail
-     - u_tile0
-     - u_tile1
-     - u_tile2
-     - u_tile3
-     - u_tile4
-     - u_tile5
-     - u_tile6
-     - u_tile7
-   * - VDD, top
-     - 1.065
-     - 0.851
-     - 0.859
-     - 1.000
-     - 1.031
-     - 0.881
-     - 0.770
-     - 1.019
-   * - VDD, with the tile, 1.25 x peak
-     - 1.712
-     - 1.445
-     - 1.455
-     - 1.631
-     - 1.669
-     - 1.482
-     - 1.343
-     - 1.654
-   * - VSS, top
-     - 1.000
-     - 0.825
-     - 0.833
-     - 1.059
-     - 1.042
-     - 0.732
-     - 0.922
-     - 1.009
-   * - VSS, with the tile, 1.25 x peak
-     - 1.631
-     - 1.412
-     - 1.422
-     - 1.705
-     - 1.684
-     - 1.296
-     - 1.534
-     - 1.642
-
-The top's own cells reach 0.604% (VDD) and 0.569% (VSS) in the same run. Every tile instance
-meets the top's share of 1.8% and the limit of 3% at 1.25 times peak; the worst is
-``u_tile0`` on VDD, 1.065% at the top and 1.712% in all at 1.25 times peak. Both analyses
-feed each tile pin shape at its midpoint, which is why the M7 pair stands over the tiles'
-middle; in the tile itself the current is drawn along the whole pin, and the tile's own
-analysis (from its M6 pins down) covers that part. The top's cells are analysed at the
-timer's default switching activity.
+* The cells as placed in the eight tiles and the top, 530,418, exceed the 330,000 of the
+  statement of work. A tile synthesizes to 52,267 cells against 38,000 planned.
+* The cluster's margins at sign-off are thin: setup +2.9 ps, from ``op_data[21]`` into the
+  distributor's entries, and hold +10.0 ps (run signoff-cluster-11). Flat across the
+  hierarchy, hold in shift mode at the fast corner is +1.1 ps, from ``rst_n`` into the core
+  reset synchronizer's first stage (run flat-timing-4).
+* The top's clock tree is about 665 ps deep at the slow corner (run signoff-cluster-11),
+  since it is balanced against the tiles' own trees of about 240 ps (run signoff-tile-5).
+  With 5% derates on both sides and no common path, port paths lose about 70 ps to them.
+* The layouts named here predate the registered operand rooms described under Operands. On
+  them each tile has one room, and the far tiles' rooms cross about 450 um of wire and four
+  levels of logic in one cycle, which with the operand port sets the cluster's setup slack.
+* The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
+  top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
+  What the analyses leave out).
+* ``axil_rdata`` is unknown in simulation from power-up until the first read address is
+  taken, while ``axil_rvalid`` is 0.
+* Coverage misses the ``test_mode`` arms of the reset synchronizer (99.3% of branches).
 
 Hand-off views
 --------------

@@ -77,3 +77,6 @@ ci-3,00d3332,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 faile
 signoff-cluster-12-slack,150890b,ssm_cluster,sign-off slack,2,,,,2.9,,10.0,,,layout of cluster-route-21 with --only slack; setup 2.9 func SS and hold 13.9 func FF and 10.0 shift FF as in signoff-cluster-11
 signoff-tile-6-slack,150890b,ssm_tile,sign-off slack,2,,,,37.6,,13.4,,,layout of tile-route-6 with --only slack; setup 37.6 func SS and hold 13.4 func FF as in signoff-tile-5
 timer-correlation-1,150890b,both,timer correlation,2,,,,,,,,,the ECO's timing against sign-off's on the layouts of tile-route-6 and cluster-route-21; cluster setup within 50 ps read -12.6 to +30.4 ps from sign-off on the flow's extraction and -6.7 to +2.1 on sign-off's; ECO setup margin 3 ps cluster and 1 ps tile
+clock-insertion-1,150890b,ssm_cluster,clock insertion,2,,,,,,,,,make clock-insertion on layouts rebuilt from the commit in a scratch clone and identical to tile-route-6 and cluster-route-21; clk mean arrival 648.4 ps SS 463.8 TT 358.0 FF; 663.8 ps at SS with sign-off's extraction
+bump-table-1,150890b,ssm_cluster,bump table,2,,,,,,,,,make bump-table on the same layout; 98 bumps (49 VDD and 49 VSS) in 14 columns and 7 rows; every feed point on an M9 strap of its own net
+top-power-1,150890b,ssm_cluster,top power,2,,,,,,,,,same layout loaded as by scripts/top_ir.tcl and then report_power; the top's cells 36.9 mW at TT with the timer's default activity against 23.45 mW in signoff-cluster-11

@@ -1,0 +1,541 @@
+=================================
+Bloedite-SSM power grid and bumps
+=================================
+
+The cluster ``ssm_cluster`` is fed from bumps on a 40 um pitch over its whole area, VDD and
+VSS alternating in a checkerboard. Each bump lands on two M9 straps of its own net, M8 and
+M9 spread the current over the cluster, and M7 drops it onto the M6 power pins of the eight
+tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
+The supply is 0.7 V. Sizes are those of the signed-off layouts, tile-route-6 and
+cluster-route-21 (sign-off runs signoff-tile-5 and signoff-cluster-11), as the grid steps
+``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl`` build them. The reasons for the
+sizes are given in *Bloedite-SSM specification*, section Power grid.
+
+Grid
+----
+
+Straps of the two nets run side by side as pairs, except on M9. Widths, spacings and pitches
+are in um, and the pitch is that of a pair (of a group on M9). Metal is the share of the
+layer's width that both nets' straps cover. Tracks is the share of the layer's routing
+tracks that a signal wire of minimum width cannot use, which counts the kit's spacing to a
+wide wire (0.072 um on M5 to M7, 1.0 um on M8 and M9) on both sides of each pair. Straps
+are counted on the routed DEF of each level.
+
+Tile (tile-route-6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 9 9 8 11 9 9 23
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Straps a net
+     - Metal
+     - Tracks
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     -
+     - 0.54
+     - 216, 217
+     -
+     -
+     - cell rails on every row boundary
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 22
+     - 4.4%
+     - 8.9%
+     - over the core
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 22
+     - 10.7%
+     - 15.7%
+     - the tile's power pins
+
+Top (cluster-route-21):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 9 9 8 11 9 9 23
+
+   * - Layer
+     - Direction
+     - Width
+     - Spacing
+     - Pitch
+     - Straps a net
+     - Metal
+     - Tracks
+     - Use
+   * - M1 to M6
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - as in the tile, over the strips and channels
+   * - M7
+     - vertical
+     - 0.544
+     - 0.544
+     - 10.728
+     - 53
+     - 10.1%
+     - 16.9%
+     - over tiles and strips alike
+   * - M8
+     - horizontal
+     - 2.0
+     - 1.0
+     - 6.0
+     - 48 VDD, 49 VSS
+     - 66.7%
+     - 100%
+     - along the bump rows
+   * - M9
+     - vertical
+     - 2.0
+     - 2.2
+     - 40
+     - 28
+     - 20.0%
+     - 41.6%
+     - a group of four straps (VSS, VDD, VSS, VDD) under each bump column
+
+In the tile, M5 and M6 cover the core, and the cluster has the same M1 to M6 grid over its
+strips and channels for its own cells. The M7 pitch is 10.728 um, a twelfth of the
+128.736 um tile pitch, so every tile instance meets the same M7 pattern. The M7 pair stands
+over the middle of each tile (VSS 0.58 um west of it and VDD 0.51 um east, on the
+manufacturing grid). M8 leaves no signal track, and M7 is the top's highest signal layer.
+The M9 groups are 14.6 um wide, centred under the bump columns, and run from 5.16 um to
+289.16 um over the cluster's height.
+
+Vias
+~~~~
+
+Every crossing of two straps of one net is joined by a via array. The arrays of V6 and V8 are
+set in the grid steps with the cut pitch given below, because the generator's default arrays
+broke the kit's cut spacing there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 16 40
+
+   * - Via
+     - Cuts (nm)
+     - Cut pitch (nm)
+     - Array
+     - Where
+   * - V1
+     - 18 x 18
+     - 36
+     - one row along the rail
+     - M1 to M2 rails, both levels
+   * - V2, V3, V4
+     - 18 x 18, 18 x 24, 24 x 24
+     - 36, 52, 58
+     - 3, 2 and 2 cuts
+     - a stack from each M2 rail to each M5 strap, both levels
+   * - V5
+     - 24 x 288
+     - 58
+     - 1 x 2
+     - M5 to M6, both levels
+   * - V6
+     - 32 x 32
+     - 78
+     - 4 x 7
+     - M6 to M7, at the top's own M6 and at the tiles' M6 pins
+   * - V7
+     - 32 x 32
+     - 78
+     - 26 x 7
+     - M7 to M8
+   * - V8
+     - 40 x 40
+     - 114
+     - 17 x 18
+     - M8 to M9
+
+Tile power pins
+~~~~~~~~~~~~~~~
+
+The tile's power pins are its M6 straps, 22 of each net, each 0.288 um tall and 116.64 um
+long (x = 1.08 um to 117.72 um in the tile). The pairs repeat every 5.4 um with VSS 0.384 um
+below VDD, and the lowest VDD pin lies at y = 1.833 um. Every M7 strap of the cluster that
+crosses a tile meets each pin of its net through a V6 array. Eleven M7 straps of each net
+cross every tile, so each tile has 242 V6 arrays a net on its pins (counted on the routed DEF
+of cluster-route-21).
+
+Over the upper row of tiles, eight of the top's own M6 pairs also run across the whole
+cluster, at y = 202.857 um to 240.657 um. They lie inside the tiles' band for the state buses
+(*Bloedite-SSM specification*, section State bus band), where they take about 104 of its M6
+tracks, and are joined to M7 there. They touch no tile pin. The lower row has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Arrays
+     - Tile (tile-route-6)
+     - Top (cluster-route-21)
+   * - V1
+     - 433
+     - 4,657
+   * - V2 to V4 stacks
+     - 9,526
+     - 32,473
+   * - V5
+     - 968
+     - 3,375
+   * - V6
+     -
+     - 6,384, of which 3,872 on tile pins
+   * - V7
+     -
+     - 5,141
+   * - V8
+     -
+     - 2,716
+
+Bumps
+-----
+
+The bumps stand on a 40 um grid centred on the cluster's 570.24 x 293.76 um outline: 14
+columns from x = 25.12 um and 7 rows from y = 26.88 um, 98 bumps in all. Column 0 is the
+west edge and row 0 the south edge. A bump is VDD where its column plus its row is even, so
+there are 49 of each net. Each bump lands on the two M9 straps of its net in the group under
+its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take three points
+6 um apart along each of those two straps, at the bump's height and 6 um above and below it,
+as the bump's feed points: six a bump and 294 a rail. The grid step writes them to
+``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them
+into the cluster's sign-off configuration.
+
+The table below is the output of ``scripts/bump_table.py`` (``make bump-table``, run
+bump-table-1) on the grid step's feed points and the M9 straps of the routed DEF of
+cluster-route-21. The script places each feed point on the M9 strap under it and fails where
+a point lies on no strap or on a strap of the other net. Positions are the bump centres and
+the strap centres, in um from the cluster's lower left corner.
+
+======  ===  ========  ========  ===  =================
+column  row  x (um)    y (um)    net  M9 straps x (um)
+======  ===  ========  ========  ===  =================
+0       0    25.12     26.88     VDD  23.02, 31.42
+1       0    65.12     26.88     VSS  58.82, 67.22
+2       0    105.12    26.88     VDD  103.02, 111.42
+3       0    145.12    26.88     VSS  138.82, 147.22
+4       0    185.12    26.88     VDD  183.02, 191.42
+5       0    225.12    26.88     VSS  218.82, 227.22
+6       0    265.12    26.88     VDD  263.02, 271.42
+7       0    305.12    26.88     VSS  298.82, 307.22
+8       0    345.12    26.88     VDD  343.02, 351.42
+9       0    385.12    26.88     VSS  378.82, 387.22
+10      0    425.12    26.88     VDD  423.02, 431.42
+11      0    465.12    26.88     VSS  458.82, 467.22
+12      0    505.12    26.88     VDD  503.02, 511.42
+13      0    545.12    26.88     VSS  538.82, 547.22
+0       1    25.12     66.88     VSS  18.82, 27.22
+1       1    65.12     66.88     VDD  63.02, 71.42
+2       1    105.12    66.88     VSS  98.82, 107.22
+3       1    145.12    66.88     VDD  143.02, 151.42
+4       1    185.12    66.88     VSS  178.82, 187.22
+5       1    225.12    66.88     VDD  223.02, 231.42
+6       1    265.12    66.88     VSS  258.82, 267.22
+7       1    305.12    66.88     VDD  303.02, 311.42
+8       1    345.12    66.88     VSS  338.82, 347.22
+9       1    385.12    66.88     VDD  383.02, 391.42
+10      1    425.12    66.88     VSS  418.82, 427.22
+11      1    465.12    66.88     VDD  463.02, 471.42
+12      1    505.12    66.88     VSS  498.82, 507.22
+13      1    545.12    66.88     VDD  543.02, 551.42
+0       2    25.12     106.88    VDD  23.02, 31.42
+1       2    65.12     106.88    VSS  58.82, 67.22
+2       2    105.12    106.88    VDD  103.02, 111.42
+3       2    145.12    106.88    VSS  138.82, 147.22
+4       2    185.12    106.88    VDD  183.02, 191.42
+5       2    225.12    106.88    VSS  218.82, 227.22
+6       2    265.12    106.88    VDD  263.02, 271.42
+7       2    305.12    106.88    VSS  298.82, 307.22
+8       2    345.12    106.88    VDD  343.02, 351.42
+9       2    385.12    106.88    VSS  378.82, 387.22
+10      2    425.12    106.88    VDD  423.02, 431.42
+11      2    465.12    106.88    VSS  458.82, 467.22
+12      2    505.12    106.88    VDD  503.02, 511.42
+13      2    545.12    106.88    VSS  538.82, 547.22
+0       3    25.12     146.88    VSS  18.82, 27.22
+1       3    65.12     146.88    VDD  63.02, 71.42
+2       3    105.12    146.88    VSS  98.82, 107.22
+3       3    145.12    146.88    VDD  143.02, 151.42
+4       3    185.12    146.88    VSS  178.82, 187.22
+5       3    225.12    146.88    VDD  223.02, 231.42
+6       3    265.12    146.88    VSS  258.82, 267.22
+7       3    305.12    146.88    VDD  303.02, 311.42
+8       3    345.12    146.88    VSS  338.82, 347.22
+9       3    385.12    146.88    VDD  383.02, 391.42
+10      3    425.12    146.88    VSS  418.82, 427.22
+11      3    465.12    146.88    VDD  463.02, 471.42
+12      3    505.12    146.88    VSS  498.82, 507.22
+13      3    545.12    146.88    VDD  543.02, 551.42
+0       4    25.12     186.88    VDD  23.02, 31.42
+1       4    65.12     186.88    VSS  58.82, 67.22
+2       4    105.12    186.88    VDD  103.02, 111.42
+3       4    145.12    186.88    VSS  138.82, 147.22
+4       4    185.12    186.88    VDD  183.02, 191.42
+5       4    225.12    186.88    VSS  218.82, 227.22
+6       4    265.12    186.88    VDD  263.02, 271.42
+7       4    305.12    186.88    VSS  298.82, 307.22
+8       4    345.12    186.88    VDD  343.02, 351.42
+9       4    385.12    186.88    VSS  378.82, 387.22
+10      4    425.12    186.88    VDD  423.02, 431.42
+11      4    465.12    186.88    VSS  458.82, 467.22
+12      4    505.12    186.88    VDD  503.02, 511.42
+13      4    545.12    186.88    VSS  538.82, 547.22
+0       5    25.12     226.88    VSS  18.82, 27.22
+1       5    65.12     226.88    VDD  63.02, 71.42
+2       5    105.12    226.88    VSS  98.82, 107.22
+3       5    145.12    226.88    VDD  143.02, 151.42
+4       5    185.12    226.88    VSS  178.82, 187.22
+5       5    225.12    226.88    VDD  223.02, 231.42
+6       5    265.12    226.88    VSS  258.82, 267.22
+7       5    305.12    226.88    VDD  303.02, 311.42
+8       5    345.12    226.88    VSS  338.82, 347.22
+9       5    385.12    226.88    VDD  383.02, 391.42
+10      5    425.12    226.88    VSS  418.82, 427.22
+11      5    465.12    226.88    VDD  463.02, 471.42
+12      5    505.12    226.88    VSS  498.82, 507.22
+13      5    545.12    226.88    VDD  543.02, 551.42
+0       6    25.12     266.88    VDD  23.02, 31.42
+1       6    65.12     266.88    VSS  58.82, 67.22
+2       6    105.12    266.88    VDD  103.02, 111.42
+3       6    145.12    266.88    VSS  138.82, 147.22
+4       6    185.12    266.88    VDD  183.02, 191.42
+5       6    225.12    266.88    VSS  218.82, 227.22
+6       6    265.12    266.88    VDD  263.02, 271.42
+7       6    305.12    266.88    VSS  298.82, 307.22
+8       6    345.12    266.88    VDD  343.02, 351.42
+9       6    385.12    266.88    VSS  378.82, 387.22
+10      6    425.12    266.88    VDD  423.02, 431.42
+11      6    465.12    266.88    VSS  458.82, 467.22
+12      6    505.12    266.88    VDD  503.02, 511.42
+13      6    545.12    266.88    VSS  538.82, 547.22
+======  ===  ========  ========  ===  =================
+
+IR drop limit and its shares
+----------------------------
+
+Static IR drop must stay within 3% of the supply per rail at 1.25 times peak power. Drop is
+linear in current, so that is 2.4% (16.8 mV) at peak power. The specification shares it
+between the levels, since their drops add:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Share
+     - At peak
+     - At 1.25 x peak
+     - In mV at peak
+   * - tile, from its M6 pins down
+     - 0.6%
+     - 0.75%
+     - 4.2
+   * - top, from the bumps to the tile pins and the top's own cells
+     - 1.8%
+     - 2.25%
+     - 12.6
+   * - both
+     - 2.4%
+     - 3.0%
+     - 16.8
+
+Peak power
+----------
+
+Peak power is the power that sign-off's power check computes on the testbench's sustained
+workload run (``+test=workload``), at the typical corner in functional mode, with the
+activity of that run counted from 2,170.9 ns to 5,160 ns of its 5,627.8 ns. The testbench
+prints this window (``power_start_ns`` and ``power_end_ns``). It spans the steady part of the
+run's K = 4 phase, from the first beat of the second K = 4 group to the first beat of the
+last, taking the latest start and the earliest end over the tiles, with every lane of every
+tile busy on random data. The run's K = 1 phase lies before the window and is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Peak
+     - 1.25 x peak
+     - Run
+   * - tile
+     - 36.92 mW
+     - 46.15 mW
+     - signoff-tile-5
+   * - cluster, with eight tiles
+     - 318.81 mW
+     - 398.52 mW
+     - signoff-cluster-11
+   * - the top's own cells (cluster less 8 x 36.92 mW)
+     - 23.45 mW
+     - 29.31 mW
+     - signoff-cluster-11
+
+The activity comes from a simulation without cell delays, so glitch power is not counted.
+
+IR drop
+-------
+
+Figures are the worst node of each rail, in percent of 0.7 V, at peak power. The figure at
+1.25 times peak is 1.25 times the figure at peak.
+
+Tile alone, from its M6 pins with ideal supplies over its 22 pin shapes of each net (run
+signoff-tile-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rail
+     - Peak
+     - 1.25 x peak
+     - mV at peak
+     - Share at peak
+   * - VDD
+     - 0.305
+     - 0.381
+     - 2.13
+     - 0.6
+   * - VSS
+     - 0.302
+     - 0.378
+     - 2.12
+     - 0.6
+
+Top, from the bump feed points to the tile pins and the top's own cells, with each tile
+drawing its sign-off power of 36.92 mW through its pins and the top's cells the workload's
+power (run signoff-cluster-11):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Rail
+     - Peak
+     - 1.25 x peak
+     - Worst node
+     - Share at peak
+   * - VDD
+     - 1.155
+     - 1.444
+     - ``u_tile0``, 8.09 mV
+     - 1.8
+   * - VSS
+     - 1.150
+     - 1.438
+     - ``u_tile3``, 8.05 mV
+     - 1.8
+
+With the tile's own drop added at 1.25 times peak, the worst of these is
+1.25 x (1.155 + 0.305) = 1.83% on VDD, against 3%.
+
+The sign-off command gives only the worst node of each rail. The project's analysis,
+``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-2 on the layout of cluster-route-21),
+feeds the same 294 points a rail, lets each tile draw 36.92 mW, and reports the worst node of
+the top's own cells and of each tile instance. The rows with the tile add the tile's own
+drop of signoff-tile-5 (0.305%, its worse rail, on both rails) and scale the sum to 1.25
+times peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Instance
+     - VDD at the top
+     - VDD with the tile, 1.25 x peak
+     - VSS at the top
+     - VSS with the tile, 1.25 x peak
+   * - ``u_tile0``
+     - 1.065
+     - 1.712
+     - 1.000
+     - 1.631
+   * - ``u_tile1``
+     - 0.851
+     - 1.445
+     - 0.825
+     - 1.412
+   * - ``u_tile2``
+     - 0.859
+     - 1.455
+     - 0.833
+     - 1.422
+   * - ``u_tile3``
+     - 1.000
+     - 1.631
+     - 1.059
+     - 1.705
+   * - ``u_tile4``
+     - 1.031
+     - 1.669
+     - 1.042
+     - 1.684
+   * - ``u_tile5``
+     - 0.881
+     - 1.482
+     - 0.732
+     - 1.296
+   * - ``u_tile6``
+     - 0.770
+     - 1.343
+     - 0.922
+     - 1.534
+   * - ``u_tile7``
+     - 1.019
+     - 1.654
+     - 1.009
+     - 1.642
+
+The top's own cells reach 0.604% on VDD and 0.569% on VSS at peak (0.755% and 0.711% at 1.25
+times peak). The worst instance is ``u_tile0`` on VDD, 1.065% at the top and 1.712% with the
+tile at 1.25 times peak. Every instance meets the top's share of 1.8% and the limit of 3%.
+The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9 sheet
+resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves
+out. It reads 0.09 points lower than sign-off's at ``u_tile0`` on VDD.
+
+What the analyses leave out
+---------------------------
+
+* The chip's own drop above the bumps. Every analysis holds the 294 feed points of a rail
+  at the ideal supply, so the drop in the chip's package, bumps and redistribution is not in
+  the figures and is not part of the 3%.
+* The current along the tile pins. The top's analyses, sign-off's and the project's, feed
+  each tile's current into the midpoint of each of its M6 pin shapes, and the tile's own
+  analysis holds its pins at the ideal supply. The M7 pair stands over the tiles' middle for
+  that reason. With it 2.7 um away, the tiles' M6 pins carried a third of the drop in a
+  trial on the floorplan (run grid-trial-3). The tile draws its current along the whole pin
+  and spreads it over all eleven M7 straps of its net, where the analyses bring it in at one
+  point beside one of them, so the project takes the figures to be on the safe side there.
+  No analysis with the current spread along the pins has been run, and neither counts the
+  drop along a pin between two M7 straps, which the specification estimates at 0.40 mV
+  (section Power grid).
+* The workload's activity for the top's cells in the project's analysis.
+  ``scripts/top_ir.tcl`` reads no activity, so the timer gives the top's cells its default
+  switching activity. On the layout of cluster-route-21 that is 36.9 mW at the typical
+  corner (run top-power-1), against 23.45 mW with the workload's activity in sign-off, so
+  the project's figures for the top's cells are the higher. Sign-off's analysis uses the
+  workload's activity. The tiles draw their sign-off power in both.
+* Dynamic drop. Both analyses are static, at the typical corner.
