@@ -2,7 +2,6 @@
 # slack of beat (n+2, 3) against the first grant of pair n+2 at K = 4, for three room schemes
 
 PAIR_ENTRIES = 8
-QUEUE_ENTRIES = 4
 NEEDED = 29
 
 # pair n issues first in cycle 0, and the last chain slot releases its entries every 4 cycles
@@ -10,6 +9,8 @@ RELEASES = {3, 7, 11, 15, 19, 23, 27, 31}
 
 
 def refill(scheme, stream, cycles=60):
+    # the registered pair and queue rooms come with a fifth queue entry
+    queue_entries = 5 if scheme == "two rooms, registered" else 4
     pair_room = queue_room = 0
     pair_history = [0, 0]
     queue_history = [0, 0]
@@ -31,18 +32,18 @@ def refill(scheme, stream, cycles=60):
         # rooms for the next cycle
         if scheme == "one room, unregistered":
             in_flight = pair_room + pair_history[0] + 1
-            next_pair = int(in_flight + pair_in <= free and in_flight + queue_in + len(queued) <= QUEUE_ENTRIES)
+            next_pair = int(in_flight + pair_in <= free and in_flight + queue_in + len(queued) <= queue_entries)
             next_queue = next_pair
         elif scheme == "one room, registered":
             in_flight = pair_room + pair_history[0] + pair_history[1] + 1
             next_pair = int(in_flight + pair_in <= free + released
-                            and in_flight + queue_in + len(queued) <= QUEUE_ENTRIES + popped)
+                            and in_flight + queue_in + len(queued) <= queue_entries + popped)
             next_queue = next_pair
         else:
             pair_flight = pair_room + pair_history[0] + pair_history[1] + 1
             queue_flight = queue_room + queue_history[0] + queue_history[1] + 1
             next_pair = int(pair_flight + pair_in <= free + released)
-            next_queue = int(queue_flight + queue_in + len(queued) <= QUEUE_ENTRIES + popped)
+            next_queue = int(queue_flight + queue_in + len(queued) <= queue_entries + popped)
 
         # the distributor presents the head against the room of its kind
         if scheme == "one room, unregistered":
@@ -62,7 +63,7 @@ def refill(scheme, stream, cycles=60):
                 raise SystemExit(f"{scheme}: pair buffer overflow in cycle {cycle}")
         if queue_in:
             queued.append(cycle)
-            if len(queued) > QUEUE_ENTRIES:
+            if len(queued) > queue_entries:
                 raise SystemExit(f"{scheme}: queue overflow in cycle {cycle}")
         if popped:
             queued.pop(0)

@@ -26,7 +26,9 @@ module ssm_ingress
   output logic         format_error
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // The queue's fifth entry is the credit for the registered room: with four, a tile that gets a
+  // request or column beat in every cycle lowers its queue room once a burst's first beat lands.
+  localparam int QUEUE_DEPTH = 5;
 
   // operand input register
   logic         input_valid;
@@ -62,8 +64,8 @@ module ssm_ingress
   logic [QUEUE_DEPTH-1:0][127:0] queue_entry_data;
   logic [QUEUE_DEPTH-1:0]        queue_entry_request;
   logic [QUEUE_DEPTH-1:0][1:0]   queue_entry_tokens;
-  logic [1:0]                    queue_write_pointer;
-  logic [1:0]                    queue_read_pointer;
+  logic [2:0]                    queue_write_pointer;
+  logic [2:0]                    queue_read_pointer;
   logic [2:0]                    queue_used;
 
   always_ff @(posedge clk) begin
@@ -73,9 +75,9 @@ module ssm_ingress
       queue_used <= '0;
     end else begin
       if (input_queue)
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+        queue_write_pointer <= queue_write_pointer == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_write_pointer + 3'd1;
       if (queue_pop)
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+        queue_read_pointer <= queue_read_pointer == 3'(QUEUE_DEPTH - 1) ? 3'd0 : queue_read_pointer + 3'd1;
       queue_used <= queue_used + 3'(input_queue) - 3'(queue_pop);
     end
   end
