@@ -294,3 +294,12 @@ clean:
 .PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
   clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff cell-classes cell-classes-rejects room-model \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))
+
+# the cluster bench in the simulator with the lane clock probe, and the bad cases that it must fail
+bench-probe:
+	tools/bench_probe.sh . $(BUILD_DIR)/bench_probe
+
+bench-rejects:
+	BENCH_REJECTS_DIR=$(BUILD_DIR)/bench_rejects tests/check_bench_rejects.sh
+
+.PHONY: bench-probe bench-rejects

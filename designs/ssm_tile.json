@@ -65,7 +65,9 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=both_resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=queue_room",
+      "+test=dense_order"
     ]
   },
   "spec": "doc/spec.rst",

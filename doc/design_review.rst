@@ -216,6 +216,106 @@ Findings after the first synthesis
      - A beat is granted only if its last token completes after that of every older chain.
      - random stalls, mixed K
 
+Survivors of the mutant check
+-----------------------------
+
+Each mutant below survives every run of the bench and changes nothing that the interface
+defines. The lane clock mutants change only when a lane's clock runs. The bench checks the
+lane clocks through a probe bound to each lane clock gate cell, which the sign-off bench may
+not contain, so that check runs only beside the bench in the simulator and the mutant check
+does not see it. ``make bench-probe`` runs every run of the bench there with the probe, and
+``tests/check_bench_rejects.sh`` applies each lane clock survivor to a copy of the RTL as a
+patch and fails unless the probe run fails on it. Both are steps of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Cluster mutant ``tile_clock_gate_enable`` stuck at 0: the lane clock gates never
+       close, so every lane is clocked while idle.
+     - low
+     - None in the design. Every port and register behaves as before, and only the power
+       of idle lanes rises.
+     - lane clock check of ``make bench-probe``. Case ``lane_clock_gates_never_close`` of
+       ``tests/check_bench_rejects.sh`` holds the register at 0 from the end of reset, and
+       the workload run fails at the first idle edge (run bench-rejects-2). Survivor 25 in
+       run mut-cluster-1
+   * - 22
+     - Tile mutants ``!cfg_clock_gate_enable``, and ``!rst_n || !cfg_clock_gate_enable``,
+       stuck at 0 in ``lane_clock_enable``: the gates close on idle lanes whatever ``CTRL``
+       clock_gate_enable says, and reset no longer opens them.
+     - low
+     - None in the design. A gate closes only on a lane with no chain or accumulation in
+       flight, and a lane that is busy when reset comes keeps its gate open until the reset
+       has cleared it, so the ports see no difference.
+     - lane clock check of ``make bench-probe``. Cases ``lane_clock_setting_ignored``
+       (cluster survivor 96, run mut-cluster-1) and ``lane_clock_reset_and_setting_ignored``
+       (tile survivor 107, run mut-tile-1) of ``tests/check_bench_rejects.sh`` fail the
+       registers and core reset runs with a clock stopped while clock gating is off (run
+       bench-rejects-2)
+   * - 23
+     - Tile mutant ``!stage_tag[3].column[0]`` stuck at 1 in ``egress_hold``: the egress
+       loads its first-half register at the second half of each beat as well.
+     - none
+     - None in the design. The register is read only at the push one cycle after the hold,
+       and the next hold loads it again before the next push, so every transferred beat is
+       unchanged. The extra load shows only in ``state_out_data`` while ``state_out_valid``
+       is 0, which the interface leaves undefined.
+     - equivalent at the ports, so no run can fail on it. Survivor 96 in run mut-tile-1
+   * - 24
+     - Tile mutant ``negative_count[0]`` stuck at 1 in ``negative_count > 3'd3`` of
+       ``ssm_six_term_prepare``.
+     - none
+     - None in the design. A three-bit count is above 3 exactly when its bit 2 is 1, so bit
+       0 does not change the comparison.
+     - equivalent, so no run can fail on it. Survivor 8 in run mut-tile-1
+
+Findings on the operand rooms
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - The queue room untested. Tile mutants that drop ``queue_room_previous[1]`` or the
+       ``+ 3'd1`` from ``queue_in_flight`` promise one beat more than the input queue holds,
+       and the fifth beat overwrites the oldest. No run filled a queue, so both passed every
+       run.
+     - medium
+     - A run whose sender breaks rule 3 of the operand order. The request and column beats
+       of group g+2 follow the last pair beat of group g, to one tile, to three tiles in
+       turn and to every tile, so that no column bank is free and the queues fill. Sent
+       ahead of group g's last pair beats they stall the cluster, and a core reset must
+       clear it.
+     - queue room run of the bench. Both mutants fail it on the watchdog once the
+       overwritten request beat blocks the queue, with the RTL's assertions left out
+       (runs mutant-undercount-1 and mutant-promise-1, and cases
+       ``ingress_queue_undercount`` and ``ingress_queue_promise_dropped`` of
+       ``tests/check_bench_rejects.sh``)
+   * - 26
+     - K = 4 with rule 4 at its limit in 16 successive gaps, three request or column beats
+       in each and each tile's six beats together. The queue room counts its last three
+       promises as beats on their way, so it falls for a cycle once the first beat of a
+       burst arrives. Each burst then costs the bus a cycle where none is free, and the
+       next group starts 8 cycles late (6 with the beats in the last 16 gaps), 1.0039
+       lane cycles an update.
+     - medium
+     - Open. A copy of the RTL with five queue credits gives 1.0000 in the same run, and
+       with three tiles a gap every group starts on time with four credits.
+     - dense order run of the bench, which fails (runs bench-cluster-2 and bench-tile-2)
+
 Lesser findings
 ---------------
 

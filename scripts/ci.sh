@@ -29,6 +29,10 @@ step() {
 step tile-function signoff run signoff/ssm_tile.toml --only lock,design,bench --out "$log_dir/tile-function"
 step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,bench,coverage,mutants --out "$log_dir/cluster-function"
 
+# the bench with the lane clock probe, and the bad cases that it must fail
+step bench-probe make bench-probe
+step bench-rejects make bench-rejects
+
 # the flow at full size through routing, with its own checks
 step flow make flow-ci
 step flow-rejects tests/check_flow_rejects.sh

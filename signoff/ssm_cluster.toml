@@ -76,11 +76,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's chains are stitched by location after the first placement, and the RTL ties their outputs low"
 
-# the bench's sustained prefill run, over its measurement window
+# The top's own cells draw most in the K = 1 phase and the tiles in the K = 4 phase. Each tile
+# counts with its own run's power, so the top's window is K = 1 and the tiles' stays K = 4.
 [power]
 workload = "test=workload"
-from_ns = "power_start_ns"
-to_ns = "power_end_ns"
+from_ns = "power_k1_start_ns"
+to_ns = "power_k1_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
 sources.VDD = [["M9", 23.020, 20.880], ["M9", 23.020, 26.880], ["M9", 23.020, 32.880], ["M9", 31.420, 20.880], ["M9", 31.420, 26.880], ["M9", 31.420, 32.880], ["M9", 23.020, 100.880], ["M9", 23.020, 106.880], ["M9", 23.020, 112.880], ["M9", 31.420, 100.880], ["M9", 31.420, 106.880], ["M9", 31.420, 112.880], ["M9", 23.020, 180.880], ["M9", 23.020, 186.880], ["M9", 23.020, 192.880], ["M9", 31.420, 180.880], ["M9", 31.420, 186.880], ["M9", 31.420, 192.880], ["M9", 23.020, 260.880], ["M9", 23.020, 266.880], ["M9", 23.020, 272.880], ["M9", 31.420, 260.880], ["M9", 31.420, 266.880], ["M9", 31.420, 272.880], ["M9", 63.020, 60.880], ["M9", 63.020, 66.880], ["M9", 63.020, 72.880], ["M9", 71.420, 60.880], ["M9", 71.420, 66.880], ["M9", 71.420, 72.880], ["M9", 63.020, 140.880], ["M9", 63.020, 146.880], ["M9", 63.020, 152.880], ["M9", 71.420, 140.880], ["M9", 71.420, 146.880], ["M9", 71.420, 152.880], ["M9", 63.020, 220.880], ["M9", 63.020, 226.880], ["M9", 63.020, 232.880], ["M9", 71.420, 220.880], ["M9", 71.420, 226.880], ["M9", 71.420, 232.880], ["M9", 103.020, 20.880], ["M9", 103.020, 26.880], ["M9", 103.020, 32.880], ["M9", 111.420, 20.880], ["M9", 111.420, 26.880], ["M9", 111.420, 32.880], ["M9", 103.020, 100.880], ["M9", 103.020, 106.880], ["M9", 103.020, 112.880], ["M9", 111.420, 100.880], ["M9", 111.420, 106.880], ["M9", 111.420, 112.880], ["M9", 103.020, 180.880], ["M9", 103.020, 186.880], ["M9", 103.020, 192.880], ["M9", 111.420, 180.880], ["M9", 111.420, 186.880], ["M9", 111.420, 192.880], ["M9", 103.020, 260.880], ["M9", 103.020, 266.880], ["M9", 103.020, 272.880], ["M9", 111.420, 260.880], ["M9", 111.420, 266.880], ["M9", 111.420, 272.880], ["M9", 143.020, 60.880], ["M9", 143.020, 66.880], ["M9", 143.020, 72.880], ["M9", 151.420, 60.880], ["M9", 151.420, 66.880], ["M9", 151.420, 72.880], ["M9", 143.020, 140.880], ["M9", 143.020, 146.880], ["M9", 143.020, 152.880], ["M9", 151.420, 140.880], ["M9", 151.420, 146.880], ["M9", 151.420, 152.880], ["M9", 143.020, 220.880], ["M9", 143.020, 226.880], ["M9", 143.020, 232.880], ["M9", 151.420, 220.880], ["M9", 151.420, 226.880], ["M9", 151.420, 232.880], ["M9", 183.020, 20.880], ["M9", 183.020, 26.880], ["M9", 183.020, 32.880], ["M9", 191.420, 20.880], ["M9", 191.420, 26.880], ["M9", 191.420, 32.880], ["M9", 183.020, 100.880], ["M9", 183.020, 106.880], ["M9", 183.020, 112.880], ["M9", 191.420, 100.880], ["M9", 191.420, 106.880], ["M9", 191.420, 112.880], ["M9", 183.020, 180.880], ["M9", 183.020, 186.880], ["M9", 183.020, 192.880], ["M9", 191.420, 180.880], ["M9", 191.420, 186.880], ["M9", 191.420, 192.880], ["M9", 183.020, 260.880], ["M9", 183.020, 266.880], ["M9", 183.020, 272.880], ["M9", 191.420, 260.880], ["M9", 191.420, 266.880], ["M9", 191.420, 272.880], ["M9", 223.020, 60.880], ["M9", 223.020, 66.880], ["M9", 223.020, 72.880], ["M9", 231.420, 60.880], ["M9", 231.420, 66.880], ["M9", 231.420, 72.880], ["M9", 223.020, 140.880], ["M9", 223.020, 146.880], ["M9", 223.020, 152.880], ["M9", 231.420, 140.880], ["M9", 231.420, 146.880], ["M9", 231.420, 152.880], ["M9", 223.020, 220.880], ["M9", 223.020, 226.880], ["M9", 223.020, 232.880], ["M9", 231.420, 220.880], ["M9", 231.420, 226.880], ["M9", 231.420, 232.880], ["M9", 263.020, 20.880], ["M9", 263.020, 26.880], ["M9", 263.020, 32.880], ["M9", 271.420, 20.880], ["M9", 271.420, 26.880], ["M9", 271.420, 32.880], ["M9", 263.020, 100.880], ["M9", 263.020, 106.880], ["M9", 263.020, 112.880], ["M9", 271.420, 100.880], ["M9", 271.420, 106.880], ["M9", 271.420, 112.880], ["M9", 263.020, 180.880], ["M9", 263.020, 186.880], ["M9", 263.020, 192.880], ["M9", 271.420, 180.880], ["M9", 271.420, 186.880], ["M9", 271.420, 192.880], ["M9", 263.020, 260.880], ["M9", 263.020, 266.880], ["M9", 263.020, 272.880], ["M9", 271.420, 260.880], ["M9", 271.420, 266.880], ["M9", 271.420, 272.880], ["M9", 303.020, 60.880], ["M9", 303.020, 66.880], ["M9", 303.020, 72.880], ["M9", 311.420, 60.880], ["M9", 311.420, 66.880], ["M9", 311.420, 72.880], ["M9", 303.020, 140.880], ["M9", 303.020, 146.880], ["M9", 303.020, 152.880], ["M9", 311.420, 140.880], ["M9", 311.420, 146.880], ["M9", 311.420, 152.880], ["M9", 303.020, 220.880], ["M9", 303.020, 226.880], ["M9", 303.020, 232.880], ["M9", 311.420, 220.880], ["M9", 311.420, 226.880], ["M9", 311.420, 232.880], ["M9", 343.020, 20.880], ["M9", 343.020, 26.880], ["M9", 343.020, 32.880], ["M9", 351.420, 20.880], ["M9", 351.420, 26.880], ["M9", 351.420, 32.880], ["M9", 343.020, 100.880], ["M9", 343.020, 106.880], ["M9", 343.020, 112.880], ["M9", 351.420, 100.880], ["M9", 351.420, 106.880], ["M9", 351.420, 112.880], ["M9", 343.020, 180.880], ["M9", 343.020, 186.880], ["M9", 343.020, 192.880], ["M9", 351.420, 180.880], ["M9", 351.420, 186.880], ["M9", 351.420, 192.880], ["M9", 343.020, 260.880], ["M9", 343.020, 266.880], ["M9", 343.020, 272.880], ["M9", 351.420, 260.880], ["M9", 351.420, 266.880], ["M9", 351.420, 272.880], ["M9", 383.020, 60.880], ["M9", 383.020, 66.880], ["M9", 383.020, 72.880], ["M9", 391.420, 60.880], ["M9", 391.420, 66.880], ["M9", 391.420, 72.880], ["M9", 383.020, 140.880], ["M9", 383.020, 146.880], ["M9", 383.020, 152.880], ["M9", 391.420, 140.880], ["M9", 391.420, 146.880], ["M9", 391.420, 152.880], ["M9", 383.020, 220.880], ["M9", 383.020, 226.880], ["M9", 383.020, 232.880], ["M9", 391.420, 220.880], ["M9", 391.420, 226.880], ["M9", 391.420, 232.880], ["M9", 423.020, 20.880], ["M9", 423.020, 26.880], ["M9", 423.020, 32.880], ["M9", 431.420, 20.880], ["M9", 431.420, 26.880], ["M9", 431.420, 32.880], ["M9", 423.020, 100.880], ["M9", 423.020, 106.880], ["M9", 423.020, 112.880], ["M9", 431.420, 100.880], ["M9", 431.420, 106.880], ["M9", 431.420, 112.880], ["M9", 423.020, 180.880], ["M9", 423.020, 186.880], ["M9", 423.020, 192.880], ["M9", 431.420, 180.880], ["M9", 431.420, 186.880], ["M9", 431.420, 192.880], ["M9", 423.020, 260.880], ["M9", 423.020, 266.880], ["M9", 423.020, 272.880], ["M9", 431.420, 260.880], ["M9", 431.420, 266.880], ["M9", 431.420, 272.880], ["M9", 463.020, 60.880], ["M9", 463.020, 66.880], ["M9", 463.020, 72.880], ["M9", 471.420, 60.880], ["M9", 471.420, 66.880], ["M9", 471.420, 72.880], ["M9", 463.020, 140.880], ["M9", 463.020, 146.880], ["M9", 463.020, 152.880], ["M9", 471.420, 140.880], ["M9", 471.420, 146.880], ["M9", 471.420, 152.880], ["M9", 463.020, 220.880], ["M9", 463.020, 226.880], ["M9", 463.020, 232.880], ["M9", 471.420, 220.880], ["M9", 471.420, 226.880], ["M9", 471.420, 232.880], ["M9", 503.020, 20.880], ["M9", 503.020, 26.880], ["M9", 503.020, 32.880], ["M9", 511.420, 20.880], ["M9", 511.420, 26.880], ["M9", 511.420, 32.880], ["M9", 503.020, 100.880], ["M9", 503.020, 106.880], ["M9", 503.020, 112.880], ["M9", 511.420, 100.880], ["M9", 511.420, 106.880], ["M9", 511.420, 112.880], ["M9", 503.020, 180.880], ["M9", 503.020, 186.880], ["M9", 503.020, 192.880], ["M9", 511.420, 180.880], ["M9", 511.420, 186.880], ["M9", 511.420, 192.880], ["M9", 503.020, 260.880], ["M9", 503.020, 266.880], ["M9", 503.020, 272.880], ["M9", 511.420, 260.880], ["M9", 511.420, 266.880], ["M9", 511.420, 272.880], ["M9", 543.020, 60.880], ["M9", 543.020, 66.880], ["M9", 543.020, 72.880], ["M9", 551.420, 60.880], ["M9", 551.420, 66.880], ["M9", 551.420, 72.880], ["M9", 543.020, 140.880], ["M9", 543.020, 146.880], ["M9", 543.020, 152.880], ["M9", 551.420, 140.880], ["M9", 551.420, 146.880], ["M9", 551.420, 152.880], ["M9", 543.020, 220.880], ["M9", 543.020, 226.880], ["M9", 543.020, 232.880], ["M9", 551.420, 220.880], ["M9", 551.420, 226.880], ["M9", 551.420, 232.880]]

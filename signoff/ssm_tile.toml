@@ -90,8 +90,8 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the tile has no test logic of its own, and its fixed port list keeps test_mode for the top to drive"
 
-# the cluster bench's sustained prefill run, over its measurement window
+# the cluster bench's sustained prefill run, over its K = 4 phase, where the tile draws most
 [power]
 workload = "test=workload"
-from_ns = "power_start_ns"
-to_ns = "power_end_ns"
+from_ns = "power_k4_start_ns"
+to_ns = "power_k4_end_ns"

@@ -49,7 +49,37 @@ package ssm_bench_pkg;
     function logic [31:0] bits32();
       return next()[40:9];
     endfunction
+
+    function logic [127:0] bits128();
+      return {next(), next()};
+    endfunction
   endclass
+
+  // A probe bound to each lane clock gate cell (ssm_lane_clock_probe) counts the rising edges
+  // of its gated clock here. It finds its tile and lane in its instance path, which keeps
+  // those numbers when the tile is flattened into one module.
+  localparam int LANE_SLOTS = 4;
+
+  int lane_clock_rises[TILE_COUNT * LANE_SLOTS];
+  logic [TILE_COUNT * LANE_SLOTS - 1:0] lane_probe_found = '0;
+
+  function automatic int index_after(string path, string label);
+    int value;
+    int position;
+    for (int i = 0; i + label.len() < path.len(); i++) begin
+      if (path.substr(i, i + label.len() - 1) == label) begin
+        value = 0;
+        position = i + label.len();
+        if (path[position] < "0" || path[position] > "9") continue;
+        while (position < path.len() && path[position] >= "0" && path[position] <= "9") begin
+          value = 10 * value + int'(path[position] - "0");
+          position++;
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
 
   typedef enum int {
     DATA_WORKLOAD,
@@ -418,6 +448,17 @@ package ssm_bench_pkg;
     endfunction
   endclass
 
+  // where a group's request and column beats go among the previous group's pair beats: spread
+  // evenly, or three to a gap in every gap or just ahead of the last beat of each pair, in the
+  // first gaps that the order allows or in the last ones
+  typedef enum int {
+    SIDE_SPREAD,
+    SIDE_EVERY_GAP_FIRST,
+    SIDE_EVERY_GAP_LAST,
+    SIDE_LAST_BEAT_FIRST,
+    SIDE_LAST_BEAT_LAST
+  } side_placement_t;
+
   // one request of K tokens over one column group, for all tiles
   class group_plan;
     int tokens;
@@ -426,6 +467,10 @@ package ssm_bench_pkg;
     logic [7:0] format_error_tiles;
     logic share_columns;
     special_kind_t special;
+    side_placement_t side_placement;
+    logic side_by_tile;
+    logic [7:0] early_tiles;
+    int early_after;
   endclass
 
   class session;
@@ -456,6 +501,10 @@ package ssm_bench_pkg;
       plan.format_error_tiles = 8'h00;
       plan.share_columns = 1'b0;
       plan.special = SPECIAL_RANDOM;
+      plan.side_placement = SIDE_SPREAD;
+      plan.side_by_tile = 1'b0;
+      plan.early_tiles = 8'h00;
+      plan.early_after = 0;
       plans.push_back(plan);
       return plan;
     endfunction
@@ -468,7 +517,7 @@ package ssm_bench_pkg;
       return {2'(tokens - 1), kind};
     endfunction
 
-    // request and column beats of one group, round robin over the tiles
+    // request and column beats of one group, round robin over the tiles or tile by tile
     function void group_operands(int group, ref operand_beat_t beats[$]);
       group_plan plan;
       logic [7:0] mask;
@@ -476,6 +525,19 @@ package ssm_bench_pkg;
       plan = plans[group];
       tokens = plan.tokens;
       beats.delete();
+      if (plan.side_by_tile) begin
+        for (int tile = 0; tile < TILE_COUNT; tile++) begin
+          if (plan.share_columns && tile % 2 == 1) begin
+            continue;
+          end
+          mask = (plan.share_columns) ? 8'(3 << tile) : 8'(1 << tile);
+          beats.push_back('{kind: kind_of(2'd2, tokens), dest: mask, data: request_beats[tile]});
+          for (int index = 0; index < column_beat_count; index++) begin
+            beats.push_back('{kind: kind_of(2'd1, tokens), dest: mask, data: column_beats[tile][index]});
+          end
+        end
+        return;
+      end
       for (int tile = 0; tile < TILE_COUNT; tile++) begin
         if (plan.share_columns && tile % 2 == 1) begin
           continue;
@@ -494,6 +556,44 @@ package ssm_bench_pkg;
       end
     endfunction
 
+    // Request and column beats that follow each pair beat of a group, 'count' in all, none
+    // before pair beat 'first_gap'. Rule 4 allows three between two pair beats, and the
+    // beats left after the last pair beat all go there.
+    function void side_gaps(side_placement_t placement, int count, int pair_count, int tokens, int first_gap, ref int gaps[$]);
+      int slots[$];
+      int left;
+      int quota;
+      gaps.delete();
+      for (int i = 0; i < pair_count; i++) gaps.push_back(0);
+      left = count;
+      if (placement == SIDE_SPREAD) begin
+        for (int i = first_gap; i < pair_count; i++) begin
+          quota = (left + pair_count - i - 1) / (pair_count - i);
+          if (pair_count - i > 1 && quota > 3) quota = 3;
+          gaps[i] = quota;
+          left -= quota;
+        end
+        return;
+      end
+      for (int i = first_gap; i < pair_count; i++) begin
+        if (placement == SIDE_EVERY_GAP_FIRST || placement == SIDE_EVERY_GAP_LAST || (i + 2) % tokens == 0) slots.push_back(i);
+      end
+      if (placement == SIDE_EVERY_GAP_LAST || placement == SIDE_LAST_BEAT_LAST) begin
+        for (int j = slots.size() - 1; j >= 0 && left > 0; j--) begin
+          quota = (left > 3) ? 3 : left;
+          gaps[slots[j]] = quota;
+          left -= quota;
+        end
+      end else begin
+        for (int j = 0; j < slots.size() && left > 0; j++) begin
+          quota = (left > 3) ? 3 : left;
+          gaps[slots[j]] = quota;
+          left -= quota;
+        end
+      end
+      gaps[pair_count - 1] += left;
+    endfunction
+
     function void build();
       operand_beat_t beats[$];
       operand_beat_t side_beats[$];
@@ -506,11 +606,13 @@ package ssm_bench_pkg;
       int tokens;
       int part_count;
       int part_of_tile[TILE_COUNT];
+      operand_beat_t early_beats[$];
+      int early_start[$];
+      int gaps[$];
       int side_next;
       int side_end;
       int first_gap;
-      int gaps_left;
-      int quota;
+      int pair_count;
       logic [127:0] pair_beat;
 
       for (int group = 0; group < plans.size(); group++) begin
@@ -585,11 +687,13 @@ package ssm_bench_pkg;
           end
         end
 
-        // request and column beats
+        // request and column beats, with those of the early tiles apart
         side_start.push_back(side_beats.size());
+        early_start.push_back(early_beats.size());
         group_operands(group, beats);
         foreach (beats[i]) begin
-          side_beats.push_back(beats[i]);
+          if ((beats[i].dest & plan.early_tiles) != 8'h00) early_beats.push_back(beats[i]);
+          else side_beats.push_back(beats[i]);
         end
 
         // pair beats, one copy per part, with a wrong K on one pair beat where asked
@@ -611,6 +715,7 @@ package ssm_bench_pkg;
         end
       end
       side_start.push_back(side_beats.size());
+      early_start.push_back(early_beats.size());
       pair_start.push_back(pair_beats.size());
 
       // group 0's request and column beats go first
@@ -618,26 +723,28 @@ package ssm_bench_pkg;
         operands.push_back(side_beats[i]);
       end
 
-      // the next group's request and column beats follow the first 12 pair beats of this group
+      // The next group's request and column beats follow the first 12 pair beats of this group.
+      // Those of the early tiles of the group after it break rule 3 and follow pair beat
+      // early_after of this group.
       for (int group = 0; group < plans.size(); group++) begin
         plan = plans[group];
-        first_gap = pair_start[group] + 12 * plan.pair_parts.size() - 1;
+        pair_count = pair_start[group + 1] - pair_start[group];
+        first_gap = 12 * plan.pair_parts.size() - 1;
         side_next = side_start[group + 1];
         side_end = (group + 1 < plans.size()) ? side_start[group + 2] : side_next;
-        for (int i = pair_start[group]; i < pair_start[group + 1]; i++) begin
-          operands.push_back(pair_beats[i]);
-          if (i == pair_start[group] + 2 && plan.format_error_tiles != 8'h00) begin
+        side_gaps((group + 1 < plans.size()) ? plans[group + 1].side_placement : SIDE_SPREAD, side_end - side_next, pair_count, plan.tokens, first_gap, gaps);
+        for (int i = 0; i < pair_count; i++) begin
+          operands.push_back(pair_beats[pair_start[group] + i]);
+          if (i == 2 && plan.format_error_tiles != 8'h00) begin
             operands.push_back('{kind: kind_of(2'd3, plan.tokens), dest: plan.format_error_tiles, data: {random.bits32(), random.bits32(), random.bits32(), random.bits32()}});
           end
-          if (i >= first_gap) begin
-            gaps_left = pair_start[group + 1] - i;
-            quota = (side_end - side_next + gaps_left - 1) / gaps_left;
-            if (gaps_left > 1 && quota > 3) begin
-              quota = 3;
-            end
-            for (int j = 0; j < quota; j++) begin
-              operands.push_back(side_beats[side_next]);
-              side_next++;
+          for (int j = 0; j < gaps[i]; j++) begin
+            operands.push_back(side_beats[side_next]);
+            side_next++;
+          end
+          if (group + 2 < plans.size() && i + 1 == plans[group + 2].early_after) begin
+            for (int j = early_start[group + 2]; j < early_start[group + 3]; j++) begin
+              operands.push_back(early_beats[j]);
             end
           end
         end

@@ -119,6 +119,7 @@ module ssm_cluster_tb;
   string test_name;
   int seed;
   random_source random;
+  random_source payload_random;
   int errors = 0;
   longint cycle = 0;
   longint axi_cycle = 0;
@@ -183,6 +184,33 @@ module ssm_cluster_tb;
   int core_resets_done = 0;
   int axi_resets_done = 0;
 
+  // lane clock gates: CTRL clock_gate_enable as the tiles see it, and the edges at which each
+  // tile's lanes must run for the state beats accepted for it
+  typedef struct {
+    longint first_edge;
+    longint last_edge;
+  } edge_window_t;
+
+  // A beat accepted at edge A arrives at its tile after edge A+1 and issues after edge A+2, so
+  // the lanes load it at edge A+3 and run its last token's loop trip to edge A+2+4K, one edge
+  // later for the second half.
+  localparam int LANE_RUN_FIRST = 3;
+  localparam int LANE_RUN_TRIP = 4;
+  // the last state beat leaves the cluster before the lanes finish its output sums
+  localparam int LANE_QUIET_EDGES = 12;
+  localparam longint NEVER = 64'h0FFF_FFFF_FFFF;
+
+  logic lane_checks_on = 1'b0;
+  logic gate_setting = 1'b1;
+  logic gate_pending = 1'b1;
+  logic ctrl_write_busy = 1'b0;
+  longint gate_settled_edge = 0;
+  longint tile_quiet_since[TILES];
+  edge_window_t lane_run_windows[TILES][$];
+  int lane_rises_seen[TILES][LANE_SLOTS];
+  longint lane_edges_running[3] = '{0, 0, 0};
+  longint lane_edges_stopped = 0;
+
   task automatic report_error(string message);
     errors++;
     if (errors <= ERROR_LIMIT) begin
@@ -242,11 +270,61 @@ module ssm_cluster_tb;
       out_waiting[k] = 1'b0;
       state_in_valid[k] = 1'b0;
       state_in_taken[k] = 1'b0;
+      lane_run_windows[k].delete();
     end
     operand_queue.delete();
     op_valid = 1'b0;
     op_taken = 1'b0;
     reset_output_tracking();
+  endtask
+
+  // Each lane clock must rise at every edge while a beat of its tile is in the lanes, while the
+  // tile is in reset and while clock gating is off, and at no edge once the tile has been idle
+  // for LANE_QUIET_EDGES edges with clock gating on. CTRL writes and resets leave the setting
+  // open for a few edges.
+  task automatic check_lane_clocks();
+    logic busy;
+    logic in_reset;
+    logic setting_known;
+    logic rose;
+    if (!axi_rst_n || axi_reset_cycles_left > 0) begin
+      gate_setting = 1'b1;
+      gate_settled_edge = cycle + 16;
+    end
+    in_reset = cycle >= core_assert_edge + 5 && (core_release_edge < core_assert_edge || cycle <= core_release_edge + 2);
+    setting_known = cycle >= gate_settled_edge && !in_core_reset_window(-1, LANE_QUIET_EDGES);
+    for (int k = 0; k < TILES; k++) begin
+      busy = 1'b0;
+      for (int i = lane_run_windows[k].size() - 1; i >= 0; i--) begin
+        if (lane_run_windows[k][i].last_edge < cycle) begin
+          lane_run_windows[k].delete(i);
+        end else if (lane_run_windows[k][i].first_edge <= cycle) begin
+          busy = 1'b1;
+        end
+      end
+      if (in_flight[k].size() > 0 || busy || in_core_reset_window(-1, 0)) begin
+        tile_quiet_since[k] = cycle;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lane_probe_found[k * LANE_SLOTS + lane]) continue;
+        rose = lane_clock_rises[k * LANE_SLOTS + lane] != lane_rises_seen[k][lane];
+        lane_rises_seen[k][lane] = lane_clock_rises[k * LANE_SLOTS + lane];
+        if (!lane_checks_on) continue;
+        if (busy || in_reset || (setting_known && !gate_setting)) begin
+          if (!rose) begin
+            if (busy) report_error($sformatf("tile %0d lane %0d clock stopped at edge %0d with the lane busy", k, lane, cycle));
+            else if (in_reset) report_error($sformatf("tile %0d lane %0d clock stopped at edge %0d in reset", k, lane, cycle));
+            else report_error($sformatf("tile %0d lane %0d clock stopped at edge %0d with clock gating off", k, lane, cycle));
+          end
+          lane_edges_running[busy ? 0 : in_reset ? 1 : 2]++;
+        end else if (setting_known && gate_setting && cycle - tile_quiet_since[k] >= LANE_QUIET_EDGES) begin
+          if (rose) begin
+            report_error($sformatf("tile %0d lane %0d clock runs at edge %0d, idle since edge %0d with clock gating on", k, lane, cycle, tile_quiet_since[k]));
+          end
+          lane_edges_stopped++;
+        end
+      end
+    end
   endtask
 
   // inputs change at the falling edge, so a transfer seen here completes at the next rising edge
@@ -259,6 +337,7 @@ module ssm_cluster_tb;
     int limit;
 
     if (trace_on) $display("TRACE %0d in v%b r%b d%h out v%b r%b d%h op v%b r%b k%h", cycle, state_in_valid[0], state_in_ready[0], state_in_data[31:0], state_out_valid[0], state_out_ready[0], state_out_data[31:0], op_valid, op_ready, op_kind);
+    check_lane_clocks();
 
     // beats that left at the last rising edge
     for (int k = 0; k < TILES; k++) begin
@@ -296,6 +375,9 @@ module ssm_cluster_tb;
         state_in_valid[k] = 1'b1;
         state_in_data[128 * k +: 128] = state_queue[k][0].data;
       end
+      if (!state_in_valid[k]) begin
+        state_in_data[128 * k +: 128] = payload_random.bits128();
+      end
       state_out_ready[k] = !state_ready_hold_low[k] && random.chance(state_ready_percent);
       out_ready[k] = !out_ready_hold_low[k] && random.chance(out_ready_percent);
     end
@@ -304,6 +386,11 @@ module ssm_cluster_tb;
       op_kind = operand_queue[0].kind;
       op_dest = operand_queue[0].dest;
       op_data = operand_queue[0].data;
+    end
+    if (!op_valid) begin
+      op_kind = 4'(payload_random.bits32());
+      op_dest = 8'(payload_random.bits32());
+      op_data = payload_random.bits128();
     end
 
     // transfers at the next rising edge; outputs mean nothing before the power-on reset has acted
@@ -325,6 +412,7 @@ module ssm_cluster_tb;
       if (state_in_valid[k] && state_in_ready[k]) begin
         beat = state_queue[k].pop_front();
         in_flight[k].push_back('{accepted: cycle, tokens: int'(beat.tokens)});
+        lane_run_windows[k].push_back('{first_edge: cycle + 1 + LANE_RUN_FIRST, last_edge: cycle + 1 + LANE_RUN_FIRST + LANE_RUN_TRIP * int'(beat.tokens)});
         accepted_in_group[k]++;
         if (int'(beat.group) != last_group[k]) begin
           last_group[k] = int'(beat.group);
@@ -487,6 +575,7 @@ module ssm_cluster_tb;
   } axi_result_t;
 
   write_command_t write_commands[$];
+  write_command_t current_write;
   logic [11:0] read_commands[$];
   axi_result_t write_results[$];
   axi_result_t read_results[$];
@@ -583,24 +672,36 @@ module ssm_cluster_tb;
     // requests for the next rising edge
     if (!write_busy && write_commands.size() > 0 && axi_rst_n && axi_reset_cycles_left == 0) begin
       command = write_commands.pop_front();
+      current_write = command;
       write_busy = 1'b1;
       write_presented = -1;
       address_done = 1'b0;
       data_done = 1'b0;
       address_wait = command.address_delay;
       data_wait = command.data_delay;
-      axil_awaddr = command.address;
-      axil_wdata = command.data;
-      axil_wstrb = command.strobe;
+      ctrl_write_busy = command.address[11:2] == ADDRESS_CTRL[11:2] && command.strobe[0];
+      if (ctrl_write_busy) begin
+        gate_pending = command.data[1];
+        gate_settled_edge = NEVER;
+      end
     end
     if (write_busy) begin
       if (!address_done && !axil_awvalid) begin
-        if (address_wait == 0) axil_awvalid = 1'b1;
-        else address_wait--;
+        if (address_wait == 0) begin
+          axil_awvalid = 1'b1;
+          axil_awaddr = current_write.address;
+        end else begin
+          address_wait--;
+        end
       end
       if (!data_done && !axil_wvalid) begin
-        if (data_wait == 0) axil_wvalid = 1'b1;
-        else data_wait--;
+        if (data_wait == 0) begin
+          axil_wvalid = 1'b1;
+          axil_wdata = current_write.data;
+          axil_wstrb = current_write.strobe;
+        end else begin
+          data_wait--;
+        end
       end
     end
     if (!read_busy && read_commands.size() > 0 && axi_rst_n && axi_reset_cycles_left == 0) begin
@@ -610,6 +711,12 @@ module ssm_cluster_tb;
       read_address_done = 1'b0;
       axil_arvalid = 1'b1;
     end
+    if (!axil_awvalid) axil_awaddr = 12'(payload_random.bits32());
+    if (!axil_wvalid) begin
+      axil_wdata = payload_random.bits32();
+      axil_wstrb = 4'(payload_random.bits32());
+    end
+    if (!axil_arvalid) axil_araddr = 12'(payload_random.bits32());
     axil_bready = random.chance(bready_percent);
     axil_rready = random.chance(rready_percent);
 
@@ -630,7 +737,14 @@ module ssm_cluster_tb;
           report_error("write response with no write outstanding");
         end
       end else begin
-        if (write_presented < 0) write_presented = cycle;
+        if (write_presented < 0) begin
+          write_presented = cycle;
+          if (ctrl_write_busy) begin
+            gate_setting = gate_pending;
+            gate_settled_edge = cycle + 6;
+            ctrl_write_busy = 1'b0;
+          end
+        end
       end
       if (write_busy && write_presented >= 0 && axil_bready) begin
         result.response = axil_bresp;
@@ -874,8 +988,10 @@ module ssm_cluster_tb;
     longint window_cycles;
     real figure;
     real worst;
-    real start_ns;
-    real end_ns;
+    real k1_start_ns;
+    real k1_end_ns;
+    real k4_start_ns;
+    real k4_end_ns;
     int stall;
 
     k1_groups = 2 * GROUPS_PER_HEAD;
@@ -886,8 +1002,10 @@ module ssm_cluster_tb;
     wait_idle();
 
     worst = 0.0;
-    start_ns = 0.0;
-    end_ns = 1.0e30;
+    k1_start_ns = 0.0;
+    k1_end_ns = 1.0e30;
+    k4_start_ns = 0.0;
+    k4_end_ns = 1.0e30;
     for (int k = 0; k < TILES; k++) begin
       // a head takes 2048 K / LANES cycles
       for (int g = 0; g + GROUPS_PER_HEAD < k1_groups; g++) begin
@@ -908,15 +1026,21 @@ module ssm_cluster_tb;
       window_cycles = first_accept[k][k1_groups + k4_groups - 1] - first_accept[k][k1_groups + 1];
       figure = real'(window_cycles) * LANES / real'((k4_groups - 2) * BEATS_PER_GROUP * 4 * 4);
       if (figure > worst) worst = figure;
-      if (first_accept_time[k][k1_groups + 1] > start_ns) start_ns = first_accept_time[k][k1_groups + 1];
-      if (first_accept_time[k][k1_groups + k4_groups - 1] < end_ns) end_ns = first_accept_time[k][k1_groups + k4_groups - 1];
+
+      // power windows: the steady part of each phase on every tile
+      if (first_accept_time[k][1] > k1_start_ns) k1_start_ns = first_accept_time[k][1];
+      if (first_accept_time[k][k1_groups - 1] < k1_end_ns) k1_end_ns = first_accept_time[k][k1_groups - 1];
+      if (first_accept_time[k][k1_groups + 1] > k4_start_ns) k4_start_ns = first_accept_time[k][k1_groups + 1];
+      if (first_accept_time[k][k1_groups + k4_groups - 1] < k4_end_ns) k4_end_ns = first_accept_time[k][k1_groups + k4_groups - 1];
 
       stall = int'(first_accept[k][k1_groups] - first_accept[k][k1_groups - 1]) - 128;
       if (k == 0) $display("change from K = 1 to K = 4: stall %0d cycles", stall);
     end
     $display("FIGURE lane_cycles_per_update %0.4f", worst);
-    $display("FIGURE power_start_ns %0.1f", start_ns);
-    $display("FIGURE power_end_ns %0.1f", end_ns);
+    $display("FIGURE power_k1_start_ns %0.1f", k1_start_ns);
+    $display("FIGURE power_k1_end_ns %0.1f", k1_end_ns);
+    $display("FIGURE power_k4_start_ns %0.1f", k4_start_ns);
+    $display("FIGURE power_k4_end_ns %0.1f", k4_end_ns);
   endtask
 
   // stall at each group boundary: first acceptances apart by more than the group's 128 K cycles
@@ -1126,6 +1250,104 @@ module ssm_cluster_tb;
   endtask
 
   // random valid and ready everywhere, pair streams split between tiles, every tile held in turn
+  // A sender that breaks rule 3 of the operand order. Request and column beats of group g+2
+  // sent just after the last pair beat of group g find both column banks in use, so they wait
+  // in the tile's input queue until group g releases its bank, and the beats behind them wait
+  // in the distributor. Every beat must still reach its tile exactly once, so the results stay
+  // those of the model.
+  task automatic run_queue_room();
+    session traffic;
+    session next;
+    int tokens[$];
+    int tile;
+    logic [31:0] value;
+    axi_write(ADDRESS_CTRL, 32'h0000_0003, 4'hF, OKAY);
+    tile = random.range(0, TILES - 1);
+
+    // An early group has the K of the group that it overtakes, so that the tiles count that
+    // group's pair beats against the right K. K = 3 brings five beats a tile at two lanes, one
+    // more than the queue holds.
+    tokens = '{3, 3, 3, 3, 3, 4, 4, 4, 4};
+    traffic = new(LANES, random, DATA_WORKLOAD);
+    foreach (tokens[g]) void'(traffic.add_group(tokens[g]));
+
+    // one tile back to back, three tiles round robin, two tiles one after the other, every
+    // tile round robin and one after the other, and one tile again
+    traffic.plans[2].early_tiles = 8'(1 << tile);
+    traffic.plans[3].early_tiles = 8'((1 << ((tile + 1) % TILES)) | (1 << ((tile + 4) % TILES)) | (1 << ((tile + 6) % TILES)));
+    traffic.plans[4].early_tiles = 8'((1 << ((tile + 3) % TILES)) | (1 << ((tile + 5) % TILES)));
+    traffic.plans[4].side_by_tile = 1'b1;
+    traffic.plans[6].early_tiles = 8'hFF;
+    traffic.plans[7].early_tiles = 8'hFF;
+    traffic.plans[7].side_by_tile = 1'b1;
+    traffic.plans[8].early_tiles = 8'(1 << ((tile + 2) % TILES));
+    for (int g = 2; g < tokens.size(); g++) traffic.plans[g].early_after = 32 * tokens[g - 2];
+    traffic.build();
+    load_session(traffic);
+    wait_idle();
+
+    // Sent ahead of group g's last pair beats, they hold group g's own pair beats back and
+    // the cluster stalls. A core reset must clear it, and the cluster then runs as before.
+    tokens = '{4, 4, 4};
+    traffic = new(LANES, random, DATA_WORKLOAD);
+    foreach (tokens[g]) void'(traffic.add_group(tokens[g]));
+    traffic.plans[2].early_tiles = 8'(1 << tile);
+    traffic.plans[2].early_after = 32 * tokens[0] - 16;
+    traffic.build();
+    load_session(traffic);
+    while (traffic_pending() && cycle - last_progress < 200) wait_cycles(1);
+    $display("rule 3 broken ahead of the last pair beats: %0d operand beats left to send, op_ready %b", operand_queue.size(), op_ready);
+    tokens = '{4, 1, 2};
+    next = built_session(DATA_WORKLOAD, tokens);
+    core_reset(4, 1'b0, next);
+    wait_idle();
+    axi_check(ADDRESS_ERROR, 32'h0000_0000);
+    axi_check(ADDRESS_BUSY, 32'h0000_0000);
+    axi_value(ADDRESS_BEAT_COUNT, value);
+    if (value != 32'(tokens.size() * BEATS_PER_GROUP * TILES)) report_error($sformatf("BEAT_COUNT %0d after the core reset, expected %0d", value, tokens.size() * BEATS_PER_GROUP * TILES));
+  endtask
+
+  // Rule 4 at its limit. Each group's request and column beats go three to a gap among the
+  // previous group's pair beats, in every gap or just ahead of the last beat of each pair, in
+  // the first gaps that rule 3 allows or in the last ones, one tile at a time or three tiles a
+  // gap. Every group must start 128 K cycles after the one before.
+  task automatic run_dense_order();
+    localparam int K4_GROUPS = 9;
+    localparam int K1_GROUPS = 9;
+    session traffic;
+    group_plan plan;
+    int first;
+    longint window_cycles;
+    real figure;
+    real worst;
+    traffic = new(LANES, random, DATA_WORKLOAD);
+    for (int g = 0; g < K4_GROUPS + K1_GROUPS; g++) begin
+      plan = traffic.add_group((g < K4_GROUPS) ? 4 : 1);
+      plan.side_placement = side_placement_t'(1 + g % 4);
+      plan.side_by_tile = 1'((g / 4) % 2);
+    end
+    traffic.build();
+    first = group_base;
+    load_session(traffic);
+    wait_idle();
+    check_group_periods(first, first + K4_GROUPS + K1_GROUPS - 1, 1'b1);
+    for (int g = 1; g < K4_GROUPS + K1_GROUPS; g++) begin
+      $display("dense group %0d K = %0d, %s, %s: start %0d cycles after the group before", g, traffic.plans[g].tokens, traffic.plans[g].side_placement.name(), traffic.plans[g].side_by_tile ? "tile by tile" : "round robin", first_accept[0][first + g] - first_accept[0][first + g - 1]);
+    end
+
+    worst = 0.0;
+    for (int k = 0; k < TILES; k++) begin
+      window_cycles = first_accept[k][first + K4_GROUPS - 1] - first_accept[k][first + 1];
+      figure = real'(window_cycles) * LANES / real'((K4_GROUPS - 2) * BEATS_PER_GROUP * 4 * 4);
+      if (figure > worst) worst = figure;
+      window_cycles = first_accept[k][first + K4_GROUPS + K1_GROUPS - 1] - first_accept[k][first + K4_GROUPS + 1];
+      figure = real'(window_cycles) * LANES / real'((K1_GROUPS - 2) * BEATS_PER_GROUP * 4);
+      if (figure > worst) worst = figure;
+    end
+    $display("FIGURE dense_lane_cycles_per_update %0.4f", worst);
+    if (worst > 1.0) report_error($sformatf("%0.4f lane cycles an update with dense request and column beats, expected 1", worst));
+  endtask
+
   task automatic run_stalls();
     session traffic;
     group_plan plan;
@@ -1373,6 +1595,21 @@ module ssm_cluster_tb;
     axi_write(ADDRESS_ERROR, 32'h0000_1000, 4'h2, OKAY);
     axi_check(ADDRESS_ERROR, 32'h0000_0000);
     axi_check(ADDRESS_CTRL, 32'h0000_0002);
+
+    // lane clock gating turned off and on while beats are in the lanes, then idle in each setting
+    tokens = '{4, 1, 3};
+    run_traffic(DATA_WORKLOAD, tokens);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(random.range(20, 120));
+      axi_write(ADDRESS_CTRL, (i % 2 == 0) ? 32'h0000_0000 : 32'h0000_0002, 4'hF, OKAY);
+    end
+    wait_idle();
+    for (int i = 0; i < 2; i++) begin
+      wait_cycles(40);
+      axi_write(ADDRESS_CTRL, (i % 2 == 0) ? 32'h0000_0000 : 32'h0000_0002, 4'hF, OKAY);
+    end
+    wait_cycles(40);
+    axi_check(ADDRESS_CTRL, 32'h0000_0002);
   endtask
 
   // each reset alone in mid-traffic, an access in the first cycle after it
@@ -1558,6 +1795,15 @@ module ssm_cluster_tb;
     end
   endtask
 
+  function automatic int lane_probes();
+    int count;
+    count = 0;
+    for (int k = 0; k < TILES; k++) begin
+      for (int lane = 0; lane < LANE_SLOTS; lane++) count += int'(lane_probe_found[k * LANE_SLOTS + lane]);
+    end
+    return count;
+  endfunction
+
   task automatic finish_test();
     if (finished) begin
       return;
@@ -1574,6 +1820,11 @@ module ssm_cluster_tb;
       end
     end
     $display("state beats checked %0d, latencies checked %0d, operand beats %0d, core resets %0d, AXI resets %0d", state_out_total, latency_checked, operand_beats_sent, core_resets_done, axi_resets_done);
+    // runs beside the bench that bind the probe ask for it, so that a probe bound to no cell shows
+    if ($test$plusargs("lane_probe") && lane_probes() != TILES * LANES) begin
+      report_error($sformatf("%0d lane clock probes found, expected %0d", lane_probes(), TILES * LANES));
+    end
+    $display("lane clock probes %0d; edges checked: %0d running busy, %0d in reset, %0d with gating off, %0d stopped idle", lane_probes(), lane_edges_running[0], lane_edges_running[1], lane_edges_running[2], lane_edges_stopped);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1601,6 +1852,7 @@ module ssm_cluster_tb;
       seed = 1;
     end
     random = new(seed);
+    payload_random = new(seed + 7919);
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.8333;
     end
@@ -1615,6 +1867,8 @@ module ssm_cluster_tb;
       state_in_taken[k] = 1'b0;
       state_out_waiting[k] = 1'b0;
       out_waiting[k] = 1'b0;
+      tile_quiet_since[k] = 0;
+      for (int lane = 0; lane < LANE_SLOTS; lane++) lane_rises_seen[k][lane] = 0;
     end
     reset_output_tracking();
     test_mode = 1'b0;
@@ -1640,6 +1894,7 @@ module ssm_cluster_tb;
     $display("test %s seed %0d period %0.4f ns LANES %0d", test_name, seed, period_ns, LANES);
 
     power_on();
+    lane_checks_on = 1'b1;
     case (test_name)
       "workload": run_workload();
       "mixed": run_mixed();
@@ -1650,6 +1905,8 @@ module ssm_cluster_tb;
       "axi_reset": run_axi_reset();
       "both_resets": run_both_resets();
       "crossing": run_crossing();
+      "queue_room": run_queue_room();
+      "dense_order": run_dense_order();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
