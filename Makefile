@@ -161,7 +161,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-eco: eco-$(level)))
 
 synth floorplan place cts route eco gds: %: $(foreach level,$(LEVEL),%-$(level))
 
-views: views-ssm_tile
+views: views-ssm_tile handoff
 
 flow-ci: $(foreach level,$(LEVELS),check-$(level))
 
@@ -283,6 +283,83 @@ signoff: $(foreach level,$(LEVELS),gds-$(level))
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# hand-off views of each level from its final layout, each read back by the tool that consumes it
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_RUN ?= unnamed
+HANDOFF_FILES := $(sort $(wildcard flow/handoff/*.tcl scripts/handoff_*)) $(STEP_DIR)/extract.tcl
+SUPPLY_LAYER_ssm_tile := M6
+SUPPLY_LAYER_ssm_cluster := M9
+HANDOFF_FROM_VIEWS := ssm_tile
+
+# The hand-off SDC times port paths from the clock port, with the reference register's arrival added, and so gives no
+# credit for the clock path that a port register shares with that register. Its port hold reads worse than sign-off's.
+HANDOFF_VIEWS_TOLERANCE_PS ?= 1
+HANDOFF_SDC_TOLERANCE_PS ?= 1
+HANDOFF_SDC_HOLD_PESSIMISM_PS ?= 20
+
+define handoff_rules
+$(1)_HANDOFF := $(BUILD_DIR)/$(1)/handoff
+$(1)_HANDOFF_KEY := $$(call digest,$(HANDOFF_FILES) $(LIBRARY_FILES) $$($(1)_SETUP) $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc $$($(1)_SDC),$$($(1)_GDS_KEY) $$(ssm_tile_VIEWS_KEY) $(HANDOFF_RUN))
+$(1)_HANDOFF_ENV := $$($(1)_ENV) $$(if $$(BLACKBOXES_$(1)),BLOCK_LEFS=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
+  BLOCK_LIBRARY_STEM=$(BUILD_DIR)/ssm_tile/views/ssm_tile)
+
+# the tile's LEF and Liberty are its views, which the cluster was built and signed off with
+$$($(1)_HANDOFF)/done.$$($(1)_HANDOFF_KEY): | gds-$(1) views-ssm_tile
+	rm -rf $$($(1)_HANDOFF)
+	mkdir -p $$($(1)_HANDOFF)/readback
+	for suffix in gds odb def v; do cp $$($(1)_OUT)/final.$$$$suffix $$($(1)_HANDOFF)/$(1).$$$$suffix; done
+	$$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$($(1)_HANDOFF)/$(1).def SPEF=$$($(1)_HANDOFF)/$(1).spef \
+	  MACRO_LEFS="$$(if $$(BLACKBOXES_$(1)),$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(STEP_DIR)/extract.tcl,$$($(1)_HANDOFF)/readback/extract.log)
+ifneq ($(filter $(1),$(HANDOFF_FROM_VIEWS)),)
+	cp $$($(1)_OUT)/views/$(1).lef $$($(1)_HANDOFF)/$(1).lef
+	for corner in $(HANDOFF_CORNERS); do cp $$($(1)_OUT)/views/$(1).$$$$corner.lib $$($(1)_HANDOFF)/$(1).$$$$corner.lib; done
+else
+	$$(call run_logged,$$($(1)_HANDOFF_ENV) SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) OUT=$$($(1)_HANDOFF)/$(1).lef \
+	  $$(LAYOUT) flow/handoff/abstract.tcl,$$($(1)_HANDOFF)/readback/abstract.log)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $$(call run_logged,$$($(1)_HANDOFF_ENV) CORNER=$$$$corner SPEF=$$($(1)_HANDOFF)/$(1).spef OUT=$$($(1)_HANDOFF)/$(1).$$$$corner.lib \
+	    $$(LAYOUT) flow/handoff/timing_view.tcl,$$($(1)_HANDOFF)/readback/$$$$corner.log); \
+	done
+endif
+	$$(call run_logged,$$($(1)_HANDOFF_ENV) scripts/handoff_timing.sh constraints $(1) $$($(1)_HANDOFF),$$($(1)_HANDOFF)/readback/constraints.log)
+	for mode in func shift; do \
+	  $$(call run_logged,$(PYTHON_EXE) scripts/handoff_sdc.py --constraints $(SDC_DIR)/$(1).$$$$mode.sdc \
+	    --sessions $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/readback/constraints.$$$$mode.$$(corner).tsv) \
+	    --out $$($(1)_HANDOFF)/$(1).$$$$mode.sdc --timed $$($(1)_HANDOFF)/readback,$$($(1)_HANDOFF)/readback/$$$$mode.sdc.log); \
+	done
+	status=0; \
+	$$($(1)_HANDOFF_ENV) scripts/handoff_timing.sh handoff $(1) $$($(1)_HANDOFF) > $$($(1)_HANDOFF)/readback/handoff.log 2>&1 || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  LIB=$$($(1)_HANDOFF)/$(1).$$$$corner.lib NETLIST=$$($(1)_HANDOFF)/$(1).v DESIGN=$(1) CORNER=$$$$corner \
+	    OUT=$$($(1)_HANDOFF)/readback/liberty.$$$$corner.tsv sta -no_init -no_splash -threads 1 -exit scripts/handoff_liberty.tcl \
+	    > $$($(1)_HANDOFF)/readback/liberty.$$$$corner.log 2>&1 || status=1; \
+	done; \
+	$$($(1)_HANDOFF_ENV) DESIGN=$(1) LEF=$$($(1)_HANDOFF)/$(1).lef DEF=$$($(1)_HANDOFF)/$(1).def SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) \
+	  OUT=$$($(1)_HANDOFF)/readback/lef.tsv openroad -no_init -no_splash -threads 1 -exit scripts/handoff_lef.tcl \
+	  > $$($(1)_HANDOFF)/readback/lef.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/handoff_layout.py --design $(1) --gds $$($(1)_HANDOFF)/$(1).gds --lef $$($(1)_HANDOFF)/$(1).lef \
+	  --out $$($(1)_HANDOFF)/readback/gds.tsv > $$($(1)_HANDOFF)/readback/gds.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/handoff_readback.py --design $(1) --handoff $$($(1)_HANDOFF) --signoff $(BUILD_DIR)/signoff/$(1)/report.json \
+	  --views-tolerance-ps $(HANDOFF_VIEWS_TOLERANCE_PS) --sdc-tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) \
+	  --sdc-hold-pessimism-ps $(HANDOFF_SDC_HOLD_PESSIMISM_PS) || status=1; \
+	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(1) --handoff $$($(1)_HANDOFF) --run $(HANDOFF_RUN) \
+	  --stamps $$($(1)_OUT)/gds/done.$$($(1)_GDS_KEY) --signoff $(BUILD_DIR)/signoff/$(1)/report.json || status=1; \
+	exit $$$$status
+	touch $$@
+
+handoff-$(1): $$($(1)_HANDOFF)/done.$$($(1)_HANDOFF_KEY)
+endef
+
+$(foreach level,ssm_tile ssm_cluster,$(eval $(call handoff_rules,$(level))))
+
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+handoff-rejects: handoff-ssm_tile
+	BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/check_handoff_rejects.sh
+
+.PHONY: handoff handoff-rejects $(foreach level,$(LEVELS),handoff-$(level))
 
 # the layout tool's command line, for scripts that run one flow step alone
 print-layout:

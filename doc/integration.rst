@@ -387,9 +387,51 @@ Known limitations
 Hand-off views
 --------------
 
-The hand-off holds, for the cluster and for the tile, the GDS, the LEF, Liberty for each
-sign-off corner, the netlist, SPEF for each extraction corner and the SDC of each mode, all
-built by the Makefile from a clean checkout. The cluster's LEF has its signal pins on the
-edges given in the specification (section Floorplan) and its power pins on the M9 straps
-under the bumps. The Liberty views are written from an SDC without a driving cell on the
-clock ports, so that the chip's own clock drivers are counted once.
+``make handoff`` (also part of ``make views``) writes the hand-off of each level into
+``build/LEVEL/handoff/`` from its final layout, with the level's name for LEVEL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - the layout, with the kit's cells and, in the cluster's, the tile's layout
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - the routed database of the place and route tool, and the same layout as DEF, which
+       OpenROAD reads
+   * - ``LEVEL.lef``
+     - the abstract, with the supply pins on the tile's M6 straps or the cluster's M9 straps
+   * - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
+     - timing views at SS, TT and FF, each written in a session of its own
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL.spef``
+     - the parasitics, one extraction for every corner, since the kit has one set of RC rules
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of each mode, which source no file of the sign-off command
+   * - ``manifest.txt``, ``readback.txt``
+     - each file with its size, SHA-256, run and commit, and the readback of the views
+       against sign-off
+
+The tile's LEF and Liberty are the views that the cluster was built and signed off with.
+The Liberty views are written from an SDC without a driving cell on the clock ports, so that
+the chip's own clock drivers are counted once. The cluster's signal pins lie on the edges
+given in the specification (section Floorplan), except the ``out_*`` pins, which lie on the
+east edge beside the south strip.
+
+In the SDC every port delay is a number against its clock. Where it is a port budget, it
+counts from the clock's mean arrival at the level's registers, and the SDC gives that
+arrival at each corner, with the early and late arrival at the register nearest to it. To
+time the level as it was signed off, that arrival must be added to the input delays and taken
+off the output delays. Hold on the ports then reads worse than at sign-off, because the timer
+gives no credit for the clock path that a port's register shares with the reference
+register.
+
+The readback in ``readback.txt`` times each level's netlist, Liberty and SPEF with the
+constraints of each mode in OpenROAD, one corner a session, reads the LEF against the routed
+DEF and the GDS in KLayout against the LEF. In run handoff-2 it gave sign-off's setup and hold
+slack at every mode and corner within 0.1 ps at the cluster and 0.6 ps at the tile. With the
+hand-off SDC and its arrivals added, setup agreed within 0.7 ps, and hold at the cluster's ports
+read 9.7 to 16.4 ps worse, down to -6.3 ps in shift mode at FF, where sign-off gives +10.0 ps.

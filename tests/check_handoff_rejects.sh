@@ -1,0 +1,71 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+build=${BUILD_DIR:-build}
+python=${PYTHON_EXE:-python3}
+export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+handoff=$build/ssm_tile/handoff
+failed=0
+
+# each hand-off check must fail on its bad input, and for the reason that the input carries
+reject() {
+  local check=$1
+  local reason=$2
+  shift 2
+  local output
+  output=$("$@" 2>&1)
+  local status=$?
+  echo "$output" | grep -E "FAIL"
+  if [ $status -eq 0 ]; then
+    echo "$check passed a bad input"
+    failed=1
+  elif ! echo "$output" | grep -qE "$reason"; then
+    echo "$check failed, but not on its bad input"
+    failed=1
+  else
+    echo "$check rejects its bad input"
+  fi
+}
+
+if [ ! -f "$handoff/readback.txt" ]; then
+  echo "no tile hand-off in $handoff: run make handoff-ssm_tile first"
+  exit 1
+fi
+scratch=$(mktemp -d)
+trap 'rm -rf "$scratch"' EXIT
+
+reject handoff_lef "^handoff_lef FAIL 1 pins on the wrong edge: state_in_valid on east" \
+  env DESIGN=ssm_tile LEF=tests/cases/handoff_tile_bad.lef DEF="$handoff/ssm_tile.def" SUPPLY_LAYER=M6 OUT="$scratch/lef.tsv" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_lef.tcl
+
+reject handoff_lef_supply "^handoff_lef FAIL VDD has shapes on M5, not on M6 alone" \
+  env DESIGN=ssm_tile LEF=tests/cases/handoff_tile_bad.lef DEF="$handoff/ssm_tile.def" SUPPLY_LAYER=M6 OUT="$scratch/lef.tsv" \
+  openroad -no_init -no_splash -threads 1 -exit scripts/handoff_lef.tcl
+
+reject handoff_layout "^handoff_layout FAIL the cell spans 0 0 118.8 118.8 um, the LEF 0 0 120 118.8" \
+  "$python" scripts/handoff_layout.py --design ssm_tile --gds "$handoff/ssm_tile.gds" --lef tests/cases/handoff_tile_bad.lef \
+  --out "$scratch/gds.tsv"
+
+reject handoff_sdc "^handoff_sdc FAIL line 7 uses \\\$missing_ports" \
+  "$python" scripts/handoff_sdc.py --constraints tests/cases/handoff_unresolved.sdc \
+  --sessions "$handoff"/readback/constraints.func.{slow,typical,fast}.tsv --out "$scratch/unresolved.sdc" --timed "$scratch"
+
+# the readback summary, once with the fast view's figures taken from the slow view and once with a setup slack far off
+for case in liberty timing; do
+  mkdir -p "$scratch/$case/readback"
+  cp "$handoff"/ssm_tile.gds "$handoff"/readback/*.tsv "$scratch/$case/"
+  mv "$scratch/$case"/*.tsv "$scratch/$case/readback/"
+done
+cp tests/cases/handoff_liberty_fast_as_slow.tsv "$scratch/liberty/readback/liberty.fast.tsv"
+cp tests/cases/handoff_timing_setup_off.tsv "$scratch/timing/readback/constraints.func.slow.tsv"
+for case in liberty timing; do
+  reason="Liberty corners, clk to output .* FAIL"
+  if [ $case = timing ]; then
+    reason="setup func slow, views +-500.0 ps .* FAIL"
+  fi
+  reject "handoff_readback ($case)" "$reason" \
+    "$python" scripts/handoff_readback.py --design ssm_tile --handoff "$scratch/$case" \
+    --signoff "$build/signoff/ssm_tile/report.json" --views-tolerance-ps 1 --sdc-tolerance-ps 1 --sdc-hold-pessimism-ps 20
+done
+
+exit $failed
