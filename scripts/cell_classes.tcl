@@ -39,7 +39,7 @@ set classes {
   macro       {block 1}
   patch       {name {^(scan_hold|bypass_hold)[0-9]+$}}
   reset_hold  {name {^reset_hold[0-9]+$}}
-  clock_tree  {name {^(clkbuf_|clkload|axi_clock_delay)}}
+  clock_tree  {name {^(clkbuf_|clkload|axi_clock_|clock_trunk_|clock_tap_|clock_delay_|clock_tile_delay)}}
   clock_gate  {master {^ICG} name {clock_mux[.\\]}}
   register    {master {^(SDF|DFF|DHL|DLL|ASYNC)}}
   hold        {name {^hold[0-9]+$}}

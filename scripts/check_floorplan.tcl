@@ -46,10 +46,10 @@ if {![dict exists $targets $design]} {
 }
 set target [dict get $targets $design]
 
-# token outputs leave the cluster beside the south strip that holds their pipeline, on either edge there
+# token outputs leave the cluster on its south edge, beside the strip that holds their pipeline
 set sides {
   ssm_tile {{^(state_in_|op_)} west {^(state_out_|out_)} east}
-  ssm_cluster {{^(state_in_|op_)} west {^state_out_} east {^out_} {east south}}
+  ssm_cluster {{^(state_in_|op_)} west {^state_out_} east {^out_} south}
 }
 
 # flow settings, read as plain set commands

@@ -122,10 +122,10 @@ for {set row 0} {$row < $tile_rows} {incr row} {
 set channel_middle [expr {$array_y + $tile_height + ($pitch_y - $tile_height) / 2.0}]
 place_pin_group [ports_matching {op_.*}] west $channel_middle $::env(IO_PLACER_H) 2
 
-# token outputs leave near the south strip, where the output pipeline sits
+# token outputs leave on the south edge at its east end, beside the output pipeline in the south strip
 set outputs [concat [ports_matching {out_(valid|ready)\[\d+\]}] [ports_matching {out_data\[\d+\]}]]
-set span [expr {[llength $outputs] * 2 * [layer_pitch $::env(IO_PLACER_H)]}]
-place_pin_group $outputs east [expr {$margin + 1.0 + $span / 2.0}] $::env(IO_PLACER_H) 2
+set span [expr {[llength $outputs] * 2 * [layer_pitch $::env(IO_PLACER_V)]}]
+place_pin_group $outputs south [expr {$die_width - $margin - 1.0 - $span / 2.0}] $::env(IO_PLACER_V) 2
 
 # each tile's chains under its column, the top's own chains, configuration and clocks in the middle
 for {set column 0} {$column < $tile_columns} {incr column} {

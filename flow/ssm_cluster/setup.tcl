@@ -17,8 +17,14 @@ set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(TAPCELL_DISTANCE) 25
 set ::env(MACRO_PLACE_HALO) {1.08 1.08}
 set ::env(PLACE_DENSITY) 0.70
-set ::env(SETUP_SLACK_MARGIN) 0
-set ::env(HOLD_SLACK_MARGIN) 15
+# Setup repair before the ECO aims for 10 ps, the margin that the cluster is closed with. Aimed at 0, the repair left
+# the state and operand buses to be mended after routing, where the ECO added 5,400 buffers and ended at 3 ps (run
+# cluster-route-29); aimed at 10, the placement kept its slack and the ECO ended at 20.7 ps with 4,300 fewer cells (run
+# cluster-route-30).
+set ::env(SETUP_SLACK_MARGIN) 10
+# Hold repair keeps 5 ps in hand. On sign-off's extraction the ECO read hold at most 1.7 ps better than sign-off (run
+# timer-correlation-1), and each further picosecond on the state and operand ports costs about 140 hold buffers.
+set ::env(HOLD_SLACK_MARGIN) 5
 set ::env(TNS_END_PERCENT) 100
 
 set package [read [open $::env(RTL_DIR)/common/ssm_pkg.sv]]
@@ -55,10 +61,10 @@ foreach tag $threshold_tags {
 # violations (run cluster-route-17). One round is run, and the layout patch mends what it leaves.
 set eco_rounds 1
 
-# Setup slack that the ECO aims for. The ECO times the layout on sign-off's extraction, and then read setup at most
-# 2.1 ps better than sign-off on every endpoint within 148 ps of failing, since its two corners pick another register
-# for the port budgets (run timer-correlation-1). The margin covers that, rounded up.
-set eco_setup_margin 3
+# Setup slack that the ECO aims for: the 10 ps of the earlier repairs and 3 ps for the residual between its timing and
+# sign-off's. On sign-off's extraction the ECO read setup at most 2.1 ps better than sign-off on every endpoint within
+# 148 ps of failing, since its two corners pick another register for the port budgets (run timer-correlation-1).
+set eco_setup_margin 13
 
 # share of each routing layer held back from global routing
 set route_layer_adjustment 0.3
