@@ -44,7 +44,7 @@ set classes {
   register    {master {^(SDF|DFF|DHL|DLL|ASYNC)}}
   hold        {name {^hold[0-9]+$}}
   setup       {name {^(rebuffer|split|gain)[0-9]+$}}
-  port_buffer {name {^(input|output)[0-9]+$}}
+  port_buffer {name {^(input|output|port_buffer)[0-9]+$}}
   electrical  {name {^(load_slew|max_length|fanout|max_cap)[0-9]+$}}
   logic       {name {^(_[0-9]+_$|u_|lane_slice|[a-z_]+\$_)}}
 }

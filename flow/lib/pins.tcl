@@ -81,3 +81,31 @@ proc unplaced_ports {} {
   }
   return $names
 }
+
+# Every port drives or loads one buffer of its own. Placement repair can leave a port on logic, which sign-off's port
+# buffer check fails (state_in_data[904] in run cluster-route-30), so ports found bare get a buffer again.
+proc buffer_bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net == "NULL" || [$net isSpecial] || [$port getName] in $clock_ports} {
+      continue
+    }
+    set terms [$net getITerms]
+    if {[llength $terms] == 0} {
+      continue
+    }
+    if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name port_buffer -net_name port_buffer
+    incr count
+  }
+  puts "ports buffered again: $count"
+}

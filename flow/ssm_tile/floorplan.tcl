@@ -19,10 +19,18 @@ for {set step 0} {$step < 4} {incr step} {
   set side [expr {sqrt(($placed_area + $taps * $tap_area) / $utilization)}]
 }
 
-# the die is a whole number of row pairs so that the cluster can align it to its rows
+# The outline was fixed at RTL freeze from this estimate, as a whole number of row pairs so that the cluster can align
+# it to its rows. The estimate is still printed, with the utilization that it gives in the fixed outline.
 set margin $::env(CORE_MARGIN)
-set die [expr {round(($side + 2 * $margin) / 0.54) * 0.54}]
-puts "floorplan: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2, die [format %.2f $die] um"
+set estimate [expr {round(($side + 2 * $margin) / 0.54) * 0.54}]
+set die $tile_outline
+set core_side [expr {$die - 2 * $margin}]
+set starting [expr {100.0 * $side * $side * $utilization / ($core_side * $core_side)}]
+puts "floorplan: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2, estimate [format %.2f $estimate] um,\
+ die [format %.2f $die] um at [format %.1f $starting]% starting utilization"
+if {$starting > 66.0} {
+  error "floorplan: the fixed outline of $die um would start at [format %.1f $starting]% utilization"
+}
 initialize_floorplan -die_area [list 0 0 $die $die] \
   -core_area [list $margin $margin [expr {$die - $margin}] [expr {$die - $margin}]] \
   -site asap7sc7p5t

@@ -41,6 +41,7 @@ optimize_mirroring
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+buffer_bare_ports
 detailed_placement
 check_placement
 
