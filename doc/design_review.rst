@@ -279,6 +279,13 @@ patch and fails unless the probe run fails on it. Both are steps of CI.
 Findings on the operand rooms
 -----------------------------
 
+The registered operand rooms were reviewed from the requirements and the change alone,
+cycle by cycle, for full credit, back-pressure on one tile while a beat is broadcast, a
+change of K and a reset in mid-traffic. Back-pressure on one tile and the change of K
+raised nothing: the blocked tile's pending bit holds the head until its room returns, no
+beat is lost or sent twice, and the state latency and the stall of a change of K are as
+before. The findings that asked for a change follow.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 36 8 32 20
@@ -312,9 +319,46 @@ Findings on the operand rooms
        next group starts 8 cycles late (6 with the beats in the last 16 gaps), 1.0039
        lane cycles an update.
      - medium
-     - Open. A copy of the RTL with five queue credits gives 1.0000 in the same run, and
-       with three tiles a gap every group starts on time with four credits.
-     - dense order run of the bench, which fails (runs bench-cluster-2 and bench-tile-2)
+     - The input queue has five entries, the credit that the registered room needs for a
+       beat in every cycle (commit d487e7b). Every group then starts on time.
+     - dense order run of the bench, 1.0 lane cycles an update (run bench4 of the RTL
+       checks); it failed with four entries (runs bench-cluster-2 and bench-tile-2)
+   * - 27
+     - One room for every kind, registered at the distributor: request and column beats
+       also need pair buffer space, so with the sender ahead each costs a room round trip
+       of four cycles. Three of them ahead of the last pair beat of a pair left that beat
+       0 cycles of slack at K = 4, and three in every gap -1.
+     - high
+     - A pair room and a queue room, each registered, and a released pair entry or popped
+       queue beat counted as free in the cycle it leaves. The last pair beat then has 9
+       cycles of slack in every case (*Bloedite-SSM specification*, section Operand room).
+     - ``make room-model``; dense order and sustained runs of the bench
+   * - 28
+     - The credit rule as first written counted four beats, the three promises and the
+       input register, and left out the beat of the new promise.
+     - medium (text)
+     - The rule is given as an inequality with the new promise counted, as the RTL has it.
+     - pair buffer overflow assertion in the sustained, mixed-K and stall runs on copies
+       without the new promise or without the third promise (runs bench-bad2 and
+       bench-bad3 of the RTL checks)
+   * - 29
+     - The slack of the refill was given as 10 cycles; the release updates the free count a
+       cycle later than the text assumed, which left 8 with one room and no credit for the
+       release.
+     - low (text)
+     - The release counts in its own cycle, and the text gives the cycles from release to
+       refill and the 9 cycles that the model shows.
+     - ``make room-model``
+   * - 30
+     - The room registers have no reset. In the first cycle of a reset they can hold a stale
+       room, or X after power-up; the reason given first, that the tiles hold their rooms
+       at 0 through the reset, is not exact, since the tiles' reset follows by a cycle.
+     - low
+     - No beat is presented, because the pending mask and valid registers clear at the
+       same edge; this holds while the tiles' reset follows by less than the reset's
+       length (one cycle against four). The comment and the specification say so.
+     - core reset, AXI reset and both-resets runs of the bench, and the four-state reset
+       check on the final netlists
 
 Lesser findings
 ---------------

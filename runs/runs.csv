@@ -80,3 +80,25 @@ timer-correlation-1,150890b,both,timer correlation,2,,,,,,,,,the ECO's timing ag
 clock-insertion-1,150890b,ssm_cluster,clock insertion,2,,,,,,,,,make clock-insertion on layouts rebuilt from the commit in a scratch clone and identical to tile-route-6 and cluster-route-21; clk mean arrival 648.4 ps SS 463.8 TT 358.0 FF; 663.8 ps at SS with sign-off's extraction
 bump-table-1,150890b,ssm_cluster,bump table,2,,,,,,,,,make bump-table on the same layout; 98 bumps (49 VDD and 49 VSS) in 14 columns and 7 rows; every feed point on an M9 strap of its own net
 top-power-1,150890b,ssm_cluster,top power,2,,,,,,,,,same layout loaded as by scripts/top_ir.tcl and then report_power; the top's cells 36.9 mW at TT with the timer's default activity against 23.45 mW in signoff-cluster-11
+tile-route-7,150890b,ssm_tile,ECO,2,,,,18.7,0,16.0,0,0,working tree: one registered room and LVT clock buffers in the tile's tree; the tile's own insertion 187 to 195 ps at SS against 250 to 264 before
+cluster-route-22,150890b,ssm_cluster,ECO,2,,,,2.8,,15.0,0,0,working tree: designed trunk balanced on estimated wires only; on the extracted layout the register groups stood 55 ps apart (east 528 south-west 473 tile registers about 498 ps at SS)
+cluster-route-23,150890b,ssm_cluster,ECO,2,41083,,,10.2,,15.0,0,0,scratch: the same with the ECO's balance of the groups on the extracted layout
+cluster-route-24,150890b,ssm_cluster,ECO,2,37473,,,9.0,,15.0,0,0,scratch: no setup repair on the global routes; the ECO resized 110 cells and inserted no setup buffer where the route stage had added 5406
+cluster-route-25,150890b,ssm_cluster,ECO,2,36102,,,5.3,,5.3,0,0,scratch: as cluster-route-24 with a hold margin of 5 ps; hold buffers 10571 against 11941
+cluster-route-26,150890b,ssm_cluster,ECO,2,,,,-107.7,,5.4,0,,scratch: distributor output registers unfenced; they landed in the channel between the rows and the far tiles' state buses detoured (150 ps on one stage); rejected
+cluster-route-27,150890b,ssm_cluster,route,2,,,,,,,1,,scratch: token output pins under each column on the south edge; global routing overflowed at 153% near (99.2 150.5) um; rejected
+cluster-route-28,150890b,ssm_cluster,ECO,2,,,,-6.6,,5.2,0,0,scratch: token outputs at the south edge's east end without setup repair on the global routes; the ECO's own edits lost 49 ps once routed; route-stage repair kept
+cluster-route-29,d487e7b,ssm_cluster,ECO,2,40832,,,3.0,,5.1,0,0,working tree: all of the above kept with repair aimed at 0 before the ECO and 3 ps in it; the ECO ended on its margin
+cluster-route-30,d487e7b,ssm_cluster,ECO,2,36516,,,20.7,,5.7,0,0,scratch: repair aimed at 10 ps before the ECO and 13 in it; kept
+bench-bad2,7f2ec1e,ssm_cluster,bench,2,,,,,,,,,signoff --only bench on a copy whose tile counts two pair promises; pair_overflow in the workload mixed special and stalls runs
+bench-bad3,7f2ec1e,ssm_cluster,bench,2,,,,,,,,,signoff --only bench on a copy whose tile leaves out the new pair promise; pair_overflow in the same runs
+bench-cluster-2,7f2ec1e,ssm_cluster,bench,2,,,,,,,,,signoff --only design bench with the queue room and dense order runs; dense order 1.0039 lane cycles an update with four queue entries (two K = 4 groups 8 and 6 cycles late); queue room passes
+mutant-undercount-1,7f2ec1e,ssm_cluster,bench,2,,,,,,,,,bench on a copy whose queue room leaves out the new promise with the RTL assertions off; queue room run fails on its watchdog
+mutant-promise-1,7f2ec1e,ssm_cluster,bench,2,,,,,,,,,bench on a copy whose queue room counts two promises with the RTL assertions off; queue room run fails on its watchdog
+bench4,d487e7b,ssm_cluster,bench,2,,,,,,,,,signoff --only design bench with five queue entries; 16 of 16 items pass; dense order and sustained runs 1.0 lane cycles an update
+so-3,599e0b4,ssm_tile,sign-off rtl,2,52801,,,,,,,,signoff --only rtl on the provable synthesis: 8492 of 9044 registers proved and 552 on 20000 random cycles (608 without the provable form on the same RTL); the equivalence checker proves the whole netlist
+power-k1-tile,7f2ec1e,ssm_tile,sign-off power,2,,,,,,,,,signoff --only power over the K = 1 window 142.6 to 1637.1 ns; 36.04 mW
+power-k4-tile,7f2ec1e,ssm_tile,sign-off power,2,,,,,,,,,signoff --only power over the K = 4 window 2170.9 to 5160 ns; 36.65 mW
+power-k1-cluster,7f2ec1e,ssm_cluster,sign-off power,2,,,,,,,,,signoff --only power over the K = 1 window with each tile at its own K = 1 figure; 323.85 mW (the top's cells 35.50 mW)
+power-k4-cluster,7f2ec1e,ssm_cluster,sign-off power,2,,,,,,,,,signoff --only power over the K = 4 window with each tile at its own K = 4 figure; 316.83 mW (the top's cells 23.64 mW)
+handoff-2,150890b,both,hand-off views,2,,,,,,,,,make handoff on the layouts of tile-route-6 and cluster-route-21 in a worktree; tile readback passes; cluster readback failed on its token outputs on the east edge; setup within 0.7 ps of sign-off and hold of the stand-alone SDC up to 16.4 ps pessimistic
