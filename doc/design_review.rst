@@ -359,6 +359,15 @@ before. The findings that asked for a change follow.
        length (one cycle against four). The comment and the specification say so.
      - core reset, AXI reset and both-resets runs of the bench, and the four-state reset
        check on the final netlists
+   * - 31
+     - Tile mutant 109: ``rst_n`` stuck at 1 in the reset of ``op_pair_room`` and its
+       history, so a core reset leaves the pair room counting from its old promises.
+     - none
+     - None in the design. The pair buffer empties at the same edge, so the room rises
+       during the reset, where the distributor presents nothing, and its stale promises
+       only count beats that never come. After the reset a tile may admit its first pair
+       beat a cycle or two earlier, a cycle that the interface leaves open.
+     - equivalent at the cluster's ports. Survivor in run signoff-tile-7
 
 Lesser findings
 ---------------

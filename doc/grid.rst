@@ -6,8 +6,9 @@ The cluster ``ssm_cluster`` is fed from bumps on a 40 um pitch over its whole ar
 VSS alternating in a checkerboard. Each bump lands on two M9 straps of its own net, M8 and
 M9 spread the current over the cluster, and M7 drops it onto the M6 power pins of the eight
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
-The supply is 0.7 V. Sizes are those of the signed-off layouts, tile-route-6 and
-cluster-route-21 (sign-off runs signoff-tile-5 and signoff-cluster-11), as the grid steps
+The supply is 0.7 V. Sizes were counted on the layouts tile-route-6 and cluster-route-21,
+and the grid steps and outlines are unchanged in the signed-off layouts tile-route-11 and
+cluster-route-31 (sign-off runs signoff-tile-7 and signoff-cluster-13), as the grid steps
 ``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl`` build them. The reasons for the
 sizes are given in *Bloedite-SSM specification*, section Power grid.
 
@@ -366,12 +367,14 @@ Peak power
 ----------
 
 Peak power is the power that sign-off's power check computes on the testbench's sustained
-workload run (``+test=workload``), at the typical corner in functional mode, with the
-activity of that run counted from 2,170.9 ns to 5,160 ns of its 5,627.8 ns. The testbench
-prints this window (``power_start_ns`` and ``power_end_ns``). It spans the steady part of the
-run's K = 4 phase, from the first beat of the second K = 4 group to the first beat of the
-last, taking the latest start and the earliest end over the tiles, with every lane of every
-tile busy on random data. The run's K = 1 phase lies before the window and is not counted.
+workload run (``+test=workload``), at the typical corner in functional mode, over the window
+of that run in which the level draws most. The testbench prints the steady part of each
+phase, from the first beat of the second group to the first beat of the last, taking the
+latest start and the earliest end over the tiles, with every lane of every tile busy on
+random data. A tile draws more in the K = 4 phase (35.5 mW, 2,170.9 to 5,160 ns), and the
+cluster more in the K = 1 phase (320.5 mW, 142.6 to 1,637.1 ns), where the top's state buses
+carry four times as many beats (runs/power-window.rst). The cluster's check counts each tile
+with the tile's own figure, so it adds the tiles' K = 4 power to the top's K = 1 power.
 
 .. list-table::
    :header-rows: 1
@@ -381,18 +384,18 @@ tile busy on random data. The run's K = 1 phase lies before the window and is no
      - Peak
      - 1.25 x peak
      - Run
-   * - tile
-     - 36.92 mW
-     - 46.15 mW
-     - signoff-tile-5
-   * - cluster, with eight tiles
-     - 318.81 mW
-     - 398.52 mW
-     - signoff-cluster-11
-   * - the top's own cells (cluster less 8 x 36.92 mW)
-     - 23.45 mW
-     - 29.31 mW
-     - signoff-cluster-11
+   * - tile, K = 4 window
+     - 35.50 mW
+     - 44.37 mW
+     - signoff-tile-7
+   * - cluster, with eight tiles, K = 1 window
+     - 320.54 mW
+     - 400.68 mW
+     - signoff-cluster-13
+   * - the top's own cells (cluster less 8 x 35.50 mW)
+     - 36.54 mW
+     - 45.68 mW
+     - signoff-cluster-13
 
 The activity comes from a simulation without cell delays, so glitch power is not counted.
 
@@ -403,7 +406,7 @@ Figures are the worst node of each rail, in percent of 0.7 V, at peak power. The
 1.25 times peak is 1.25 times the figure at peak.
 
 Tile alone, from its M6 pins with ideal supplies over its 22 pin shapes of each net (run
-signoff-tile-5):
+signoff-tile-7):
 
 .. list-table::
    :header-rows: 1
@@ -415,19 +418,19 @@ signoff-tile-5):
      - mV at peak
      - Share at peak
    * - VDD
-     - 0.305
-     - 0.381
-     - 2.13
+     - 0.334
+     - 0.418
+     - 2.34
      - 0.6
    * - VSS
-     - 0.302
-     - 0.378
-     - 2.12
+     - 0.342
+     - 0.428
+     - 2.40
      - 0.6
 
 Top, from the bump feed points to the tile pins and the top's own cells, with each tile
-drawing its sign-off power of 36.92 mW through its pins and the top's cells the workload's
-power (run signoff-cluster-11):
+drawing its sign-off power of 35.50 mW through its pins and the top's cells the workload's
+power (run signoff-cluster-13):
 
 .. list-table::
    :header-rows: 1
@@ -439,24 +442,24 @@ power (run signoff-cluster-11):
      - Worst node
      - Share at peak
    * - VDD
-     - 1.155
-     - 1.444
-     - ``u_tile0``, 8.09 mV
+     - 1.118
+     - 1.398
+     - ``u_tile0``, 7.83 mV
      - 1.8
    * - VSS
-     - 1.150
-     - 1.438
-     - ``u_tile3``, 8.05 mV
+     - 1.107
+     - 1.384
+     - ``u_tile3``, 7.75 mV
      - 1.8
 
 With the tile's own drop added at 1.25 times peak, the worst of these is
-1.25 x (1.155 + 0.305) = 1.83% on VDD, against 3%.
+1.25 x (1.118 + 0.342) = 1.83% on VDD, against 3%.
 
 The sign-off command gives only the worst node of each rail. The project's analysis,
-``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-2 on the layout of cluster-route-21),
-feeds the same 294 points a rail, lets each tile draw 36.92 mW, and reports the worst node of
+``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-3 on the layout of cluster-route-31),
+feeds the same 294 points a rail, lets each tile draw 35.50 mW, and reports the worst node of
 the top's own cells and of each tile instance. The rows with the tile add the tile's own
-drop of signoff-tile-5 (0.305%, its worse rail, on both rails) and scale the sum to 1.25
+drop of signoff-tile-7 (0.342%, its worse rail, on both rails) and scale the sum to 1.25
 times peak.
 
 .. list-table::
@@ -469,48 +472,48 @@ times peak.
      - VSS at the top
      - VSS with the tile, 1.25 x peak
    * - ``u_tile0``
-     - 1.065
-     - 1.712
-     - 1.000
-     - 1.631
+     - 1.024
+     - 1.708
+     - 0.962
+     - 1.630
    * - ``u_tile1``
-     - 0.851
-     - 1.445
-     - 0.825
-     - 1.412
+     - 0.819
+     - 1.451
+     - 0.794
+     - 1.420
    * - ``u_tile2``
-     - 0.859
-     - 1.455
-     - 0.833
-     - 1.422
+     - 0.826
+     - 1.460
+     - 0.801
+     - 1.429
    * - ``u_tile3``
-     - 1.000
+     - 0.962
      - 1.631
-     - 1.059
-     - 1.705
-   * - ``u_tile4``
-     - 1.031
-     - 1.669
-     - 1.042
-     - 1.684
-   * - ``u_tile5``
-     - 0.881
-     - 1.482
-     - 0.732
-     - 1.296
-   * - ``u_tile6``
-     - 0.770
-     - 1.343
-     - 0.922
-     - 1.534
-   * - ``u_tile7``
      - 1.019
-     - 1.654
-     - 1.009
-     - 1.642
+     - 1.701
+   * - ``u_tile4``
+     - 0.991
+     - 1.666
+     - 1.002
+     - 1.680
+   * - ``u_tile5``
+     - 0.847
+     - 1.487
+     - 0.704
+     - 1.308
+   * - ``u_tile6``
+     - 0.740
+     - 1.353
+     - 0.887
+     - 1.536
+   * - ``u_tile7``
+     - 0.979
+     - 1.652
+     - 0.970
+     - 1.640
 
-The top's own cells reach 0.604% on VDD and 0.569% on VSS at peak (0.755% and 0.711% at 1.25
-times peak). The worst instance is ``u_tile0`` on VDD, 1.065% at the top and 1.712% with the
+The top's own cells reach 0.584% on VDD and 0.591% on VSS at peak (0.730% and 0.738% at 1.25
+times peak). The worst instance is ``u_tile0`` on VDD, 1.024% at the top and 1.708% with the
 tile at 1.25 times peak. Every instance meets the top's share of 1.8% and the limit of 3%.
 The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9 sheet
 resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves
@@ -534,8 +537,9 @@ What the analyses leave out
   (section Power grid).
 * The workload's activity for the top's cells in the project's analysis.
   ``scripts/top_ir.tcl`` reads no activity, so the timer gives the top's cells its default
-  switching activity. On the layout of cluster-route-21 that is 36.9 mW at the typical
-  corner (run top-power-1), against 23.45 mW with the workload's activity in sign-off, so
-  the project's figures for the top's cells are the higher. Sign-off's analysis uses the
+  switching activity. On the layout of cluster-route-21 that was 36.9 mW at the typical
+  corner (run top-power-1), against 23.45 mW with the workload's K = 4 activity in sign-off
+  and 36.5 mW with its K = 1 activity on cluster-route-31 (signoff-cluster-13), so the two
+  are now close. Sign-off's analysis uses the
   workload's activity. The tiles draw their sign-off power in both.
 * Dynamic drop. Both analyses are static, at the typical corner.

@@ -7,8 +7,8 @@ inside it. It abuts the state-cache partition on its west and east edges and tak
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
 in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
 bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
-them. The sign-off runs are signoff-tile-5 and signoff-cluster-11, on the layouts of
-tile-route-6 and cluster-route-21.
+them. The sign-off runs are signoff-tile-7 and signoff-cluster-13, on the layouts of
+tile-route-11 and cluster-route-31.
 
 Clocks
 ------
@@ -22,8 +22,8 @@ edges within 20 ps of each other at every corner. The two are timed as related c
 without a synchronizer between them, and the cluster's constraints carry the 20 ps as
 uncertainty on the paths between them (45 ps for setup and 30 ps for hold in all). Inside,
 the ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree. The two trees differ
-by at most 19.8 ps in their mean insertion, in shift mode at the slow corner (run
-own-checks-2), against a bound of 30 ps, so the chip needs no offset between the two pins.
+by 2.8 ps in their mean insertion at the slow corner and by 22.0 ps at the fast corner (run
+own-checks-3), against a bound of 30 ps, so the chip needs no offset between the two pins.
 
 The clock multiplexers at the roots of ``clk`` and ``axi_clk`` are built from kit cells, so
 chip-level timing sees an ordinary AO22 on each clock path. Case analysis on ``test_mode``
@@ -38,19 +38,18 @@ The insertion delay runs from a clock pin of the cluster to the clock pins of th
 through the top's tree and, for the registers in the tiles, through each tile's own tree.
 ``make clock-insertion`` (``scripts/clock_insertion.tcl``) measures it on the final layout
 of the cluster with the flow's parasitics and the tile's timing views, in one session for
-each mode and corner. The ranges over the top's 4,206 ``clk`` registers, its 94 ``axi_clk``
+each mode and corner. The ranges over the top's 4,222 ``clk`` registers, its 94 ``axi_clk``
 registers and the registers of the eight tiles (from each tile's clock pin and its view's
 earliest and latest register) are nominal, without the 5% derates. The mean arrival is the
 figure that the port budgets below count from, as the constraints compute it: the mean over
 the registers of the midpoint between the early and the late arrival, with the derates. In
 shift mode ``scan_clk`` drives both trees and has one mean. Figures are in ps, from run
-clock-insertion-1 on the layouts of tile-route-6 and cluster-route-21, and the last column
-is the mean arrival that sign-off computed on the same layout with its own extraction (run
-signoff-cluster-11).
+clock-insertion-2 on the layouts of tile-route-11 and cluster-route-31. The final layout's
+parasitics come from the same extraction as sign-off's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 8 10 16 16 12 14
+   :widths: 26 8 10 18 18 14
 
    * - Pin
      - Mode
@@ -58,94 +57,80 @@ signoff-cluster-11).
      - Top registers
      - Tile registers
      - Mean arrival
-     - Mean in sign-off
    * - ``clk``
      - func
      - slow
-     - 620 to 680
-     - 604 to 662
-     - 648.4
-     - 663.8
+     - 468 to 509
+     - 450 to 506
+     - 492.7
    * - ``axi_clk``
      - func
      - slow
-     - 659 to 675
+     - 488 to 503
      -
-     - 667.3
-     - 664.9
+     - 495.5
    * - ``clk``
      - func
      - typical
-     - 442 to 485
-     - 432 to 474
-     - 463.8
-     - 477.3
+     - 345 to 390
+     - 337 to 384
+     - 374.2
    * - ``axi_clk``
      - func
      - typical
-     - 458 to 469
+     - 357 to 368
      -
-     - 463.8
-     - 462.3
+     - 362.5
    * - ``clk``
      - func
      - fast
-     - 340 to 374
-     - 333 to 369
-     - 358.0
-     - 369.9
+     - 272 to 321
+     - 274 to 316
+     - 305.6
    * - ``axi_clk``
      - func
      - fast
-     - 343 to 352
+     - 280 to 287
      -
-     - 347.8
-     - 346.8
+     - 283.6
    * - ``scan_clk``, ``clk`` tree
      - shift
      - slow
-     - 625 to 684
-     - 609 to 666
-     - 653.0
-     - 664.6
+     - 520 to 563
+     - 502 to 560
+     - 546.1
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - slow
-     - 664 to 680
+     - 540 to 556
      -
-     - 653.0
-     - 664.6
+     - 546.1
    * - ``scan_clk``, ``clk`` tree
      - shift
      - typical
-     - 444 to 486
-     - 433 to 475
-     - 465.2
-     - 476.2
+     - 379 to 426
+     - 372 to 420
+     - 409.1
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - typical
-     - 460 to 471
+     - 392 to 403
      -
-     - 465.2
-     - 476.2
+     - 409.1
    * - ``scan_clk``, ``clk`` tree
      - shift
      - fast
-     - 340 to 374
-     - 333 to 369
-     - 357.8
-     - 368.1
+     - 297 to 347
+     - 299 to 341
+     - 330.4
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - fast
-     - 344 to 352
+     - 304 to 313
      -
-     - 357.8
-     - 368.1
+     - 330.4
 
-The flow's extraction puts the mean arrival 12 to 15 ps earlier than sign-off's for ``clk``.
-The top's tree is balanced against the tiles' own trees of about 240 ps at the slow corner,
+The top's tree is balanced against the tiles' own trees of about 200 ps at the slow corner,
 so the registers of the top and of the tiles are reached within the ranges above. Chip-level
 timing must count this delay on every path to and from the cluster's ports.
 
@@ -159,8 +144,8 @@ launch and wire take at most the budget and at least 0 ps after the mean arrival
 launching edge. For an output, the chip's wire and setup take at most the budget before the
 mean arrival of the capturing edge, and its hold requirement is at most 0 ps. A chip register
 at the far end of a port that is clocked at the cluster's mean arrival therefore sees the full
-budget. The registers on port paths lie within 22.4 ps of the mean arrival (run
-signoff-cluster-11), where sign-off allows 30 ps.
+budget. Sign-off holds the registers on port paths within 30 ps of the mean arrival, and
+its clocks check passes (run signoff-cluster-13).
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +252,10 @@ that a beat of its kind presented in cycle X+2 is stored, and each promise admit
 beat. The distributor registers the rooms as they arrive, so no logic follows the longest
 wires of the cluster, and presents a beat to a tile only two cycles after the tile's room for
 its kind was 1. The tile counts as taken the beats that its last three promises can still
-bring and the beat in its input register. With this credit the order rules hold unchanged,
-and at K = 4 the last pair beat of a pair keeps 5 to 9 cycles of slack on the bus in the
-cases of the specification's cycle model (*Bloedite-SSM specification*, section Operand
+bring, the beat in its input register and the beat of the new promise, and its input queue
+has a fifth entry for the extra cycle. With this credit the order rules hold unchanged, and
+at K = 4 the last pair beat of a pair keeps 9 cycles of slack on the bus in every case of
+the specification's cycle model (*Bloedite-SSM specification*, section Operand
 room, and *Bloedite-SSM interface*, section Tile handshakes). A beat stays at the head of
 the distributor until every tile of its mask has taken it, and ``op_ready`` falls while both
 entries of the skid buffer are full.
@@ -346,8 +332,8 @@ signal layer. The bump table, the grid of each level, the peak power and the IR 
 every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
 3% per rail at 1.25 times peak power is shared between the tile (0.6% at peak) and the top
 (1.8% at peak). It covers the drop from the bumps down, and the chip's own drop above the
-bumps is not part of it. Peak power is 318.81 mW for the cluster with its tiles (run
-signoff-cluster-11), from the testbench's sustained workload.
+bumps is not part of it. Peak power is 320.5 mW for the cluster with its tiles (run
+signoff-cluster-13), over the K = 1 phase of the testbench's sustained workload.
 
 Lane count
 ----------
@@ -365,18 +351,13 @@ Four lanes have no routed layout and no sign-off.
 Known limitations
 -----------------
 
-* The cells as placed in the eight tiles and the top, 530,418, exceed the 330,000 of the
-  statement of work. A tile synthesizes to 52,267 cells against 38,000 planned.
-* The cluster's margins at sign-off are thin: setup +2.9 ps, from ``op_data[21]`` into the
-  distributor's entries, and hold +10.0 ps (run signoff-cluster-11). Flat across the
-  hierarchy, hold in shift mode at the fast corner is +1.1 ps, from ``rst_n`` into the core
-  reset synchronizer's first stage (run flat-timing-4).
-* The top's clock tree is about 665 ps deep at the slow corner (run signoff-cluster-11),
-  since it is balanced against the tiles' own trees of about 240 ps (run signoff-tile-5).
-  With 5% derates on both sides and no common path, port paths lose about 70 ps to them.
-* The layouts named here predate the registered operand rooms described under Operands. On
-  them each tile has one room, and the far tiles' rooms cross about 450 um of wire and four
-  levels of logic in one cycle, which with the operand port sets the cluster's setup slack.
+* The cells as placed in the eight tiles and the top, 504,722 as sign-off counts them,
+  exceed the 330,000 of the statement of work. A tile synthesizes to 52,758 cells against
+  38,000 planned (*Bloedite-SSM specification*, section Cluster).
+* The ``axi_clk`` tree tracks the ``clk`` tree within 2.8 ps at the slow corner and 22.0 ps
+  at the fast corner (run own-checks-3), inside the 30 ps bound.
+* Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
+  which reaches the top's registers at about 493 ps (run clock-insertion-2).
 * The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
   top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
   What the analyses leave out).
