@@ -102,3 +102,12 @@ power-k4-tile,7f2ec1e,ssm_tile,sign-off power,2,,,,,,,,,signoff --only power ove
 power-k1-cluster,7f2ec1e,ssm_cluster,sign-off power,2,,,,,,,,,signoff --only power over the K = 1 window with each tile at its own K = 1 figure; 323.85 mW (the top's cells 35.50 mW)
 power-k4-cluster,7f2ec1e,ssm_cluster,sign-off power,2,,,,,,,,,signoff --only power over the K = 4 window with each tile at its own K = 4 figure; 316.83 mW (the top's cells 23.64 mW)
 handoff-2,150890b,both,hand-off views,2,,,,,,,,,make handoff on the layouts of tile-route-6 and cluster-route-21 in a worktree; tile readback passes; cluster readback failed on its token outputs on the east edge; setup within 0.7 ps of sign-off and hold of the stand-alone SDC up to 16.4 ps pessimistic
+tile-route-11,96722d2,ssm_tile,ECO,2,58733,8565,61.60,27.3,0,16.2,0,0,frozen outline 118.80 um; provable synthesis (52758 cells and 9177 registers); two registered rooms and five queue entries; LVT clock tree
+cluster-route-31,96722d2,ssm_cluster,ECO,2,34858,,,13.0,0,5.1,0,0,designed clk trunk balanced again in the ECO; repair aimed at 10 ps before the ECO and 13 in it; hold margin 5 ps; token outputs at the south edge's east end
+clock-insertion-2,96722d2,ssm_cluster,clock insertion,2,,,,,,,,,make clock-insertion on cluster-route-31: clk mean arrival at the top's registers 492.7 ps SS 374.2 TT 305.6 FF (468.0 to 508.9 at SS); axi_clk 495.5 SS 283.6 FF
+signoff-tile-7,96722d2,ssm_tile,sign-off,2,,8565,,27.7,0,16.2,,0,layout of tile-route-11 with --record; SIGNOFF PASS; power 35.50 mW over the K = 4 window; mutant survivors 8 97 and 109
+own-checks-3,96722d2,both,own checks,2,,,,,,,,,working tree on tile-route-11 and cluster-route-31: SLVT 14.97% tile and 23.79% cluster; axi_clk within 2.8 ps of clk at SS and 22.0 ps at FF; floorplan and scan checks pass (tile 61.60% placed); scan flush and reset check pass; each check rejects its bad input
+signoff-cluster-13,96722d2,ssm_cluster,sign-off,2,,4826,,12.7,0,5.2,,0,layouts of tile-route-11 and cluster-route-31 with --record; SIGNOFF PASS 29 checks; IR 1.118% VDD at u_tile0 and 1.107% VSS at u_tile3; power 320.5 mW over the K = 1 window; mutants 29 of 30 and 19 of 20; coverage 100% lines 99.3% branches
+top-ir-3,96722d2,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-31 with the tile at 35.5 mW: top at most 1.024% VDD (u_tile0) 1.019% VSS (u_tile3); the top's cells 0.591% VSS; at most 1.708% with the tile's 0.342% at 1.25 times peak
+flat-timing-5,96722d2,ssm_cluster,flat timing,2,,,,25.4,,5.2,,,layouts of tile-route-11 and cluster-route-31; all four sessions pass; hold +5.2 at FF in func and shift; tile timing passes
+bump-table-2,96722d2,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster-route-31; the same 98 bumps and straps as bump-table-1

@@ -8,79 +8,82 @@ output pipeline and the AXI4-Lite registers. Each tile has two lanes, and each l
 one state-element update a cycle.
 
 Both levels sign off: the sign-off command gives SIGNOFF PASS for the tile (run
-signoff-tile-5) and for the cluster with the tiles' current (run signoff-cluster-11). What
+signoff-tile-7) and for the cluster with the tiles' current (run signoff-cluster-13). What
 stays open is listed under Open items and in `signoff/pending`.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
-The routed cluster (run cluster-route-21, drawn by `scripts/layout_picture.tcl`): eight tiles in
-a 2 x 4 array with the state stages in the west and east strips, the output pipeline and AXI
-registers in the south strip, under the M7 to M9 grid, whose M9 groups of 14.6 um stand under
-each bump column. The routed tile (run tile-route-6) is in
-`doc/images/ssm_tile_route.png`, and both placements in `doc/images/`.
+The routed cluster (run cluster-route-31, drawn by `scripts/layout_picture.tcl`): eight tiles
+in a 2 x 4 array with the state stages in the west and east strips, the output pipeline and
+AXI registers in the south strip, under the M7 to M9 grid. The routed tile (run
+tile-route-11) is in `doc/images/ssm_tile_route.png`.
 
 ## Targets and results
 
-The figures come from commit 30869b5. Its layouts (tile-route-6 and cluster-route-21) were
-built in the working tree and again, identical, by CI in a clean clone (run ci-1), and the
-sign-off command ran on them (signoff-tile-5 and signoff-cluster-11). In that clone,
-`make signoff` then gave SIGNOFF PASS at both levels and passed every project check, and
-exited 0 (run make-signoff-2, 89 minutes after the build). Each figure names the
-run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs are the
-`signoff` command's.
+The layouts are those of commit 96722d2, built in the working tree (tile-route-11 and
+cluster-route-31), on which the sign-off command ran with `--record` (signoff-tile-7 and
+signoff-cluster-13). A clean clone of that commit rebuilt both layouts identically, but for the date line of the SPEF files. Each figure names the run that made it (see `runs/runs.csv` and the
+records in `runs/`); sign-off runs are the `signoff` command's.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +37.6 ps (signoff-tile-5) | +2.9 ps (signoff-cluster-11); flat across the hierarchy +5.9 ps (flat-timing-4) |
-| Hold slack at every corner and mode | at least 0 | +13.4 ps (signoff-tile-5) | +10.0 ps (signoff-cluster-11); flat +1.1 ps (flat-timing-4) |
-| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-5) | met (signoff-cluster-11) |
-| Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4 (bench, workload run) | same bench |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +27.7 ps (signoff-tile-7) | +12.7 ps (signoff-cluster-13); flat across the hierarchy +25.4 ps (flat-timing-5) |
+| Hold slack at every corner and mode | at least 0 | +16.2 ps (signoff-tile-7) | +5.2 ps (signoff-cluster-13); flat +5.2 ps (flat-timing-5) |
+| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-7) | met (signoff-cluster-13) |
+| Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
-| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,267 synthesized, 60,361 placed and routed (tile-route-6) | 13,249 synthesized, 47,530 placed and routed (cluster-route-21); **530,418 in all** |
-| Tile outline | square, 62% starting utilization | 118.80 um square, 61.85% placed with scan and taps (tile-route-6) | 8 tiles in a 2 x 4 array, 570.24 x 293.76 um |
+| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,758 synthesized, 58,733 as placed (tile-route-11) | 13,249 synthesized, 34,858 as placed at the top (cluster-route-31); **504,722 in all** (`make cell-classes`) |
+| Tile outline | square, 62% starting utilization | 118.80 um square, 61.60% placed with scan and taps (tile-route-11) | 8 tiles in a 2 x 4 array, 570.24 x 293.76 um |
 | Channels between tiles | at most 10 um | | 9.94 um (floorplan check) |
-| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-6) | M2 to M7, no router violation (cluster-route-21) |
-| SLVT cells | at most 25% at each level | 24.0% (own check on the final layout, own-checks-2) | 17.1% (own-checks-2) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.305% VDD, 0.302% VSS (signoff-tile-5) | 1.155% VDD at `u_tile0`, 1.150% VSS at `u_tile3` (signoff-cluster-11); per instance 0.73% to 1.07% at the top and at most 1.71% with the tile's own at 1.25 times peak (top-ir-2) |
-| Power at the workload | | 36.9 mW (signoff-tile-5) | 318.8 mW with the tiles (signoff-cluster-11) |
-| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 19.8 ps at most (shift mode, SS; own-checks-2); clock-pin slew at most 77.5 ps |
-| Scan chains | 16 a tile of at most 800 flops | 16 of 565 flops, flushed (gate checks) | 136 chains of 94 to 601 flops through the cluster's ports, flushed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the tile's own set | 29 of 30 and 19 of 20 (bench runs) |
-| Coverage | 90% of lines and branches | | 100% of lines, 99.3% of branches |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-5) | **SIGNOFF PASS** (signoff-cluster-11) |
+| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-11) | M2 to M7, no router violation (cluster-route-31) |
+| SLVT cells | at most 25% at each level | 14.97% (own check, own-checks-3) | 23.79% (own-checks-3) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.334% VDD, 0.342% VSS (signoff-tile-7) | 1.118% VDD at `u_tile0`, 1.107% VSS at `u_tile3` (signoff-cluster-13); per instance at most 1.024% at the top and 1.708% with the tile's own at 1.25 times peak (top-ir-3) |
+| Power at the workload's peak window | | 35.5 mW at K = 4 (signoff-tile-7) | 320.5 mW at K = 1 with the tiles (signoff-cluster-13) |
+| `clk` insertion at the top's registers | | | 493 ps at SS, 306 ps at FF (clock-insertion-2), against 648 and 358 ps before |
+| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 2.8 ps at SS, 22.0 ps at FF (own-checks-3) |
+| Scan chains | 16 a tile of at most 800 flops | 16, flushed (gate checks) | 136 chains through the cluster's ports, flushed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the tile's own set (signoff-tile-7) | 29 of 30 and 19 of 20 (signoff-cluster-13) |
+| Coverage | 90% of lines and branches | | 100% of lines, 99.3% of branches (signoff-cluster-13) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-7) | **SIGNOFF PASS** (signoff-cluster-13) |
+
+## Closed in this version
+
+- The tiles' operand rooms land on registers in the distributor, with a pair room, a queue
+  room and a fifth queue entry as the credit for the extra cycle (*Bloedite-SSM
+  specification*, section Operand room; `make room-model`).
+- The top's `clk` tree is a designed trunk, balanced again on the extracted layout in the
+  ECO (*Bloedite-SSM specification*, section Top clock distribution; `runs/cluster-clock.rst`).
+- The ECO times the layout on sign-off's extraction, and its margins follow from the measured
+  residual (`runs/timer-correlation.rst`).
+- Each level's power check takes its own peak window (`runs/power-window.rst`).
+- The bench drives random payloads while valid is low, fills the tiles' input queues, runs the
+  operand order at its limit, and checks the lane clocks through a probe (`make bench-probe`,
+  `make bench-rejects`).
+- Hand-off views for both levels (`make handoff`), the grid note and the integration notes.
 
 ## Open items
 
 What is not met or not done, with its figure where there is one:
 
-- The cells as placed (530,418) exceed the statement's 330,000 (`signoff/pending`). The tile
-  synthesizes to 52,267 cells at two lanes against 38,000 planned, and the top's 13,249
-  synthesized cells grow to 47,530 with its clock trees, taps and repair and hold buffers.
-- The cluster's margins at sign-off are thin: setup +2.9 ps, from the operand port
-  (`op_data[21]`) into the distributor's entries, and hold +10.0 ps; flat across the hierarchy, hold in shift mode at FF is +1.1 ps, from `rst_n`
-  into the core reset synchronizer's first stage. The flow's extraction reads the far tiles'
-  room paths about 4 ps better than sign-off's, so the layout patch
-  (`flow/ssm_cluster/eco_patch.tcl`) ends with a setup repair aimed at 8 ps on the routed
-  wires of its other edits.
+- The cells as placed (504,722) exceed the statement's 330,000 (`signoff/pending`). The tile
+  synthesizes to 52,758 cells with 9,177 registers at two lanes against 38,000 planned;
+  buffers of every kind are 15% of the cells as placed (*Bloedite-SSM specification*,
+  section Cluster).
+- Sign-off's RTL check proves 8,492 of the tile's 9,044 registers at most (run so-3 on the
+  synthesized netlist), and the lanes' significand products rest on its 20,000 random cycles:
+  synthesis builds them in radix-4 digits and the check's reference as rows of ANDs, and no
+  setting tried closes the gap. The equivalence checker proves the whole netlist.
+- The `axi_clk` tree tracks `clk` within 2.8 ps at SS but 22.0 ps at FF, since its delay chain
+  is cells and the `clk` trunk long wires, and the ECO balances at SS only.
+- The top's hold buffers fell by 12% only (8,874), since most sit on the state ports, whose
+  hold budget is 0 ps against the mean arrival.
 - The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint,
-  and the M7 pair stands over the tiles' middle for that reason; off it, the tiles' M6 pins
-  carried a third of the modelled drop (grid-trial-3). The tile draws its current along the
-  whole pin, so the figures above are on the safe side there.
-- The tile's own mutant set leaves an equivalent comparison and data presented while valid
-  is low, which the interface leaves undefined, as survivors; both sets leave the tile clock
-  gate enable, which the ports cannot see.
-- The top's clock tree is about 665 ps deep at SS (signoff-cluster-11), since it is balanced
-  against the tiles' own 250 ps. With 5% OCV on both sides and no common path, port paths
-  lose about 70 ps to derating, and paths between `clk` and `axi_clk` carry hold buffers that
-  later cost setup.
-- The far tiles' operand rooms reach the distributor over about 450 um of wire in one cycle
-  and then four levels of logic; this path and the operand port set the cluster's setup
-  slack. A registered room at the top, with one more cycle of credit in the tile, would take
-  the wire out of it.
-- Coverage misses the `test_mode` arms of the reset synchronizer (99.3% of branches).
-- Synthesis warns that `test_mode` reaches the reset of the skid stages by two paths
-  (the reset synchronizer bypass), and that the AXI read mux gives X from power-up until
-  the address register is loaded; the four-state reset check passes after reset.
+  and the project's analysis gives the top's cells the timer's default activity
+  (*Bloedite-SSM power grid and bumps*).
+- Mutant survivors that the ports cannot see are listed with their reasons in
+  `doc/design_review.rst`; the lane clock survivors are killed by `make bench-rejects`.
+- Coverage misses the `test_mode` arms of the reset synchronizer.
+- The release record (`signoff run --release` and further DRC seeds) is not yet run.
 
 ## Documents
 
@@ -88,9 +91,10 @@ What is not met or not done, with its figure where there is one:
 |---|---|
 | `doc/spec.rst` | the specification: function, arithmetic, units, latency, clocks, resets, floorplan, power grid, scan |
 | `doc/interface.rst` | ports, beat formats, handshakes, registers and collisions |
-| `doc/design_review.rst` | the findings of the design review, with their fixes and tests |
+| `doc/grid.rst` | the grid note: each level's grid, the bump assignment and IR drop |
+| `doc/integration.rst` | notes for chip integration, and the hand-off views |
+| `doc/design_review.rst` | the findings of the design reviews, with their fixes and tests |
 | `doc/tile_budgets.rst` | the tile's port budgets, derived from the cluster floorplan |
-| `doc/integration.rst` | notes for chip integration |
 | `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 
 ## Tools
@@ -110,25 +114,29 @@ module, and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, default
 
 `make` builds each level to its placed database under `build/`; the stages are `synth`,
 `floorplan`, `place`, `cts`, `route`, `eco` and `gds` (for example `make gds-ssm_tile`), and
-`views-ssm_tile` writes the tile's LEF, Liberty for each corner, netlist and SDC. Each stage
-is rebuilt when the content of its inputs changes. The `eco` stage repairs the routed
-layout in rounds and then applies the level's own patch, if it has one
-(`flow/ssm_cluster/eco_patch.tcl`), routing again only the nets that the patch touches.
-`make gate-checks` runs the scan flush and the four-state reset check on the final
-netlists, `make own-checks` the clock-tree and SLVT checks and the rejects of the project's
-checks, `make top-ir` the IR drop at the top over every tile instance with the tiles'
-current (about 7 minutes, after the tile's sign-off run), and `make flat-timing` flat timing
-across the hierarchy (about 40 minutes). `make signoff` rebuilds both levels to GDS and runs
-the sign-off command on each and every project check; it fails while any of them fails.
+`views-ssm_tile` writes the tile's LEF and Liberty for the cluster's build. Each stage is
+rebuilt when the content of its inputs changes. The `eco` stage balances the top's clock
+groups on the extracted layout, repairs it on sign-off's extraction and then applies the
+level's own patch, if it has one (`flow/ssm_cluster/eco_patch.tcl`), routing again only the
+nets that it touches. `make views` (or `make handoff`) writes the hand-off views of both
+levels with their readback and manifest, after a sign-off run of each level.
+`make gate-checks` runs the scan flush and the four-state reset check on the final netlists,
+`make own-checks` the clock-tree and SLVT checks and the rejects of the project's checks,
+`make top-ir` the IR drop at the top over every tile instance with the tiles' current,
+`make flat-timing` flat timing across the hierarchy, `make clock-insertion` the insertion
+delays, `make cell-classes` the cells by class, and `make bench-probe` and
+`make bench-rejects` the bench with the lane clock probe and its bad cases. `make signoff`
+rebuilds both levels to GDS and runs the sign-off command on each and every project check;
+it fails while any of them fails.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the cluster bench under sign-off with coverage and mutants, the flow at full size
-through routing and ECO at both levels with its own checks (unconstrained endpoints,
-unmatched constraints, supplies, unrouted nets, router violations and slack against
-`signoff/pending`), `signoff run --early` on each placed layout, the floorplan and scan
-check, the scan flush and reset check, the clock-tree and SLVT checks, the equivalence
-check of the last netlist against the RTL, and each of the project's checks on a bad input.
-It takes about 40 minutes on four threads.
+It runs the bench under sign-off with coverage and mutants, the bench with the lane clock
+probe and its bad cases, the flow at full size through routing and ECO at both levels with
+its own checks (unconstrained endpoints, unmatched constraints, supplies, unrouted nets,
+router violations and slack against `signoff/pending`), `signoff run --early` on each placed
+layout, the floorplan and scan check, the scan flush and reset check, the clock-tree and SLVT
+checks, the equivalence check of the last netlist against the RTL, and each of the project's
+checks on a bad input. It takes about 40 minutes on four threads.
