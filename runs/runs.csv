@@ -111,3 +111,6 @@ signoff-cluster-13,96722d2,ssm_cluster,sign-off,2,,4826,,12.7,0,5.2,,0,layouts o
 top-ir-3,96722d2,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-31 with the tile at 35.5 mW: top at most 1.024% VDD (u_tile0) 1.019% VSS (u_tile3); the top's cells 0.591% VSS; at most 1.708% with the tile's 0.342% at 1.25 times peak
 flat-timing-5,96722d2,ssm_cluster,flat timing,2,,,,25.4,,5.2,,,layouts of tile-route-11 and cluster-route-31; all four sessions pass; hold +5.2 at FF in func and shift; tile timing passes
 bump-table-2,96722d2,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster-route-31; the same 98 bumps and straps as bump-table-1
+tile-drc-seed2,424dd34,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 2 on tile-route-11; 36 of the die's 144 windows; DRC passes
+tile-drc-seed3,424dd34,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 3 on tile-route-11; 36 of the die's 144 windows; DRC passes
+handoff-3,424dd34,both,hand-off views,2,,,,,,,,,make handoff on tile-route-11 and cluster-route-31; every view built and read back; LEF pins and straps and GDS extents pass at both levels and the cluster's token outputs now sit on the south edge; misses: tile shift-mode setup read 2.0 to 2.7 ps from sign-off on paths of 7.5 ns slack against a 1 ps tolerance; the cluster's stand-alone SDC reads shift hold at FF -16.0 ps against sign-off's +5.2 (21.2 ps of pessimism against 20 allowed)

@@ -83,7 +83,15 @@ What is not met or not done, with its figure where there is one:
 - Mutant survivors that the ports cannot see are listed with their reasons in
   `doc/design_review.rst`; the lane clock survivors are killed by `make bench-rejects`.
 - Coverage misses the `test_mode` arms of the reset synchronizer.
-- The release record (`signoff run --release` and further DRC seeds) is not yet run.
+- The hand-off views of both levels are built and read back (run handoff-3), but two
+  readback checks fail: the tile's shift-mode setup reads 2.0 to 2.7 ps from sign-off's on
+  paths with 7.5 ns of slack, against a tolerance of 1 ps, and the cluster's stand-alone SDC
+  reads shift-mode hold at FF as -16.0 ps against sign-off's +5.2 ps, since it gives no credit
+  for the clock path that a port register shares with the reference register (21.2 ps of
+  pessimism against the 20 ps allowed).
+- The release record is not yet run: `signoff run --release` at both levels and the
+  cluster's further DRC seeds. The tile's DRC passed on two further seeds, 36 of 144
+  windows each (tile-drc-seed2 and tile-drc-seed3).
 
 ## Documents
 
