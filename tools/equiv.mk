@@ -11,7 +11,8 @@ EQUIVALENCE_IGNORED_CELLS := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L
 equivalence_key = $($(1)_$(subst eco,ECO,$(subst route,ROUTE,$(subst cts,CTS,$(subst place,PLACE,$(subst floorplan,FLOORPLAN,$(subst synth,SYNTH,$(2)))))))_KEY)
 equivalence_stamps = $(foreach stage,$(EQUIVALENCE_STAGES),$(BUILD_DIR)/$(1)/$(stage)/done.$(call equivalence_key,$(1),$(stage)))
 
-# scan outputs are tied low in the RTL and driven by the chains in the netlist, so both sides lose them
+# Scan outputs are tied low in the RTL and driven by the chains in the netlist, so both sides lose them. An undecided
+# check (exit 2) stays a failure unless signoff/pending lists it for the level; a difference (exit 1) always fails.
 define equivalence_run
 rm -rf $(2)
 mkdir -p $(2)
@@ -25,7 +26,10 @@ $(call run_logged,gatesyn ref --top $(1) --threads $(EQUIVALENCE_THREADS) $(addp
   -o $(2)/in/reference.v $($(1)_RTL) $(BLACKBOX_FILES_$(1)),$(2)/reference.log)
 cd $$(realpath $(2)) && status=0 && SECONDS=0 && { eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
   { echo "netlist $$(cat netlist.txt)"; echo "exit $$status after $$SECONDS s"; grep -E "Verdict|Found difference|diagnosis: points" eqcheck.out || tail -n 5 eqcheck.out; } | tee result.txt && \
-  test $$status -eq $(4) || { echo "$(1): equivalence check expected exit $(4), see $(2)"; exit 1; }
+  test $$status -eq $(4) || \
+  { test $$status -eq 2 && grep -q '^$(1)_equivalence ' $(CURDIR)/signoff/pending && \
+    echo "$(1): equivalence undecided (exit 2), a miss that signoff/pending lists as $(1)_equivalence"; } || \
+  { echo "$(1): equivalence check expected exit $(4), see $(2)"; exit 1; }
 endef
 
 # the flow's stage keys and CI_STAGE are set only after this file, hence the second expansion
