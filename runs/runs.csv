@@ -114,3 +114,7 @@ bump-table-2,96722d2,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster
 tile-drc-seed2,424dd34,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 2 on tile-route-11; 36 of the die's 144 windows; DRC passes
 tile-drc-seed3,424dd34,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 3 on tile-route-11; 36 of the die's 144 windows; DRC passes
 handoff-3,424dd34,both,hand-off views,2,,,,,,,,,make handoff on tile-route-11 and cluster-route-31; every view built and read back; LEF pins and straps and GDS extents pass at both levels and the cluster's token outputs now sit on the south edge; misses: tile shift-mode setup read 2.0 to 2.7 ps from sign-off on paths of 7.5 ns slack against a 1 ps tolerance; the cluster's stand-alone SDC reads shift hold at FF -16.0 ps against sign-off's +5.2 (21.2 ps of pessimism against 20 allowed)
+ci-4,424dd34,both,CI,2,,,,,,,,,clean clone with an empty HOME; 14 passed and 1 failed: the equivalence check of the tile's final netlist ended undecided (exit 2 after 891 s) with op_queue_room and queue_read_pointer unpaired; the cluster's was not reached
+equiv-tile-2,a4613db,ssm_tile,equivalence,2,,,,,,,,,the equivalence checker on the tile's synthesized netlist with 300 s: undecided (exit 2); 1556 points unpaired from op_queue_room and queue_read_pointer
+equiv-tile-3,a4613db,ssm_tile,equivalence,2,,,,,,,,,the same on the final netlist with rst_n = 0 named for 4 cycles: still searching after 12 minutes and stopped
+equiv-cluster-1,a4613db,ssm_cluster,equivalence,2,,,,,,,,,make equiv-ssm_cluster on cluster-route-31: EQUIVALENT in 47 s
