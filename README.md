@@ -72,7 +72,13 @@ What is not met or not done, with its figure where there is one:
 - Sign-off's RTL check proves 8,492 of the tile's 9,044 registers at most (run so-3 on the
   synthesized netlist), and the lanes' significand products rest on its 20,000 random cycles:
   synthesis builds them in radix-4 digits and the check's reference as rows of ANDs, and no
-  setting tried closes the gap. The equivalence checker proves the whole netlist.
+  setting tried closes the gap. The equivalence checker proved that synthesized netlist
+  whole, before the queue's fifth entry.
+- The equivalence checker leaves the tile's final netlist undecided against the RTL
+  (`signoff/pending`, run ci-4): the five-entry queue's pointers can hold 5 to 7, which no
+  reset reaches, and the check without a reset cannot pair them. CI accepts that exit only
+  because the pending list names it; the cluster's check passes (equiv-cluster-1), and
+  sign-off proves the tile's layout equal to its synthesized netlist.
 - The `axi_clk` tree tracks `clk` within 2.8 ps at SS but 22.0 ps at FF, since its delay chain
   is cells and the `clk` trunk long wires, and the ECO balances at SS only.
 - The top's hold buffers fell by 12% only (8,874), since most sit on the state ports, whose
