@@ -118,3 +118,8 @@ ci-4,424dd34,both,CI,2,,,,,,,,,clean clone with an empty HOME; 14 passed and 1 f
 equiv-tile-2,a4613db,ssm_tile,equivalence,2,,,,,,,,,the equivalence checker on the tile's synthesized netlist with 300 s: undecided (exit 2); 1556 points unpaired from op_queue_room and queue_read_pointer
 equiv-tile-3,a4613db,ssm_tile,equivalence,2,,,,,,,,,the same on the final netlist with rst_n = 0 named for 4 cycles: still searching after 12 minutes and stopped
 equiv-cluster-1,a4613db,ssm_cluster,equivalence,2,,,,,,,,,make equiv-ssm_cluster on cluster-route-31: EQUIVALENT in 47 s
+equiv-tile-4,a4613db,ssm_tile,equivalence,2,,,,,,,,,the synthesized netlist in the checker's reset mode with rst_n = 0 for 4 cycles and 600 s: undecided (exit 2); the reset leaves the queue's data registers unset
+ci-5,34698d2,both,CI,2,,,,,,,,,make equiv and make equiv-selftest in the clean clone of ci-4 pulled to 34698d2 (no build input changed): the tile's check undecided after 750 s and accepted as the miss that signoff/pending lists; the cluster EQUIVALENT in 42 s; the selftest finds the swapped gate (exit 1); the other 14 steps passed in ci-4
+make-signoff-3,424dd34,both,make signoff,2,,,,12.7,,5.2,,,in a clean clone of 96722d2 (levels built there identical to tile-route-11 and cluster-route-31 but for the SPEF date line) pulled to 424dd34 without a changed input; SIGNOFF PASS at both levels with the record check passing; gate checks own checks top IR tile and flat timing (all four sessions) and floorplan checks pass; no target failed; 101 minutes
+signoff-tile-8,424dd34,ssm_tile,sign-off,2,,8565,,27.7,0,16.2,,0,make-signoff-3 in the clean clone; SIGNOFF PASS
+signoff-cluster-14,424dd34,ssm_cluster,sign-off,2,,4826,,12.7,0,5.2,,0,make-signoff-3 in the clean clone; SIGNOFF PASS 29 checks with the record check passing

@@ -22,7 +22,10 @@ tile-route-11) is in `doc/images/ssm_tile_route.png`.
 
 The layouts are those of commit 96722d2, built in the working tree (tile-route-11 and
 cluster-route-31), on which the sign-off command ran with `--record` (signoff-tile-7 and
-signoff-cluster-13). A clean clone of that commit rebuilt both layouts identically, but for the date line of the SPEF files. Each figure names the run that made it (see `runs/runs.csv` and the
+signoff-cluster-13). A clean clone of that commit rebuilt both layouts identically, but for
+the date line of the SPEF files, and `make signoff` there, pulled to commit 424dd34 without a
+changed input, gave SIGNOFF PASS at both levels (signoff-tile-8 and signoff-cluster-14),
+passed every project check and exited 0 (run make-signoff-3, 101 minutes). Each figure names the run that made it (see `runs/runs.csv` and the
 records in `runs/`); sign-off runs are the `signoff` command's.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
@@ -44,7 +47,7 @@ records in `runs/`); sign-off runs are the `signoff` command's.
 | Scan chains | 16 a tile of at most 800 flops | 16, flushed (gate checks) | 136 chains through the cluster's ports, flushed |
 | Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the tile's own set (signoff-tile-7) | 29 of 30 and 19 of 20 (signoff-cluster-13) |
 | Coverage | 90% of lines and branches | | 100% of lines, 99.3% of branches (signoff-cluster-13) |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-7) | **SIGNOFF PASS** (signoff-cluster-13) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-7, and signoff-tile-8 in make-signoff-3) | **SIGNOFF PASS** (signoff-cluster-13, and signoff-cluster-14 in make-signoff-3) |
 
 ## Closed in this version
 
