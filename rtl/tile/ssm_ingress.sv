@@ -82,18 +82,32 @@ module ssm_ingress
     end
   end
 
+  // Each entry has its own write enable and the read index is held to the last entry, so that
+  // the pointer values 5 to 7, which no reset reaches, write no entry and read a defined one.
+  logic [QUEUE_DEPTH-1:0] queue_write_entry;
+  logic [2:0]             queue_read_index;
+
+  always_comb begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+      queue_write_entry[entry] = input_queue && queue_write_pointer == 3'(entry);
+  end
+
   always_ff @(posedge clk) begin
-    if (input_queue) begin
-      queue_entry_data[queue_write_pointer] <= input_data;
-      queue_entry_request[queue_write_pointer] <= input_kind[1:0] == OP_REQUEST;
-      queue_entry_tokens[queue_write_pointer] <= input_kind[3:2];
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_write_entry[entry]) begin
+        queue_entry_data[entry] <= input_data;
+        queue_entry_request[entry] <= input_kind[1:0] == OP_REQUEST;
+        queue_entry_tokens[entry] <= input_kind[3:2];
+      end
     end
   end
 
+  assign queue_read_index = queue_read_pointer < 3'(QUEUE_DEPTH) ? queue_read_pointer : 3'(QUEUE_DEPTH - 1);
+  assign queue_request = queue_entry_request[queue_read_index];
+  assign queue_tokens = queue_entry_tokens[queue_read_index];
+  assign queue_data = queue_entry_data[queue_read_index];
+
   assign queue_valid = queue_used != 3'd0;
-  assign queue_request = queue_entry_request[queue_read_pointer];
-  assign queue_tokens = queue_entry_tokens[queue_read_pointer];
-  assign queue_data = queue_entry_data[queue_read_pointer];
 
   // operand rooms
   // The distributor registers each room before it uses it, so a room of 1 promises a beat of
@@ -180,5 +194,9 @@ module ssm_ingress
 
   queue_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(input_queue && queue_used == 3'(QUEUE_DEPTH)));
+
+  queue_pointers: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    queue_write_pointer < 3'(QUEUE_DEPTH) && queue_read_pointer < 3'(QUEUE_DEPTH)
+    && queue_used <= 3'(QUEUE_DEPTH));
 
 endmodule
