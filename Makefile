@@ -292,11 +292,11 @@ SUPPLY_LAYER_ssm_tile := M6
 SUPPLY_LAYER_ssm_cluster := M9
 HANDOFF_FROM_VIEWS := ssm_tile
 
-# The hand-off SDC times port paths from the clock port, with the reference register's arrival added, and so gives no
-# credit for the clock path that a port register shares with that register. Its port hold reads worse than sign-off's.
+# The hand-off SDC times port paths from the clock port, with the mean arrival added, and so gives no credit for the
+# clock path that a port register shares with the reference register. Its port hold reads worse than sign-off's, by at
+# most that register's late arrival less the mean, which the readback takes as the bound at each mode and corner.
 HANDOFF_VIEWS_TOLERANCE_PS ?= 1
 HANDOFF_SDC_TOLERANCE_PS ?= 1
-HANDOFF_SDC_HOLD_PESSIMISM_PS ?= 20
 
 define handoff_rules
 $(1)_HANDOFF := $(BUILD_DIR)/$(1)/handoff
@@ -342,8 +342,7 @@ endif
 	$(PYTHON_EXE) scripts/handoff_layout.py --design $(1) --gds $$($(1)_HANDOFF)/$(1).gds --lef $$($(1)_HANDOFF)/$(1).lef \
 	  --out $$($(1)_HANDOFF)/readback/gds.tsv > $$($(1)_HANDOFF)/readback/gds.log 2>&1 || status=1; \
 	$(PYTHON_EXE) scripts/handoff_readback.py --design $(1) --handoff $$($(1)_HANDOFF) --signoff $(BUILD_DIR)/signoff/$(1)/report.json \
-	  --views-tolerance-ps $(HANDOFF_VIEWS_TOLERANCE_PS) --sdc-tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) \
-	  --sdc-hold-pessimism-ps $(HANDOFF_SDC_HOLD_PESSIMISM_PS) || status=1; \
+	  --views-tolerance-ps $(HANDOFF_VIEWS_TOLERANCE_PS) --sdc-tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) || status=1; \
 	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(1) --handoff $$($(1)_HANDOFF) --run $(HANDOFF_RUN) \
 	  --stamps $$($(1)_OUT)/gds/done.$$($(1)_GDS_KEY) --signoff $(BUILD_DIR)/signoff/$(1)/report.json || status=1; \
 	exit $$$$status

@@ -11,7 +11,7 @@ MODES = ("func", "shift")
 
 
 def read_facts(path):
-    facts = {"arrival": {}, "clock_to_output": {}}
+    facts = {"arrival": {}, "clock_to_output": {}, "reference": {}}
     if not os.path.isfile(path):
         return None
     with open(path) as stream:
@@ -19,6 +19,8 @@ def read_facts(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "arrival":
                 facts["arrival"][fields[1]] = float(fields[2])
+            elif fields[0] == "reference":
+                facts["reference"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
             elif fields[0] == "clock_to_output":
                 facts["clock_to_output"][fields[1]] = (float(fields[2]), float(fields[3]))
             elif len(fields) >= 2:
@@ -41,8 +43,6 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off run's report.json")
     parser.add_argument("--views-tolerance-ps", type=float, required=True)
     parser.add_argument("--sdc-tolerance-ps", type=float, required=True)
-    parser.add_argument("--sdc-hold-pessimism-ps", type=float, required=True,
-                        help="how much worse than sign-off hold may read with the hand-off SDC")
     args = parser.parse_args()
     readback = os.path.join(args.handoff, "readback")
     rows = []
@@ -64,8 +64,22 @@ def main():
     same = judged is not None and os.path.isfile(gds) and sha256(gds) == judged
     record("sign-off run on this GDS", f"verdict {report.get('verdict')}", "same SHA-256", "pass" if same else "FAIL")
 
+    # The hand-off SDC counts a port's budget from the clock port plus the mean arrival, where sign-off counts from the
+    # reference register's own clock pin. For hold, sign-off launches at that register's early arrival and credits the
+    # clock path that it shares with the capturing register (up to the register's late arrival less its early one);
+    # the hand-off SDC launches at the mean and credits nothing. Its hold may thus read worse by at most the reference
+    # register's late arrival less the mean arrival, which is the bound at each mode and corner.
+    def hold_bound(mode, corner):
+        facts = read_facts(os.path.join(readback, f"constraints.{mode}.{corner}.tsv"))
+        if facts is None or not facts["reference"]:
+            return None
+        bounds = [late - facts["arrival"][clock] for clock, (_, _, late) in facts["reference"].items()
+                  if clock in facts["arrival"]]
+        return max(bounds) if len(bounds) == len(facts["reference"]) else None
+
     # timing: the views with the constraints as signed off, then with the hand-off SDC
     worst = {}
+    bounds = []
     for kind, tolerance in (("constraints", args.views_tolerance_ps), ("handoff", args.sdc_tolerance_ps)):
         for mode in MODES:
             for corner, kit in CORNERS:
@@ -78,8 +92,15 @@ def main():
                         continue
                     ours = float(facts[f"{side}_slack_ps"])
                     theirs = figures[key] * 1000
-                    worst.setdefault((kind, side), []).append(ours)
-                    low = args.sdc_hold_pessimism_ps if kind == "handoff" and side == "hold" else tolerance
+                    low = tolerance
+                    if kind == "handoff" and side == "hold":
+                        low = hold_bound(mode, corner)
+                        if low is None:
+                            record(item, f"{ours:.1f} ps", f"{theirs:.1f} ps", "FAIL, no reference register read back")
+                            continue
+                        bounds.append(f"{mode} {corner} {low:.1f}")
+                        item += f" (bound {low:.1f} ps)"
+                    worst.setdefault((kind, side), []).append((ours, low))
                     record(item, f"{ours:.1f} ps", f"{theirs:.1f} ps",
                            "pass" if -low <= ours - theirs <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
                 if kind == "constraints" and facts is not None:
@@ -93,9 +114,8 @@ def main():
     for kind, tolerance in (("constraints", args.views_tolerance_ps), ("handoff", args.sdc_tolerance_ps)):
         for side in ("setup", "hold"):
             if (kind, side) in worst and f"{side}_slack_ns" in figures:
-                ours = min(worst[(kind, side)])
+                ours, low = min(worst[(kind, side)])
                 theirs = figures[f"{side}_slack_ns"] * 1000
-                low = args.sdc_hold_pessimism_ps if kind == "handoff" and side == "hold" else tolerance
                 record(f"worst {side}, {'views' if kind == 'constraints' else 'hand-off SDC'}", f"{ours:.1f} ps",
                        f"{theirs:.1f} ps", "pass" if -low <= ours - theirs <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
 
@@ -130,7 +150,8 @@ def main():
     widths = [max(len(row[column]) for row in rows + [("Item", "Read back", "Sign-off", "Result")]) for column in range(4)]
     lines = [f"Readback of the {args.design} hand-off against sign-off ({args.signoff})",
              f"tolerance {args.views_tolerance_ps:g} ps with the constraints as signed off, "
-             f"{args.sdc_tolerance_ps:g} ps with the hand-off SDC, whose hold may read up to {args.sdc_hold_pessimism_ps:g} ps worse", ""]
+             f"{args.sdc_tolerance_ps:g} ps with the hand-off SDC, whose hold may read worse by up to the reference "
+             f"register's late arrival less the mean arrival (ps: {', '.join(bounds) if bounds else 'none read'})", ""]
     for row in [("Item", "Read back", "Sign-off", "Result")] + rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append("")

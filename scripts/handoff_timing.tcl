@@ -95,6 +95,17 @@ foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
   }
 }
 
+# With a gate held, the port budgets were counted without the registers behind it, which sign-off counts: the
+# constraints are read again, so that the reference register is chosen with those registers clocked.
+if {$held_gates} {
+  if {[array exists ::clock_arrival::chosen]} {
+    array unset ::clock_arrival::chosen
+  }
+  if {[catch {uplevel #0 [list source $sdc_file]} message]} {
+    give_up "cannot read $sdc_file again: $message"
+  }
+}
+
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock

@@ -50,22 +50,26 @@ reject handoff_sdc "^handoff_sdc FAIL line 7 uses \\\$missing_ports" \
   "$python" scripts/handoff_sdc.py --constraints tests/cases/handoff_unresolved.sdc \
   --sessions "$handoff"/readback/constraints.func.{slow,typical,fast}.tsv --out "$scratch/unresolved.sdc" --timed "$scratch"
 
-# the readback summary, once with the fast view's figures taken from the slow view and once with a setup slack far off
-for case in liberty timing; do
+# the readback summary, once with the fast view's figures taken from the slow view, once with a setup slack far off and
+# once with the hand-off SDC's hold beyond the bound that its reference register gives
+for case in liberty timing hold; do
   mkdir -p "$scratch/$case/readback"
   cp "$handoff"/ssm_tile.gds "$handoff"/readback/*.tsv "$scratch/$case/"
   mv "$scratch/$case"/*.tsv "$scratch/$case/readback/"
 done
 cp tests/cases/handoff_liberty_fast_as_slow.tsv "$scratch/liberty/readback/liberty.fast.tsv"
 cp tests/cases/handoff_timing_setup_off.tsv "$scratch/timing/readback/constraints.func.slow.tsv"
-for case in liberty timing; do
+cp tests/cases/handoff_hold_beyond_bound.tsv "$scratch/hold/readback/handoff.shift.fast.tsv"
+for case in liberty timing hold; do
   reason="Liberty corners, clk to output .* FAIL"
   if [ $case = timing ]; then
     reason="setup func slow, views +-500.0 ps .* FAIL"
+  elif [ $case = hold ]; then
+    reason="hold shift fast, hand-off SDC \\(bound [0-9.]+ ps\\) +-60.0 ps .* FAIL"
   fi
   reject "handoff_readback ($case)" "$reason" \
     "$python" scripts/handoff_readback.py --design ssm_tile --handoff "$scratch/$case" \
-    --signoff "$build/signoff/ssm_tile/report.json" --views-tolerance-ps 1 --sdc-tolerance-ps 1 --sdc-hold-pessimism-ps 20
+    --signoff "$build/signoff/ssm_tile/report.json" --views-tolerance-ps 1 --sdc-tolerance-ps 1
 done
 
 exit $failed
