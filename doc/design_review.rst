@@ -360,14 +360,19 @@ before. The findings that asked for a change follow.
      - core reset, AXI reset and both-resets runs of the bench, and the four-state reset
        check on the final netlists
    * - 31
-     - Tile mutant 109: ``rst_n`` stuck at 1 in the reset of ``op_pair_room`` and its
-       history, so a core reset leaves the pair room counting from its old promises.
+     - Tile mutant ``rst_n`` stuck at 1 in the reset of ``op_pair_room`` (number 109 in run
+       signoff-tile-7, 107 in signoff-tile-10), so a core reset leaves the pair room
+       counting from its old promises.
      - none
      - None in the design. The pair buffer empties at the same edge, so the room rises
        during the reset, where the distributor presents nothing, and its stale promises
        only count beats that never come. After the reset a tile may admit its first pair
        beat a cycle or two earlier, a cycle that the interface leaves open.
-     - equivalent at the cluster's ports. Survivor in run signoff-tile-7
+     - operand room check of ``make bench-probe``, which finds either room of a tile not 0
+       in a cycle after a reset edge. Case ``ingress_room_reset_ignored`` of
+       ``tests/check_bench_rejects.sh`` drops the pair room's reset, and from registers at
+       0 the core reset run fails in the power-on reset and in every later core reset.
+       Survivor 107 in run signoff-tile-10
 
 Lesser findings
 ---------------

@@ -63,6 +63,13 @@ package ssm_bench_pkg;
   int lane_clock_rises[TILE_COUNT * LANE_SLOTS];
   logic [TILE_COUNT * LANE_SLOTS - 1:0] lane_probe_found = '0;
 
+  // A probe bound to each tile (ssm_tile_room_probe) counts here the edges that follow an edge
+  // with the tile's reset low, and those of them at which a room was not 0.
+  logic [TILE_COUNT - 1:0] room_probe_found = '0;
+  longint room_reset_edges[TILE_COUNT];
+  longint room_reset_misses[TILE_COUNT];
+  logic [1:0] room_last_miss[TILE_COUNT];
+
   function automatic int index_after(string path, string label);
     int value;
     int position;

@@ -210,6 +210,7 @@ module ssm_cluster_tb;
   int lane_rises_seen[TILES][LANE_SLOTS];
   longint lane_edges_running[3] = '{0, 0, 0};
   longint lane_edges_stopped = 0;
+  longint room_misses_seen[TILES];
 
   task automatic report_error(string message);
     errors++;
@@ -327,6 +328,16 @@ module ssm_cluster_tb;
     end
   endtask
 
+  // Both rooms of a tile must be 0 in every cycle after an edge at which the tile's reset was
+  // low. The room probe checks them at the next edge.
+  task automatic check_rooms();
+    for (int k = 0; k < TILES; k++) begin
+      if (!room_probe_found[k] || room_reset_misses[k] == room_misses_seen[k]) continue;
+      report_error($sformatf("tile %0d operand rooms pair %b queue %b in a cycle after a reset edge", k, room_last_miss[k][1], room_last_miss[k][0]));
+      room_misses_seen[k] = room_reset_misses[k];
+    end
+  endtask
+
   // inputs change at the falling edge, so a transfer seen here completes at the next rising edge
   task automatic core_step();
     state_beat_t beat;
@@ -338,6 +349,7 @@ module ssm_cluster_tb;
 
     if (trace_on) $display("TRACE %0d in v%b r%b d%h out v%b r%b d%h op v%b r%b k%h", cycle, state_in_valid[0], state_in_ready[0], state_in_data[31:0], state_out_valid[0], state_out_ready[0], state_out_data[31:0], op_valid, op_ready, op_kind);
     check_lane_clocks();
+    check_rooms();
 
     // beats that left at the last rising edge
     for (int k = 0; k < TILES; k++) begin
@@ -1804,6 +1816,20 @@ module ssm_cluster_tb;
     return count;
   endfunction
 
+  function automatic int room_probes();
+    int count;
+    count = 0;
+    for (int k = 0; k < TILES; k++) count += int'(room_probe_found[k]);
+    return count;
+  endfunction
+
+  function automatic longint room_edges();
+    longint edges;
+    edges = 0;
+    for (int k = 0; k < TILES; k++) edges += room_reset_edges[k];
+    return edges;
+  endfunction
+
   task automatic finish_test();
     if (finished) begin
       return;
@@ -1825,6 +1851,14 @@ module ssm_cluster_tb;
       report_error($sformatf("%0d lane clock probes found, expected %0d", lane_probes(), TILES * LANES));
     end
     $display("lane clock probes %0d; edges checked: %0d running busy, %0d in reset, %0d with gating off, %0d stopped idle", lane_probes(), lane_edges_running[0], lane_edges_running[1], lane_edges_running[2], lane_edges_stopped);
+    check_rooms();
+    if ($test$plusargs("room_probe") && room_probes() != TILES) begin
+      report_error($sformatf("%0d operand room probes found, expected %0d", room_probes(), TILES));
+    end
+    if ($test$plusargs("room_probe") && room_edges() == 0) begin
+      report_error("the operand room probes saw no edge after a reset edge");
+    end
+    $display("operand room probes %0d; edges checked after a reset edge: %0d", room_probes(), room_edges());
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");

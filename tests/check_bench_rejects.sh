@@ -1,7 +1,8 @@
 #!/bin/bash
 # Each patch in the table breaks a copy of the RTL, and the named run of the cluster bench
-# with the lane clock probe must fail on it through the bench's own checks. The RTL's
-# assertions are left out, as in sign-off's mutant check.
+# with the lane clock and operand room probes must fail on it through the bench's own checks.
+# The RTL's assertions are left out and every register starts at 0, as in sign-off's mutant
+# check. From X the room case would hang every run, probe or not.
 set -u
 cd "$(dirname "$0")/.."
 work=${BENCH_REJECTS_DIR:-build/bench_rejects}
@@ -14,6 +15,7 @@ cases=(
   "lane_clock_reset_and_setting_ignored core_reset"
   "lane_clock_reset_ignored core_reset"
   "lane_clock_busy_ignored registers"
+  "ingress_room_reset_ignored core_reset"
 )
 
 rm -rf "$work"
@@ -22,7 +24,7 @@ failed=0
 
 # the same runs pass on the RTL as it is
 for test in $(printf '%s\n' "${cases[@]}" | awk '{print $2}' | sort -u); do
-  if ! tools/bench_probe.sh . "$work/rtl" --no-assert "+test=$test"; then
+  if ! tools/bench_probe.sh . "$work/rtl" --no-assert --zero-start "+test=$test"; then
     echo "FAIL  test=$test fails on the unchanged RTL"
     failed=1
   fi
@@ -38,7 +40,7 @@ for entry in "${cases[@]}"; do
     failed=1
     continue
   fi
-  if tools/bench_probe.sh "$tree" "$work/$name" --no-assert "+test=$test" > "$work/$name.log" 2>&1; then
+  if tools/bench_probe.sh "$tree" "$work/$name" --no-assert --zero-start "+test=$test" > "$work/$name.log" 2>&1; then
     echo "FAIL  $name: test=$test passes"
     failed=1
   elif ! grep -q '^BENCH FAIL$' "$work/$name/run.test=$test.log"; then
