@@ -7,19 +7,19 @@ ssm_cluster,bench_power_k1_end_ns,1637.1
 ssm_cluster,bench_power_k1_start_ns,142.6
 ssm_cluster,bench_power_k4_end_ns,5160
 ssm_cluster,bench_power_k4_start_ns,2170.9
-ssm_cluster,cell_area_um2,4825.67
+ssm_cluster,cell_area_um2,4529.35
 ssm_cluster,core_area_um2,163800
 ssm_cluster,die_area_um2,167514
 ssm_cluster,excepted_endpoints,560
 ssm_cluster,exceptions,11
-ssm_cluster,hold_slack_ns,0.005159
+ssm_cluster,hold_slack_ns,0.005175
 ssm_cluster,max_delays_ns,12.4999
 ssm_cluster,period_ns,0.8333
-ssm_cluster,power_mw,320.543
-ssm_cluster,setup_slack_ns,0.012697
+ssm_cluster,power_mw,324.826
+ssm_cluster,setup_slack_ns,0.012729
 ssm_cluster,synth_cells,13282
 ssm_cluster,timed_endpoints,24746
-ssm_cluster,wire_length_um,1.12521e+06
+ssm_cluster,wire_length_um,1.11471e+06
 ssm_tile,bench_cycles,6748
 ssm_tile,bench_dense_lane_cycles_per_update,1
 ssm_tile,bench_k_change_stall_max,0
@@ -28,15 +28,15 @@ ssm_tile,bench_power_k1_end_ns,1637.1
 ssm_tile,bench_power_k1_start_ns,142.6
 ssm_tile,bench_power_k4_end_ns,5160
 ssm_tile,bench_power_k4_start_ns,2170.9
-ssm_tile,cell_area_um2,8564.95
+ssm_tile,cell_area_um2,8572.08
 ssm_tile,core_area_um2,13604.9
 ssm_tile,die_area_um2,14113.4
 ssm_tile,excepted_endpoints,0
 ssm_tile,exceptions,4
-ssm_tile,hold_slack_ns,0.01621
+ssm_tile,hold_slack_ns,0.015925
 ssm_tile,period_ns,0.8333
-ssm_tile,power_mw,35.4954
-ssm_tile,setup_slack_ns,0.027675
-ssm_tile,synth_cells,52758
+ssm_tile,power_mw,36.262
+ssm_tile,setup_slack_ns,0.083691
+ssm_tile,synth_cells,52791
 ssm_tile,timed_endpoints,37058
-ssm_tile,wire_length_um,267994
+ssm_tile,wire_length_um,261358
