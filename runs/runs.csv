@@ -33,7 +33,7 @@ cluster-route-10,406739e,ssm_cluster,ECO,2,50290,4845,71.89,-19.7,-21.1,14.7,0,0
 signoff-cluster-3,406739e,ssm_cluster,sign-off,2,,4489,,-3.4,-20.0,-80.5,,0,layout of cluster-route-10; 25 passed; slack and test_mode slew failed; ir points on the wrong rail; levels asked for the tile's run
 signoff-cluster-3-ir,60f678e,ssm_cluster,sign-off ir,2,,,,,,,,,same layout; ir passed at 0.73% VDD and 0.82% VSS
 signoff-tile-3,3b86e70,ssm_tile,sign-off,2,,8631,,37.6,0,13.4,,0,same layout as signoff-tile-2 with its GDS streamed again; SIGNOFF PASS; the cluster's levels check then passed
-flat-timing-1,e2f119d,ssm_cluster,flat timing,2,,,,-18.3,,-112.6,,,both netlists with each tile copy's parasitics; func SS -18.3 and hold -4.5, FF hold -8.1, shift hold -112.6 (SS) and -47.5 (FF)
+flat-timing-1,e2f119d,ssm_cluster,flat timing,2,,,,-18.3,,-112.6,,,"both netlists with each tile copy's parasitics; func SS -18.3 and hold -4.5, FF hold -8.1, shift hold -112.6 (SS) and -47.5 (FF)"
 cluster-route-11,9ceece4,ssm_cluster,ECO,2,,,,-52.8,-447.4,15.4,0,,slew repair over the whole top inside the ECO: 3373 buffers; dropped
 cluster-route-12,9ceece4,ssm_cluster,ECO patch,2,,,,-75.2,-734.2,11.0,0,,patch: slew repair on 15 nets put RVT buffers on a long operand net; dropped
 cluster-route-13,9ceece4,ssm_cluster,ECO patch,2,,,,6.0,0,11.0,0,0,patch: test_mode repaired; strong drivers and SLVT splits on long nets; hold buffers traded; scan_in hold buffers
@@ -46,7 +46,7 @@ signoff-cluster-6-se,9ceece4,ssm_cluster,sign-off slack electrical,2,,,,1.3,0,4.
 top-ir-1,fbe5c4c,ssm_cluster,top IR,2,,,,,,,,,tiles at 36.92 mW each; worst 2.62% at the top (u_tile3 VSS) and 3.66% with the tile's at 1.25 x peak
 flat-timing-2,ca32a8f,ssm_cluster,flat timing,2,,,,9.4,,-13.1,,,layouts of tile-route-6 and cluster-route-16; func SS passes; hold -9.8 FF func and -9.1 FF shift on op_data[6]; -13.1 SS shift from axi_rst_n
 signoff-tile-4,ca32a8f,ssm_tile,sign-off,2,,8631,,37.6,0,13.4,,0,make signoff from a clean checkout (make-signoff-1); layout identical to tile-route-6; SIGNOFF PASS
-signoff-cluster-7,ca32a8f,ssm_cluster,sign-off,2,,4493,,1.3,0,4.9,,0,make-signoff-1 on the layout of cluster-route-16; 27 passed; ir failed with the tiles' current (2.66% VDD, 2.80% VSS); record failed on moved figures
+signoff-cluster-7,ca32a8f,ssm_cluster,sign-off,2,,4493,,1.3,0,4.9,,0,"make-signoff-1 on the layout of cluster-route-16; 27 passed; ir failed with the tiles' current (2.66% VDD, 2.80% VSS); record failed on moved figures"
 signoff-cluster-7-record,ca32a8f,ssm_cluster,sign-off slack power,2,,,,1.3,0,4.9,,,--only slack power --record beside make-signoff-1; power 317.74 mW with the tiles
 signoff-tile-5,6e9f1f6,ssm_tile,sign-off,2,,8631,,37.6,0,13.4,,0,rebuilt from committed files on a new machine; layout identical to tile-route-6; SIGNOFF PASS
 grid-trial-1,6e9f1f6,ssm_cluster,grid trial,2,,,,,,,,,old grid on the floorplan with the tiles' power only; 2.470% VDD and 2.597% VSS worst (top-ir-1 read 2.489%)
@@ -68,9 +68,9 @@ cluster-route-21,638c331,ssm_cluster,ECO patch,2,47530,,,6.9,0,4.7,0,0,the patch
 signoff-cluster-10-se,638c331,ssm_cluster,sign-off slack electrical,2,,,,2.9,0,10.0,,,layout of cluster-route-21; slack and electrical passed
 top-ir-2,30869b5,ssm_cluster,top IR,2,,,,,,,,,layout of cluster-route-21; worst 1.065% at the top (u_tile0 VDD) and 1.712% with the tile's at 1.25 x peak; passes
 signoff-cluster-11,30869b5,ssm_cluster,sign-off,2,,4790,,2.9,0,10.0,,0,layout of cluster-route-21 with --record; IR 1.155% VDD and 1.150% VSS; power 318.81 mW; SIGNOFF PASS
-flat-timing-4,30869b5,ssm_cluster,flat timing,2,,,,5.9,,1.1,,,layouts of tile-route-6 and cluster-route-21; all four sessions pass; hold +8.2 FF func, +18.6 SS shift, +1.1 FF shift (rst_n into the synchronizer's first stage)
+flat-timing-4,30869b5,ssm_cluster,flat timing,2,,,,5.9,,1.1,,,"layouts of tile-route-6 and cluster-route-21; all four sessions pass; hold +8.2 FF func, +18.6 SS shift, +1.1 FF shift (rst_n into the synchronizer's first stage)"
 ci-1,30869b5,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 failed in 38 minutes; both layouts identical to the working tree's
-own-checks-2,30869b5,both,own checks,2,,,,,,,,,working tree on the layouts of tile-route-6 and cluster-route-21: SLVT 24.00% tile and 17.10% cluster; axi_clk within 19.8 ps of clk (shift SS) and 10.2 ps (func FF); floorplan, scan flush and reset checks pass; each check rejects its bad input
+own-checks-2,30869b5,both,own checks,2,,,,,,,,,"working tree on the layouts of tile-route-6 and cluster-route-21: SLVT 24.00% tile and 17.10% cluster; axi_clk within 19.8 ps of clk (shift SS) and 10.2 ps (func FF); floorplan, scan flush and reset checks pass; each check rejects its bad input"
 ci-2,759feb2,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 failed in about 38 minutes
 make-signoff-2,6c7972c,both,make signoff,2,,,,2.9,,1.1,,,in the clean clone of ci-1 (levels built there from commit 30869b5 and pulled to 6c7972c without a changed input); both SIGNOFF PASS with record passed; gate checks own checks top IR tile and flat timing and floorplan checks pass; exit 0 in 89 minutes
 ci-3,00d3332,both,CI,2,,,,,,,,,clean clone with an empty HOME; 13 passed 0 failed in about 26 minutes
@@ -123,3 +123,21 @@ ci-5,34698d2,both,CI,2,,,,,,,,,make equiv and make equiv-selftest in the clean c
 make-signoff-3,424dd34,both,make signoff,2,,,,12.7,,5.2,,,in a clean clone of 96722d2 (levels built there identical to tile-route-11 and cluster-route-31 but for the SPEF date line) pulled to 424dd34 without a changed input; SIGNOFF PASS at both levels with the record check passing; gate checks own checks top IR tile and flat timing (all four sessions) and floorplan checks pass; no target failed; 101 minutes
 signoff-tile-8,424dd34,ssm_tile,sign-off,2,,8565,,27.7,0,16.2,,0,make-signoff-3 in the clean clone; SIGNOFF PASS
 signoff-cluster-14,424dd34,ssm_cluster,sign-off,2,,4826,,12.7,0,5.2,,0,make-signoff-3 in the clean clone; SIGNOFF PASS 29 checks with the record check passing
+queue-select-trial-1,17cc7f9,ssm_tile,synthesis,2,53709,,,,,,,,the input queue read as an AND-OR select of five entries with per-entry write enables: 53709 cells and EQUIVALENT in 12 s on the synthesized netlist; not kept (951 cells over the read index held in range)
+equiv-tile-5,17cc7f9,ssm_tile,equivalence,2,52791,,,,,,,,the input queue's read index held in range and one write enable an entry: the equivalence checker gives EQUIVALENT for the synthesized netlist (52791 cells) in 12 s
+tile-function-1,17cc7f9,ssm_tile,sign-off bench,2,,,,,,,,,signoff --only lock design bench on the RTL with the read index held in range: design and bench pass; bench_lane_cycles_per_update 1
+cluster-function-1,17cc7f9,ssm_cluster,sign-off bench,2,,,,,,,,,signoff --only lock design bench coverage mutants: pass; coverage 100% of lines and 99.0% of branches (298 of 301: the reset synchronizer's test_mode arms and the queue read index's hold arm that no reset reaches); mutants 29 of 30 and 19 of 20
+tile-route-12,a87fb9d,ssm_tile,ECO,2,58248,8572,61.15,82.2,0,15.9,0,0,the input queue's read index held in range (52791 synth cells and 9177 registers); the route stage's repair reached +62.4 ps with more SLVT and the ECO held SLVT at 24.0%; built again identically in a clean clone of 06bf3a1
+cluster-route-32,a87fb9d,ssm_cluster,ECO,2,34579,4529,,13.6,0,5.2,0,0,on the views of tile-route-12; same flow and settings as cluster-route-31; built again identically in a clean clone of 06bf3a1
+equiv-tile-6,a87fb9d,ssm_tile,equivalence,2,,,,,,,,,make equiv-ssm_tile on tile-route-12: EQUIVALENT in 32 s
+signoff-tile-9,a87fb9d,ssm_tile,sign-off,2,,8572,,83.7,0,15.9,,0,layout of tile-route-12; SIGNOFF FAIL on the record check alone (figures of tile-route-11 recorded); every other check passes
+signoff-tile-10,06bf3a1,ssm_tile,sign-off,2,,8572,,83.7,0,15.9,,0,layout of tile-route-12 with --record; SIGNOFF PASS; power 36.26 mW over the K = 4 window; IR 0.346% VDD 0.371% VSS; mutant survivors 8 97 107 and 108; RTL check 8629 of 9177 registers proved
+signoff-cluster-15,06bf3a1,ssm_cluster,sign-off,2,,4529,,12.7,0,5.2,,0,layouts of tile-route-12 and cluster-route-32 with --record; SIGNOFF PASS 28 checks; IR 1.141% VDD at u_tile0 and 1.131% VSS at u_tile3; power 324.83 mW over the K = 1 window; mutants 29 of 30 and 19 of 20; coverage 100% lines 99.0% branches
+gate-checks-4,06bf3a1,both,gate checks,2,,,,,,,,,make gate-checks on tile-route-12 and cluster-route-32: scan flush and four-state reset check pass at both levels and reject their bad inputs
+own-checks-4,06bf3a1,both,own checks,2,,,,,,,,,make own-checks on tile-route-12 and cluster-route-32: SLVT 24.00% tile and 23.90% cluster; clk 489.7 ps SS 303.6 FF against axi_clk 497.1 and 285.5 (7.4 and 18.1 ps apart); each check rejects its bad input
+flat-timing-6,06bf3a1,ssm_cluster,flat timing,2,,,,23.7,,1.5,,,layouts of tile-route-12 and cluster-route-32; all four sessions pass; hold +5.2 at FF in func and shift and +1.5 in shift at SS (axil_wdata[2] to u_axi.data[2]); tile timing passes
+floorplan-checks-3,06bf3a1,both,floorplan check,2,,,61.15,,,,,,make check-floorplan at both levels: pass; tile 61.15% placed and 16 chains of at most 574; top 8 chains of at most 604; widest channel 9.94 um
+top-ir-4,06bf3a1,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-32 with the tile at 36.26 mW: top at most 1.045% VDD (u_tile0) 1.041% VSS (u_tile3); the top's cells 0.584% VDD; at most 1.770% with the tile's 0.371% at 1.25 times peak
+clock-insertion-3,06bf3a1,ssm_cluster,clock insertion,2,,,,,,,,,make clock-insertion on cluster-route-32: clk mean arrival at the top's registers 489.7 ps SS 371.8 TT 303.7 FF (467.7 to 509.7 at SS); axi_clk 497.1 SS 285.5 FF
+bump-table-3,06bf3a1,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster-route-32; the same 98 bumps and straps as bump-table-2
+cell-classes-2,06bf3a1,both,cell classes,2,,,,,,,,,make cell-classes on tile-route-12 and cluster-route-32: tile 58248 and top 34579 as placed as sign-off counts; 500563 in all; buffers 14% with the clock trees
