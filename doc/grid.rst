@@ -7,8 +7,8 @@ VSS alternating in a checkerboard. Each bump lands on two M9 straps of its own n
 M9 spread the current over the cluster, and M7 drops it onto the M6 power pins of the eight
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
 The supply is 0.7 V. Sizes were counted on the layouts tile-route-6 and cluster-route-21,
-and the grid steps and outlines are unchanged in the signed-off layouts tile-route-11 and
-cluster-route-31 (sign-off runs signoff-tile-7 and signoff-cluster-13), as the grid steps
+and the grid steps and outlines are unchanged in the signed-off layouts tile-route-12 and
+cluster-route-32 (sign-off runs signoff-tile-10 and signoff-cluster-15), as the grid steps
 ``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl`` build them. The reasons for the
 sizes are given in *Bloedite-SSM specification*, section Power grid.
 
@@ -227,10 +227,11 @@ as the bump's feed points: six a bump and 294 a rail. The grid step writes them 
 into the cluster's sign-off configuration.
 
 The table below is the output of ``scripts/bump_table.py`` (``make bump-table``, run
-bump-table-1) on the grid step's feed points and the M9 straps of the routed DEF of
-cluster-route-21. The script places each feed point on the M9 strap under it and fails where
-a point lies on no strap or on a strap of the other net. Positions are the bump centres and
-the strap centres, in um from the cluster's lower left corner.
+bump-table-3) on the grid step's feed points and the M9 straps of the routed DEF of
+cluster-route-32, the same as on cluster-route-21 (run bump-table-1). The script places each
+feed point on the M9 strap under it and fails where a point lies on no strap or on a strap of
+the other net. Positions are the bump centres and the strap centres, in um from the
+cluster's lower left corner.
 
 ======  ===  ========  ========  ===  =================
 column  row  x (um)    y (um)    net  M9 straps x (um)
@@ -371,10 +372,11 @@ workload run (``+test=workload``), at the typical corner in functional mode, ove
 of that run in which the level draws most. The testbench prints the steady part of each
 phase, from the first beat of the second group to the first beat of the last, taking the
 latest start and the earliest end over the tiles, with every lane of every tile busy on
-random data. A tile draws more in the K = 4 phase (35.5 mW, 2,170.9 to 5,160 ns), and the
-cluster more in the K = 1 phase (320.5 mW, 142.6 to 1,637.1 ns), where the top's state buses
-carry four times as many beats (runs/power-window.rst). The cluster's check counts each tile
-with the tile's own figure, so it adds the tiles' K = 4 power to the top's K = 1 power.
+random data. A tile draws more in the K = 4 phase (36.3 mW, 2,170.9 to 5,160 ns, run
+signoff-tile-10), and the cluster more in the K = 1 phase (324.8 mW, 142.6 to 1,637.1 ns, run
+signoff-cluster-15), where the top's state buses carry four times as many beats
+(runs/power-window.rst). The cluster's check counts each tile with the tile's own figure, so
+it adds the tiles' K = 4 power to the top's K = 1 power.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +387,17 @@ with the tile's own figure, so it adds the tiles' K = 4 power to the top's K = 1
      - 1.25 x peak
      - Run
    * - tile, K = 4 window
-     - 35.50 mW
-     - 44.37 mW
-     - signoff-tile-7
+     - 36.26 mW
+     - 45.33 mW
+     - signoff-tile-10
    * - cluster, with eight tiles, K = 1 window
-     - 320.54 mW
-     - 400.68 mW
-     - signoff-cluster-13
-   * - the top's own cells (cluster less 8 x 35.50 mW)
-     - 36.54 mW
-     - 45.68 mW
-     - signoff-cluster-13
+     - 324.83 mW
+     - 406.04 mW
+     - signoff-cluster-15
+   * - the top's own cells (cluster less 8 x 36.262 mW)
+     - 34.73 mW
+     - 43.41 mW
+     - signoff-cluster-15
 
 The activity comes from a simulation without cell delays, so glitch power is not counted.
 
@@ -406,7 +408,7 @@ Figures are the worst node of each rail, in percent of 0.7 V, at peak power. The
 1.25 times peak is 1.25 times the figure at peak.
 
 Tile alone, from its M6 pins with ideal supplies over its 22 pin shapes of each net (run
-signoff-tile-7):
+signoff-tile-10):
 
 .. list-table::
    :header-rows: 1
@@ -418,19 +420,19 @@ signoff-tile-7):
      - mV at peak
      - Share at peak
    * - VDD
-     - 0.334
-     - 0.418
-     - 2.34
+     - 0.346
+     - 0.433
+     - 2.42
      - 0.6
    * - VSS
-     - 0.342
-     - 0.428
-     - 2.40
+     - 0.371
+     - 0.464
+     - 2.60
      - 0.6
 
 Top, from the bump feed points to the tile pins and the top's own cells, with each tile
-drawing its sign-off power of 35.50 mW through its pins and the top's cells the workload's
-power (run signoff-cluster-13):
+drawing its sign-off power of 36.26 mW through its pins and the top's cells the workload's
+power (run signoff-cluster-15):
 
 .. list-table::
    :header-rows: 1
@@ -442,24 +444,24 @@ power (run signoff-cluster-13):
      - Worst node
      - Share at peak
    * - VDD
-     - 1.118
-     - 1.398
-     - ``u_tile0``, 7.83 mV
+     - 1.141
+     - 1.426
+     - ``u_tile0``, 7.99 mV
      - 1.8
    * - VSS
-     - 1.107
-     - 1.384
-     - ``u_tile3``, 7.75 mV
+     - 1.131
+     - 1.414
+     - ``u_tile3``, 7.91 mV
      - 1.8
 
 With the tile's own drop added at 1.25 times peak, the worst of these is
-1.25 x (1.118 + 0.342) = 1.83% on VDD, against 3%.
+1.25 x (1.141 + 0.371) = 1.89% on VDD, against 3%.
 
 The sign-off command gives only the worst node of each rail. The project's analysis,
-``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-3 on the layout of cluster-route-31),
-feeds the same 294 points a rail, lets each tile draw 35.50 mW, and reports the worst node of
+``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-4 on the layout of cluster-route-32),
+feeds the same 294 points a rail, lets each tile draw 36.26 mW, and reports the worst node of
 the top's own cells and of each tile instance. The rows with the tile add the tile's own
-drop of signoff-tile-7 (0.342%, its worse rail, on both rails) and scale the sum to 1.25
+drop of signoff-tile-10 (0.371%, its worse rail, on both rails) and scale the sum to 1.25
 times peak.
 
 .. list-table::
@@ -472,52 +474,53 @@ times peak.
      - VSS at the top
      - VSS with the tile, 1.25 x peak
    * - ``u_tile0``
-     - 1.024
-     - 1.708
-     - 0.962
-     - 1.630
+     - 1.045
+     - 1.770
+     - 0.981
+     - 1.691
    * - ``u_tile1``
-     - 0.819
-     - 1.451
-     - 0.794
-     - 1.420
+     - 0.836
+     - 1.509
+     - 0.810
+     - 1.477
    * - ``u_tile2``
-     - 0.826
-     - 1.460
-     - 0.801
-     - 1.429
+     - 0.843
+     - 1.518
+     - 0.817
+     - 1.485
    * - ``u_tile3``
-     - 0.962
-     - 1.631
-     - 1.019
-     - 1.701
+     - 0.982
+     - 1.692
+     - 1.041
+     - 1.765
    * - ``u_tile4``
-     - 0.991
-     - 1.666
-     - 1.002
-     - 1.680
+     - 1.010
+     - 1.727
+     - 1.022
+     - 1.741
    * - ``u_tile5``
-     - 0.847
-     - 1.487
-     - 0.704
-     - 1.308
+     - 0.864
+     - 1.544
+     - 0.719
+     - 1.363
    * - ``u_tile6``
-     - 0.740
-     - 1.353
-     - 0.887
-     - 1.536
+     - 0.756
+     - 1.409
+     - 0.905
+     - 1.596
    * - ``u_tile7``
-     - 0.979
-     - 1.652
-     - 0.970
-     - 1.640
+     - 1.000
+     - 1.715
+     - 0.991
+     - 1.703
 
-The top's own cells reach 0.584% on VDD and 0.591% on VSS at peak (0.730% and 0.738% at 1.25
-times peak). The worst instance is ``u_tile0`` on VDD, 1.024% at the top and 1.708% with the
+The top's own cells reach 0.584% on VDD and 0.566% on VSS at peak (0.730% and 0.707% at 1.25
+times peak). The worst instance is ``u_tile0`` on VDD, 1.045% at the top and 1.770% with the
 tile at 1.25 times peak. Every instance meets the top's share of 1.8% and the limit of 3%.
 The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9 sheet
 resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves
-out. It reads 0.09 points lower than sign-off's at ``u_tile0`` on VDD.
+out. It reads 0.10 points lower than sign-off's at ``u_tile0`` on VDD (1.045% against
+1.141%).
 
 What the analyses leave out
 ---------------------------
@@ -538,8 +541,9 @@ What the analyses leave out
 * The workload's activity for the top's cells in the project's analysis.
   ``scripts/top_ir.tcl`` reads no activity, so the timer gives the top's cells its default
   switching activity. On the layout of cluster-route-21 that was 36.9 mW at the typical
-  corner (run top-power-1), against 23.45 mW with the workload's K = 4 activity in sign-off
-  and 36.5 mW with its K = 1 activity on cluster-route-31 (signoff-cluster-13), so the two
-  are now close. Sign-off's analysis uses the
+  corner (run top-power-1), against 23.45 mW with the workload's K = 4 activity in sign-off.
+  On cluster-route-32 the analysis draws 309 mW in all (run top-ir-4), which leaves about
+  19 mW for the top's cells beside the tiles' 8 x 36.26 mW, against 34.73 mW with the
+  workload's K = 1 activity in sign-off (signoff-cluster-15). Sign-off's analysis uses the
   workload's activity. The tiles draw their sign-off power in both.
 * Dynamic drop. Both analyses are static, at the typical corner.

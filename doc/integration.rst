@@ -7,8 +7,8 @@ inside it. It abuts the state-cache partition on its west and east edges and tak
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
 in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
 bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
-them. The sign-off runs are signoff-tile-7 and signoff-cluster-13, on the layouts of
-tile-route-11 and cluster-route-31.
+them. The sign-off runs are signoff-tile-10 and signoff-cluster-15, on the layouts of
+tile-route-12 and cluster-route-32.
 
 Clocks
 ------
@@ -22,8 +22,8 @@ edges within 20 ps of each other at every corner. The two are timed as related c
 without a synchronizer between them, and the cluster's constraints carry the 20 ps as
 uncertainty on the paths between them (45 ps for setup and 30 ps for hold in all). Inside,
 the ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree. The two trees differ
-by 2.8 ps in their mean insertion at the slow corner and by 22.0 ps at the fast corner (run
-own-checks-3), against a bound of 30 ps, so the chip needs no offset between the two pins.
+by 7.4 ps in their mean insertion at the slow corner and by 18.1 ps at the fast corner (run
+own-checks-4), against a bound of 30 ps, so the chip needs no offset between the two pins.
 
 The clock multiplexers at the roots of ``clk`` and ``axi_clk`` are built from kit cells, so
 chip-level timing sees an ordinary AO22 on each clock path. Case analysis on ``test_mode``
@@ -44,7 +44,7 @@ earliest and latest register) are nominal, without the 5% derates. The mean arri
 figure that the port budgets below count from, as the constraints compute it: the mean over
 the registers of the midpoint between the early and the late arrival, with the derates. In
 shift mode ``scan_clk`` drives both trees and has one mean. Figures are in ps, from run
-clock-insertion-2 on the layouts of tile-route-11 and cluster-route-31. The final layout's
+clock-insertion-3 on the layouts of tile-route-12 and cluster-route-32. The final layout's
 parasitics come from the same extraction as sign-off's.
 
 .. list-table::
@@ -60,75 +60,75 @@ parasitics come from the same extraction as sign-off's.
    * - ``clk``
      - func
      - slow
-     - 468 to 509
-     - 450 to 506
-     - 492.7
+     - 468 to 510
+     - 447 to 510
+     - 489.7
    * - ``axi_clk``
      - func
      - slow
-     - 488 to 503
+     - 490 to 504
      -
-     - 495.5
+     - 497.1
    * - ``clk``
      - func
      - typical
-     - 345 to 390
-     - 337 to 384
-     - 374.2
+     - 349 to 390
+     - 339 to 386
+     - 371.8
    * - ``axi_clk``
      - func
      - typical
-     - 357 to 368
+     - 359 to 369
      -
-     - 362.5
+     - 364.4
    * - ``clk``
      - func
      - fast
-     - 272 to 321
-     - 274 to 316
-     - 305.6
+     - 276 to 320
+     - 277 to 317
+     - 303.7
    * - ``axi_clk``
      - func
      - fast
-     - 280 to 287
+     - 282 to 289
      -
-     - 283.6
+     - 285.5
    * - ``scan_clk``, ``clk`` tree
      - shift
      - slow
-     - 520 to 563
-     - 502 to 560
-     - 546.1
+     - 538 to 582
+     - 518 to 582
+     - 561.5
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - slow
-     - 540 to 556
+     - 561 to 576
      -
-     - 546.1
+     - 561.5
    * - ``scan_clk``, ``clk`` tree
      - shift
      - typical
-     - 379 to 426
-     - 372 to 420
-     - 409.1
+     - 395 to 437
+     - 385 to 434
+     - 418.6
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - typical
-     - 392 to 403
+     - 406 to 416
      -
-     - 409.1
+     - 418.6
    * - ``scan_clk``, ``clk`` tree
      - shift
      - fast
-     - 297 to 347
-     - 299 to 341
-     - 330.4
+     - 309 to 354
+     - 310 to 350
+     - 336.5
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - fast
-     - 304 to 313
+     - 315 to 322
      -
-     - 330.4
+     - 336.5
 
 The top's tree is balanced against the tiles' own trees of about 200 ps at the slow corner,
 so the registers of the top and of the tiles are reached within the ranges above. Chip-level
@@ -145,7 +145,7 @@ launching edge. For an output, the chip's wire and setup take at most the budget
 mean arrival of the capturing edge, and its hold requirement is at most 0 ps. A chip register
 at the far end of a port that is clocked at the cluster's mean arrival therefore sees the full
 budget. Sign-off holds the registers on port paths within 30 ps of the mean arrival, and
-its clocks check passes (run signoff-cluster-13).
+its clocks check passes (run signoff-cluster-15).
 
 .. list-table::
    :header-rows: 1
@@ -275,16 +275,20 @@ the clock while ``scan_en`` is 1.
      - Flops
      - Clock tree
      - Chain
-   * - 16k + j, k = 0 .. 7, j = 0 .. 15
-     - 565
+   * - 16k + j, k = 0 .. 7, j = 0 .. 14
+     - 574
      - ``clk``
      - chain j of tile k
+   * - 16k + 15, k = 0 .. 7
+     - 567
+     - ``clk``
+     - chain 15 of tile k
    * - 128 .. 133
-     - 601
+     - 604
      - ``clk``
      - the top's chains 0 to 5
    * - 134
-     - 600
+     - 598
      - ``clk``
      - the top's chain 6
    * - 135
@@ -292,9 +296,11 @@ the clock while ``scan_en`` is 1.
      - ``axi_clk``
      - the top's chain on ``axi_clk``
 
-Chain lengths are those of the scan flush on the layouts of tile-route-6 and
-cluster-route-21. The chains are stitched by location, so their order within a chain
-follows the layout, and the netlist is the reference for it.
+Chain lengths are those of the scan flush (run gate-checks-4) on the layouts of
+tile-route-12 and cluster-route-32. The scan flops drive the chain from their inverted
+output, so a chain of an odd number of flops inverts its data: bits 16k + 15 (567 flops)
+arrive at ``scan_out`` inverted, and every other chain arrives as shifted in. The chains are stitched by location, so their order
+within a chain follows the layout, and the netlist is the reference for it.
 
 .. list-table::
    :header-rows: 1
@@ -317,10 +323,10 @@ follows the layout, and the netlist is the reference for it.
      - 0
      - ``scan_clk`` on both trees, the reset ports straight to the logic
 
-A chain of 601 flops takes 6.01 us to load at 100 MHz. The cluster is signed off in the
-functional and shift modes only, so a capture cycle is not timed as a mode of its own. In test
-mode the reset ports reach the logic directly, so they must be held high in capture unless a
-reset is meant.
+The longest chain, of 604 flops, takes 6.04 us to load at 100 MHz. The cluster is signed off
+in the functional and shift modes only, so a capture cycle is not timed as a mode of its own.
+In test mode the reset ports reach the logic directly, so they must be held high in capture
+unless a reset is meant.
 
 Bumps and power
 ---------------
@@ -332,8 +338,8 @@ signal layer. The bump table, the grid of each level, the peak power and the IR 
 every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
 3% per rail at 1.25 times peak power is shared between the tile (0.6% at peak) and the top
 (1.8% at peak). It covers the drop from the bumps down, and the chip's own drop above the
-bumps is not part of it. Peak power is 320.5 mW for the cluster with its tiles (run
-signoff-cluster-13), over the K = 1 phase of the testbench's sustained workload.
+bumps is not part of it. Peak power is 324.8 mW for the cluster with its tiles (run
+signoff-cluster-15), over the K = 1 phase of the testbench's sustained workload.
 
 Lane count
 ----------
@@ -351,19 +357,22 @@ Four lanes have no routed layout and no sign-off.
 Known limitations
 -----------------
 
-* The cells as placed in the eight tiles and the top, 504,722 as sign-off counts them,
-  exceed the 330,000 of the statement of work. A tile synthesizes to 52,758 cells against
-  38,000 planned (*Bloedite-SSM specification*, section Cluster).
-* The ``axi_clk`` tree tracks the ``clk`` tree within 2.8 ps at the slow corner and 22.0 ps
-  at the fast corner (run own-checks-3), inside the 30 ps bound.
+* The cells as placed in the eight tiles and the top, 500,563 as sign-off counts them (run
+  cell-classes-2), exceed the 330,000 of the statement of work. A tile synthesizes to 52,791
+  cells against 38,000 planned (run signoff-tile-10, and *Bloedite-SSM specification*,
+  section Cluster).
+* The ``axi_clk`` tree tracks the ``clk`` tree within 7.4 ps at the slow corner and 18.1 ps
+  at the fast corner (run own-checks-4), inside the 30 ps bound.
 * Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
-  which reaches the top's registers at about 493 ps (run clock-insertion-2).
+  which reaches the top's registers at about 490 ps (run clock-insertion-3).
 * The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
   top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
   What the analyses leave out).
 * ``axil_rdata`` is unknown in simulation from power-up until the first read address is
   taken, while ``axil_rvalid`` is 0.
-* Coverage misses the ``test_mode`` arms of the reset synchronizer (99.3% of branches).
+* Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the
+  input queue's read index in range, which no state after a reset takes (99.0% of branches,
+  run signoff-cluster-15).
 
 Hand-off views
 --------------
@@ -399,8 +408,8 @@ Hand-off views
 The tile's LEF and Liberty are the views that the cluster was built and signed off with.
 The Liberty views are written from an SDC without a driving cell on the clock ports, so that
 the chip's own clock drivers are counted once. The cluster's signal pins lie on the edges
-given in the specification (section Floorplan), except the ``out_*`` pins, which lie on the
-east edge beside the south strip.
+given in the specification (section Floorplan); the ``out_*`` pins lie on the south edge at
+its east end.
 
 In the SDC every port delay is a number against its clock. Where it is a port budget, it
 counts from the clock's mean arrival at the level's registers, and the SDC gives that
@@ -412,7 +421,18 @@ register.
 
 The readback in ``readback.txt`` times each level's netlist, Liberty and SPEF with the
 constraints of each mode in OpenROAD, one corner a session, reads the LEF against the routed
-DEF and the GDS in KLayout against the LEF. In run handoff-2 it gave sign-off's setup and hold
-slack at every mode and corner within 0.1 ps at the cluster and 0.6 ps at the tile. With the
-hand-off SDC and its arrivals added, setup agreed within 0.7 ps, and hold at the cluster's ports
-read 9.7 to 16.4 ps worse, down to -6.3 ps in shift mode at FF, where sign-off gives +10.0 ps.
+DEF and the GDS in KLayout against the LEF. In shift mode the constraints hold the test
+enable of the tile's two lane clock gates at 1, and the timer then passes no clock edge
+through them. The readback frees the two gates, holding that enable at 0 with the functional
+enable free, and reads the constraints again, so that the reference register is chosen among
+the registers behind the gates too, as sign-off chooses it.
+
+With the hand-off SDC, hold at the ports may read worse than sign-off's by at most the
+reference register's late arrival less the mean arrival, at each mode and corner. Sign-off
+launches a port path at that register's early arrival and credits the clock path that it
+shares with the capturing register, where the hand-off SDC launches at the mean arrival and
+credits nothing. In run handoff-4, with the constraints as signed off, the readback gave
+sign-off's setup and hold at every mode and corner within 0.1 ps at both levels. With the
+hand-off SDC, setup agreed within 0.1 ps at both levels and hold at the tile exactly; hold at
+the cluster read up to 5.1 ps worse, in shift mode at the fast corner (+0.1 ps against
+sign-off's +5.2 ps, where the bound is 22.6 ps).

@@ -141,3 +141,5 @@ top-ir-4,06bf3a1,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-32 wi
 clock-insertion-3,06bf3a1,ssm_cluster,clock insertion,2,,,,,,,,,make clock-insertion on cluster-route-32: clk mean arrival at the top's registers 489.7 ps SS 371.8 TT 303.7 FF (467.7 to 509.7 at SS); axi_clk 497.1 SS 285.5 FF
 bump-table-3,06bf3a1,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster-route-32; the same 98 bumps and straps as bump-table-2
 cell-classes-2,06bf3a1,both,cell classes,2,,,,,,,,,make cell-classes on tile-route-12 and cluster-route-32: tile 58248 and top 34579 as placed as sign-off counts; 500563 in all; buffers 14% with the clock trees
+equiv-cluster-2,06bf3a1,ssm_cluster,equivalence,2,,,,,,,,,make equiv-ssm_cluster on cluster-route-32: EQUIVALENT in 67 s
+handoff-4,06bf3a1,both,hand-off views,2,,,,,,,,,make handoff on tile-route-12 and cluster-route-32 outside a git checkout: every view built and every readback item passes at both levels (views within 0.1 ps of signoff-tile-10 and signoff-cluster-15; the hand-off SDC reads cluster hold at FF in shift 5.1 ps worse against a bound of 22.6); the manifest failed for want of a commit there

@@ -8,49 +8,60 @@ output pipeline and the AXI4-Lite registers. Each tile has two lanes, and each l
 one state-element update a cycle.
 
 Both levels sign off: the sign-off command gives SIGNOFF PASS for the tile (run
-signoff-tile-7) and for the cluster with the tiles' current (run signoff-cluster-13). What
-stays open is listed under Open items and in `signoff/pending`.
+signoff-tile-10) and for the cluster with the tiles' current (run signoff-cluster-15). What
+stays open is listed under Open items and in `signoff/pending`; the release record is under
+Release 1.0.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
-The routed cluster (run cluster-route-31, drawn by `scripts/layout_picture.tcl`): eight tiles
+The routed cluster (run cluster-route-32, drawn by `scripts/layout_picture.tcl`): eight tiles
 in a 2 x 4 array with the state stages in the west and east strips, the output pipeline and
 AXI registers in the south strip, under the M7 to M9 grid. The routed tile (run
-tile-route-11) is in `doc/images/ssm_tile_route.png`.
+tile-route-12) is in `doc/images/ssm_tile_route.png`.
 
 ## Targets and results
 
-The layouts are those of commit 96722d2, built in the working tree (tile-route-11 and
-cluster-route-31), on which the sign-off command ran with `--record` (signoff-tile-7 and
-signoff-cluster-13). A clean clone of that commit rebuilt both layouts identically, but for
-the date line of the SPEF files, and `make signoff` there, pulled to commit 424dd34 without a
-changed input, gave SIGNOFF PASS at both levels (signoff-tile-8 and signoff-cluster-14),
-passed every project check and exited 0 (run make-signoff-3, 101 minutes). Each figure names the run that made it (see `runs/runs.csv` and the
-records in `runs/`); sign-off runs are the `signoff` command's.
+The layouts are those of commit 06bf3a1 (tile-route-12 and cluster-route-32), on which the
+sign-off command ran with `--record` (signoff-tile-10 and signoff-cluster-15). A clean clone
+of that commit rebuilt both layouts identically (the GDS files differ only in their time
+stamps) and ran `make signoff` (run make-signoff-4, under Release 1.0). Each figure names the
+run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs are the
+`signoff` command's.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +27.7 ps (signoff-tile-7) | +12.7 ps (signoff-cluster-13); flat across the hierarchy +25.4 ps (flat-timing-5) |
-| Hold slack at every corner and mode | at least 0 | +16.2 ps (signoff-tile-7) | +5.2 ps (signoff-cluster-13); flat +5.2 ps (flat-timing-5) |
-| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-7) | met (signoff-cluster-13) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +83.7 ps (signoff-tile-10) | +12.7 ps (signoff-cluster-15); flat across the hierarchy +23.7 ps (flat-timing-6) |
+| Hold slack at every corner and mode | at least 0 | +15.9 ps (signoff-tile-10) | +5.2 ps (signoff-cluster-15); flat +1.5 ps in shift mode at SS (flat-timing-6) |
+| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-10) | met (signoff-cluster-15) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
-| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,758 synthesized, 58,733 as placed (tile-route-11) | 13,249 synthesized, 34,858 as placed at the top (cluster-route-31); **504,722 in all** (`make cell-classes`) |
-| Tile outline | square, 62% starting utilization | 118.80 um square, 61.60% placed with scan and taps (tile-route-11) | 8 tiles in a 2 x 4 array, 570.24 x 293.76 um |
-| Channels between tiles | at most 10 um | | 9.94 um (floorplan check) |
-| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-11) | M2 to M7, no router violation (cluster-route-31) |
-| SLVT cells | at most 25% at each level | 14.97% (own check, own-checks-3) | 23.79% (own-checks-3) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.334% VDD, 0.342% VSS (signoff-tile-7) | 1.118% VDD at `u_tile0`, 1.107% VSS at `u_tile3` (signoff-cluster-13); per instance at most 1.024% at the top and 1.708% with the tile's own at 1.25 times peak (top-ir-3) |
-| Power at the workload's peak window | | 35.5 mW at K = 4 (signoff-tile-7) | 320.5 mW at K = 1 with the tiles (signoff-cluster-13) |
-| `clk` insertion at the top's registers | | | 493 ps at SS, 306 ps at FF (clock-insertion-2), against 648 and 358 ps before |
-| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 2.8 ps at SS, 22.0 ps at FF (own-checks-3) |
-| Scan chains | 16 a tile of at most 800 flops | 16, flushed (gate checks) | 136 chains through the cluster's ports, flushed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the tile's own set (signoff-tile-7) | 29 of 30 and 19 of 20 (signoff-cluster-13) |
-| Coverage | 90% of lines and branches | | 100% of lines, 99.3% of branches (signoff-cluster-13) |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-7, and signoff-tile-8 in make-signoff-3) | **SIGNOFF PASS** (signoff-cluster-13, and signoff-cluster-14 in make-signoff-3) |
+| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,791 synthesized, 58,248 as placed (tile-route-12) | 13,282 synthesized, 34,579 as placed at the top (cluster-route-32); **500,563 in all** (cell-classes-2) |
+| Tile outline | square, 62% starting utilization | 118.80 um square, 61.15% placed with scan and taps (floorplan-checks-3) | 8 tiles in a 2 x 4 array, 570.24 x 293.76 um |
+| Channels between tiles | at most 10 um | | 9.94 um (floorplan-checks-3) |
+| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-12) | M2 to M7, no router violation (cluster-route-32) |
+| SLVT cells | at most 25% at each level | 24.00% (own-checks-4) | 23.90% (own-checks-4) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.346% VDD, 0.371% VSS (signoff-tile-10) | 1.141% VDD at `u_tile0`, 1.131% VSS at `u_tile3` (signoff-cluster-15); per instance at most 1.045% at the top and 1.770% with the tile's own at 1.25 times peak (top-ir-4) |
+| Power at the workload's peak window | | 36.26 mW at K = 4 (signoff-tile-10) | 324.83 mW at K = 1 with the tiles (signoff-cluster-15) |
+| `clk` insertion at the top's registers | | | 490 ps at SS, 304 ps at FF (clock-insertion-3) |
+| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 7.4 ps at SS, 18.1 ps at FF (own-checks-4) |
+| Scan chains | 16 a tile of at most 800 flops | 16, at most 574 flops, flushed (floorplan-checks-3, gate-checks-4) | 8 top chains of at most 604 and 136 through the cluster's ports, flushed |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 on the tile's own set (signoff-tile-10) | 29 of 30 and 19 of 20 (signoff-cluster-15) |
+| Coverage | 90% of lines and branches | | 100% of lines, 99.0% of branches (signoff-cluster-15) |
+| Equivalence of the final netlist to the RTL | | EQUIVALENT (equiv-tile-6) | EQUIVALENT (equiv-cluster-2) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-10) | **SIGNOFF PASS** (signoff-cluster-15) |
 
 ## Closed in this version
 
+- The input queue's read index is held in range and each entry has its own write enable, so
+  that the queue pointers' values 5 to 7, which no reset reaches, read a defined entry. The
+  equivalence checker now proves the tile's final netlist equal to the RTL (equiv-tile-6),
+  and both levels were rebuilt and signed off again.
+- The hand-off readback reads the constraints as sign-off does in shift mode, and bounds the
+  stand-alone SDC's port hold by its reference register (*Bloedite-SSM integration notes*,
+  section Hand-off views).
+- A probe beside the bench checks each tile's operand rooms through every reset, and covers
+  the tile mutant that ignores the pair room's reset (`make bench-probe`,
+  `make bench-rejects`).
 - The tiles' operand rooms land on registers in the distributor, with a pair room, a queue
   room and a fifth queue entry as the credit for the extra cycle (*Bloedite-SSM
   specification*, section Operand room; `make room-model`).
@@ -59,48 +70,40 @@ records in `runs/`); sign-off runs are the `signoff` command's.
 - The ECO times the layout on sign-off's extraction, and its margins follow from the measured
   residual (`runs/timer-correlation.rst`).
 - Each level's power check takes its own peak window (`runs/power-window.rst`).
-- The bench drives random payloads while valid is low, fills the tiles' input queues, runs the
-  operand order at its limit, and checks the lane clocks through a probe (`make bench-probe`,
-  `make bench-rejects`).
-- Hand-off views for both levels (`make handoff`), the grid note and the integration notes.
+- Hand-off views for both levels (`make handoff`), whose readback gives sign-off's slack
+  within 0.1 ps from the views at both levels (run handoff-4), the grid note and the
+  integration notes.
 
 ## Open items
 
 What is not met or not done, with its figure where there is one:
 
-- The cells as placed (504,722) exceed the statement's 330,000 (`signoff/pending`). The tile
-  synthesizes to 52,758 cells with 9,177 registers at two lanes against 38,000 planned;
-  buffers of every kind are 15% of the cells as placed (*Bloedite-SSM specification*,
-  section Cluster).
-- Sign-off's RTL check proves 8,492 of the tile's 9,044 registers at most (run so-3 on the
-  synthesized netlist), and the lanes' significand products rest on its 20,000 random cycles:
-  synthesis builds them in radix-4 digits and the check's reference as rows of ANDs, and no
-  setting tried closes the gap. The equivalence checker proved that synthesized netlist
-  whole, before the queue's fifth entry.
-- The equivalence checker leaves the tile's final netlist undecided against the RTL
-  (`signoff/pending`, run ci-4): the five-entry queue's pointers can hold 5 to 7, which no
-  reset reaches, and the check without a reset cannot pair them. CI accepts that exit only
-  because the pending list names it; the cluster's check passes (equiv-cluster-1), and
-  sign-off proves the tile's layout equal to its synthesized netlist.
-- The `axi_clk` tree tracks `clk` within 2.8 ps at SS but 22.0 ps at FF, since its delay chain
-  is cells and the `clk` trunk long wires, and the ECO balances at SS only.
-- The top's hold buffers fell by 12% only (8,874), since most sit on the state ports, whose
-  hold budget is 0 ps against the mean arrival.
+- The cells as placed (500,563) exceed the statement's 330,000 (`signoff/pending`). The tile
+  synthesizes to 52,791 cells with 9,177 registers at two lanes against 38,000 planned;
+  buffers of every kind, the clock trees' included, are 14% of the cells as placed
+  (*Bloedite-SSM specification*, section Cluster).
+- Sign-off's RTL check proves 8,629 of the tile's 9,177 registers (signoff-tile-10), and the
+  lanes' significand products rest on its random runs (64 of 20,000 cycles): synthesis builds
+  them in radix-4 digits and the check's reference as rows of ANDs, and no setting tried
+  closes the gap. The project's equivalence checker proves them (equiv-tile-6).
+- The tile's SLVT share is 24.00% against the limit of 25% (own-checks-4): the route stage's
+  repair took more SLVT cells on this layout than on the last (15.0%), and the ECO takes them
+  back to LVT only down to 24%.
+- Flat timing across the hierarchy holds shift-mode hold at SS by 1.5 ps (flat-timing-6), on
+  `axil_wdata[2]` into the AXI data register.
+- The `axi_clk` tree tracks `clk` within 7.4 ps at SS but 18.1 ps at FF, since its delay
+  chain is cells and the `clk` trunk long wires, and the ECO balances at SS only.
+- The top holds 8,080 hold buffers (cell-classes-2), most on the state ports, whose hold
+  budget is 0 ps against the mean arrival.
 - The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint,
   and the project's analysis gives the top's cells the timer's default activity
   (*Bloedite-SSM power grid and bumps*).
 - Mutant survivors that the ports cannot see are listed with their reasons in
-  `doc/design_review.rst`; the lane clock survivors are killed by `make bench-rejects`.
-- Coverage misses the `test_mode` arms of the reset synchronizer.
-- The hand-off views of both levels are built and read back (run handoff-3), but two
-  readback checks fail: the tile's shift-mode setup reads 2.0 to 2.7 ps from sign-off's on
-  paths with 7.5 ns of slack, against a tolerance of 1 ps, and the cluster's stand-alone SDC
-  reads shift-mode hold at FF as -16.0 ps against sign-off's +5.2 ps, since it gives no credit
-  for the clock path that a port register shares with the reference register (21.2 ps of
-  pessimism against the 20 ps allowed).
-- The release record is not yet run: `signoff run --release` at both levels and the
-  cluster's further DRC seeds. The tile's DRC passed on two further seeds, 36 of 144
-  windows each (tile-drc-seed2 and tile-drc-seed3).
+  `doc/design_review.rst`; the lane clock survivors and the pair room's reset are caught by
+  the probes of `make bench-probe` and `make bench-rejects`, which sign-off's bench may not
+  hold.
+- Coverage misses the `test_mode` arms of the reset synchronizer and the arm of the queue's
+  read index that holds it in range, which no reset reaches (signoff-cluster-15).
 
 ## Documents
 
@@ -142,7 +145,8 @@ levels with their readback and manifest, after a sign-off run of each level.
 `make top-ir` the IR drop at the top over every tile instance with the tiles' current,
 `make flat-timing` flat timing across the hierarchy, `make clock-insertion` the insertion
 delays, `make cell-classes` the cells by class, and `make bench-probe` and
-`make bench-rejects` the bench with the lane clock probe and its bad cases. `make signoff`
+`make bench-rejects` the bench with the lane clock and operand room probes and its bad
+cases. `make signoff`
 rebuilds both levels to GDS and runs the sign-off command on each and every project check;
 it fails while any of them fails.
 
@@ -151,7 +155,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the bench under sign-off with coverage and mutants, the bench with the lane clock
-probe and its bad cases, the flow at full size through routing and ECO at both levels with
+and operand room probes and its bad cases, the flow at full size through routing and ECO at both levels with
 its own checks (unconstrained endpoints, unmatched constraints, supplies, unrouted nets,
 router violations and slack against `signoff/pending`), `signoff run --early` on each placed
 layout, the floorplan and scan check, the scan flush and reset check, the clock-tree and SLVT
