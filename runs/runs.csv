@@ -143,3 +143,13 @@ bump-table-3,06bf3a1,ssm_cluster,bump table,2,,,,,,,,,make bump-table on cluster
 cell-classes-2,06bf3a1,both,cell classes,2,,,,,,,,,make cell-classes on tile-route-12 and cluster-route-32: tile 58248 and top 34579 as placed as sign-off counts; 500563 in all; buffers 14% with the clock trees
 equiv-cluster-2,06bf3a1,ssm_cluster,equivalence,2,,,,,,,,,make equiv-ssm_cluster on cluster-route-32: EQUIVALENT in 67 s
 handoff-4,06bf3a1,both,hand-off views,2,,,,,,,,,make handoff on tile-route-12 and cluster-route-32 outside a git checkout: every view built and every readback item passes at both levels (views within 0.1 ps of signoff-tile-10 and signoff-cluster-15; the hand-off SDC reads cluster hold at FF in shift 5.1 ps worse against a bound of 22.6); the manifest failed for want of a commit there
+ci-6,77b20cf,both,CI,2,,,,,,,,,clean clone with an empty HOME: 15 passed and 0 failed in 1613 s; the tile's equivalence EQUIVALENT
+make-signoff-4,65a14fb,both,make signoff,2,,,,12.7,,5.2,,,in a clean clone of 06bf3a1 (layouts identical to tile-route-12 and cluster-route-32 but for time stamps) pulled to 65a14fb without a changed build input; SIGNOFF PASS at both levels with the record check passing; gate checks own checks top IR tile and flat timing and floorplan checks pass; exit 0 after 5252 s
+signoff-tile-11,65a14fb,ssm_tile,sign-off,2,,8572,,83.7,0,15.9,,0,make-signoff-4 in the clean clone; SIGNOFF PASS 27 checks
+signoff-cluster-16,65a14fb,ssm_cluster,sign-off,2,,4529,,12.7,0,5.2,,0,make-signoff-4 in the clean clone; SIGNOFF PASS 29 checks
+release-drc-tile-2,06bf3a1,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 2 on tile-route-12; 36 of the die's 144 windows; DRC passes in 437 s
+release-drc-tile-3,06bf3a1,ssm_tile,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 3 on tile-route-12; 36 of the die's 144 windows; DRC passes in 382 s
+release-drc-cluster-2,06bf3a1,ssm_cluster,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 2 on cluster-route-32; 348 of the die's 1740 windows; DRC passes in 4377 s
+release-drc-cluster-3,06bf3a1,ssm_cluster,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 3 on cluster-route-32; 348 of the die's 1740 windows; DRC passes in 4116 s
+release-tile-1,65a14fb,ssm_tile,sign-off release,2,,8572,,83.7,0,15.9,,0,signoff run --release in the clean clone of make-signoff-4; SIGNOFF PASS 27 checks; exit 0 after 970 s
+handoff-5,65a14fb,both,hand-off views,2,,,,,,,,,make views in the clean clone of make-signoff-4: every view built and read back; readback summaries equal to handoff-4 and every item passes; manifests written; exit 0 after 627 s
