@@ -153,3 +153,4 @@ release-drc-cluster-2,06bf3a1,ssm_cluster,sign-off drc,2,,,,,,,,0,signoff --only
 release-drc-cluster-3,06bf3a1,ssm_cluster,sign-off drc,2,,,,,,,,0,signoff --only drc --seed 3 on cluster-route-32; 348 of the die's 1740 windows; DRC passes in 4116 s
 release-tile-1,65a14fb,ssm_tile,sign-off release,2,,8572,,83.7,0,15.9,,0,signoff run --release in the clean clone of make-signoff-4; SIGNOFF PASS 27 checks; exit 0 after 970 s
 handoff-5,65a14fb,both,hand-off views,2,,,,,,,,,make views in the clean clone of make-signoff-4: every view built and read back; readback summaries equal to handoff-4 and every item passes; manifests written; exit 0 after 627 s
+release-cluster-1,65a14fb,ssm_cluster,sign-off release,2,,4529,,12.7,0,5.2,,0,signoff run --release in the clean clone of make-signoff-4; SIGNOFF PASS 29 checks; exit 0 after 1593 s

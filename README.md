@@ -105,6 +105,22 @@ What is not met or not done, with its figure where there is one:
 - Coverage misses the `test_mode` arms of the reset synchronizer and the arm of the queue's
   read index that holds it in range, which no reset reaches (signoff-cluster-15).
 
+## Release 1.0
+
+Release 1.0 is commit 65a14fb, with the layouts of tile-route-12 and cluster-route-32 built
+from commit 06bf3a1; `runs/release-1.0.rst` is its record. In a clean clone, `make signoff`
+gave SIGNOFF PASS at both levels with the record check passing, passed every project check
+and exited 0 (run make-signoff-4, sign-off runs signoff-tile-11 and signoff-cluster-16).
+`signoff run --release` gave SIGNOFF PASS on the tile (release-tile-1) and on the cluster
+(release-cluster-1), and its bars rejected nothing. Sign-off's DRC passed on two
+further draws of windows at each level, 36 of the tile's 144 windows and 348 of the
+cluster's 1,740 each (release-drc-tile-2 and -3, release-drc-cluster-2 and -3), and
+`make views` built and read back the hand-off views of both levels (handoff-5).
+
+Signed off: both levels, by the sign-off command, with and without the release bars. Open:
+the cells as placed (`signoff/pending`) and the items above. Not run: a DRC of every window
+of either level, and any analysis of dynamic drop.
+
 ## Documents
 
 | Document | Content |
