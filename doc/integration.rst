@@ -368,6 +368,10 @@ Known limitations
 * The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
   top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
   What the analyses leave out).
+* Flat timing across the hierarchy holds shift-mode hold at the slow corner by 1.5 ps, on
+  ``axil_wdata[2]`` into the AXI data register (run flat-timing-6), where sign-off at the
+  cluster gives 13.2 ps (run signoff-cluster-15). The cause of the difference was not
+  traced.
 * ``axil_rdata`` is unknown in simulation from power-up until the first read address is
   taken, while ``axil_rvalid`` is 0.
 * Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the

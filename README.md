@@ -83,7 +83,7 @@ What is not met or not done, with its figure where there is one:
   buffers of every kind, the clock trees' included, are 14% of the cells as placed
   (*Bloedite-SSM specification*, section Cluster).
 - Sign-off's RTL check proves 8,629 of the tile's 9,177 registers (signoff-tile-10), and the
-  lanes' significand products rest on its random runs (64 of 20,000 cycles): synthesis builds
+  lanes' significand products rest on its 64 random runs of 20,000 cycles: synthesis builds
   them in radix-4 digits and the check's reference as rows of ANDs, and no setting tried
   closes the gap. The project's equivalence checker proves them (equiv-tile-6).
 - The tile's SLVT share is 24.00% against the limit of 25% (own-checks-4): the route stage's
@@ -96,8 +96,10 @@ What is not met or not done, with its figure where there is one:
 - The top holds 8,080 hold buffers (cell-classes-2), most on the state ports, whose hold
   budget is 0 ps against the mean arrival.
 - The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint,
-  and the project's analysis gives the top's cells the timer's default activity
-  (*Bloedite-SSM power grid and bumps*).
+  and the project's analysis gives the top's cells the timer's default activity, which draws
+  about 19 mW against 34.73 mW with the workload's activity in sign-off (top-ir-4,
+  signoff-cluster-15), so its figures for the top's cells read low (*Bloedite-SSM power grid
+  and bumps*).
 - Mutant survivors that the ports cannot see are listed with their reasons in
   `doc/design_review.rst`; the lane clock survivors and the pair room's reset are caught by
   the probes of `make bench-probe` and `make bench-rejects`, which sign-off's bench may not
