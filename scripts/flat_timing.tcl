@@ -126,6 +126,25 @@ if {[catch {read_sdc $sdc_file} message]} {
 if {[llength [all_clocks]] == 0} {
   give_up "$sdc_file defines no clock"
 }
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which would leave the registers
+# behind it untimed in shift mode. Sign-off times them, so the enable is held at 0 with the functional enable free,
+# and the constraints are read again so that the port budgets count those registers too.
+set held_gates 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach pin [get_pins -quiet [get_full_name $gate]/SE] {
+    if {[sta::pin_sim_logic_value $pin] eq "1"} {
+      set_case_analysis 0 $pin
+      incr held_gates
+    }
+  }
+}
+if {$held_gates} {
+  if {[catch {read_sdc $sdc_file} message]} {
+    give_up "cannot read $sdc_file again: $message"
+  }
+}
+puts "gates_freed $held_gates"
 set_propagated_clock [all_clocks]
 
 # Without the top's parasitics its nets carry pin loads only, and the nets that cross into a tile are annotated
