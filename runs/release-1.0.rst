@@ -158,3 +158,14 @@ Both levels give SIGNOFF PASS from the clean clone, with and without the release
 the cells as placed, 500,563 against about 330,000 (``signoff/pending``), and the items under
 Open items in the README. Not run: a DRC of every window of either level, and any analysis of
 dynamic drop.
+
+After the release
+-----------------
+
+The flat timing check left the registers behind the tiles' lane clock gates untimed in shift
+mode, where the constraints hold the gates' test enable at 1 and the timer passes no clock
+through them. Corrected on commit 013046b, it times them and reads -0.4 ps of hold at SS in
+shift mode on ``axil_wdata[2]`` into the AXI data register (run flat-timing-7), since its
+session counts the cluster's port budgets from a reference register chosen among the tiles'
+registers too. The miss stands in ``signoff/pending``, and ``make signoff`` fails on its flat
+timing step from that commit on. The layouts and sign-off's verdicts are unchanged.
