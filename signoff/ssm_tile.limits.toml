@@ -34,8 +34,8 @@ uncertainty_ns = [0.010, 0.025]
 figure = "bench_lane_cycles_per_update"
 max = 1.0
 
-# tile outline fixed at RTL freeze: 118.80 um square, from 62% starting utilization with scan flops and taps
+# tile outline: square, from 62% starting utilization with scan flops and taps, fixed at each RTL freeze;
+# the first freeze gave 118.80 um square (14,113.44 um2), and an area recovery may only shrink it
 [[goal]]
 figure = "die_area_um2"
-min = 14113.3
 max = 14113.6
