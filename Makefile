@@ -208,8 +208,16 @@ tile-timing: gds-ssm_tile
 	$(FINAL_TILE) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/tile_timing
 
-flat-timing: gds-ssm_cluster
-	$(FINAL_TILE) $(FINAL_CLUSTER) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+# the flat sessions count the top's port budgets from the reference registers of the cluster's own sessions
+FLAT_REFERENCES := $(CHECK_DIR)/flat_timing/references
+
+flat-timing: gds-ssm_cluster views-ssm_tile
+	rm -rf $(FLAT_REFERENCES)
+	mkdir -p $(FLAT_REFERENCES)
+	ln -s $(abspath $(BUILD_DIR)/ssm_cluster/final.v) $(FLAT_REFERENCES)/ssm_cluster.v
+	ln -s $(abspath $(BUILD_DIR)/ssm_cluster/final.spef) $(FLAT_REFERENCES)/ssm_cluster.spef
+	$(ssm_cluster_HANDOFF_ENV) scripts/handoff_timing.sh constraints ssm_cluster $(FLAT_REFERENCES)
+	$(FINAL_TILE) $(FINAL_CLUSTER) REFERENCES=$(FLAT_REFERENCES)/readback PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/flat_timing
 
 timing-rejects: gds-ssm_cluster

@@ -368,12 +368,6 @@ Known limitations
 * The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
   top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
   What the analyses leave out).
-* Flat timing across the hierarchy reads -0.4 ps of hold in shift mode at the slow corner on
-  ``axil_wdata[2]`` into the AXI data register (run flat-timing-7), where sign-off at the
-  cluster gives +13.2 ps (run signoff-cluster-15). The flat session counts the port budgets
-  from a reference register chosen among the tiles' registers too, whose early arrival is
-  13.6 ps before that of the cluster's own reference. A chip that times the cluster against
-  the mean arrival that this document gives sees sign-off's figure.
 * ``axil_rdata`` is unknown in simulation from power-up until the first read address is
   taken, while ``axil_rvalid`` is 0.
 * Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the

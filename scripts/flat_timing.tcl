@@ -119,6 +119,78 @@ proc in_tile {name} {
   return [expr {[lindex [split $name /] 0] in $::tile_names}]
 }
 
+# At the top the port budgets count from the register that the cluster's own sessions chose, among the top's registers
+# alone, because the cluster is signed off with the tiles as macros. In the flat netlist at_mean_arrival would choose
+# among the tiles' registers too, so the constraints are read with that choice put in its place.
+set references {}
+set top_clock_pins {}
+if {[llength $tiles]} {
+  if {![info exists ::env(REFERENCES)]} {
+    give_up "REFERENCES must name the folder of the cluster's own constraint sessions"
+  }
+  set reference_file [file join $::env(REFERENCES) constraints.$mode.$corner.tsv]
+  if {![file isfile $reference_file]} {
+    give_up "$reference_file is missing"
+  }
+  set stream [open $reference_file]
+  set reference_text [read $stream]
+  close $stream
+  foreach line [split $reference_text \n] {
+    set fields [split $line \t]
+    switch -- [lindex $fields 0] {
+      mode - corner {
+        if {[lindex $fields 1] ne [set [lindex $fields 0]]} {
+          give_up "$reference_file holds the [lindex $fields 1] [lindex $fields 0]"
+        }
+      }
+      arrival {
+        dict set references [lindex $fields 1] mean [lindex $fields 2]
+      }
+      reference {
+        if {[llength $fields] != 5} {
+          give_up "cannot read '$line' in $reference_file"
+        }
+        lassign $fields - clock name early late
+        dict set references $clock pin $name
+        dict set references $clock early $early
+        dict set references $clock late $late
+      }
+    }
+  }
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![in_tile $name]} {
+      dict set top_clock_pins $name $pin
+    }
+  }
+}
+
+proc cluster_reference {clock} {
+  if {![dict exists $::references $clock pin]} {
+    give_up "the cluster's own sessions chose no reference register for $clock"
+  }
+  set name [dict get $::references $clock pin]
+  if {![dict exists $::top_clock_pins $name]} {
+    give_up "the reference register $name of $clock is no register of the top"
+  }
+  return [list -clock $clock -reference_pin [dict get $::top_clock_pins $name]]
+}
+
+if {[llength $tiles]} {
+  set stream [open $sdc_file]
+  set sdc_text [read $stream]
+  close $stream
+  set resolved [regsub -all {\[at_mean_arrival\s+([^]\s]+)\s*\]} $sdc_text {[cluster_reference \1]} sdc_text]
+  if {$resolved == 0 || [string match *at_mean_arrival* $sdc_text]} {
+    give_up "$sdc_file has no port budget in the form \[at_mean_arrival CLOCK\] or one in another form"
+  }
+  set stream [file tempfile flat_sdc_file flat_timing.sdc]
+  puts $stream $sdc_text
+  close $stream
+  puts "references_resolved $resolved"
+  set sdc_file $flat_sdc_file
+}
+
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   give_up "cannot read $sdc_file: $message"
@@ -186,6 +258,57 @@ if {$missing} {
 
 if {abs([sta::time_ui_sta 1.0] - 1e-12) > 1e-15} {
   give_up "the timer does not report in ps"
+}
+
+# the reference register and the top's own mean arrival must be those of the cluster's sessions
+proc clock_edge_arrival {pin side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set time [[$paths next] arrival]
+    if {$found eq "" || ($side eq "max" && $time > $found) || ($side eq "min" && $time < $found)} {
+      set found $time
+    }
+  }
+  $paths finish
+  return [sta::time_sta_ui $found]
+}
+
+set tolerance [expr {[info exists ::env(REFERENCE_TOLERANCE_PS)] ? $::env(REFERENCE_TOLERANCE_PS) : 1.0}]
+dict for {clock facts} $references {
+  if {![dict exists $facts pin] || ![dict exists $facts mean]} {
+    miss "the cluster's own sessions give no reference register or mean arrival for $clock"
+    continue
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set top_times {}
+  set all_times {}
+  dict for {pin corners} $pins {
+    set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    lappend all_times $time
+    if {![in_tile [get_full_name $pin]]} {
+      lappend top_times $time
+    }
+  }
+  if {[llength $top_times] == 0} {
+    miss "$clock reaches no register of the top"
+    continue
+  }
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  set all_mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+  set pin [dict get $top_clock_pins [dict get $facts pin]]
+  set early [clock_edge_arrival $pin min]
+  set late [clock_edge_arrival $pin max]
+  puts "reference_${clock} [dict get $facts pin]"
+  puts "reference_${clock}_early_ps [ps $early] cluster [ps [dict get $facts early]]"
+  puts "reference_${clock}_late_ps [ps $late] cluster [ps [dict get $facts late]]"
+  puts "mean_arrival_${clock}_ps top [ps $top_mean] cluster [ps [dict get $facts mean]] with_tiles [ps $all_mean]"
+  foreach {label flat cluster} [list "early arrival" $early [dict get $facts early] "late arrival" $late [dict get $facts late] \
+    "mean arrival of the top's registers" $top_mean [dict get $facts mean]] {
+    if {abs($flat - $cluster) > $tolerance} {
+      miss "$clock $label [ps $flat] ps differs from the cluster's [ps $cluster] ps by more than $tolerance ps"
+    }
+  }
 }
 foreach {check delay} {setup max hold min} {
   set worst [sta::worst_slack -$delay]

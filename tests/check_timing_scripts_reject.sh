@@ -39,4 +39,22 @@ reject flat_timing "^flat_timing FAIL [0-9]+ loaded drivers without full parasit
   env TILE_NETLIST="$build/ssm_tile/final.v" TILE_SPEF=tests/cases/flat_timing_foreign.spef MODE=func CORNER=slow \
   sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
 
+# a reference register inside a tile, as at_mean_arrival would choose in the flat netlist
+references=$(mktemp -d)
+cp tests/cases/flat_timing_tile_reference.tsv "$references/constraints.shift.slow.tsv"
+reject flat_timing "^flat_timing FAIL the reference register u_tile0/.* of scan_clk is no register of the top" \
+  env TILE_NETLIST="$build/ssm_tile/final.v" TILE_SPEF="$build/ssm_tile/final.spef" \
+  CLUSTER_NETLIST="$build/ssm_cluster/final.v" CLUSTER_SPEF="$build/ssm_cluster/final.spef" \
+  REFERENCES="$references" MODE=shift CORNER=slow \
+  sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
+
+# the top's mean arrival as the flat netlist gives it with the tiles' registers counted
+cp tests/cases/flat_timing_mean_with_tiles.tsv "$references/constraints.shift.slow.tsv"
+reject flat_timing "^flat_timing FAIL scan_clk mean arrival of the top's registers .* differs from the cluster's 549.4 ps" \
+  env TILE_NETLIST="$build/ssm_tile/final.v" TILE_SPEF="$build/ssm_tile/final.spef" \
+  CLUSTER_NETLIST="$build/ssm_cluster/final.v" CLUSTER_SPEF="$build/ssm_cluster/final.spef" \
+  REFERENCES="$references" MODE=shift CORNER=slow \
+  sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
+rm -rf "$references"
+
 exit $failed

@@ -30,8 +30,8 @@ run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +83.7 ps (signoff-tile-10) | +12.7 ps (signoff-cluster-15); flat across the hierarchy +23.7 ps (flat-timing-6) |
-| Hold slack at every corner and mode | at least 0 | +15.9 ps (signoff-tile-10) | +5.2 ps (signoff-cluster-15); flat **-0.4 ps** in shift mode at SS on a port path (flat-timing-7, see Open items) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +83.7 ps (signoff-tile-10) | +12.7 ps (signoff-cluster-15); flat across the hierarchy +12.7 ps (flat-timing-8) |
+| Hold slack at every corner and mode | at least 0 | +15.9 ps (signoff-tile-10) | +5.2 ps (signoff-cluster-15); flat across the hierarchy +5.2 ps (flat-timing-8) |
 | Slew, capacitance, fanout | Liberty limits | met (signoff-tile-10) | met (signoff-cluster-15) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
@@ -89,14 +89,6 @@ What is not met or not done, with its figure where there is one:
 - The tile's SLVT share is 24.00% against the limit of 25% (own-checks-4): the route stage's
   repair took more SLVT cells on this layout than on the last (15.0%), and the ECO takes them
   back to LVT only down to 24%.
-- Flat timing across the hierarchy fails since the release (`signoff/pending`): once its
-  shift sessions time the registers behind the tiles' lane clock gates, as sign-off does, it
-  reads -0.4 ps of hold at SS on `axil_wdata[2]` into the AXI data register (flat-timing-7;
-  +1.5 ps in flat-timing-6, which left those registers untimed). The flat session counts the
-  cluster's port budgets from a reference register chosen among the tiles' registers too,
-  13.6 ps earlier than the cluster's own reference, from which sign-off reads +13.2 ps on
-  that path (signoff-cluster-15). `make signoff` therefore fails on its flat timing step at
-  this commit.
 - The `axi_clk` tree tracks `clk` within 7.4 ps at SS but 18.1 ps at FF, since its delay
   chain is cells and the `clk` trunk long wires, and the ECO balances at SS only.
 - The top holds 8,080 hold buffers (cell-classes-2), most on the state ports, whose hold
