@@ -280,6 +280,15 @@ cell-classes: $(foreach level,$(LEVELS),cell-classes-$(level)) cell-classes-reje
 room-model:
 	$(PYTHON_EXE) scripts/operand_room_model.py
 
+# synthesized cells of each unit at both levels, from the flat netlists and the kit's Liberty
+unit-breakdown: synth-ssm_tile synth-ssm_cluster
+	$(PYTHON_EXE) scripts/unit_breakdown.py $(BUILD_DIR) --platform-dir $(PLATFORM_DIR)
+
+unit-breakdown-rejects:
+	PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/check_unit_breakdown_rejects.sh
+
+.PHONY: unit-breakdown unit-breakdown-rejects
+
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
 # every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
