@@ -157,3 +157,4 @@ release-cluster-1,65a14fb,ssm_cluster,sign-off release,2,,4529,,12.7,0,5.2,,0,si
 flat-timing-7,8dd13b0,ssm_cluster,flat timing,2,,,,23.7,,-0.4,,,the flat check now holds the lane clock gates' test enable at 0 in shift mode and reads the constraints again (16 gates freed) as sign-off times those registers; func passes (hold +19.4 SS and +5.2 FF) and shift FF passes (+5.2); shift SS FAILS at -0.4 ps on axil_wdata[2] to u_axi.data[2] because the flat session counts the cluster's port budgets from a tile register (u_tile0 loop3_exponent_base[6] at 509.7 ps early; mean 549.4 over all registers) where the cluster counts them from its own registers (mean 561.5; reference at 523.3 ps early) as sign-off does (+13.2 ps there); tile timing passes with its 2 gates freed
 ci-7,8dd13b0,both,CI,2,,,,,,,,,clean clone with an empty HOME: 15 passed and 0 failed in 1572 s
 ci-8,7f1c62c,both,CI,2,,,,,,,,,clean clone with an empty HOME after the flat check correction: 15 passed and 0 failed in 1452 s
+unit-breakdown-1,19c7b45,both,synthesis breakdown,2,,,,,,,,,make unit-breakdown on the synthesized netlists of the release 1.0 RTL: tile 52791 cells with 9177 registers; 6158 enable registers and hold multiplexers and 6253 inverters at register pins; lane 17308 cells a lane against an estimate of about 14620 from its bit widths; top 13282 cells of which 12583 are registers and their pin cells; glue 78 and 13
