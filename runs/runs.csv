@@ -158,3 +158,5 @@ flat-timing-7,8dd13b0,ssm_cluster,flat timing,2,,,,23.7,,-0.4,,,the flat check n
 ci-7,8dd13b0,both,CI,2,,,,,,,,,clean clone with an empty HOME: 15 passed and 0 failed in 1572 s
 ci-8,7f1c62c,both,CI,2,,,,,,,,,clean clone with an empty HOME after the flat check correction: 15 passed and 0 failed in 1452 s
 unit-breakdown-1,19c7b45,both,synthesis breakdown,2,,,,,,,,,make unit-breakdown on the synthesized netlists of the release 1.0 RTL: tile 52791 cells with 9177 registers; 6158 enable registers and hold multiplexers and 6253 inverters at register pins; lane 17308 cells a lane against an estimate of about 14620 from its bit widths; top 13282 cells of which 12583 are registers and their pin cells; glue 78 and 13
+flat-timing-8,e1de80a,ssm_cluster,flat timing,2,,,,12.7,,5.2,,,layouts of tile-route-12 and cluster-route-32; port budgets counted from the reference registers of the cluster's own constraint sessions (u_state_out.skid_data[56] for clk and u_axi.data[2] for axi_clk at SS; u_state_out.state_out_data[649] for scan_clk at SS); reference early and late arrival and the top's mean arrival agree with those sessions to 0.1 ps in all four sessions; all pass: func setup +12.7 SS; hold +19.4 SS and +5.2 FF in func; shift hold +13.2 SS and +5.2 FF; the mean over all registers with the tiles' would be 549.4 against 561.5 ps at SS in shift
+timing-rejects-5,e1de80a,ssm_cluster,check rejects,2,,,,,,,,,make timing-rejects: the SLVT and clock-tree checks and three flat timing cases fail on their bad inputs (foreign parasitics; a reference register inside a tile; a top mean arrival of 549.4 ps counted with the tiles' registers against 561.5)
