@@ -83,10 +83,6 @@ if {[catch {
   }
   read_liberty $::env(TILE_LIB)
   read_def $::env(DEF)
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(SPEF)
 } message]} {
   give_up "cannot load the design: $message"
 }
@@ -137,6 +133,17 @@ foreach rail {VDD VSS} {
     $pin setPlacementStatus FIRM
   }
   set_pdnsim_net_voltage -net $rail -voltage [expr {$rail eq "VDD" ? $supply : 0.0}]
+}
+
+# A new terminal on a supply net drops the parasitics that the timer has read, so the constraints and parasitics
+# come after the bump pins.
+if {[catch {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} message]} {
+  give_up "cannot load the constraints and parasitics: $message"
 }
 
 file mkdir $::env(OUT)
