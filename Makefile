@@ -227,15 +227,30 @@ timing-rejects: gds-ssm_cluster
 TILE_REPORT := $(BUILD_DIR)/signoff/ssm_tile/report.json
 tile_figure = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(TILE_REPORT) $(1)
 
-top-ir: gds-ssm_cluster
+top-ir: gds-ssm_cluster activity
 	TILE_POWER_MW=$$($(call tile_figure,power_mw)) TILE_IR_PCT=$$($(call tile_figure,ir_drop_pct)) \
 	  DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef SDC=$(SDC_DIR)/ssm_cluster.func.sdc \
-	  TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef TILE_LIB=$(BUILD_DIR)/ssm_tile/views/ssm_tile.typical.lib \
-	  SOURCES=signoff/ssm_cluster.toml PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CHECK_DIR)/top_ir \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/top_ir.tcl
+	  TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef SOURCES=signoff/ssm_cluster.toml \
+	  ACTIVITY=$(ACTIVITY_DIR)/activity.saif ACTIVITY_SCOPE=ssm_cluster_tb/dut PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT=$(CHECK_DIR)/top_ir openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/top_ir.tcl
 
-ir-rejects: gds-ssm_cluster
-	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_top_ir_rejects.sh
+ir-rejects: gds-ssm_cluster activity
+	PLATFORM_DIR=$(PLATFORM_DIR) ACTIVITY=$(ACTIVITY_DIR)/activity.saif tests/check_top_ir_rejects.sh
+
+# the bench's workload run on the RTL, counted over the cluster's power window of its sign-off configuration, in the
+# names of the cluster's final layout
+ACTIVITY_DIR := $(CHECK_DIR)/activity
+power_window = $(PYTHON_EXE) -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
+  print(power["from_ns"], power["to_ns"])' signoff/ssm_cluster.toml
+
+activity: gds-ssm_cluster
+	tools/activity.sh . $(ACTIVITY_DIR)
+	window=($$($(power_window))); \
+	$(PYTHON_EXE) scripts/activity_saif.py --vcd $(ACTIVITY_DIR)/activity.vcd --log $(ACTIVITY_DIR)/workload.log \
+	  --from-figure $${window[0]} --to-figure $${window[1]} --def $(BUILD_DIR)/ssm_cluster/final.def \
+	  --scope ssm_cluster_tb.dut --design ssm_cluster --macro ssm_tile --register-pin QN --register-inverted \
+	  --out $(ACTIVITY_DIR)/activity.saif
+	rm -f $(ACTIVITY_DIR)/activity.vcd
 
 # insertion delay at each clock pin for the integration notes, each mode and corner in a session of its own
 clock-insertion: gds-ssm_cluster
@@ -385,7 +400,7 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level))
 
 .PHONY: synth floorplan place cts route eco views flow-ci ci equiv clean gate-checks gate-rejects print-layout \
-  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects own-checks signoff cell-classes cell-classes-rejects room-model \
+  clock-trees tile-timing flat-timing timing-rejects top-ir ir-rejects activity own-checks signoff cell-classes cell-classes-rejects room-model \
   $(foreach stage,synth floorplan place cts route eco views gds check,$(foreach level,$(LEVELS),$(stage)-$(level)))
 
 # the cluster bench in the simulator with the lane clock probe, and the bad cases that it must fail

@@ -2,26 +2,28 @@
 #
 # The top's grid is analysed from its bump feed points (the sources in the cluster's sign-off configuration) with
 # each tile drawing its sign-off power and the top's own cells the power that the timer gives them at the typical
-# corner from the functional constraints and extracted parasitics. For each tile instance the script reports the
-# drop at the top to that instance, the tile's own drop from its sign-off run added on top, and both at 1.25 times
-# the power (drop is linear in current). It fails where a figure is over the specification's share: 1.8% at the
-# top and 3% in all at 1.25 times peak power, or where any input is missing or any figure cannot be read.
+# corner from the functional constraints, extracted parasitics and the workload's activity. For each tile instance
+# the script reports the drop at the top to that instance, the tile's own drop from its sign-off run added on top,
+# and both at 1.25 times the power (drop is linear in current). It fails where a figure is over the
+# specification's share: 1.8% at the top and 3% in all at 1.25 times peak power, where the activity annotates
+# fewer than 99% of the top's registers, or where any input is missing or any figure cannot be read.
 #
-# Environment: DEF (the cluster's final DEF), SPEF, SDC, TILE_LEF, TILE_LIB (typical view), TILE_POWER_MW,
-# TILE_IR_PCT (the tile's own drop at peak, one figure for both rails or "VDD VSS"), SOURCES (the sign-off
-# configuration that holds sources.VDD and sources.VSS), PLATFORM_DIR, OUT (a folder for the voltage files).
+# Environment: DEF (the cluster's final DEF), SPEF, SDC, TILE_LEF, TILE_POWER_MW, TILE_IR_PCT (the tile's own drop
+# at peak, one figure for both rails or "VDD VSS"), SOURCES (the sign-off configuration that holds sources.VDD and
+# sources.VSS), ACTIVITY (a SAIF of the peak window in the layout's names) and ACTIVITY_SCOPE (the DUT's path in
+# it), PLATFORM_DIR, OUT (a folder for the voltage files).
 
 proc give_up {text} {
   puts "top_ir FAIL $text"
   exit 1
 }
 
-foreach name {DEF SPEF SDC TILE_LEF TILE_LIB TILE_POWER_MW TILE_IR_PCT SOURCES PLATFORM_DIR OUT} {
+foreach name {DEF SPEF SDC TILE_LEF TILE_POWER_MW TILE_IR_PCT SOURCES ACTIVITY ACTIVITY_SCOPE PLATFORM_DIR OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not set"
   }
 }
-foreach name {DEF SPEF SDC TILE_LEF TILE_LIB SOURCES} {
+foreach name {DEF SPEF SDC TILE_LEF SOURCES ACTIVITY} {
   if {![file isfile $::env($name)]} {
     give_up "$name names no file: $::env($name)"
   }
@@ -31,6 +33,7 @@ set supply 0.7
 set top_limit_pct 1.8
 set total_limit_pct 3.0
 set scale 1.25
+set register_annotation_pct 99.0
 
 set tile_power_mw $::env(TILE_POWER_MW)
 if {![string is double -strict $tile_power_mw] || $tile_power_mw <= 0} {
@@ -81,7 +84,6 @@ if {[catch {
       read_liberty $lib
     }
   }
-  read_liberty $::env(TILE_LIB)
   read_def $::env(DEF)
 } message]} {
   give_up "cannot load the design: $message"
@@ -146,9 +148,49 @@ if {[catch {
   give_up "cannot load the constraints and parasitics: $message"
 }
 
+# The tiles are read without a timing view. The timer takes activity only at an input or a register, never at a
+# macro output behind a clock arc, and would give every net that a tile drives its default activity. Without the
+# view each tile output is an input of the timer's graph, which takes the workload's activity at the tile pins.
+if {[catch {read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY)} message]} {
+  give_up "cannot read the activity: $message"
+}
+set registers 0
+set annotated 0
+foreach register [all_registers -cells] {
+  incr registers
+  set origins {}
+  foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+    lappend origins [lindex [get_property $pin activity] 2]
+  }
+  if {[llength $origins] && [lsort -unique $origins] eq "saif"} {
+    incr annotated
+  } elseif {$registers - $annotated <= 10} {
+    puts "top_ir activity not annotated: [get_full_name $register] ([get_property $register ref_name])"
+  }
+}
+if {!$registers} {
+  give_up "the design has no register"
+}
+set annotated_pct [expr {100.0 * $annotated / $registers}]
+puts [format "top_ir activity registers %d of %d annotated (%.1f%%)" $annotated $registers $annotated_pct]
+if {$annotated_pct < $register_annotation_pct} {
+  give_up [format "the activity annotates %d of %d registers, under %.0f%%" $annotated $registers \
+    $register_annotation_pct]
+}
+
+# the power of the top's own cells, by group: total, sequential, combinational, clock, macro and pad
+set power [sta::design_power [sta::cmd_scene]]
+set line "top_ir top_power_mw"
+foreach group {total sequential combinational clock} start {0 4 8 12} {
+  lassign [lrange $power $start [expr {$start + 3}]] internal switching leakage total
+  append line [format " %s %.2f" $group [expr {$total * 1e3}]]
+}
+lassign $power internal switching leakage top_power
+puts [format "%s internal %.2f switching %.2f leakage %.2f" $line [expr {$internal * 1e3}] \
+  [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+
 file mkdir $::env(OUT)
 set failed 0
-set top_power 0.0
 foreach rail {VDD VSS} {
   set file $::env(OUT)/$rail.voltage.csv
   file delete $file
@@ -210,6 +252,13 @@ foreach rail {VDD VSS} {
       set failed 1
     }
   }
+}
+
+# the analysis must have drawn the power reported above
+set drawn [lindex [sta::design_power [sta::cmd_scene]] 3]
+if {abs($drawn - $top_power) > 0.01 * $top_power} {
+  give_up [format "the top's cells drew %.2f mW in the analysis against %.2f mW before it" [expr {$drawn * 1e3}] \
+    [expr {$top_power * 1e3}]]
 }
 if {$failed} {
   exit 1
