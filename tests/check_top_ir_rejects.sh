@@ -1,5 +1,6 @@
 #!/bin/bash
-# The check of IR drop at the top must fail on a grid fed from one bump a rail, and on a configuration without sources.
+# The check of IR drop at the top must fail on a grid fed from one bump a rail, on a configuration without sources,
+# on a missing activity file and on an activity that annotates few of the top's registers.
 set -u
 cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
@@ -27,10 +28,13 @@ reject() {
 }
 
 common=(DEF="$build/ssm_cluster/final.def" SPEF="$build/ssm_cluster/final.spef" SDC=constraints/ssm_cluster.func.sdc
-  TILE_LEF="$build/ssm_tile/views/ssm_tile.lef" TILE_LIB="$build/ssm_tile/views/ssm_tile.typical.lib"
-  TILE_POWER_MW=36.9 TILE_IR_PCT=0.3 OUT="$out")
+  TILE_LEF="$build/ssm_tile/views/ssm_tile.lef" TILE_POWER_MW=36.9 TILE_IR_PCT=0.3 SOURCES=signoff/ssm_cluster.toml
+  ACTIVITY="${ACTIVITY:-$build/checks/activity/activity.saif}" ACTIVITY_SCOPE=ssm_cluster_tb/dut OUT="$out")
 
 reject "^top_ir FAIL .* has no line sources.VDD" "${common[@]}" SOURCES=tests/cases/flow_check_unclocked.sdc
 reject "^top_ir FAIL VDD top cells [0-9.]+% over 1.8%" "${common[@]}" SOURCES=tests/cases/top_ir_one_bump.toml
+reject "^top_ir FAIL ACTIVITY names no file" "${common[@]}" ACTIVITY=tests/cases/top_ir_no_activity.saif
+reject "^top_ir FAIL the activity annotates 8 of [0-9]+ registers" "${common[@]}" \
+  ACTIVITY=tests/cases/top_ir_activity_few_registers.saif
 
 exit $failed
