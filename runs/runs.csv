@@ -160,3 +160,8 @@ ci-8,7f1c62c,both,CI,2,,,,,,,,,clean clone with an empty HOME after the flat che
 unit-breakdown-1,19c7b45,both,synthesis breakdown,2,,,,,,,,,make unit-breakdown on the synthesized netlists of the release 1.0 RTL: tile 52791 cells with 9177 registers; 6158 enable registers and hold multiplexers and 6253 inverters at register pins; lane 17308 cells a lane against an estimate of about 14620 from its bit widths; top 13282 cells of which 12583 are registers and their pin cells; glue 78 and 13
 flat-timing-8,e1de80a,ssm_cluster,flat timing,2,,,,12.7,,5.2,,,layouts of tile-route-12 and cluster-route-32; port budgets counted from the reference registers of the cluster's own constraint sessions (u_state_out.skid_data[56] for clk and u_axi.data[2] for axi_clk at SS; u_state_out.state_out_data[649] for scan_clk at SS); reference early and late arrival and the top's mean arrival agree with those sessions to 0.1 ps in all four sessions; all pass: func setup +12.7 SS; hold +19.4 SS and +5.2 FF in func; shift hold +13.2 SS and +5.2 FF; the mean over all registers with the tiles' would be 549.4 against 561.5 ps at SS in shift
 timing-rejects-5,e1de80a,ssm_cluster,check rejects,2,,,,,,,,,make timing-rejects: the SLVT and clock-tree checks and three flat timing cases fail on their bad inputs (foreign parasitics; a reference register inside a tile; a top mean arrival of 549.4 ps counted with the tiles' registers against 561.5)
+top-power-3,d72b6f7,ssm_cluster,top power,2,,,,,,,,,layout of cluster-route-32 loaded as by scripts/top_ir.tcl of d72b6f7 with the activity of top-ir-5; the timer's power of the top's cells is 37.00 mW before and 20.27 mW after a bump terminal is added to VDD (switching 18.25 to 4.83 mW): the new terminal drops the parasitics read before it
+top-ir-5,001944f,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-32 with the workload's activity over 142.6 to 1637.1 ns (make activity: 4316 of 4316 registers and 2879 ports annotated) and the tile at 36.26 mW; the top's cells 37.00 mW (sequential 8.72; combinational 24.75; clock 3.53) against 34.73 in signoff-cluster-15; top at most 1.051% VDD (u_tile0) and 1.044% VSS (u_tile3); the top's cells 0.783% VDD and 0.830% VSS; at most 1.778% with the tile's 0.371% at 1.25 times peak; passes
+top-power-2,ae6a830,ssm_cluster,top power,2,,,,,,,,,same layout and activity as top-ir-5 with sta::instance_power for each cell against the instances of signoff-cluster-15's power report: hold buffers 4.54 against 2.37 mW and AO32 hold multiplexers 2.18 against 1.57 mW; registers 8.72 against 8.52; clock buffers 2.91 against 2.91; repair buffers 13.61 against 14.06; port buffers 1.20 against 1.23
+ir-rejects-1,001944f,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: three cases fail on their bad inputs (no sources; one bump a rail; no activity file); the few-registers case failed on a SAIF that the reader refused (STA-0169) because its SAIFILE group was not closed
+ir-rejects-2,3e420a7,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: all four cases fail on their bad inputs (no sources; one bump a rail at 158.8% VDD; no activity file; an activity that annotates 8 of 4316 registers)
