@@ -458,11 +458,12 @@ With the tile's own drop added at 1.25 times peak, the worst of these is
 1.25 x (1.141 + 0.371) = 1.89% on VDD, against 3%.
 
 The sign-off command gives only the worst node of each rail. The project's analysis,
-``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-4 on the layout of cluster-route-32),
-feeds the same 294 points a rail, lets each tile draw 36.26 mW, and reports the worst node of
-the top's own cells and of each tile instance. The rows with the tile add the tile's own
-drop of signoff-tile-10 (0.371%, its worse rail, on both rails) and scale the sum to 1.25
-times peak.
+``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-5 on the layout of cluster-route-32),
+feeds the same 294 points a rail, lets each tile draw 36.26 mW, gives the top's own cells the
+workload's activity over the cluster's window (section Activity of the top's cells), and
+reports the worst node of the top's own cells and of each tile instance. The rows with the
+tile add the tile's own drop of signoff-tile-10 (0.371%, its worse rail, on both rails) and
+scale the sum to 1.25 times peak.
 
 .. list-table::
    :header-rows: 1
@@ -474,53 +475,119 @@ times peak.
      - VSS at the top
      - VSS with the tile, 1.25 x peak
    * - ``u_tile0``
-     - 1.045
-     - 1.770
-     - 0.981
-     - 1.691
+     - 1.051
+     - 1.778
+     - 0.985
+     - 1.696
    * - ``u_tile1``
-     - 0.836
-     - 1.509
-     - 0.810
-     - 1.477
+     - 0.840
+     - 1.514
+     - 0.813
+     - 1.481
    * - ``u_tile2``
-     - 0.843
-     - 1.518
-     - 0.817
-     - 1.485
+     - 0.850
+     - 1.526
+     - 0.821
+     - 1.490
    * - ``u_tile3``
-     - 0.982
-     - 1.692
-     - 1.041
-     - 1.765
+     - 0.986
+     - 1.696
+     - 1.044
+     - 1.770
    * - ``u_tile4``
-     - 1.010
-     - 1.727
-     - 1.022
-     - 1.741
+     - 1.017
+     - 1.736
+     - 1.028
+     - 1.749
    * - ``u_tile5``
-     - 0.864
-     - 1.544
-     - 0.719
-     - 1.363
+     - 0.870
+     - 1.552
+     - 0.723
+     - 1.367
    * - ``u_tile6``
-     - 0.756
-     - 1.409
-     - 0.905
-     - 1.596
+     - 0.762
+     - 1.417
+     - 0.914
+     - 1.606
    * - ``u_tile7``
-     - 1.000
-     - 1.715
-     - 0.991
-     - 1.703
+     - 1.009
+     - 1.725
+     - 0.997
+     - 1.710
 
-The top's own cells reach 0.584% on VDD and 0.566% on VSS at peak (0.730% and 0.707% at 1.25
-times peak). The worst instance is ``u_tile0`` on VDD, 1.045% at the top and 1.770% with the
+The top's own cells reach 0.783% on VDD and 0.830% on VSS at peak (0.979% and 1.037% at 1.25
+times peak). The worst instance is ``u_tile0`` on VDD, 1.051% at the top and 1.778% with the
 tile at 1.25 times peak. Every instance meets the top's share of 1.8% and the limit of 3%.
 The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9 sheet
 resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves
-out. It reads 0.10 points lower than sign-off's at ``u_tile0`` on VDD (1.045% against
+out. It reads 0.09 points lower than sign-off's at ``u_tile0`` on VDD (1.051% against
 1.141%).
+
+Before run top-ir-5 the analysis gave the top's cells about 19 mW (run top-ir-4, 0.584% and
+0.566% at their worst node). The bump pins that it adds to the supply nets dropped the
+parasitics that it had read, so the cells drew their power into pin loads alone, at the
+timer's default activity. The analysis now reads the constraints and parasitics after the
+bump pins, and fails where the timer's power of the top's cells after the grid analysis
+differs by more than 1% from the power that it reports before. The tile instances moved by
+at most 0.009 points, since the tiles draw 290.1 of the 327.1 mW.
+
+Activity of the top's cells
+---------------------------
+
+``make activity`` runs the testbench's workload run (``+test=workload``) on the RTL, with the
+cluster top in full and the tiles' ports dumped (``tb/ssm_cluster_activity.sv``), and
+``scripts/activity_saif.py`` counts each bit's toggles and high time over the window that the
+cluster's sign-off configuration names, 142.6 to 1,637.1 ns (the K = 1 phase, as printed by
+the run). It writes them as a SAIF in the names of the final layout: each of the top's 4,316
+registers on its QN pin, inverted, since synthesis names a register after its RTL bit; each
+of the 2,879 ports; and each of the 470 pins of each tile. The analysis reads it with
+``read_saif`` and fails where it annotates fewer than 99% of the top's registers (run
+top-ir-5: 4,316 of 4,316). The timer propagates the activity through the rest of the top's
+cells. The tiles are read without their timing view, because the timer takes activity only at
+an input or a register, never at a macro output behind a clock arc, and would otherwise give
+every net that a tile drives its default activity.
+
+The power of the top's cells in mW, at the typical corner, with the workload's activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Project's analysis (top-ir-5)
+     - Sign-off (signoff-cluster-15)
+   * - sequential
+     - 8.72
+     - 8.52
+   * - combinational
+     - 24.75
+     - 22.66
+   * - clock network
+     - 3.53
+     - 3.55
+   * - internal
+     - 18.59
+     - 16.52
+   * - switching
+     - 18.25
+     - 18.06
+   * - leakage
+     - 0.15
+     - 0.15
+   * - total
+     - 37.00
+     - 34.73
+
+The project's analysis gives 2.27 mW (6.5%) more than sign-off. Instance by instance against
+sign-off's power report (run top-power-2), the registers, the clock tree, the repair and port
+buffers and the inverters agree within 0.5 mW a class. The difference lies in the enable
+registers' hold multiplexers (4,097 ``AO32`` cells, 2.18 against 1.57 mW) and in the hold
+buffer chains between these and the register D pins (8,080 buffers, 4.54 against 2.37 mW).
+The timer propagates activity through a hold multiplexer as if its inputs were independent,
+but a register's output changes only in the cycle after its enable was high, so the
+multiplexer's output toggles less often than that estimate. Sign-off counts every pin from a
+simulation of the final netlist. The project's figure for the top's cells is therefore on the
+safe side.
 
 What the analyses leave out
 ---------------------------
@@ -538,12 +605,8 @@ What the analyses leave out
   No analysis with the current spread along the pins has been run, and neither counts the
   drop along a pin between two M7 straps, which the specification estimates at 0.40 mV
   (section Power grid).
-* The workload's activity for the top's cells in the project's analysis.
-  ``scripts/top_ir.tcl`` reads no activity, so the timer gives the top's cells its default
-  switching activity. On the layout of cluster-route-21 that was 36.9 mW at the typical
-  corner (run top-power-1), against 23.45 mW with the workload's K = 4 activity in sign-off.
-  On cluster-route-32 the analysis draws 309 mW in all (run top-ir-4), which leaves about
-  19 mW for the top's cells beside the tiles' 8 x 36.26 mW, against 34.73 mW with the
-  workload's K = 1 activity in sign-off (signoff-cluster-15). Sign-off's analysis uses the
-  workload's activity. The tiles draw their sign-off power in both.
+* Activity that the timer propagates. The project's analysis takes the workload's activity
+  at the top's registers, ports and tile pins only, and the timer estimates the rest, which
+  reads 2.27 mW above sign-off's count (section Activity of the top's cells). Neither
+  analysis counts glitches.
 * Dynamic drop. Both analyses are static, at the typical corner.
