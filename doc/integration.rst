@@ -365,9 +365,9 @@ Known limitations
   at the fast corner (run own-checks-4), inside the 30 ps bound.
 * Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
   which reaches the top's registers at about 490 ps (run clock-insertion-3).
-* The IR analyses feed each tile pin at its midpoint and the project's analysis gives the
-  top's cells the timer's default activity (*Bloedite-SSM power grid and bumps*, section
-  What the analyses leave out).
+* The IR analyses feed each tile pin at its midpoint, and the project's analysis propagates
+  the workload's activity from the top's registers, ports and tile pins through the timer
+  (*Bloedite-SSM power grid and bumps*, section What the analyses leave out).
 * ``axil_rdata`` is unknown in simulation from power-up until the first read address is
   taken, while ``axil_rvalid`` is 0.
 * Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the

@@ -40,7 +40,7 @@ run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs
 | Channels between tiles | at most 10 um | | 9.94 um (floorplan-checks-3) |
 | Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-12) | M2 to M7, no router violation (cluster-route-32) |
 | SLVT cells | at most 25% at each level | 24.00% (own-checks-4) | 23.90% (own-checks-4) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.346% VDD, 0.371% VSS (signoff-tile-10) | 1.141% VDD at `u_tile0`, 1.131% VSS at `u_tile3` (signoff-cluster-15); per instance at most 1.045% at the top and 1.770% with the tile's own at 1.25 times peak (top-ir-4) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.346% VDD, 0.371% VSS (signoff-tile-10) | 1.141% VDD at `u_tile0`, 1.131% VSS at `u_tile3` (signoff-cluster-15); per instance at most 1.051% at the top and 1.778% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-5) |
 | Power at the workload's peak window | | 36.26 mW at K = 4 (signoff-tile-10) | 324.83 mW at K = 1 with the tiles (signoff-cluster-15) |
 | `clk` insertion at the top's registers | | | 490 ps at SS, 304 ps at FF (clock-insertion-3) |
 | `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 7.4 ps at SS, 18.1 ps at FF (own-checks-4) |
@@ -93,11 +93,11 @@ What is not met or not done, with its figure where there is one:
   chain is cells and the `clk` trunk long wires, and the ECO balances at SS only.
 - The top holds 8,080 hold buffers (cell-classes-2), most on the state ports, whose hold
   budget is 0 ps against the mean arrival.
-- The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint,
-  and the project's analysis gives the top's cells the timer's default activity, which draws
-  about 19 mW against 34.73 mW with the workload's activity in sign-off (top-ir-4,
-  signoff-cluster-15), so its figures for the top's cells read low (*Bloedite-SSM power grid
-  and bumps*).
+- The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint.
+  The project's analysis takes the workload's activity at the top's registers, ports and tile
+  pins, and the timer propagates the rest, which draws the top's cells at 37.00 mW against
+  sign-off's 34.73 mW (top-ir-5, signoff-cluster-15; *Bloedite-SSM power grid and bumps*,
+  section Activity of the top's cells).
 - Mutant survivors that the ports cannot see are listed with their reasons in
   `doc/design_review.rst`; the lane clock survivors and the pair room's reset are caught by
   the probes of `make bench-probe` and `make bench-rejects`, which sign-off's bench may not
