@@ -169,3 +169,8 @@ shift mode on ``axil_wdata[2]`` into the AXI data register (run flat-timing-7), 
 session counts the cluster's port budgets from a reference register chosen among the tiles'
 registers too. The miss stands in ``signoff/pending``, and ``make signoff`` fails on its flat
 timing step from that commit on. The layouts and sign-off's verdicts are unchanged.
+
+Release 1.0.1 (commit e1de80a) counts the flat check's port budgets from the reference
+registers of the cluster's own constraint sessions. On the same layouts all four sessions
+pass (run flat-timing-8), and ``make signoff`` in a clean clone of that commit exited 0
+(run make-signoff-5).

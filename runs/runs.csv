@@ -165,3 +165,4 @@ top-ir-5,001944f,ssm_cluster,top IR,2,,,,,,,,,make top-ir on cluster-route-32 wi
 top-power-2,ae6a830,ssm_cluster,top power,2,,,,,,,,,same layout and activity as top-ir-5 with sta::instance_power for each cell against the instances of signoff-cluster-15's power report: hold buffers 4.54 against 2.37 mW and AO32 hold multiplexers 2.18 against 1.57 mW; registers 8.72 against 8.52; clock buffers 2.91 against 2.91; repair buffers 13.61 against 14.06; port buffers 1.20 against 1.23
 ir-rejects-1,001944f,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: three cases fail on their bad inputs (no sources; one bump a rail; no activity file); the few-registers case failed on a SAIF that the reader refused (STA-0169) because its SAIFILE group was not closed
 ir-rejects-2,3e420a7,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: all four cases fail on their bad inputs (no sources; one bump a rail at 158.8% VDD; no activity file; an activity that annotates 8 of 4316 registers)
+make-signoff-5,e1de80a,both,make signoff,2,58248,,,12.7,,5.2,,,release 1.0.1: clean clone of e1de80a; both layouts rebuilt identically to release 1.0 (netlists and DEF byte for byte); SIGNOFF PASS ssm_tile (27 passed) and ssm_cluster (29 passed) with the record check passing; gate checks own checks top IR tile timing flat timing (all four sessions pass; shift hold +13.2 SS) and both floorplan checks pass; exit 0 in 5542 s

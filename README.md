@@ -120,9 +120,26 @@ cluster's 1,740 each (release-drc-tile-2 and -3, release-drc-cluster-2 and -3), 
 Signed off: both levels, by the sign-off command, with and without the release bars. Open:
 the cells as placed (`signoff/pending`) and the items above. After the release the flat
 timing check was made to time the registers behind the lane clock gates in shift mode, and
-it now fails by 0.4 ps on a port path (flat-timing-7, `signoff/pending`), so `make signoff`
-at the current commit fails on that step. Not run: a DRC of every window
-of either level, and any analysis of dynamic drop.
+failed by 0.4 ps on a port path (flat-timing-7), which release 1.0.1 corrects. Not run: a
+DRC of every window of either level, and any analysis of dynamic drop.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit e1de80a. It keeps the RTL and the layouts of release 1.0 and
+corrects the project's flat timing check, which counted the cluster's port budgets from a
+reference register chosen among all registers, the tiles' included. `make flat-timing` now
+runs the cluster's own constraint sessions on the final layout first, times the flat netlist
+from the reference registers that they chose among the top's registers, as sign-off does
+with the tiles as macros, and fails unless those registers' early and late arrival and the
+top's mean arrival agree with the cluster's within 1 ps. On the 1.0 layouts all four
+sessions pass and agree to 0.1 ps: setup +12.7 ps at SS, hold +5.2 ps at FF and +13.2 ps
+in shift mode at SS, as at sign-off (flat-timing-8). A reference register inside a tile and
+a mean arrival counted with the tiles' registers each fail the check (timing-rejects-5).
+
+In a clean clone of commit e1de80a, `make signoff` rebuilt both layouts identically to
+release 1.0 (netlists and DEF byte for byte), gave SIGNOFF PASS at both levels with the
+record check passing, passed every project check and exited 0 in 5,542 s (run
+make-signoff-5). The `flat_timing_shift_hold` row left `signoff/pending`.
 
 ## Documents
 
