@@ -166,3 +166,65 @@ top-power-2,ae6a830,ssm_cluster,top power,2,,,,,,,,,same layout and activity as 
 ir-rejects-1,001944f,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: three cases fail on their bad inputs (no sources; one bump a rail; no activity file); the few-registers case failed on a SAIF that the reader refused (STA-0169) because its SAIFILE group was not closed
 ir-rejects-2,3e420a7,ssm_cluster,check rejects,2,,,,,,,,,make ir-rejects: all four cases fail on their bad inputs (no sources; one bump a rail at 158.8% VDD; no activity file; an activity that annotates 8 of 4316 registers)
 make-signoff-5,e1de80a,both,make signoff,2,58248,,,12.7,,5.2,,,release 1.0.1: clean clone of e1de80a; both layouts rebuilt identically to release 1.0 (netlists and DEF byte for byte); SIGNOFF PASS ssm_tile (27 passed) and ssm_cluster (29 passed) with the record check passing; gate checks own checks top IR tile timing flat timing (all four sessions pass; shift hold +13.2 SS) and both floorplan checks pass; exit 0 in 5542 s
+cg-synth-1,cbfc987,ssm_tile,synthesis,2,42959,6539,,,,,,,"inferred clock gates (ICGx4, 4 to 16 bits a gate): 391 gates for 6124 bits; 67 hold multiplexers against 5742; 6844 inverters against 10819; area is the synthesis estimate"
+cg-place-1,cbfc987,ssm_tile,placement,2,45431,7590,55.79,46.4,0,-0.8,,,"cells as placed against 55878 of the release placement (+21.2 ps, -1.5 ps hold); 17001 SLVT cells against 5455; hold before the clock tree"
+cg-synth-2,cbfc987,ssm_tile,synthesis,2,42394,6497,,,,,,,"the same with ICGx1 and at most 12 bits a gate: 544 gates, 70 hold multiplexers"
+cg-place-2,cbfc987,ssm_tile,placement,2,44923,7549,55.48,32.3,0,-1.4,,,"ICGx1 variant; 16861 SLVT cells; not kept"
+cg-cluster-synth-1,cbfc987,ssm_cluster,synthesis,2,11695,1942,,,,,,,"100 inferred gates for 1578 bits; 2356 hold multiplexers against 4001; the 2432 enable bits that drive ports or tiles stay ungated; tiles aside"
+cg-cluster-place-1,cbfc987,ssm_cluster,placement,2,23436,3594,71.12,55.0,0,6.0,,,"release tile views; cells as placed tiles aside against 25711 (+32.1 ps, +6.0 ps hold); hold before the clock tree"
+cg-equiv-1,cbfc987,ssm_tile,equivalence,2,,,,,,,,,"synthesized netlist with inferred gates: EQUIVALENT in 83 s with scan_en and test_mode at 0"
+cg-equiv-2,cbfc987,ssm_tile,equivalence,2,,,,,,,,,"placed netlist of cg-place-1: EQUIVALENT in 64 s"
+cg-equiv-3,cbfc987,ssm_cluster,equivalence,2,,,,,,,,,"synthesized top with inferred gates: EQUIVALENT"
+cg-scan-flush-1,cbfc987,ssm_tile,scan flush,2,,,,,,,,,"placed netlist of cg-place-1: 16 chains of 567 to 574 flops flushed"
+cg-scan-flush-2,cbfc987,ssm_tile,scan flush,2,,,,,,,,,"bad case: one inferred gate keeps its test enable tied low; FAIL on chains 12 to 15 as it should"
+cg-scan-flush-3,cbfc987,ssm_cluster,scan flush,2,,,,,,,,,"placed top of cg-cluster-place-1 with the release tile netlist: 136 chains flushed"
+cg-power-1,cbfc987,ssm_tile,sign-off power,2,,,,,,,,,"signoff run --only power on the release placed layout: ERROR, extraction found no routed net; not run on the attempt"
+cg-power-2,cbfc987,both,vectorless power,2,,,,,,,,,"timer report_power at typical on placement parasitics with default activity: tile 139 mW release and 86 mW attempt; top 5.1 and 6.2 mW; not a workload figure"
+cg-power-3,cbfc987,ssm_tile,power estimate,2,,,,,,,,,"from signoff-tile-10 activity and instance power: 3662 of the 6124 gated registers load in 6% of cycles and draw 5.08 mW; estimate 7 to 10 mW less at the K = 4 window"
+cg-gatesim-1,cbfc987,ssm_tile,gate-level bench,2,,,,,,,,,"signoff run --only gatesim on the synthesized netlist and placed layout of cg-place-1: PASS 22 of 22 items in 418 s"
+cg-slvt-1,cbfc987,ssm_tile,SLVT trial,2,,,,46.4,,,,,"the ECO's SLVT limit on the placed layout of cg-place-1 on placement parasitics: 17001 to 10903 SLVT cells (24.0%), setup unchanged; the release placement stays at 5455 (9.8%)"
+phase-synth-0,2f41358,ssm_tile,synthesis,2,52791,7378,,,,,,,release build's synthesis stage (tile-route-12; same stage key as 2f41358) read again for the register phase baseline; 6244 inverters at register pins; 10819 inverters in all
+phase-place-0,2f41358,ssm_tile,placement,2,55878,8320,61.15,21.2,0,-1.5,,,release build's placement stage read again; cells as placed by scripts/cell_classes.tcl; hold before the clock tree
+phase-synth-1,27be629,ssm_tile,synthesis,2,49953,7333,,,,,,,register outputs' inverters folded into their readers after synthesis (scripts/register_phase_map.py): 2838 inverters removed and 2717 cells rewritten; 3412 inverters at register pins; registers unchanged
+phase-place-1,27be629,ssm_tile,placement,2,53547,8456,62.15,28.1,0,-1.4,,,cells as placed -2331 against phase-place-0 but placed cell area +135.5 um2 (428 more repair buffers); hold before the clock tree
+phase-equiv-1,27be629,ssm_tile,equivalence,2,,,,,,,,,mapped synthesized netlist against the RTL: EQUIVALENT exit 0 after 14 s
+phase-equiv-bad-1,27be629,ssm_tile,equivalence,2,,,,,,,,,copy of the mapped netlist with the select pins of one folded OAI22x1 swapped: NOT-EQUIVALENT exit 1 at out_data[10] as expected
+phase-logic-1,27be629,ssm_tile,sign-off rtl and equiv,2,,,,,,,,,signoff --only rtl;equiv with the mapped netlist and the placed DEF: both pass; rtl proves 8633 of 9177 registers and 544 points rest on random runs with no difference
+phase-power-0,2f41358,ssm_tile,sign-off power,2,,,,,,,,,signoff --only power on the placed DEF of phase-place-0: ERROR extraction found no routed net after 435 s; power needs a routed build
+phase-power-1,27be629,ssm_tile,sign-off power,2,,,,,,,,,signoff --only power on the placed DEF of phase-place-1: stopped once phase-power-0 showed that a placed DEF cannot give power
+phase-trial-polarity,2f41358,ssm_tile,synthesis,2,52791,7378,,,,,,,synthesis without the same-polarity rule: the same netlist as phase-synth-0 and every register in the RTL's polarity by its register record; not kept
+phase-trial-free,2f41358,ssm_tile,synthesis,2,53628,7380,,,,,,,free register policy with kept registers; with and without the same-polarity rule alike: no register stored inverted and 837 more cells; not kept
+phase-trial-rtl,2f41358,ssm_tile,synthesis,2,52712,7388,,,,,,,collection entries stored inverted in the RTL (uncommitted): 79 fewer cells but an inverter moved onto each entry's hold arm; not kept
+lane-sub-0,2f41358,ssm_tile,synthesis by unit,2,55390,7341,,,,,,,"the tile synthesized with the lane's sub-units kept apart; one lane 17714 cells: update terms 4534, prepare 1719, align 2397, carry 1489, round 1042, output terms 1313, three-term align 657, registers and selects 4565"
+lane-sub-2,56f68f8,ssm_tile,synthesis by unit,2,53792,7165,,,,,,,"as lane-sub-0 with weight times x shared, the sticky bit from a mask and one adder in each carry stage; one lane 16910 cells: update terms 4255, carry 1006, the rest within 40 cells"
+lane-sub-shifters,56f68f8,ssm_tile,synthesis by unit,2,50748,,,,,,,,"measurement only, not a design: the six-term shifters taken out leave 494 cells an alignment against 1194, about 117 cells a shifter"
+lane-synth-0,2f41358,ssm_tile,synthesis,2,52791,7378,,-149.0,-80927,,,,"release 1.0's tile stages; ideal clocks and fan-out wires before repair"
+lane-synth-1,5d87ce9,ssm_tile,synthesis,2,51894,7267,,-177.8,-87368,,,,"weight times x shared by both sums and the roundings' sticky bit from a mask; ideal clocks and fan-out wires before repair"
+lane-place-0,2f41358,ssm_tile,placement,2,57610,8320,61.15,21.2,0,-1.5,,,"release 1.0's placed tile at 118.80 um; 55878 cells as placed (lane-classes-0); hold before the clock tree"
+lane-place-1,5d87ce9,ssm_tile,placement,2,56832,8212,60.36,23.7,0,-1.5,,,"55100 cells as placed (lane-classes-1); hold before the clock tree"
+lane-synth-2,56f68f8,ssm_tile,synthesis,2,52660,7209,,-139.4,-40190,,,,"and one adder in each carry stage; the enable registers' hold multiplexers map as AO32x1 and INVx1 where lane-synth-1 had OAI22x1 (about 1000 cells either way)"
+lane-place-2,56f68f8,ssm_tile,placement,2,57613,8139,59.83,20.9,0,-1.5,,,"55881 cells as placed (lane-classes-2); hold before the clock tree; kept"
+lane-signoff-power-0,2f41358,ssm_tile,sign-off power,2,,,,,,,,,"signoff run --only power on the placed DEF of lane-place-0: FAIL, extraction found no routed net; sign-off's power needs a routed layout"
+lane-power-0,409fdc6,ssm_tile,placed power,2,,,,,,,,,"make placed-power on lane-place-0: 25.80 mW at the K = 4 window (sequential 11.8, combinational 13.9), typical corner, placement parasitics, ideal clocks; bench passed on the placed netlist"
+lane-power-2,409fdc6,ssm_tile,placed power,2,,,,,,,,,"make placed-power on lane-place-2: 25.10 mW (sequential 11.7, combinational 13.3); bench passed on the placed netlist"
+lane-test-2,56f68f8,ssm_tile,lane test,2,,,,,,,,,"make lane-test: 400 groups, 128000 updates and 4000 outputs equal to the model; ties to even 2620, to odd 2596, carry out 1542, flush 137, cancellation 585"
+lane-rejects-1,56f68f8,ssm_tile,lane test,2,,,,,,,,,"make lane-rejects: the lane test fails on ties away from zero, a sticky mask one bit short and a zero x not counted as zero"
+lane-bench-2,56f68f8,both,bench,2,,,,,,,,,"the cluster bench with the lane clock and operand room probes: all 11 runs pass, 1.0000 lane cycles per update"
+lane-equiv-2,701ad4d,ssm_tile,lane equivalence,2,,,,,,,,,"make lane-equiv: the lane proved equal to release 1.0's, 15125 points; the ties-away lane leaves 8 unproven and fails"
+lane-signoff-bench-2,701ad4d,ssm_tile,sign-off bench,2,,,,,,,,,"signoff run --only design,bench: 2 passed, bench 14 of 14 items"
+lane-signoff-mutants-2,701ad4d,ssm_tile,sign-off mutants,2,,,,,,,,,"signoff run --only coverage,mutants: both pass; survivor 5 inverts bit 0 of a sticky mask constant, which the lane test catches at 12 of 13 positions and make lane-equiv at the 13th (bit 12 with no leading zero; 3 points unproven)"
+lane-classes-0,2f41358,ssm_tile,cell classes,2,55878,,,,,,,,"scripts/cell_classes.tcl on the placed DEF of lane-place-0: logic 43040, setup buffers 2723, slew and fanout buffers 456, port buffers 468, registers 9177; taps 1732 apart"
+lane-classes-1,5d87ce9,ssm_tile,cell classes,2,55100,,,,,,,,"on lane-place-1: logic 42067, setup buffers 2847, slew and fanout buffers 527"
+lane-classes-2,56f68f8,ssm_tile,cell classes,2,55881,,,,,,,,"on lane-place-2: logic 43005, setup buffers 2612, slew and fanout buffers 605"
+buf-analysis-1,cac9005,ssm_cluster,hold reading,2,34579,,,12.7,,5.2,,,port hold need against hold buffers on the final top of cluster-route-32 in func and shift at SS and FF; a state bit needs 61.5 ps at FF (shift) of which 44.9 is OCV and carries 5 hold buffers; least hold slack on the state ports 34.2 ps at FF and 108.9 ps at SS; 3345 of their 5270 hold buffers lie beyond the need at the 5 ps margin; the timer credits no common clock path between the reference register and a port's capture register
+buf-analysis-2,cac9005,ssm_cluster,buffer reading,2,34579,,,,,,,,buffers traced to their drivers and loads on the final top of cluster-route-32; 8513 of the 8892 setup repair buffers come from the timing-driven global placement's repair and 379 from the ECO; 7081 are repeaters on the tile buses; no log reports a repair against crosstalk; setup repair buffers draw 14.06 mW and hold buffers 2.37 mW of the top's 34.73 mW (signoff-cluster-15)
+buf-analysis-3,c730fe3,ssm_cluster,clock tree,2,32485,4096.1,,-1.6,,-5.1,,,the tree stage of cluster-route-32 timed as its repair timed it; sign-off reads the state ports' FF hold 30.4 ps better (median) than the stage with the trunk as signal nets and 2.2 ps better (p5 -4.3 and p95 10.0) with the trunk as clock nets; the operand ports 9.8 ps worse with the trunk as clock nets
+buf-cts-1,1d6774c,ssm_cluster,clock tree,2,29335,3734.0,,2.5,,5.0,,,trunk tap and delay nets marked as clock nets; 3328 hold cells at the tree stage against 6480 at the release's (setup -0.2 ps and hold -6.8 ps there); state ports keep 16.3 ps at FF; tree stage 13 s on 3 threads; kept
+buf-cts-2,1d6774c,ssm_cluster,clock tree,2,29335,3734.0,,2.5,,5.0,,,as buf-cts-1 with the layout tool's option that aims failing ends at the margin; the same counts and slacks; dropped
+buf-cts-3,1d6774c,ssm_cluster,clock tree,2,29273,3729.3,,2.7,,5.0,,,as buf-cts-1 with the layout tool's option that adds nothing at ends that meet the margin; 62 fewer hold cells; dropped
+buf-cts-4,67253f6,ssm_cluster,clock tree,2,27587,3573.2,,2.3,,5.1,,,as buf-cts-1 with the kit's HB1xp67 to HB4xp67 delay cells in the hold repair after the tree; 1580 hold cells of 138.5 um2 against 3328 of 295.0 um2; no slew or capacitance or fanout violator; floorplan to tree stage 34 s through make; kept for a routed run
+buf-slvt-1,8d08fe7,ssm_tile,SLVT reading,2,58248,,,83.7,,,,,SLVT cells of the final tile of tile-route-12 swapped to LVT in blind steps of 1000 from the most slack; 15.42% at 67.6 ps and 13.70% at 16.1 ps of setup at SS
+buf-slvt-2,8d08fe7,ssm_tile,SLVT reading,2,58248,,,67.6,,,,,the ECO's swap back to LVT at a target of 15% with its 10 ps margin on the final tile of tile-route-12 in OpenROAD; 13979 to 8737 SLVT cells (24.00% to 15.00%) and setup at SS from 83.7 to 67.6 ps; proposed as the tile's target (commit 22fb128); not run through the tile's route stage and ECO
+buf-slvt-3,8d08fe7,ssm_tile,SLVT reading,2,58248,,,59.7,,,,,the same procedure in the layout tool at targets of 24 20 15 13 12 11 10 5 and 0%; setup at SS 82.2 77.8 59.7 36.8 10.4 10.4 10.4 10.0 and 9.7 ps
+buf-cts-5,6df31f0,ssm_cluster,clock tree,2,27581,3571.4,,2.3,,5.1,,,buf-cts-4 with only the clock multiplexers' outputs marked and their select inverters' nets left as signal nets; 1574 hold cells of 137.4 um2; state ports keep 16.9 ps at FF and operand ports 10.9 ps; floorplan to tree stage 52 s through make; kept as the form to route
+buf-cts-6,6df31f0,ssm_cluster,clock tree,2,29305,3730.6,,1.5,,5.1,,,buf-cts-5 without the delay cells by a copy of the flow; 3298 hold cells of 291.7 um2; the corrected form of buf-cts-1
