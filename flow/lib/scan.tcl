@@ -47,6 +47,36 @@ proc swap_scan_flops {enable_port} {
     incr count
   }
   puts "scan: $count flops swapped for scan flops"
+  connect_gate_test_enables $enable_net
+}
+
+# Synthesis ties the test enable of the clock gates that it infers low. Shift has to clock every register, so those
+# gates take the scan enable, as the lane gates do in the RTL.
+proc connect_gate_test_enables {enable_net} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net == "NULL" || $net == $enable_net} {
+      continue
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      error "scan: clock gate [$inst getName] has its test enable on [$net getName], neither tied low nor the scan enable"
+    }
+    $test_enable disconnect
+    $test_enable connect $enable_net
+    incr count
+  }
+  puts "scan: $count clock gates take the scan enable as their test enable"
 }
 
 proc scan_flops {} {
