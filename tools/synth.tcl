@@ -22,7 +22,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ssm_clock_mux"]
 
 # Enable registers take clock gates in place of their hold multiplexers. Sets of fewer than four bits keep the
-# multiplexer, and a gate drives at most sixteen registers, so the tree builder adds no buffer behind it.
+# multiplexer, and a gate drives at most sixteen registers, about the load of one leaf buffer of the tree.
 set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4 -max_bits 16
 
 # without -provable the RTL check leaves most of the lanes' exponent maxima and shift distances unproved
