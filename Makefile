@@ -44,6 +44,10 @@ BLACKBOX_FILES_ssm_cluster := $(RTL_DIR)/tile/ssm_tile.sv
 STEP_DIR := flow/steps
 LIBRARY_FILES := $(sort $(wildcard flow/lib/*.tcl)) $(STEP_DIR)/common.tcl $(LAYOUT_TOOL_FILES)
 
+# levels whose synthesized netlist takes the register outputs' inverters into the gates that read them
+PHASE_MAP_LEVELS := ssm_tile
+PHASE_MAP := scripts/register_phase_map.py
+
 digest = $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(2)'; } | sha256sum | cut -c1-16)
 run_logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed, see $(2)"; exit 1; }
 
@@ -55,7 +59,7 @@ $(1)_SETUP := flow/$(1)/setup.tcl
 $(1)_ENV := DESIGN_NAME=$(1) RESULTS_DIR=$$($(1)_OUT) SDC_FILE=$$($(1)_SDC) SDC_DIR=$(SDC_DIR) \
   RTL_DIR=$(RTL_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views
 
-$(1)_SYNTH_KEY := $$(call digest,$$($(1)_RTL) $$(BLACKBOX_FILES_$(1)) $$($(1)_SDC) $(TOOL_FILES),$(1) $(SYNTH_LIBS) $(DONT_USE_CELLS))
+$(1)_SYNTH_KEY := $$(call digest,$$($(1)_RTL) $$(BLACKBOX_FILES_$(1)) $$($(1)_SDC) $(TOOL_FILES) $$(if $$(filter $(1),$(PHASE_MAP_LEVELS)),$(PHASE_MAP)),$(1) $(SYNTH_LIBS) $(DONT_USE_CELLS))
 $(1)_FLOORPLAN_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/floorplan.tcl $$($(1)_SETUP) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(RTL_DIR)/common/ssm_pkg.sv,$$($(1)_SYNTH_KEY) $$(if $$(BLACKBOXES_$(1)),$$(ssm_tile_VIEWS_KEY)))
 $(1)_PLACE_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/place.tcl $(STEP_DIR)/image.tcl $$($(1)_SETUP) flow/$(1)/scan.tcl,$$($(1)_FLOORPLAN_KEY))
 $(1)_CTS_KEY := $$(call digest,$(LIBRARY_FILES) $(STEP_DIR)/cts.tcl $$($(1)_SETUP) flow/$(1)/clock.tcl,$$($(1)_PLACE_KEY))
@@ -71,6 +75,9 @@ $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY):
 	$$(call run_logged,$$($(1)_ENV) LIB_FILES="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  VERILOG_FILES="$$($(1)_RTL)" VERILOG_INCLUDE_DIRS=$(RTL_DIR)/common SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" \
 	  BLACKBOX_FILES="$$(BLACKBOX_FILES_$(1))" $$(SYNTHESIZE),$$($(1)_OUT)/synth/synth.log)
+	$$(if $$(filter $(1),$(PHASE_MAP_LEVELS)),mv $$($(1)_OUT)/synth/netlist.v $$($(1)_OUT)/synth/gates.v)
+	$$(if $$(filter $(1),$(PHASE_MAP_LEVELS)),$$(call run_logged,python3 $(PHASE_MAP) $$($(1)_OUT)/synth/gates.v \
+	  $$($(1)_OUT)/synth/netlist.v,$$($(1)_OUT)/synth/phase_map.log))
 	touch $$@
 
 $$($(1)_OUT)/floorplan/done.$$($(1)_FLOORPLAN_KEY): | $$($(1)_OUT)/synth/done.$$($(1)_SYNTH_KEY) $$(if $$(BLACKBOXES_$(1)),views-ssm_tile)
