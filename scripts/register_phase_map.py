@@ -8,6 +8,7 @@ REGISTER = re.compile(r"^(SDF|DFF)")
 INSTANCE = re.compile(r"^  (\w+?)(_ASAP7_75t_\w+) (\\\S+ |\S+) \((.*?)\);\n", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 WIRE = re.compile(r"^  wire (\S+);\n", re.M)
+NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 
 INVERTER_AREA = 0.04374
 
@@ -116,6 +117,19 @@ def main():
                 driver[net] = cell
             else:
                 readers.setdefault(net, []).append(cell)
+
+    # nets that a block instance or an assignment reads are kept as they are, like ports
+    pieces = []
+    position = 0
+    for cell in cells:
+        pieces.append(text[position:cell.span[0]])
+        position = cell.span[1]
+    pieces.append(text[position:])
+    outside = "".join(pieces)
+    for body in re.findall(r"^  \S+ (?:\\\S+ |\S+) \((.*?)\);\n", outside, re.S | re.M):
+        ports.update(NAME.findall(body))
+    for body in re.findall(r"^\s*assign\s+(.*?);", text, re.S | re.M):
+        ports.update(NAME.findall(body))
 
     def is_port(net):
         return net in ports or net.split("[")[0] in ports
