@@ -6,7 +6,7 @@ set macro_libs {slow {} fast {} typical {}}
 set ::env(CORE_UTILIZATION) 62
 
 # tile outline fixed at RTL freeze, from 62% starting utilization with scan flops and taps
-set tile_outline 118.80
+set tile_outline 112.86
 set ::env(CORE_MARGIN) 1.08
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
