@@ -25,7 +25,8 @@ proc limit_slvt_share {limit margin} {
       continue
     }
     incr cells
-    if {[string match *_SL [$master getName]]} {
+    # the clock gates keep the cell that the tree was balanced with
+    if {[string match *_SL [$master getName]] && ![$inst isDoNotTouch]} {
       set cell [get_cells [$inst getName]]
       lappend candidates [list [worst_pin_slack $cell] $cell [$master getName]]
     }
