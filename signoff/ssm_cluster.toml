@@ -84,5 +84,5 @@ from_ns = "power_k1_start_ns"
 to_ns = "power_k1_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
-sources.VDD = [["M9", 23.020, 20.880], ["M9", 23.020, 26.880], ["M9", 23.020, 32.880], ["M9", 31.420, 20.880], ["M9", 31.420, 26.880], ["M9", 31.420, 32.880], ["M9", 23.020, 100.880], ["M9", 23.020, 106.880], ["M9", 23.020, 112.880], ["M9", 31.420, 100.880], ["M9", 31.420, 106.880], ["M9", 31.420, 112.880], ["M9", 23.020, 180.880], ["M9", 23.020, 186.880], ["M9", 23.020, 192.880], ["M9", 31.420, 180.880], ["M9", 31.420, 186.880], ["M9", 31.420, 192.880], ["M9", 23.020, 260.880], ["M9", 23.020, 266.880], ["M9", 23.020, 272.880], ["M9", 31.420, 260.880], ["M9", 31.420, 266.880], ["M9", 31.420, 272.880], ["M9", 63.020, 60.880], ["M9", 63.020, 66.880], ["M9", 63.020, 72.880], ["M9", 71.420, 60.880], ["M9", 71.420, 66.880], ["M9", 71.420, 72.880], ["M9", 63.020, 140.880], ["M9", 63.020, 146.880], ["M9", 63.020, 152.880], ["M9", 71.420, 140.880], ["M9", 71.420, 146.880], ["M9", 71.420, 152.880], ["M9", 63.020, 220.880], ["M9", 63.020, 226.880], ["M9", 63.020, 232.880], ["M9", 71.420, 220.880], ["M9", 71.420, 226.880], ["M9", 71.420, 232.880], ["M9", 103.020, 20.880], ["M9", 103.020, 26.880], ["M9", 103.020, 32.880], ["M9", 111.420, 20.880], ["M9", 111.420, 26.880], ["M9", 111.420, 32.880], ["M9", 103.020, 100.880], ["M9", 103.020, 106.880], ["M9", 103.020, 112.880], ["M9", 111.420, 100.880], ["M9", 111.420, 106.880], ["M9", 111.420, 112.880], ["M9", 103.020, 180.880], ["M9", 103.020, 186.880], ["M9", 103.020, 192.880], ["M9", 111.420, 180.880], ["M9", 111.420, 186.880], ["M9", 111.420, 192.880], ["M9", 103.020, 260.880], ["M9", 103.020, 266.880], ["M9", 103.020, 272.880], ["M9", 111.420, 260.880], ["M9", 111.420, 266.880], ["M9", 111.420, 272.880], ["M9", 143.020, 60.880], ["M9", 143.020, 66.880], ["M9", 143.020, 72.880], ["M9", 151.420, 60.880], ["M9", 151.420, 66.880], ["M9", 151.420, 72.880], ["M9", 143.020, 140.880], ["M9", 143.020, 146.880], ["M9", 143.020, 152.880], ["M9", 151.420, 140.880], ["M9", 151.420, 146.880], ["M9", 151.420, 152.880], ["M9", 143.020, 220.880], ["M9", 143.020, 226.880], ["M9", 143.020, 232.880], ["M9", 151.420, 220.880], ["M9", 151.420, 226.880], ["M9", 151.420, 232.880], ["M9", 183.020, 20.880], ["M9", 183.020, 26.880], ["M9", 183.020, 32.880], ["M9", 191.420, 20.880], ["M9", 191.420, 26.880], ["M9", 191.420, 32.880], ["M9", 183.020, 100.880], ["M9", 183.020, 106.880], ["M9", 183.020, 112.880], ["M9", 191.420, 100.880], ["M9", 191.420, 106.880], ["M9", 191.420, 112.880], ["M9", 183.020, 180.880], ["M9", 183.020, 186.880], ["M9", 183.020, 192.880], ["M9", 191.420, 180.880], ["M9", 191.420, 186.880], ["M9", 191.420, 192.880], ["M9", 183.020, 260.880], ["M9", 183.020, 266.880], ["M9", 183.020, 272.880], ["M9", 191.420, 260.880], ["M9", 191.420, 266.880], ["M9", 191.420, 272.880], ["M9", 223.020, 60.880], ["M9", 223.020, 66.880], ["M9", 223.020, 72.880], ["M9", 231.420, 60.880], ["M9", 231.420, 66.880], ["M9", 231.420, 72.880], ["M9", 223.020, 140.880], ["M9", 223.020, 146.880], ["M9", 223.020, 152.880], ["M9", 231.420, 140.880], ["M9", 231.420, 146.880], ["M9", 231.420, 152.880], ["M9", 223.020, 220.880], ["M9", 223.020, 226.880], ["M9", 223.020, 232.880], ["M9", 231.420, 220.880], ["M9", 231.420, 226.880], ["M9", 231.420, 232.880], ["M9", 263.020, 20.880], ["M9", 263.020, 26.880], ["M9", 263.020, 32.880], ["M9", 271.420, 20.880], ["M9", 271.420, 26.880], ["M9", 271.420, 32.880], ["M9", 263.020, 100.880], ["M9", 263.020, 106.880], ["M9", 263.020, 112.880], ["M9", 271.420, 100.880], ["M9", 271.420, 106.880], ["M9", 271.420, 112.880], ["M9", 263.020, 180.880], ["M9", 263.020, 186.880], ["M9", 263.020, 192.880], ["M9", 271.420, 180.880], ["M9", 271.420, 186.880], ["M9", 271.420, 192.880], ["M9", 263.020, 260.880], ["M9", 263.020, 266.880], ["M9", 263.020, 272.880], ["M9", 271.420, 260.880], ["M9", 271.420, 266.880], ["M9", 271.420, 272.880], ["M9", 303.020, 60.880], ["M9", 303.020, 66.880], ["M9", 303.020, 72.880], ["M9", 311.420, 60.880], ["M9", 311.420, 66.880], ["M9", 311.420, 72.880], ["M9", 303.020, 140.880], ["M9", 303.020, 146.880], ["M9", 303.020, 152.880], ["M9", 311.420, 140.880], ["M9", 311.420, 146.880], ["M9", 311.420, 152.880], ["M9", 303.020, 220.880], ["M9", 303.020, 226.880], ["M9", 303.020, 232.880], ["M9", 311.420, 220.880], ["M9", 311.420, 226.880], ["M9", 311.420, 232.880], ["M9", 343.020, 20.880], ["M9", 343.020, 26.880], ["M9", 343.020, 32.880], ["M9", 351.420, 20.880], ["M9", 351.420, 26.880], ["M9", 351.420, 32.880], ["M9", 343.020, 100.880], ["M9", 343.020, 106.880], ["M9", 343.020, 112.880], ["M9", 351.420, 100.880], ["M9", 351.420, 106.880], ["M9", 351.420, 112.880], ["M9", 343.020, 180.880], ["M9", 343.020, 186.880], ["M9", 343.020, 192.880], ["M9", 351.420, 180.880], ["M9", 351.420, 186.880], ["M9", 351.420, 192.880], ["M9", 343.020, 260.880], ["M9", 343.020, 266.880], ["M9", 343.020, 272.880], ["M9", 351.420, 260.880], ["M9", 351.420, 266.880], ["M9", 351.420, 272.880], ["M9", 383.020, 60.880], ["M9", 383.020, 66.880], ["M9", 383.020, 72.880], ["M9", 391.420, 60.880], ["M9", 391.420, 66.880], ["M9", 391.420, 72.880], ["M9", 383.020, 140.880], ["M9", 383.020, 146.880], ["M9", 383.020, 152.880], ["M9", 391.420, 140.880], ["M9", 391.420, 146.880], ["M9", 391.420, 152.880], ["M9", 383.020, 220.880], ["M9", 383.020, 226.880], ["M9", 383.020, 232.880], ["M9", 391.420, 220.880], ["M9", 391.420, 226.880], ["M9", 391.420, 232.880], ["M9", 423.020, 20.880], ["M9", 423.020, 26.880], ["M9", 423.020, 32.880], ["M9", 431.420, 20.880], ["M9", 431.420, 26.880], ["M9", 431.420, 32.880], ["M9", 423.020, 100.880], ["M9", 423.020, 106.880], ["M9", 423.020, 112.880], ["M9", 431.420, 100.880], ["M9", 431.420, 106.880], ["M9", 431.420, 112.880], ["M9", 423.020, 180.880], ["M9", 423.020, 186.880], ["M9", 423.020, 192.880], ["M9", 431.420, 180.880], ["M9", 431.420, 186.880], ["M9", 431.420, 192.880], ["M9", 423.020, 260.880], ["M9", 423.020, 266.880], ["M9", 423.020, 272.880], ["M9", 431.420, 260.880], ["M9", 431.420, 266.880], ["M9", 431.420, 272.880], ["M9", 463.020, 60.880], ["M9", 463.020, 66.880], ["M9", 463.020, 72.880], ["M9", 471.420, 60.880], ["M9", 471.420, 66.880], ["M9", 471.420, 72.880], ["M9", 463.020, 140.880], ["M9", 463.020, 146.880], ["M9", 463.020, 152.880], ["M9", 471.420, 140.880], ["M9", 471.420, 146.880], ["M9", 471.420, 152.880], ["M9", 463.020, 220.880], ["M9", 463.020, 226.880], ["M9", 463.020, 232.880], ["M9", 471.420, 220.880], ["M9", 471.420, 226.880], ["M9", 471.420, 232.880], ["M9", 503.020, 20.880], ["M9", 503.020, 26.880], ["M9", 503.020, 32.880], ["M9", 511.420, 20.880], ["M9", 511.420, 26.880], ["M9", 511.420, 32.880], ["M9", 503.020, 100.880], ["M9", 503.020, 106.880], ["M9", 503.020, 112.880], ["M9", 511.420, 100.880], ["M9", 511.420, 106.880], ["M9", 511.420, 112.880], ["M9", 503.020, 180.880], ["M9", 503.020, 186.880], ["M9", 503.020, 192.880], ["M9", 511.420, 180.880], ["M9", 511.420, 186.880], ["M9", 511.420, 192.880], ["M9", 503.020, 260.880], ["M9", 503.020, 266.880], ["M9", 503.020, 272.880], ["M9", 511.420, 260.880], ["M9", 511.420, 266.880], ["M9", 511.420, 272.880], ["M9", 543.020, 60.880], ["M9", 543.020, 66.880], ["M9", 543.020, 72.880], ["M9", 551.420, 60.880], ["M9", 551.420, 66.880], ["M9", 551.420, 72.880], ["M9", 543.020, 140.880], ["M9", 543.020, 146.880], ["M9", 543.020, 152.880], ["M9", 551.420, 140.880], ["M9", 551.420, 146.880], ["M9", 551.420, 152.880], ["M9", 543.020, 220.880], ["M9", 543.020, 226.880], ["M9", 543.020, 232.880], ["M9", 551.420, 220.880], ["M9", 551.420, 226.880], ["M9", 551.420, 232.880]]
-sources.VSS = [["M9", 18.820, 60.880], ["M9", 18.820, 66.880], ["M9", 18.820, 72.880], ["M9", 27.220, 60.880], ["M9", 27.220, 66.880], ["M9", 27.220, 72.880], ["M9", 18.820, 140.880], ["M9", 18.820, 146.880], ["M9", 18.820, 152.880], ["M9", 27.220, 140.880], ["M9", 27.220, 146.880], ["M9", 27.220, 152.880], ["M9", 18.820, 220.880], ["M9", 18.820, 226.880], ["M9", 18.820, 232.880], ["M9", 27.220, 220.880], ["M9", 27.220, 226.880], ["M9", 27.220, 232.880], ["M9", 58.820, 20.880], ["M9", 58.820, 26.880], ["M9", 58.820, 32.880], ["M9", 67.220, 20.880], ["M9", 67.220, 26.880], ["M9", 67.220, 32.880], ["M9", 58.820, 100.880], ["M9", 58.820, 106.880], ["M9", 58.820, 112.880], ["M9", 67.220, 100.880], ["M9", 67.220, 106.880], ["M9", 67.220, 112.880], ["M9", 58.820, 180.880], ["M9", 58.820, 186.880], ["M9", 58.820, 192.880], ["M9", 67.220, 180.880], ["M9", 67.220, 186.880], ["M9", 67.220, 192.880], ["M9", 58.820, 260.880], ["M9", 58.820, 266.880], ["M9", 58.820, 272.880], ["M9", 67.220, 260.880], ["M9", 67.220, 266.880], ["M9", 67.220, 272.880], ["M9", 98.820, 60.880], ["M9", 98.820, 66.880], ["M9", 98.820, 72.880], ["M9", 107.220, 60.880], ["M9", 107.220, 66.880], ["M9", 107.220, 72.880], ["M9", 98.820, 140.880], ["M9", 98.820, 146.880], ["M9", 98.820, 152.880], ["M9", 107.220, 140.880], ["M9", 107.220, 146.880], ["M9", 107.220, 152.880], ["M9", 98.820, 220.880], ["M9", 98.820, 226.880], ["M9", 98.820, 232.880], ["M9", 107.220, 220.880], ["M9", 107.220, 226.880], ["M9", 107.220, 232.880], ["M9", 138.820, 20.880], ["M9", 138.820, 26.880], ["M9", 138.820, 32.880], ["M9", 147.220, 20.880], ["M9", 147.220, 26.880], ["M9", 147.220, 32.880], ["M9", 138.820, 100.880], ["M9", 138.820, 106.880], ["M9", 138.820, 112.880], ["M9", 147.220, 100.880], ["M9", 147.220, 106.880], ["M9", 147.220, 112.880], ["M9", 138.820, 180.880], ["M9", 138.820, 186.880], ["M9", 138.820, 192.880], ["M9", 147.220, 180.880], ["M9", 147.220, 186.880], ["M9", 147.220, 192.880], ["M9", 138.820, 260.880], ["M9", 138.820, 266.880], ["M9", 138.820, 272.880], ["M9", 147.220, 260.880], ["M9", 147.220, 266.880], ["M9", 147.220, 272.880], ["M9", 178.820, 60.880], ["M9", 178.820, 66.880], ["M9", 178.820, 72.880], ["M9", 187.220, 60.880], ["M9", 187.220, 66.880], ["M9", 187.220, 72.880], ["M9", 178.820, 140.880], ["M9", 178.820, 146.880], ["M9", 178.820, 152.880], ["M9", 187.220, 140.880], ["M9", 187.220, 146.880], ["M9", 187.220, 152.880], ["M9", 178.820, 220.880], ["M9", 178.820, 226.880], ["M9", 178.820, 232.880], ["M9", 187.220, 220.880], ["M9", 187.220, 226.880], ["M9", 187.220, 232.880], ["M9", 218.820, 20.880], ["M9", 218.820, 26.880], ["M9", 218.820, 32.880], ["M9", 227.220, 20.880], ["M9", 227.220, 26.880], ["M9", 227.220, 32.880], ["M9", 218.820, 100.880], ["M9", 218.820, 106.880], ["M9", 218.820, 112.880], ["M9", 227.220, 100.880], ["M9", 227.220, 106.880], ["M9", 227.220, 112.880], ["M9", 218.820, 180.880], ["M9", 218.820, 186.880], ["M9", 218.820, 192.880], ["M9", 227.220, 180.880], ["M9", 227.220, 186.880], ["M9", 227.220, 192.880], ["M9", 218.820, 260.880], ["M9", 218.820, 266.880], ["M9", 218.820, 272.880], ["M9", 227.220, 260.880], ["M9", 227.220, 266.880], ["M9", 227.220, 272.880], ["M9", 258.820, 60.880], ["M9", 258.820, 66.880], ["M9", 258.820, 72.880], ["M9", 267.220, 60.880], ["M9", 267.220, 66.880], ["M9", 267.220, 72.880], ["M9", 258.820, 140.880], ["M9", 258.820, 146.880], ["M9", 258.820, 152.880], ["M9", 267.220, 140.880], ["M9", 267.220, 146.880], ["M9", 267.220, 152.880], ["M9", 258.820, 220.880], ["M9", 258.820, 226.880], ["M9", 258.820, 232.880], ["M9", 267.220, 220.880], ["M9", 267.220, 226.880], ["M9", 267.220, 232.880], ["M9", 298.820, 20.880], ["M9", 298.820, 26.880], ["M9", 298.820, 32.880], ["M9", 307.220, 20.880], ["M9", 307.220, 26.880], ["M9", 307.220, 32.880], ["M9", 298.820, 100.880], ["M9", 298.820, 106.880], ["M9", 298.820, 112.880], ["M9", 307.220, 100.880], ["M9", 307.220, 106.880], ["M9", 307.220, 112.880], ["M9", 298.820, 180.880], ["M9", 298.820, 186.880], ["M9", 298.820, 192.880], ["M9", 307.220, 180.880], ["M9", 307.220, 186.880], ["M9", 307.220, 192.880], ["M9", 298.820, 260.880], ["M9", 298.820, 266.880], ["M9", 298.820, 272.880], ["M9", 307.220, 260.880], ["M9", 307.220, 266.880], ["M9", 307.220, 272.880], ["M9", 338.820, 60.880], ["M9", 338.820, 66.880], ["M9", 338.820, 72.880], ["M9", 347.220, 60.880], ["M9", 347.220, 66.880], ["M9", 347.220, 72.880], ["M9", 338.820, 140.880], ["M9", 338.820, 146.880], ["M9", 338.820, 152.880], ["M9", 347.220, 140.880], ["M9", 347.220, 146.880], ["M9", 347.220, 152.880], ["M9", 338.820, 220.880], ["M9", 338.820, 226.880], ["M9", 338.820, 232.880], ["M9", 347.220, 220.880], ["M9", 347.220, 226.880], ["M9", 347.220, 232.880], ["M9", 378.820, 20.880], ["M9", 378.820, 26.880], ["M9", 378.820, 32.880], ["M9", 387.220, 20.880], ["M9", 387.220, 26.880], ["M9", 387.220, 32.880], ["M9", 378.820, 100.880], ["M9", 378.820, 106.880], ["M9", 378.820, 112.880], ["M9", 387.220, 100.880], ["M9", 387.220, 106.880], ["M9", 387.220, 112.880], ["M9", 378.820, 180.880], ["M9", 378.820, 186.880], ["M9", 378.820, 192.880], ["M9", 387.220, 180.880], ["M9", 387.220, 186.880], ["M9", 387.220, 192.880], ["M9", 378.820, 260.880], ["M9", 378.820, 266.880], ["M9", 378.820, 272.880], ["M9", 387.220, 260.880], ["M9", 387.220, 266.880], ["M9", 387.220, 272.880], ["M9", 418.820, 60.880], ["M9", 418.820, 66.880], ["M9", 418.820, 72.880], ["M9", 427.220, 60.880], ["M9", 427.220, 66.880], ["M9", 427.220, 72.880], ["M9", 418.820, 140.880], ["M9", 418.820, 146.880], ["M9", 418.820, 152.880], ["M9", 427.220, 140.880], ["M9", 427.220, 146.880], ["M9", 427.220, 152.880], ["M9", 418.820, 220.880], ["M9", 418.820, 226.880], ["M9", 418.820, 232.880], ["M9", 427.220, 220.880], ["M9", 427.220, 226.880], ["M9", 427.220, 232.880], ["M9", 458.820, 20.880], ["M9", 458.820, 26.880], ["M9", 458.820, 32.880], ["M9", 467.220, 20.880], ["M9", 467.220, 26.880], ["M9", 467.220, 32.880], ["M9", 458.820, 100.880], ["M9", 458.820, 106.880], ["M9", 458.820, 112.880], ["M9", 467.220, 100.880], ["M9", 467.220, 106.880], ["M9", 467.220, 112.880], ["M9", 458.820, 180.880], ["M9", 458.820, 186.880], ["M9", 458.820, 192.880], ["M9", 467.220, 180.880], ["M9", 467.220, 186.880], ["M9", 467.220, 192.880], ["M9", 458.820, 260.880], ["M9", 458.820, 266.880], ["M9", 458.820, 272.880], ["M9", 467.220, 260.880], ["M9", 467.220, 266.880], ["M9", 467.220, 272.880], ["M9", 498.820, 60.880], ["M9", 498.820, 66.880], ["M9", 498.820, 72.880], ["M9", 507.220, 60.880], ["M9", 507.220, 66.880], ["M9", 507.220, 72.880], ["M9", 498.820, 140.880], ["M9", 498.820, 146.880], ["M9", 498.820, 152.880], ["M9", 507.220, 140.880], ["M9", 507.220, 146.880], ["M9", 507.220, 152.880], ["M9", 498.820, 220.880], ["M9", 498.820, 226.880], ["M9", 498.820, 232.880], ["M9", 507.220, 220.880], ["M9", 507.220, 226.880], ["M9", 507.220, 232.880], ["M9", 538.820, 20.880], ["M9", 538.820, 26.880], ["M9", 538.820, 32.880], ["M9", 547.220, 20.880], ["M9", 547.220, 26.880], ["M9", 547.220, 32.880], ["M9", 538.820, 100.880], ["M9", 538.820, 106.880], ["M9", 538.820, 112.880], ["M9", 547.220, 100.880], ["M9", 547.220, 106.880], ["M9", 547.220, 112.880], ["M9", 538.820, 180.880], ["M9", 538.820, 186.880], ["M9", 538.820, 192.880], ["M9", 547.220, 180.880], ["M9", 547.220, 186.880], ["M9", 547.220, 192.880], ["M9", 538.820, 260.880], ["M9", 538.820, 266.880], ["M9", 538.820, 272.880], ["M9", 547.220, 260.880], ["M9", 547.220, 266.880], ["M9", 547.220, 272.880]]
+sources.VDD = [["M9", 30.924, 14.400], ["M9", 30.924, 20.400], ["M9", 30.924, 26.400], ["M9", 39.324, 14.400], ["M9", 39.324, 20.400], ["M9", 39.324, 26.400], ["M9", 30.924, 94.400], ["M9", 30.924, 100.400], ["M9", 30.924, 106.400], ["M9", 39.324, 94.400], ["M9", 39.324, 100.400], ["M9", 39.324, 106.400], ["M9", 30.924, 174.400], ["M9", 30.924, 180.400], ["M9", 30.924, 186.400], ["M9", 39.324, 174.400], ["M9", 39.324, 180.400], ["M9", 39.324, 186.400], ["M9", 30.924, 254.400], ["M9", 30.924, 260.400], ["M9", 30.924, 266.400], ["M9", 39.324, 254.400], ["M9", 39.324, 260.400], ["M9", 39.324, 266.400], ["M9", 70.924, 54.400], ["M9", 70.924, 60.400], ["M9", 70.924, 66.400], ["M9", 79.324, 54.400], ["M9", 79.324, 60.400], ["M9", 79.324, 66.400], ["M9", 70.924, 134.400], ["M9", 70.924, 140.400], ["M9", 70.924, 146.400], ["M9", 79.324, 134.400], ["M9", 79.324, 140.400], ["M9", 79.324, 146.400], ["M9", 70.924, 214.400], ["M9", 70.924, 220.400], ["M9", 70.924, 226.400], ["M9", 79.324, 214.400], ["M9", 79.324, 220.400], ["M9", 79.324, 226.400], ["M9", 110.924, 14.400], ["M9", 110.924, 20.400], ["M9", 110.924, 26.400], ["M9", 119.324, 14.400], ["M9", 119.324, 20.400], ["M9", 119.324, 26.400], ["M9", 110.924, 94.400], ["M9", 110.924, 100.400], ["M9", 110.924, 106.400], ["M9", 119.324, 94.400], ["M9", 119.324, 100.400], ["M9", 119.324, 106.400], ["M9", 110.924, 174.400], ["M9", 110.924, 180.400], ["M9", 110.924, 186.400], ["M9", 119.324, 174.400], ["M9", 119.324, 180.400], ["M9", 119.324, 186.400], ["M9", 110.924, 254.400], ["M9", 110.924, 260.400], ["M9", 110.924, 266.400], ["M9", 119.324, 254.400], ["M9", 119.324, 260.400], ["M9", 119.324, 266.400], ["M9", 150.924, 54.400], ["M9", 150.924, 60.400], ["M9", 150.924, 66.400], ["M9", 159.324, 54.400], ["M9", 159.324, 60.400], ["M9", 159.324, 66.400], ["M9", 150.924, 134.400], ["M9", 150.924, 140.400], ["M9", 150.924, 146.400], ["M9", 159.324, 134.400], ["M9", 159.324, 140.400], ["M9", 159.324, 146.400], ["M9", 150.924, 214.400], ["M9", 150.924, 220.400], ["M9", 150.924, 226.400], ["M9", 159.324, 214.400], ["M9", 159.324, 220.400], ["M9", 159.324, 226.400], ["M9", 190.924, 14.400], ["M9", 190.924, 20.400], ["M9", 190.924, 26.400], ["M9", 199.324, 14.400], ["M9", 199.324, 20.400], ["M9", 199.324, 26.400], ["M9", 190.924, 94.400], ["M9", 190.924, 100.400], ["M9", 190.924, 106.400], ["M9", 199.324, 94.400], ["M9", 199.324, 100.400], ["M9", 199.324, 106.400], ["M9", 190.924, 174.400], ["M9", 190.924, 180.400], ["M9", 190.924, 186.400], ["M9", 199.324, 174.400], ["M9", 199.324, 180.400], ["M9", 199.324, 186.400], ["M9", 190.924, 254.400], ["M9", 190.924, 260.400], ["M9", 190.924, 266.400], ["M9", 199.324, 254.400], ["M9", 199.324, 260.400], ["M9", 199.324, 266.400], ["M9", 230.924, 54.400], ["M9", 230.924, 60.400], ["M9", 230.924, 66.400], ["M9", 239.324, 54.400], ["M9", 239.324, 60.400], ["M9", 239.324, 66.400], ["M9", 230.924, 134.400], ["M9", 230.924, 140.400], ["M9", 230.924, 146.400], ["M9", 239.324, 134.400], ["M9", 239.324, 140.400], ["M9", 239.324, 146.400], ["M9", 230.924, 214.400], ["M9", 230.924, 220.400], ["M9", 230.924, 226.400], ["M9", 239.324, 214.400], ["M9", 239.324, 220.400], ["M9", 239.324, 226.400], ["M9", 270.924, 14.400], ["M9", 270.924, 20.400], ["M9", 270.924, 26.400], ["M9", 279.324, 14.400], ["M9", 279.324, 20.400], ["M9", 279.324, 26.400], ["M9", 270.924, 94.400], ["M9", 270.924, 100.400], ["M9", 270.924, 106.400], ["M9", 279.324, 94.400], ["M9", 279.324, 100.400], ["M9", 279.324, 106.400], ["M9", 270.924, 174.400], ["M9", 270.924, 180.400], ["M9", 270.924, 186.400], ["M9", 279.324, 174.400], ["M9", 279.324, 180.400], ["M9", 279.324, 186.400], ["M9", 270.924, 254.400], ["M9", 270.924, 260.400], ["M9", 270.924, 266.400], ["M9", 279.324, 254.400], ["M9", 279.324, 260.400], ["M9", 279.324, 266.400], ["M9", 310.924, 54.400], ["M9", 310.924, 60.400], ["M9", 310.924, 66.400], ["M9", 319.324, 54.400], ["M9", 319.324, 60.400], ["M9", 319.324, 66.400], ["M9", 310.924, 134.400], ["M9", 310.924, 140.400], ["M9", 310.924, 146.400], ["M9", 319.324, 134.400], ["M9", 319.324, 140.400], ["M9", 319.324, 146.400], ["M9", 310.924, 214.400], ["M9", 310.924, 220.400], ["M9", 310.924, 226.400], ["M9", 319.324, 214.400], ["M9", 319.324, 220.400], ["M9", 319.324, 226.400], ["M9", 350.924, 14.400], ["M9", 350.924, 20.400], ["M9", 350.924, 26.400], ["M9", 359.324, 14.400], ["M9", 359.324, 20.400], ["M9", 359.324, 26.400], ["M9", 350.924, 94.400], ["M9", 350.924, 100.400], ["M9", 350.924, 106.400], ["M9", 359.324, 94.400], ["M9", 359.324, 100.400], ["M9", 359.324, 106.400], ["M9", 350.924, 174.400], ["M9", 350.924, 180.400], ["M9", 350.924, 186.400], ["M9", 359.324, 174.400], ["M9", 359.324, 180.400], ["M9", 359.324, 186.400], ["M9", 350.924, 254.400], ["M9", 350.924, 260.400], ["M9", 350.924, 266.400], ["M9", 359.324, 254.400], ["M9", 359.324, 260.400], ["M9", 359.324, 266.400], ["M9", 390.924, 54.400], ["M9", 390.924, 60.400], ["M9", 390.924, 66.400], ["M9", 399.324, 54.400], ["M9", 399.324, 60.400], ["M9", 399.324, 66.400], ["M9", 390.924, 134.400], ["M9", 390.924, 140.400], ["M9", 390.924, 146.400], ["M9", 399.324, 134.400], ["M9", 399.324, 140.400], ["M9", 399.324, 146.400], ["M9", 390.924, 214.400], ["M9", 390.924, 220.400], ["M9", 390.924, 226.400], ["M9", 399.324, 214.400], ["M9", 399.324, 220.400], ["M9", 399.324, 226.400], ["M9", 430.924, 14.400], ["M9", 430.924, 20.400], ["M9", 430.924, 26.400], ["M9", 439.324, 14.400], ["M9", 439.324, 20.400], ["M9", 439.324, 26.400], ["M9", 430.924, 94.400], ["M9", 430.924, 100.400], ["M9", 430.924, 106.400], ["M9", 439.324, 94.400], ["M9", 439.324, 100.400], ["M9", 439.324, 106.400], ["M9", 430.924, 174.400], ["M9", 430.924, 180.400], ["M9", 430.924, 186.400], ["M9", 439.324, 174.400], ["M9", 439.324, 180.400], ["M9", 439.324, 186.400], ["M9", 430.924, 254.400], ["M9", 430.924, 260.400], ["M9", 430.924, 266.400], ["M9", 439.324, 254.400], ["M9", 439.324, 260.400], ["M9", 439.324, 266.400], ["M9", 470.924, 54.400], ["M9", 470.924, 60.400], ["M9", 470.924, 66.400], ["M9", 479.324, 54.400], ["M9", 479.324, 60.400], ["M9", 479.324, 66.400], ["M9", 470.924, 134.400], ["M9", 470.924, 140.400], ["M9", 470.924, 146.400], ["M9", 479.324, 134.400], ["M9", 479.324, 140.400], ["M9", 479.324, 146.400], ["M9", 470.924, 214.400], ["M9", 470.924, 220.400], ["M9", 470.924, 226.400], ["M9", 479.324, 214.400], ["M9", 479.324, 220.400], ["M9", 479.324, 226.400], ["M9", 510.924, 14.400], ["M9", 510.924, 20.400], ["M9", 510.924, 26.400], ["M9", 519.324, 14.400], ["M9", 519.324, 20.400], ["M9", 519.324, 26.400], ["M9", 510.924, 94.400], ["M9", 510.924, 100.400], ["M9", 510.924, 106.400], ["M9", 519.324, 94.400], ["M9", 519.324, 100.400], ["M9", 519.324, 106.400], ["M9", 510.924, 174.400], ["M9", 510.924, 180.400], ["M9", 510.924, 186.400], ["M9", 519.324, 174.400], ["M9", 519.324, 180.400], ["M9", 519.324, 186.400], ["M9", 510.924, 254.400], ["M9", 510.924, 260.400], ["M9", 510.924, 266.400], ["M9", 519.324, 254.400], ["M9", 519.324, 260.400], ["M9", 519.324, 266.400]]
+sources.VSS = [["M9", 26.724, 54.400], ["M9", 26.724, 60.400], ["M9", 26.724, 66.400], ["M9", 35.124, 54.400], ["M9", 35.124, 60.400], ["M9", 35.124, 66.400], ["M9", 26.724, 134.400], ["M9", 26.724, 140.400], ["M9", 26.724, 146.400], ["M9", 35.124, 134.400], ["M9", 35.124, 140.400], ["M9", 35.124, 146.400], ["M9", 26.724, 214.400], ["M9", 26.724, 220.400], ["M9", 26.724, 226.400], ["M9", 35.124, 214.400], ["M9", 35.124, 220.400], ["M9", 35.124, 226.400], ["M9", 66.724, 14.400], ["M9", 66.724, 20.400], ["M9", 66.724, 26.400], ["M9", 75.124, 14.400], ["M9", 75.124, 20.400], ["M9", 75.124, 26.400], ["M9", 66.724, 94.400], ["M9", 66.724, 100.400], ["M9", 66.724, 106.400], ["M9", 75.124, 94.400], ["M9", 75.124, 100.400], ["M9", 75.124, 106.400], ["M9", 66.724, 174.400], ["M9", 66.724, 180.400], ["M9", 66.724, 186.400], ["M9", 75.124, 174.400], ["M9", 75.124, 180.400], ["M9", 75.124, 186.400], ["M9", 66.724, 254.400], ["M9", 66.724, 260.400], ["M9", 66.724, 266.400], ["M9", 75.124, 254.400], ["M9", 75.124, 260.400], ["M9", 75.124, 266.400], ["M9", 106.724, 54.400], ["M9", 106.724, 60.400], ["M9", 106.724, 66.400], ["M9", 115.124, 54.400], ["M9", 115.124, 60.400], ["M9", 115.124, 66.400], ["M9", 106.724, 134.400], ["M9", 106.724, 140.400], ["M9", 106.724, 146.400], ["M9", 115.124, 134.400], ["M9", 115.124, 140.400], ["M9", 115.124, 146.400], ["M9", 106.724, 214.400], ["M9", 106.724, 220.400], ["M9", 106.724, 226.400], ["M9", 115.124, 214.400], ["M9", 115.124, 220.400], ["M9", 115.124, 226.400], ["M9", 146.724, 14.400], ["M9", 146.724, 20.400], ["M9", 146.724, 26.400], ["M9", 155.124, 14.400], ["M9", 155.124, 20.400], ["M9", 155.124, 26.400], ["M9", 146.724, 94.400], ["M9", 146.724, 100.400], ["M9", 146.724, 106.400], ["M9", 155.124, 94.400], ["M9", 155.124, 100.400], ["M9", 155.124, 106.400], ["M9", 146.724, 174.400], ["M9", 146.724, 180.400], ["M9", 146.724, 186.400], ["M9", 155.124, 174.400], ["M9", 155.124, 180.400], ["M9", 155.124, 186.400], ["M9", 146.724, 254.400], ["M9", 146.724, 260.400], ["M9", 146.724, 266.400], ["M9", 155.124, 254.400], ["M9", 155.124, 260.400], ["M9", 155.124, 266.400], ["M9", 186.724, 54.400], ["M9", 186.724, 60.400], ["M9", 186.724, 66.400], ["M9", 195.124, 54.400], ["M9", 195.124, 60.400], ["M9", 195.124, 66.400], ["M9", 186.724, 134.400], ["M9", 186.724, 140.400], ["M9", 186.724, 146.400], ["M9", 195.124, 134.400], ["M9", 195.124, 140.400], ["M9", 195.124, 146.400], ["M9", 186.724, 214.400], ["M9", 186.724, 220.400], ["M9", 186.724, 226.400], ["M9", 195.124, 214.400], ["M9", 195.124, 220.400], ["M9", 195.124, 226.400], ["M9", 226.724, 14.400], ["M9", 226.724, 20.400], ["M9", 226.724, 26.400], ["M9", 235.124, 14.400], ["M9", 235.124, 20.400], ["M9", 235.124, 26.400], ["M9", 226.724, 94.400], ["M9", 226.724, 100.400], ["M9", 226.724, 106.400], ["M9", 235.124, 94.400], ["M9", 235.124, 100.400], ["M9", 235.124, 106.400], ["M9", 226.724, 174.400], ["M9", 226.724, 180.400], ["M9", 226.724, 186.400], ["M9", 235.124, 174.400], ["M9", 235.124, 180.400], ["M9", 235.124, 186.400], ["M9", 226.724, 254.400], ["M9", 226.724, 260.400], ["M9", 226.724, 266.400], ["M9", 235.124, 254.400], ["M9", 235.124, 260.400], ["M9", 235.124, 266.400], ["M9", 266.724, 54.400], ["M9", 266.724, 60.400], ["M9", 266.724, 66.400], ["M9", 275.124, 54.400], ["M9", 275.124, 60.400], ["M9", 275.124, 66.400], ["M9", 266.724, 134.400], ["M9", 266.724, 140.400], ["M9", 266.724, 146.400], ["M9", 275.124, 134.400], ["M9", 275.124, 140.400], ["M9", 275.124, 146.400], ["M9", 266.724, 214.400], ["M9", 266.724, 220.400], ["M9", 266.724, 226.400], ["M9", 275.124, 214.400], ["M9", 275.124, 220.400], ["M9", 275.124, 226.400], ["M9", 306.724, 14.400], ["M9", 306.724, 20.400], ["M9", 306.724, 26.400], ["M9", 315.124, 14.400], ["M9", 315.124, 20.400], ["M9", 315.124, 26.400], ["M9", 306.724, 94.400], ["M9", 306.724, 100.400], ["M9", 306.724, 106.400], ["M9", 315.124, 94.400], ["M9", 315.124, 100.400], ["M9", 315.124, 106.400], ["M9", 306.724, 174.400], ["M9", 306.724, 180.400], ["M9", 306.724, 186.400], ["M9", 315.124, 174.400], ["M9", 315.124, 180.400], ["M9", 315.124, 186.400], ["M9", 306.724, 254.400], ["M9", 306.724, 260.400], ["M9", 306.724, 266.400], ["M9", 315.124, 254.400], ["M9", 315.124, 260.400], ["M9", 315.124, 266.400], ["M9", 346.724, 54.400], ["M9", 346.724, 60.400], ["M9", 346.724, 66.400], ["M9", 355.124, 54.400], ["M9", 355.124, 60.400], ["M9", 355.124, 66.400], ["M9", 346.724, 134.400], ["M9", 346.724, 140.400], ["M9", 346.724, 146.400], ["M9", 355.124, 134.400], ["M9", 355.124, 140.400], ["M9", 355.124, 146.400], ["M9", 346.724, 214.400], ["M9", 346.724, 220.400], ["M9", 346.724, 226.400], ["M9", 355.124, 214.400], ["M9", 355.124, 220.400], ["M9", 355.124, 226.400], ["M9", 386.724, 14.400], ["M9", 386.724, 20.400], ["M9", 386.724, 26.400], ["M9", 395.124, 14.400], ["M9", 395.124, 20.400], ["M9", 395.124, 26.400], ["M9", 386.724, 94.400], ["M9", 386.724, 100.400], ["M9", 386.724, 106.400], ["M9", 395.124, 94.400], ["M9", 395.124, 100.400], ["M9", 395.124, 106.400], ["M9", 386.724, 174.400], ["M9", 386.724, 180.400], ["M9", 386.724, 186.400], ["M9", 395.124, 174.400], ["M9", 395.124, 180.400], ["M9", 395.124, 186.400], ["M9", 386.724, 254.400], ["M9", 386.724, 260.400], ["M9", 386.724, 266.400], ["M9", 395.124, 254.400], ["M9", 395.124, 260.400], ["M9", 395.124, 266.400], ["M9", 426.724, 54.400], ["M9", 426.724, 60.400], ["M9", 426.724, 66.400], ["M9", 435.124, 54.400], ["M9", 435.124, 60.400], ["M9", 435.124, 66.400], ["M9", 426.724, 134.400], ["M9", 426.724, 140.400], ["M9", 426.724, 146.400], ["M9", 435.124, 134.400], ["M9", 435.124, 140.400], ["M9", 435.124, 146.400], ["M9", 426.724, 214.400], ["M9", 426.724, 220.400], ["M9", 426.724, 226.400], ["M9", 435.124, 214.400], ["M9", 435.124, 220.400], ["M9", 435.124, 226.400], ["M9", 466.724, 14.400], ["M9", 466.724, 20.400], ["M9", 466.724, 26.400], ["M9", 475.124, 14.400], ["M9", 475.124, 20.400], ["M9", 475.124, 26.400], ["M9", 466.724, 94.400], ["M9", 466.724, 100.400], ["M9", 466.724, 106.400], ["M9", 475.124, 94.400], ["M9", 475.124, 100.400], ["M9", 475.124, 106.400], ["M9", 466.724, 174.400], ["M9", 466.724, 180.400], ["M9", 466.724, 186.400], ["M9", 475.124, 174.400], ["M9", 475.124, 180.400], ["M9", 475.124, 186.400], ["M9", 466.724, 254.400], ["M9", 466.724, 260.400], ["M9", 466.724, 266.400], ["M9", 475.124, 254.400], ["M9", 475.124, 260.400], ["M9", 475.124, 266.400], ["M9", 506.724, 54.400], ["M9", 506.724, 60.400], ["M9", 506.724, 66.400], ["M9", 515.124, 54.400], ["M9", 515.124, 60.400], ["M9", 515.124, 66.400], ["M9", 506.724, 134.400], ["M9", 506.724, 140.400], ["M9", 506.724, 146.400], ["M9", 515.124, 134.400], ["M9", 515.124, 140.400], ["M9", 515.124, 146.400], ["M9", 506.724, 214.400], ["M9", 506.724, 220.400], ["M9", 506.724, 226.400], ["M9", 515.124, 214.400], ["M9", 515.124, 220.400], ["M9", 515.124, 226.400]]
