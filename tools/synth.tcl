@@ -21,9 +21,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ssm_clock_mux"]
 
-# Enable registers take clock gates in place of their hold multiplexers. Sets of fewer than four bits keep the
-# multiplexer, and a gate drives at most sixteen registers, about the load of one leaf buffer of the tree.
-set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4 -max_bits 16
+# Enable registers of the tile take clock gates in place of their hold multiplexers. Sets of fewer than four bits keep
+# the multiplexer, and a gate drives at most sixteen registers, about the load of one leaf buffer of the tree. The top
+# keeps its multiplexers: the registers behind one of its gates lay up to 120 um apart in the strips, each gate drove
+# them unbuffered, and its east tree reached 130 ps of slew at a register and 32 ps of skew, which hold repair could not
+# make up within its buffer limit (run r11-cts-1).
+if {$::env(DESIGN_NAME) eq "ssm_tile"} {
+  set_clock_gating -cells ICGx4_ASAP7_75t_R -min_bits 4 -max_bits 16
+}
 
 # without -provable the RTL check leaves most of the lanes' exponent maxima and shift distances unproved
 synthesize -provable
