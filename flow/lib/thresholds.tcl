@@ -18,6 +18,7 @@ proc worst_pin_slack {cell} {
 # leaves less than the margin on the cell's own pins is taken back.
 proc limit_slvt_share {limit margin} {
   set cells 0
+  set slvt 0
   set candidates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -25,14 +26,18 @@ proc limit_slvt_share {limit margin} {
       continue
     }
     incr cells
-    # the clock gates keep the cell that the tree was balanced with
-    if {[string match *_SL [$master getName]] && ![$inst isDoNotTouch]} {
+    if {![string match *_SL [$master getName]]} {
+      continue
+    }
+    incr slvt
+    # the clock gates keep the cell that the tree was balanced with, but count in the share
+    if {![$inst isDoNotTouch]} {
       set cell [get_cells [$inst getName]]
       lappend candidates [list [worst_pin_slack $cell] $cell [$master getName]]
     }
   }
 
-  set slvt [llength $candidates]
+  set before $slvt
   set kept 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
     lassign $candidate slack cell master
@@ -51,5 +56,5 @@ proc limit_slvt_share {limit margin} {
       incr slvt -1
     }
   }
-  puts "slvt: [llength $candidates] cells before, $slvt after, $kept kept for slack, share [format %.1f [expr {100.0 * $slvt / $cells}]]%"
+  puts "slvt: $before cells before, $slvt after, $kept kept for slack, share [format %.1f [expr {100.0 * $slvt / $cells}]]%"
 }
