@@ -127,6 +127,9 @@ proc sort_by_axis {insts axis {order -increasing}} {
   return $sorted
 }
 
+# registers on one clock net count as a gate group up to this size
+set gate_group_limit 16
+
 # chains run north along the west half of their column and back south along the east half
 proc chain_order {flops} {
   set by_x [sort_by_axis $flops 0]
@@ -134,6 +137,27 @@ proc chain_order {flops} {
   set north [sort_by_axis [lrange $by_x 0 [expr {$half - 1}]] 1]
   set south [sort_by_axis [lrange $by_x $half end] 1 -decreasing]
   set order [concat $north $south]
+
+  # The registers behind one clock gate follow each other where the first of them stands, so that only the links into
+  # and out of a group see the skew between gates, which would otherwise take a hold buffer on most links.
+  set groups [dict create]
+  foreach flop $order {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set grouped {}
+  set taken [dict create]
+  foreach flop $order {
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    set members [dict get $groups $clock]
+    if {[llength $members] > $::gate_group_limit} {
+      lappend grouped $flop
+    } elseif {![dict exists $taken $clock]} {
+      dict set taken $clock 1
+      lappend grouped {*}$members
+    }
+  }
+  set order $grouped
+
   set last [lindex $order end]
   if {[samples_port $last]} {
     for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
