@@ -202,16 +202,19 @@ if {[llength [all_clocks]] == 0} {
 # OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, which would leave the registers
 # behind it untimed in shift mode. Sign-off times them, so the enable is held at 0 with the functional enable free,
 # and the constraints are read again so that the port budgets count those registers too.
-set held_gates 0
+# The pins are held in one command: held one at a time, each command propagated the constants again over every pin
+# held before it, which with the tiles' inferred gates ran for hours.
+set held_pins {}
 foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
   foreach pin [get_pins -quiet [get_full_name $gate]/SE] {
     if {[sta::pin_sim_logic_value $pin] eq "1"} {
-      set_case_analysis 0 $pin
-      incr held_gates
+      lappend held_pins $pin
     }
   }
 }
+set held_gates [llength $held_pins]
 if {$held_gates} {
+  set_case_analysis 0 $held_pins
   if {[catch {read_sdc $sdc_file} message]} {
     give_up "cannot read $sdc_file again: $message"
   }
