@@ -4,8 +4,9 @@ Release 1.1 candidate build
 Both levels were built to GDS with two area recoveries together: clock gates that synthesis
 infers for enable registers (runs cg-synth-1 and cg-place-1) and the register output phase
 mapping after synthesis (runs phase-synth-1 and phase-place-1), in the tile outline derived
-again from the resulting netlist. The final build is commit a713d4f (runs
-r11-place-4 to r11-eco-5), with ``NUM_CORES=4`` for every step.
+again from the resulting netlist. The final layouts are those of commit ddb4e12 (runs
+r11-trial-scan-1 to -3), which the later fix of the flat check leaves unchanged, built with
+``NUM_CORES=4`` for every step.
 
 Synthesis
 ---------
@@ -55,7 +56,7 @@ The floorplan's estimate at 62% starting utilization with scan flops and taps is
 (r11-synth-1: 6,538.1 um2 of cells, 669.0 um2 for the scan swap, 4.5% placement growth, whole
 row pairs), against 118.80 um for release 1.0. ``tile_outline`` is 112.86 um, which is
 12,737.4 um2 against the locked limit of 14,113.6 um2. Placement reached 61.83% (run
-r11-place-1).
+r11-place-1) and 61.53% in the final build (r11-trial-scan-1).
 
 The cluster follows from the tile's LEF, and each figure that depends on it is already
 derived by the scripts. Only the bump feed points in the cluster's sign-off configuration
@@ -83,46 +84,60 @@ about 450 um of its strip. The far column now starts about 368 um east of the we
 Layouts
 -------
 
-The first pass (r11-place-1 to r11-eco-3) found two faults in the flow. The ECO stopped when
-the SLVT limit tried to swap a clock gate that the tree had resized to SLVT and held
-(r11-eco-1). With dont-touch cells left out, the limit stopped at 24.0% of its own count
-while the layout held 24.61% (r11-eco-2), so the gates now count in the share but are not
-swapped. The second pass (r11-place-4 to r11-eco-5) rebuilt both levels with that fix. The
-tile's stages before the ECO were identical in both passes.
+Two passes came first. The first (r11-place-1 to r11-eco-3) found two faults in the flow.
+The ECO stopped when the SLVT limit tried to swap a clock gate that the tree had resized to
+SLVT and held (r11-eco-1). With dont-touch cells left out, the limit stopped at 24.0% of its
+own count while the layout held 24.61% (r11-eco-2), so the gates now count in the share but
+are not swapped. The second pass (r11-place-4 to r11-eco-5, commit a713d4f) rebuilt both
+levels with that fix, and its stages before the tile's ECO were identical to the first.
+
+That build held 5,174 hold buffers a tile, 3,119 more than release 1.0, and 3,440 of the
+4,009 that its clock-tree stage added sat on scan inputs. The scan chains were stitched by
+location alone, so most links joined registers behind different gates and saw the skew
+between them, and the flow repairs hold to 15 ps on the functional clock with ``scan_en``
+free. The chains now take the registers of each gate group one after another, where the
+first of them stands (commit ddb4e12). The clock-tree stage then added 1,559 hold buffers,
+and the tile lost 2,583 cells as placed. The chains keep their columns and lengths (16 of
+at most 574 flops), and the top, which has no gate groups, is stitched as before.
 
 Slack is each stage's own report: slow corner for setup and fast for hold, 5% derates, 25 ps
-setup and 10 ps hold uncertainty, ideal clocks at placement. Cells include taps.
+setup and 10 ps hold uncertainty, ideal clocks at placement. Cells include taps, except on
+the sign-off line, which gives the cells as placed. The last column is the a713d4f build.
 
-==============================  ========  ========  ========  =========  ========  =========
-Tile (``ssm_tile``)             cells     area um2  util. %   setup ps   hold ps   run
-==============================  ========  ========  ========  =========  ========  =========
-placement                       46,948    7,577.0   61.83     +22.3      -1.8      r11-place-4
-clock tree                      51,181    7,844.3   64.01     +15.8      +14.8     r11-route-3
-routing                         51,550    7,915.0   64.59     +46.3      +15.0     r11-route-3
-ECO                             52,343    7,976.4   65.09     +55.8      +15.0     r11-eco-4
-sign-off slack, quick           50,699                        +59.4      +15.0     r11-so-tile-quick-3
-==============================  ========  ========  ========  =========  ========  =========
+=====================  ======  ========  =======  ========  =======  ===================
+Tile (``ssm_tile``)    cells   area um2  util. %  setup ps  hold ps  a713d4f setup, hold
+=====================  ======  ========  =======  ========  =======  ===================
+placement              46,979  7,540.0   61.53    +23.4     -1.3     +22.3, -1.8
+clock tree             48,823  7,698.2   62.82    +16.7     +15.0    +15.8, +14.8
+routing                49,126  7,713.8   62.95    +19.6     +15.0    +46.3, +15.0
+ECO                    49,760  7,763.5   63.35    +28.3     +16.0    +55.8, +15.0
+sign-off slack, quick  48,116                     +28.8     +16.0    +59.4, +15.0
+=====================  ======  ========  =======  ========  =======  ===================
 
-==============================  ========  ========  ========  =========  ========  =========
-Cluster top (``ssm_cluster``)   cells     area um2  util. %   setup ps   hold ps   run
-==============================  ========  ========  ========  =========  ========  =========
-placement                       36,011    3,575.1   70.42     +61.5      +7.9      r11-place-5
-clock tree                      41,601    4,082.0   70.76     +5.8       -10.9     r11-route-4
-routing                         45,162    5,190.9   71.50     +24.6      +5.0      r11-route-4
-ECO                             45,998    5,262.5   71.55     +30.6      +5.3      r11-eco-5
-sign-off slack, quick           34,419                        +30.7      +1.9      r11-so-cluster-quick-2
-==============================  ========  ========  ========  =========  ========  =========
+=============================  ======  ========  =======  ========  =======  ===================
+Cluster top (``ssm_cluster``)  cells   area um2  util. %  setup ps  hold ps  a713d4f setup, hold
+=============================  ======  ========  =======  ========  =======  ===================
+placement                      39,068  3,868.7   70.62    +59.7     +5.9     +61.5, +7.9
+clock tree                     41,100  4,056.6   70.74    +10.2     -5.1     +5.8, -10.9
+routing                        43,032  4,838.7   71.26    -25.6     +5.8     +24.6, +5.0
+ECO                            45,192  5,002.9   71.37    +27.2     +6.2     +30.6, +5.3
+sign-off slack, quick          33,613                     +26.7     +6.2     +30.7, +1.9
+=============================  ======  ========  =======  ========  =======  ===================
 
-Both levels routed with no router violation. Global routing of the tile left 47 gcell
-edges over the adjusted capacity and none over the real one. At the top 35,362 edges were
-over the adjusted capacity (33,912 at release 1.0), all with free tracks.
+Both levels routed with no router violation. Global routing of the tile left 31 gcell edges
+over the adjusted capacity and none over the real one (47 in the a713d4f build). At the top
+34,198 edges were over the adjusted capacity (35,362 in the a713d4f build and 33,912 at
+release 1.0), all with free tracks.
 
-The tile's worst setup path at placement runs from the sequencer's ``issue_b`` into a lane's
-``loop1_input``, through the input-term adders, as in the phase attempt. The top's worst
-path after the ECO is ``op_data`` into the distributor's entries. The top's worst hold at
-sign-off is +1.9 ps, in shift mode at FF from ``op_data[55]`` into
-``u_distributor.entry_data[55]``. The first pass gave +5.2 ps there (r11-so-cluster-quick-1,
-+28.7 ps setup), so this margin moves by a few picoseconds with the placement of the top.
+The tile's worst setup path runs from the sequencer's operand registers (``issue_x``,
+``issue_b``) into a lane's ``loop1_input`` through the input-term adders, in both builds. The
+routing stage's repair ended 27 ps lower in the final build than in the a713d4f build, and
+the ECO did not recover it, so the tile has 28.8 ps at sign-off against 59.4 ps. The top's
+route stage missed by 25.6 ps and its ECO closed at +27.2 ps, as the flow does at release
+1.0. Its worst setup path is ``op_data`` into the distributor's entries. The a713d4f build
+gave the top only +1.9 ps of hold at sign-off, in shift mode at FF from ``op_data[55]`` into
+``u_distributor.entry_data[55]``, against +6.2 ps in the final build, so that margin moves by
+a few picoseconds with the placement of the top.
 
 Cells by class
 --------------
@@ -130,54 +145,60 @@ Cells by class
 Cells as placed on the final layouts, from ``scripts/cell_classes.tcl`` (without the sign-off
 count, since no whole sign-off ran).
 
-=====================================  ===========  ===========  ===========  ===========
-class                                  tile 1.0     tile 1.1     top 1.0      top 1.1
-=====================================  ===========  ===========  ===========  ===========
-logic                                  43,010       32,812       8,953        8,953
-registers                              9,177        9,177        4,316        4,316
-clock gates and muxes                  2            393          4            4
-clock-tree buffers                     420          328          295          282
-hold buffers                           2,055        5,174        8,080        9,536
-setup-repair buffers                   2,695        1,991        8,892        7,728
-port buffers                           468          468          2,784        2,717
-slew, fanout and length buffers        409          344          1,195        823
-ties and patch cells                   12           12           52           52
-cells as placed                        58,248       50,699       34,579       34,419
-=====================================  ===========  ===========  ===========  ===========
+===============================  ========  ============  ========  =======  ===========  =======
+class                            tile 1.0  tile a713d4f  tile 1.1  top 1.0  top a713d4f  top 1.1
+===============================  ========  ============  ========  =======  ===========  =======
+logic                            43,010    32,812        32,878    8,953    8,953        8,953
+registers                        9,177     9,177         9,177     4,316    4,316        4,316
+clock gates and muxes            2         393           393       4        4            4
+clock-tree buffers               420       328           272       295      282          276
+hold buffers                     2,055     5,174         2,565     8,080    9,536        8,402
+setup-repair buffers             2,695     1,991         1,827     8,892    7,728        6,171
+port buffers                     468       468           468       2,784    2,717        2,747
+slew, fanout and length buffers  409       344           524       1,195    823          2,684
+ties and patch cells             12        12            12        52       52           52
+cells as placed                  58,248    50,699        48,116    34,579   34,419       33,613
+===============================  ========  ============  ========  =======  ===========  =======
 
-The cluster holds 8 x 50,699 + 34,419 = 440,011 cells as placed, against 500,563 at release
-1.0 (-12.1%), still over the statement's 330,000. The tile's hold buffers went up by 3,119,
-and 3,440 of the 4,009 that the clock-tree stage added sit on scan inputs: a chain link
-between registers behind different gates sees the skew between the gates, and the flow
-repairs hold to 15 ps on the functional clock with ``scan_en`` free. Stitching each chain
-along its gate groups is the next place to look.
+==============================  ===========  =========  ===========
+figure                          release 1.0  a713d4f    release 1.1
+==============================  ===========  =========  ===========
+cells as placed, whole cluster  500,563      440,011    418,541
+tile die area, um2              14,113.4     12,737.4   12,737.4
+cluster die area, um2           167,513.7    153,330.8  153,330.8
+tile SLVT share                 24.00%       24.00%     24.00%
+top SLVT share                  23.90%       23.28%     22.91%
+==============================  ===========  =========  ===========
 
-=====================================  ===========  ===========
-figure                                 release 1.0  release 1.1
-=====================================  ===========  ===========
-tile die area, um2                     14,113.4     12,737.4
-cluster die area, um2                  167,513.7    153,330.8
-tile SLVT share                        24.00%       24.00%
-top SLVT share                         23.90%       23.28%
-=====================================  ===========  ===========
-
-The tile reached the ECO's SLVT limit of 24.0% with 55.8 ps of setup slack and no cell kept
-for slack, so a lower limit would be met there.
+The cluster is still over the statement's 330,000 cells as placed. The tile reached the
+ECO's SLVT limit of 24.0% with no cell kept for slack, so a lower limit would be met there,
+at the cost of some of its 28.8 ps.
 
 Checks
 ------
 
+The checks below ran on the final build. On the a713d4f build the same checks passed, with
+the figures given in the run table (r11-equiv-final-1, r11-so-tile-quick-3,
+r11-so-cluster-quick-2, r11-floorplan-checks-1, r11-slvt-1, r11-gate-checks-1,
+r11-clock-trees-1 and r11-bump-table-1), except flat timing. There the two functional
+sessions passed (+30.7 ps setup at SS, +5.5 ps hold at FF), but the slow shift session was
+still running after 28 minutes and was stopped (r11-flat-timing-1). The flat check holds the
+test enable of every clock gate at 0 in shift mode. It did so one pin at a time, and each
+command propagated the constants again over every pin held before it, which with 3,144
+gates grows with the square of their number. The pins are now held in one command.
+
 ======================  =====================================================================  ==========================================================
 run                     what                                                                   result
 ======================  =====================================================================  ==========================================================
-r11-equiv-final-1       ``make equiv-ssm_tile`` and ``equiv-ssm_cluster`` on the ECO netlists  EQUIVALENT, 76 s and 61 s
-r11-so-tile-quick-3     ``signoff run --only slack,electrical`` on the tile                    PASS, +59.4 ps setup, +15.0 ps hold
-r11-so-cluster-quick-2  the same on the top                                                    PASS, +30.7 ps setup, +1.9 ps hold
-r11-floorplan-checks-1  ``make check-floorplan-ssm_tile`` and ``-ssm_cluster``                 pass at both levels
-r11-slvt-1              ``make slvt-share-ssm_tile`` and ``-ssm_cluster``                      24.00% and 23.28%, pass
-r11-gate-checks-1       ``make gate-checks``                                                   pass, bad cases rejected
-r11-clock-trees-1       ``make clock-trees``                                                   pass, ``axi_clk`` 6.4 ps from ``clk`` at SS, 21.1 ps at FF
-r11-bump-table-1        ``make bump-table``                                                    91 bumps (46 VDD, 45 VSS) in 13 columns and 7 rows
+r11-equiv-final-2       ``make equiv-ssm_tile`` and ``equiv-ssm_cluster`` on the ECO netlists  EQUIVALENT, 81 s and 41 s
+r11-so-tile-quick-4     ``signoff run --only slack,electrical`` on the tile                    PASS, +28.8 ps setup, +16.0 ps hold
+r11-so-cluster-quick-3  the same on the top                                                    PASS, +26.7 ps setup, +6.2 ps hold
+r11-floorplan-checks-2  ``make check-floorplan-ssm_tile`` and ``-ssm_cluster``                 pass at both levels
+r11-slvt-2              ``make slvt-share-ssm_tile`` and ``-ssm_cluster``                      24.00% and 22.91%, pass
+r11-gate-checks-2       ``make gate-checks``                                                   pass, bad cases rejected
+r11-clock-trees-2       ``make clock-trees``                                                   pass, ``axi_clk`` 4.4 ps from ``clk`` at SS, 16.4 ps at FF
+r11-bump-table-2        ``make bump-table``                                                    91 bumps (46 VDD, 45 VSS) in 13 columns and 7 rows
+r11-flat-timing-2       ``make flat-timing tile-timing``                                       pass, flat +26.7 ps setup, +6.2 ps hold; tile +28.8, +16.0
 ======================  =====================================================================  ==========================================================
 
 Not run
