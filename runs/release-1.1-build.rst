@@ -199,6 +199,7 @@ r11-gate-checks-2       ``make gate-checks``                                    
 r11-clock-trees-2       ``make clock-trees``                                                   pass, ``axi_clk`` 4.4 ps from ``clk`` at SS, 16.4 ps at FF
 r11-bump-table-2        ``make bump-table``                                                    91 bumps (46 VDD, 45 VSS) in 13 columns and 7 rows
 r11-flat-timing-2       ``make flat-timing tile-timing``                                       pass, flat +26.7 ps setup, +6.2 ps hold; tile +28.8, +16.0
+r11-timing-rejects-1    ``make timing-rejects``                                                each check rejects its bad input
 ======================  =====================================================================  ==========================================================
 
 Not run
