@@ -49,6 +49,12 @@ set bump_pitch 40.0
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR*}
 set max_fanout 24
+
+# Hold repair after the tree may use the kit's delay cells, which the list above bars with the other weak cells. An
+# HB4xp67 holds about 34 ps at FF for 1.4 times the area of a BUFx2, which holds 13 ps, so the state and operand ports
+# take fewer cells and less area for the same hold (run buf-cts-4).
+set hold_cells {*/HB*xp67_ASAP7_75t_*}
+
 set filler_cells {}
 foreach tag $threshold_tags {
   lappend filler_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag DECAPx1_ASAP7_75t_$tag DECAPx2_ASAP7_75t_$tag \

@@ -16,7 +16,14 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
+# A level may name delay cells for hold repair alone, which the other repairs keep out.
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists hold_cells]} {
+  set_dont_use $dont_use_cells
+}
 detailed_placement
 check_placement
 
