@@ -216,7 +216,7 @@ set_dont_touch [get_cells bypass_hold*]
 # specification's 25% sits above, and the removed hold buffers and faster cells may leave hold short of the flow's
 # margin. SLVT cells with slack to spare go back to LVT, and hold is repaired where it is short, without taking any
 # path below the ECO's setup margin.
-limit_slvt_share 24.0 10.0
+limit_slvt_share $slvt_share_target 10.0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $eco_setup_margin
 
 # 7. Setup on the far tiles' rooms once more, on the routed wires of the edits above. After them the room from u_tile7

@@ -72,5 +72,8 @@ set eco_rounds 1
 # 148 ps of failing, since its two corners pick another register for the port budgets (run timer-correlation-1).
 set eco_setup_margin 13
 
+# SLVT share that the ECO takes the top back to, below the specification's 25%
+set slvt_share_target 24.0
+
 # share of each routing layer held back from global routing
 set route_layer_adjustment 0.3

@@ -49,5 +49,11 @@ set eco_rounds 1
 # on every endpoint within 70 ps of failing (run timer-correlation-1).
 set eco_setup_margin 1
 
+# SLVT share that the ECO takes the tile back to. The route stage's setup repair swaps about 10,900 cells to faster
+# thresholds in one sizing step and leaves 26% SLVT with over 50 ps to spare. On the final layout of tile-route-12 the
+# ECO's swap back to LVT reaches 15.0% with +67.6 ps of setup at SS, against 24.0% and +83.7 ps at a target of 24%,
+# and at 12% or less the swaps run down to the 10 ps that each keeps (runs buf-slvt-1 and buf-slvt-2).
+set slvt_share_target 15.0
+
 # share of each routing layer held back from global routing
 set route_layer_adjustment 0.3

@@ -61,8 +61,8 @@ foreach net [dict values $changed_nets] {
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(RESULTS_DIR)/eco/drc.rpt
-# the specification allows SLVT on at most 25% of the cells at each level
-limit_slvt_share 24.0 10.0
+# the specification allows SLVT on at most 25% of the cells at each level, and each level sets its own target below it
+limit_slvt_share $slvt_share_target 10.0
 
 filler_placement $filler_cells
 global_connect
@@ -104,7 +104,7 @@ for {set round 2} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(RESULTS_DIR)/eco/drc.rpt
-  limit_slvt_share 24.0 10.0
+  limit_slvt_share $slvt_share_target 10.0
   filler_placement $filler_cells
   global_connect
   check_placement
