@@ -198,7 +198,7 @@ puts "axi_clk tree: $axi_chain delay buffers, clk mean arrival [format %.1f $clk
 # layers.
 set clock_nets 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(clock_|axi_clock_delay|u_core_clock_mux\.|u_axi_clock_mux\.)} [$inst getName]]} {
+  if {![regexp {^(clock_|axi_clock_delay|u_core_clock_mux\.u_select_gate$|u_axi_clock_mux\.u_select_gate$)} [$inst getName]]} {
     continue
   }
   foreach term [$inst getITerms] {
