@@ -147,6 +147,25 @@ module ssm_update_terms (
     );
   end
 
+  // weight times x, shared by the real and the imaginary sum
+  logic [3:0][11:0] wx_product;
+  logic [3:0][9:0]  wx_exponent;
+  logic [3:0]       wx_zero;
+  logic [3:0]       wx_nan;
+  logic [3:0]       wx_infinite;
+  logic [3:0]       wx_negative;
+
+  for (genvar j = 0; j < 4; j++) begin : g_weight
+    localparam int W_INDEX = j / 2;
+
+    assign wx_product[j] = w_significand[W_INDEX] * x_significand[j];
+    assign wx_exponent[j] = 10'(w_exponent[W_INDEX]) + 10'(x_exponent[j]) + 10'd113;
+    assign wx_zero[j] = w_zero[W_INDEX] | x_zero[j];
+    assign wx_nan[j] = w_nan[W_INDEX] | x_nan[j];
+    assign wx_infinite[j] = w_infinite[W_INDEX];
+    assign wx_negative[j] = w_sign[W_INDEX] ^ x_sign[j];
+  end
+
   // part 0 is the real sum, part 1 the imaginary sum
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [5:0][9:0] term_exponent;
@@ -178,24 +197,18 @@ module ssm_update_terms (
 
     // beta with the previous token's ranks, then gamma with the current token's
     for (genvar j = 0; j < 4; j++) begin : g_input
-      localparam int W_INDEX = j / 2;
-      localparam int X_INDEX = (j / 2) * 2 + (j % 2);
       localparam int B_INDEX = (j / 2) * 4 + (j % 2) * 2 + part;
 
-      logic [7:0] bx_product;
       logic any_zero;
 
-      assign bx_product = b_significand[B_INDEX] * x_significand[X_INDEX];
-      assign input_term[part][j] = w_significand[W_INDEX] * bx_product;
-      assign term_exponent[j + 2] = 10'(w_exponent[W_INDEX]) + 10'(b_exponent[B_INDEX])
-                                  + 10'(x_exponent[X_INDEX]) + 10'd113;
+      assign input_term[part][j] = wx_product[j] * b_significand[B_INDEX];
+      assign term_exponent[j + 2] = wx_exponent[j] + 10'(b_exponent[B_INDEX]);
 
-      assign any_zero = w_zero[W_INDEX] | b_zero[B_INDEX] | x_zero[X_INDEX];
+      assign any_zero = wx_zero[j] | b_zero[B_INDEX];
       assign term_valid[j + 2] = !any_zero;
-      assign term_nan[j + 2] = w_nan[W_INDEX] | b_nan[B_INDEX] | x_nan[X_INDEX]
-                             | (w_infinite[W_INDEX] & any_zero);
-      assign term_infinite[j + 2] = w_infinite[W_INDEX] & !any_zero & !b_nan[B_INDEX] & !x_nan[X_INDEX];
-      assign term_negative[j + 2] = w_sign[W_INDEX] ^ b_sign[B_INDEX] ^ x_sign[X_INDEX];
+      assign term_nan[j + 2] = wx_nan[j] | b_nan[B_INDEX] | (wx_infinite[j] & any_zero);
+      assign term_infinite[j + 2] = wx_infinite[j] & !any_zero & !wx_nan[j] & !b_nan[B_INDEX];
+      assign term_negative[j + 2] = wx_negative[j] ^ b_sign[B_INDEX];
     end
 
     ssm_six_term_prepare u_prepare (
