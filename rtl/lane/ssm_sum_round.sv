@@ -12,6 +12,7 @@ module ssm_sum_round (
 );
 
   logic [37:0] normalized;
+  logic [12:0] sticky_bits;
   logic [10:0] exponent;
   logic        guard;
   logic        sticky;
@@ -27,9 +28,15 @@ module ssm_sum_round (
   assign normalized = magnitude << leading_zeros;
   assign exponent = exponent_base - 11'(leading_zeros);
 
+  // The sticky bit is taken from the magnitude bits that the shift would move below the
+  // guard, so that the shifter forms only the kept bits and the guard.
+  for (genvar i = 0; i < 13; i++) begin : g_sticky
+    assign sticky_bits[i] = magnitude[i] & (leading_zeros < 6'(13 - i));
+  end
+
   // round to nearest even on 24 bits
   assign guard = normalized[13];
-  assign sticky = |normalized[12:0];
+  assign sticky = |sticky_bits;
   assign round_up = guard & (sticky | normalized[14]);
   assign word = {exponent[7:0], normalized[36:14]};
   assign word_up = word + 31'd1;
