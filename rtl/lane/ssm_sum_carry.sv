@@ -9,15 +9,12 @@ module ssm_sum_carry (
 );
 
   logic [38:0] total;
-  logic [38:0] total_less_one;
   logic        negative;
 
-  // Both the total and the total minus one are formed, so that a negative total
-  // becomes its magnitude by inversion alone (-s = ~(s - 1)).
+  // one adder, and a negative total is negated after it
   assign total = sum + carry;
-  assign total_less_one = ~(sum ^ carry) + {(sum[37:0] | carry[37:0]), 1'b0};
   assign negative = total[38];
-  assign magnitude = negative ? ~total_less_one[37:0] : total[37:0];
+  assign magnitude = negative ? 38'(-total) : total[37:0];
   assign sign = negative ^ flip;
 
   ssm_leading_zeros u_leading_zeros (
