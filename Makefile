@@ -417,4 +417,11 @@ bench-probe:
 bench-rejects:
 	BENCH_REJECTS_DIR=$(BUILD_DIR)/bench_rejects tests/check_bench_rejects.sh
 
-.PHONY: bench-probe bench-rejects
+# one lane against the reference model, and the patched lanes that it must fail
+lane-test:
+	tools/lane_test.sh . $(BUILD_DIR)/lane_test +groups=400
+
+lane-rejects:
+	LANE_REJECTS_DIR=$(BUILD_DIR)/lane_rejects tests/check_lane_rejects.sh
+
+.PHONY: bench-probe bench-rejects lane-test lane-rejects
