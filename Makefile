@@ -424,4 +424,11 @@ lane-test:
 lane-rejects:
 	LANE_REJECTS_DIR=$(BUILD_DIR)/lane_rejects tests/check_lane_rejects.sh
 
-.PHONY: bench-probe bench-rejects lane-test lane-rejects
+# the lane proved equal to release 1.0's, register by register, and a patched lane that the proof must reject
+lane-equiv:
+	scripts/lane_equiv.sh $(BUILD_DIR)/lane_equiv
+	if scripts/lane_equiv.sh $(BUILD_DIR)/lane_equiv_reject tests/cases/lane_ties_away.patch; then \
+	  echo "lane_equiv FAIL: the proof passes a lane that rounds ties away from zero"; exit 1; \
+	fi
+
+.PHONY: bench-probe bench-rejects lane-test lane-rejects lane-equiv
