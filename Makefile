@@ -431,4 +431,16 @@ lane-equiv:
 	  echo "lane_equiv FAIL: the proof passes a lane that rounds ties away from zero"; exit 1; \
 	fi
 
-.PHONY: bench-probe bench-rejects lane-test lane-rejects lane-equiv
+# the placed tile's power on a gate-level run of the sustained workload, and a dump whose clock is not the constraints'
+PLACED_TILE := $(BUILD_DIR)/ssm_tile/place/place
+
+placed-power: place-ssm_tile
+	scripts/placed_power.sh $(PLACED_TILE).def $(PLACED_TILE).v $(PLACED_TILE).sdc $(CHECK_DIR)/placed_power
+
+placed-power-rejects: place-ssm_tile
+	if scripts/placed_power.sh $(PLACED_TILE).def $(PLACED_TILE).v $(PLACED_TILE).sdc $(CHECK_DIR)/placed_power_reject \
+	  tests/cases/placed_power_slow_clock.vcd; then \
+	  echo "placed_power FAIL: a dump with a 2.5 ns clock passes"; exit 1; \
+	fi
+
+.PHONY: bench-probe bench-rejects lane-test lane-rejects lane-equiv placed-power placed-power-rejects
