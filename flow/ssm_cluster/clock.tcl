@@ -192,24 +192,6 @@ set_dont_touch [get_cells -quiet axi_clock_delay*]
 puts "axi_clk tree: $axi_chain delay buffers, clk mean arrival [format %.1f $clk_mean] ps,\
  axi_clk [format %.1f [mean_arrival $axi_pins]] ps"
 
-# The trunk, tap and delay nets come from insert_buffer as signal nets, which the estimate prices at the platform's
-# average signal wire, about three times the resistance of the M6 and M7 wires that they are routed on. Hold repair
-# after the tree then saw the west and east groups about 100 ps later than the south groups, and buffered the state and
-# operand ports for skew that the routed trunk does not have. As clock nets they are priced by the clock layers.
-set clock_nets 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(clock_|axi_clock_delay|u_core_clock_mux\.u_select_gate$|u_axi_clock_mux\.u_select_gate$)} [$inst getName]]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {[$term isOutputSignal] && $net != "NULL" && [$net getSigType] ne "CLOCK"} {
-      $net setSigType CLOCK
-      incr clock_nets
-    }
-  }
-}
-puts "clk tree: $clock_nets trunk, tap and delay nets marked as clock nets"
 
 set_layer_parasitics
 detailed_placement
