@@ -6,7 +6,7 @@ set macro_libs {slow {} fast {} typical {}}
 set ::env(CORE_UTILIZATION) 62
 
 # tile outline fixed at RTL freeze, from 62% starting utilization with scan flops and taps
-set tile_outline 112.86
+set tile_outline 110.16
 set ::env(CORE_MARGIN) 1.08
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M6
@@ -20,8 +20,8 @@ set ::env(SETUP_SLACK_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 15
 set ::env(TNS_END_PERCENT) 100
 
-# buffers added by placement repair, as a share of the scan netlist's area
-set placement_growth 0.045
+# buffers added by placement repair, as a share of the scan netlist's area (3.4% in run r12-build-1)
+set placement_growth 0.034
 
 set package [read [open $::env(RTL_DIR)/common/ssm_pkg.sv]]
 regexp {LANES\s*=\s*(\d+)} $package -> lanes
