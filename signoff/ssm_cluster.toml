@@ -84,5 +84,5 @@ from_ns = "power_k1_start_ns"
 to_ns = "power_k1_end_ns"
 
 # bump feed points from scripts/bump_sources.tcl
-sources.VDD = [["M9", 30.924, 14.400], ["M9", 30.924, 20.400], ["M9", 30.924, 26.400], ["M9", 39.324, 14.400], ["M9", 39.324, 20.400], ["M9", 39.324, 26.400], ["M9", 30.924, 94.400], ["M9", 30.924, 100.400], ["M9", 30.924, 106.400], ["M9", 39.324, 94.400], ["M9", 39.324, 100.400], ["M9", 39.324, 106.400], ["M9", 30.924, 174.400], ["M9", 30.924, 180.400], ["M9", 30.924, 186.400], ["M9", 39.324, 174.400], ["M9", 39.324, 180.400], ["M9", 39.324, 186.400], ["M9", 30.924, 254.400], ["M9", 30.924, 260.400], ["M9", 30.924, 266.400], ["M9", 39.324, 254.400], ["M9", 39.324, 260.400], ["M9", 39.324, 266.400], ["M9", 70.924, 54.400], ["M9", 70.924, 60.400], ["M9", 70.924, 66.400], ["M9", 79.324, 54.400], ["M9", 79.324, 60.400], ["M9", 79.324, 66.400], ["M9", 70.924, 134.400], ["M9", 70.924, 140.400], ["M9", 70.924, 146.400], ["M9", 79.324, 134.400], ["M9", 79.324, 140.400], ["M9", 79.324, 146.400], ["M9", 70.924, 214.400], ["M9", 70.924, 220.400], ["M9", 70.924, 226.400], ["M9", 79.324, 214.400], ["M9", 79.324, 220.400], ["M9", 79.324, 226.400], ["M9", 110.924, 14.400], ["M9", 110.924, 20.400], ["M9", 110.924, 26.400], ["M9", 119.324, 14.400], ["M9", 119.324, 20.400], ["M9", 119.324, 26.400], ["M9", 110.924, 94.400], ["M9", 110.924, 100.400], ["M9", 110.924, 106.400], ["M9", 119.324, 94.400], ["M9", 119.324, 100.400], ["M9", 119.324, 106.400], ["M9", 110.924, 174.400], ["M9", 110.924, 180.400], ["M9", 110.924, 186.400], ["M9", 119.324, 174.400], ["M9", 119.324, 180.400], ["M9", 119.324, 186.400], ["M9", 110.924, 254.400], ["M9", 110.924, 260.400], ["M9", 110.924, 266.400], ["M9", 119.324, 254.400], ["M9", 119.324, 260.400], ["M9", 119.324, 266.400], ["M9", 150.924, 54.400], ["M9", 150.924, 60.400], ["M9", 150.924, 66.400], ["M9", 159.324, 54.400], ["M9", 159.324, 60.400], ["M9", 159.324, 66.400], ["M9", 150.924, 134.400], ["M9", 150.924, 140.400], ["M9", 150.924, 146.400], ["M9", 159.324, 134.400], ["M9", 159.324, 140.400], ["M9", 159.324, 146.400], ["M9", 150.924, 214.400], ["M9", 150.924, 220.400], ["M9", 150.924, 226.400], ["M9", 159.324, 214.400], ["M9", 159.324, 220.400], ["M9", 159.324, 226.400], ["M9", 190.924, 14.400], ["M9", 190.924, 20.400], ["M9", 190.924, 26.400], ["M9", 199.324, 14.400], ["M9", 199.324, 20.400], ["M9", 199.324, 26.400], ["M9", 190.924, 94.400], ["M9", 190.924, 100.400], ["M9", 190.924, 106.400], ["M9", 199.324, 94.400], ["M9", 199.324, 100.400], ["M9", 199.324, 106.400], ["M9", 190.924, 174.400], ["M9", 190.924, 180.400], ["M9", 190.924, 186.400], ["M9", 199.324, 174.400], ["M9", 199.324, 180.400], ["M9", 199.324, 186.400], ["M9", 190.924, 254.400], ["M9", 190.924, 260.400], ["M9", 190.924, 266.400], ["M9", 199.324, 254.400], ["M9", 199.324, 260.400], ["M9", 199.324, 266.400], ["M9", 230.924, 54.400], ["M9", 230.924, 60.400], ["M9", 230.924, 66.400], ["M9", 239.324, 54.400], ["M9", 239.324, 60.400], ["M9", 239.324, 66.400], ["M9", 230.924, 134.400], ["M9", 230.924, 140.400], ["M9", 230.924, 146.400], ["M9", 239.324, 134.400], ["M9", 239.324, 140.400], ["M9", 239.324, 146.400], ["M9", 230.924, 214.400], ["M9", 230.924, 220.400], ["M9", 230.924, 226.400], ["M9", 239.324, 214.400], ["M9", 239.324, 220.400], ["M9", 239.324, 226.400], ["M9", 270.924, 14.400], ["M9", 270.924, 20.400], ["M9", 270.924, 26.400], ["M9", 279.324, 14.400], ["M9", 279.324, 20.400], ["M9", 279.324, 26.400], ["M9", 270.924, 94.400], ["M9", 270.924, 100.400], ["M9", 270.924, 106.400], ["M9", 279.324, 94.400], ["M9", 279.324, 100.400], ["M9", 279.324, 106.400], ["M9", 270.924, 174.400], ["M9", 270.924, 180.400], ["M9", 270.924, 186.400], ["M9", 279.324, 174.400], ["M9", 279.324, 180.400], ["M9", 279.324, 186.400], ["M9", 270.924, 254.400], ["M9", 270.924, 260.400], ["M9", 270.924, 266.400], ["M9", 279.324, 254.400], ["M9", 279.324, 260.400], ["M9", 279.324, 266.400], ["M9", 310.924, 54.400], ["M9", 310.924, 60.400], ["M9", 310.924, 66.400], ["M9", 319.324, 54.400], ["M9", 319.324, 60.400], ["M9", 319.324, 66.400], ["M9", 310.924, 134.400], ["M9", 310.924, 140.400], ["M9", 310.924, 146.400], ["M9", 319.324, 134.400], ["M9", 319.324, 140.400], ["M9", 319.324, 146.400], ["M9", 310.924, 214.400], ["M9", 310.924, 220.400], ["M9", 310.924, 226.400], ["M9", 319.324, 214.400], ["M9", 319.324, 220.400], ["M9", 319.324, 226.400], ["M9", 350.924, 14.400], ["M9", 350.924, 20.400], ["M9", 350.924, 26.400], ["M9", 359.324, 14.400], ["M9", 359.324, 20.400], ["M9", 359.324, 26.400], ["M9", 350.924, 94.400], ["M9", 350.924, 100.400], ["M9", 350.924, 106.400], ["M9", 359.324, 94.400], ["M9", 359.324, 100.400], ["M9", 359.324, 106.400], ["M9", 350.924, 174.400], ["M9", 350.924, 180.400], ["M9", 350.924, 186.400], ["M9", 359.324, 174.400], ["M9", 359.324, 180.400], ["M9", 359.324, 186.400], ["M9", 350.924, 254.400], ["M9", 350.924, 260.400], ["M9", 350.924, 266.400], ["M9", 359.324, 254.400], ["M9", 359.324, 260.400], ["M9", 359.324, 266.400], ["M9", 390.924, 54.400], ["M9", 390.924, 60.400], ["M9", 390.924, 66.400], ["M9", 399.324, 54.400], ["M9", 399.324, 60.400], ["M9", 399.324, 66.400], ["M9", 390.924, 134.400], ["M9", 390.924, 140.400], ["M9", 390.924, 146.400], ["M9", 399.324, 134.400], ["M9", 399.324, 140.400], ["M9", 399.324, 146.400], ["M9", 390.924, 214.400], ["M9", 390.924, 220.400], ["M9", 390.924, 226.400], ["M9", 399.324, 214.400], ["M9", 399.324, 220.400], ["M9", 399.324, 226.400], ["M9", 430.924, 14.400], ["M9", 430.924, 20.400], ["M9", 430.924, 26.400], ["M9", 439.324, 14.400], ["M9", 439.324, 20.400], ["M9", 439.324, 26.400], ["M9", 430.924, 94.400], ["M9", 430.924, 100.400], ["M9", 430.924, 106.400], ["M9", 439.324, 94.400], ["M9", 439.324, 100.400], ["M9", 439.324, 106.400], ["M9", 430.924, 174.400], ["M9", 430.924, 180.400], ["M9", 430.924, 186.400], ["M9", 439.324, 174.400], ["M9", 439.324, 180.400], ["M9", 439.324, 186.400], ["M9", 430.924, 254.400], ["M9", 430.924, 260.400], ["M9", 430.924, 266.400], ["M9", 439.324, 254.400], ["M9", 439.324, 260.400], ["M9", 439.324, 266.400], ["M9", 470.924, 54.400], ["M9", 470.924, 60.400], ["M9", 470.924, 66.400], ["M9", 479.324, 54.400], ["M9", 479.324, 60.400], ["M9", 479.324, 66.400], ["M9", 470.924, 134.400], ["M9", 470.924, 140.400], ["M9", 470.924, 146.400], ["M9", 479.324, 134.400], ["M9", 479.324, 140.400], ["M9", 479.324, 146.400], ["M9", 470.924, 214.400], ["M9", 470.924, 220.400], ["M9", 470.924, 226.400], ["M9", 479.324, 214.400], ["M9", 479.324, 220.400], ["M9", 479.324, 226.400], ["M9", 510.924, 14.400], ["M9", 510.924, 20.400], ["M9", 510.924, 26.400], ["M9", 519.324, 14.400], ["M9", 519.324, 20.400], ["M9", 519.324, 26.400], ["M9", 510.924, 94.400], ["M9", 510.924, 100.400], ["M9", 510.924, 106.400], ["M9", 519.324, 94.400], ["M9", 519.324, 100.400], ["M9", 519.324, 106.400], ["M9", 510.924, 174.400], ["M9", 510.924, 180.400], ["M9", 510.924, 186.400], ["M9", 519.324, 174.400], ["M9", 519.324, 180.400], ["M9", 519.324, 186.400], ["M9", 510.924, 254.400], ["M9", 510.924, 260.400], ["M9", 510.924, 266.400], ["M9", 519.324, 254.400], ["M9", 519.324, 260.400], ["M9", 519.324, 266.400]]
-sources.VSS = [["M9", 26.724, 54.400], ["M9", 26.724, 60.400], ["M9", 26.724, 66.400], ["M9", 35.124, 54.400], ["M9", 35.124, 60.400], ["M9", 35.124, 66.400], ["M9", 26.724, 134.400], ["M9", 26.724, 140.400], ["M9", 26.724, 146.400], ["M9", 35.124, 134.400], ["M9", 35.124, 140.400], ["M9", 35.124, 146.400], ["M9", 26.724, 214.400], ["M9", 26.724, 220.400], ["M9", 26.724, 226.400], ["M9", 35.124, 214.400], ["M9", 35.124, 220.400], ["M9", 35.124, 226.400], ["M9", 66.724, 14.400], ["M9", 66.724, 20.400], ["M9", 66.724, 26.400], ["M9", 75.124, 14.400], ["M9", 75.124, 20.400], ["M9", 75.124, 26.400], ["M9", 66.724, 94.400], ["M9", 66.724, 100.400], ["M9", 66.724, 106.400], ["M9", 75.124, 94.400], ["M9", 75.124, 100.400], ["M9", 75.124, 106.400], ["M9", 66.724, 174.400], ["M9", 66.724, 180.400], ["M9", 66.724, 186.400], ["M9", 75.124, 174.400], ["M9", 75.124, 180.400], ["M9", 75.124, 186.400], ["M9", 66.724, 254.400], ["M9", 66.724, 260.400], ["M9", 66.724, 266.400], ["M9", 75.124, 254.400], ["M9", 75.124, 260.400], ["M9", 75.124, 266.400], ["M9", 106.724, 54.400], ["M9", 106.724, 60.400], ["M9", 106.724, 66.400], ["M9", 115.124, 54.400], ["M9", 115.124, 60.400], ["M9", 115.124, 66.400], ["M9", 106.724, 134.400], ["M9", 106.724, 140.400], ["M9", 106.724, 146.400], ["M9", 115.124, 134.400], ["M9", 115.124, 140.400], ["M9", 115.124, 146.400], ["M9", 106.724, 214.400], ["M9", 106.724, 220.400], ["M9", 106.724, 226.400], ["M9", 115.124, 214.400], ["M9", 115.124, 220.400], ["M9", 115.124, 226.400], ["M9", 146.724, 14.400], ["M9", 146.724, 20.400], ["M9", 146.724, 26.400], ["M9", 155.124, 14.400], ["M9", 155.124, 20.400], ["M9", 155.124, 26.400], ["M9", 146.724, 94.400], ["M9", 146.724, 100.400], ["M9", 146.724, 106.400], ["M9", 155.124, 94.400], ["M9", 155.124, 100.400], ["M9", 155.124, 106.400], ["M9", 146.724, 174.400], ["M9", 146.724, 180.400], ["M9", 146.724, 186.400], ["M9", 155.124, 174.400], ["M9", 155.124, 180.400], ["M9", 155.124, 186.400], ["M9", 146.724, 254.400], ["M9", 146.724, 260.400], ["M9", 146.724, 266.400], ["M9", 155.124, 254.400], ["M9", 155.124, 260.400], ["M9", 155.124, 266.400], ["M9", 186.724, 54.400], ["M9", 186.724, 60.400], ["M9", 186.724, 66.400], ["M9", 195.124, 54.400], ["M9", 195.124, 60.400], ["M9", 195.124, 66.400], ["M9", 186.724, 134.400], ["M9", 186.724, 140.400], ["M9", 186.724, 146.400], ["M9", 195.124, 134.400], ["M9", 195.124, 140.400], ["M9", 195.124, 146.400], ["M9", 186.724, 214.400], ["M9", 186.724, 220.400], ["M9", 186.724, 226.400], ["M9", 195.124, 214.400], ["M9", 195.124, 220.400], ["M9", 195.124, 226.400], ["M9", 226.724, 14.400], ["M9", 226.724, 20.400], ["M9", 226.724, 26.400], ["M9", 235.124, 14.400], ["M9", 235.124, 20.400], ["M9", 235.124, 26.400], ["M9", 226.724, 94.400], ["M9", 226.724, 100.400], ["M9", 226.724, 106.400], ["M9", 235.124, 94.400], ["M9", 235.124, 100.400], ["M9", 235.124, 106.400], ["M9", 226.724, 174.400], ["M9", 226.724, 180.400], ["M9", 226.724, 186.400], ["M9", 235.124, 174.400], ["M9", 235.124, 180.400], ["M9", 235.124, 186.400], ["M9", 226.724, 254.400], ["M9", 226.724, 260.400], ["M9", 226.724, 266.400], ["M9", 235.124, 254.400], ["M9", 235.124, 260.400], ["M9", 235.124, 266.400], ["M9", 266.724, 54.400], ["M9", 266.724, 60.400], ["M9", 266.724, 66.400], ["M9", 275.124, 54.400], ["M9", 275.124, 60.400], ["M9", 275.124, 66.400], ["M9", 266.724, 134.400], ["M9", 266.724, 140.400], ["M9", 266.724, 146.400], ["M9", 275.124, 134.400], ["M9", 275.124, 140.400], ["M9", 275.124, 146.400], ["M9", 266.724, 214.400], ["M9", 266.724, 220.400], ["M9", 266.724, 226.400], ["M9", 275.124, 214.400], ["M9", 275.124, 220.400], ["M9", 275.124, 226.400], ["M9", 306.724, 14.400], ["M9", 306.724, 20.400], ["M9", 306.724, 26.400], ["M9", 315.124, 14.400], ["M9", 315.124, 20.400], ["M9", 315.124, 26.400], ["M9", 306.724, 94.400], ["M9", 306.724, 100.400], ["M9", 306.724, 106.400], ["M9", 315.124, 94.400], ["M9", 315.124, 100.400], ["M9", 315.124, 106.400], ["M9", 306.724, 174.400], ["M9", 306.724, 180.400], ["M9", 306.724, 186.400], ["M9", 315.124, 174.400], ["M9", 315.124, 180.400], ["M9", 315.124, 186.400], ["M9", 306.724, 254.400], ["M9", 306.724, 260.400], ["M9", 306.724, 266.400], ["M9", 315.124, 254.400], ["M9", 315.124, 260.400], ["M9", 315.124, 266.400], ["M9", 346.724, 54.400], ["M9", 346.724, 60.400], ["M9", 346.724, 66.400], ["M9", 355.124, 54.400], ["M9", 355.124, 60.400], ["M9", 355.124, 66.400], ["M9", 346.724, 134.400], ["M9", 346.724, 140.400], ["M9", 346.724, 146.400], ["M9", 355.124, 134.400], ["M9", 355.124, 140.400], ["M9", 355.124, 146.400], ["M9", 346.724, 214.400], ["M9", 346.724, 220.400], ["M9", 346.724, 226.400], ["M9", 355.124, 214.400], ["M9", 355.124, 220.400], ["M9", 355.124, 226.400], ["M9", 386.724, 14.400], ["M9", 386.724, 20.400], ["M9", 386.724, 26.400], ["M9", 395.124, 14.400], ["M9", 395.124, 20.400], ["M9", 395.124, 26.400], ["M9", 386.724, 94.400], ["M9", 386.724, 100.400], ["M9", 386.724, 106.400], ["M9", 395.124, 94.400], ["M9", 395.124, 100.400], ["M9", 395.124, 106.400], ["M9", 386.724, 174.400], ["M9", 386.724, 180.400], ["M9", 386.724, 186.400], ["M9", 395.124, 174.400], ["M9", 395.124, 180.400], ["M9", 395.124, 186.400], ["M9", 386.724, 254.400], ["M9", 386.724, 260.400], ["M9", 386.724, 266.400], ["M9", 395.124, 254.400], ["M9", 395.124, 260.400], ["M9", 395.124, 266.400], ["M9", 426.724, 54.400], ["M9", 426.724, 60.400], ["M9", 426.724, 66.400], ["M9", 435.124, 54.400], ["M9", 435.124, 60.400], ["M9", 435.124, 66.400], ["M9", 426.724, 134.400], ["M9", 426.724, 140.400], ["M9", 426.724, 146.400], ["M9", 435.124, 134.400], ["M9", 435.124, 140.400], ["M9", 435.124, 146.400], ["M9", 426.724, 214.400], ["M9", 426.724, 220.400], ["M9", 426.724, 226.400], ["M9", 435.124, 214.400], ["M9", 435.124, 220.400], ["M9", 435.124, 226.400], ["M9", 466.724, 14.400], ["M9", 466.724, 20.400], ["M9", 466.724, 26.400], ["M9", 475.124, 14.400], ["M9", 475.124, 20.400], ["M9", 475.124, 26.400], ["M9", 466.724, 94.400], ["M9", 466.724, 100.400], ["M9", 466.724, 106.400], ["M9", 475.124, 94.400], ["M9", 475.124, 100.400], ["M9", 475.124, 106.400], ["M9", 466.724, 174.400], ["M9", 466.724, 180.400], ["M9", 466.724, 186.400], ["M9", 475.124, 174.400], ["M9", 475.124, 180.400], ["M9", 475.124, 186.400], ["M9", 466.724, 254.400], ["M9", 466.724, 260.400], ["M9", 466.724, 266.400], ["M9", 475.124, 254.400], ["M9", 475.124, 260.400], ["M9", 475.124, 266.400], ["M9", 506.724, 54.400], ["M9", 506.724, 60.400], ["M9", 506.724, 66.400], ["M9", 515.124, 54.400], ["M9", 515.124, 60.400], ["M9", 515.124, 66.400], ["M9", 506.724, 134.400], ["M9", 506.724, 140.400], ["M9", 506.724, 146.400], ["M9", 515.124, 134.400], ["M9", 515.124, 140.400], ["M9", 515.124, 146.400], ["M9", 506.724, 214.400], ["M9", 506.724, 220.400], ["M9", 506.724, 226.400], ["M9", 515.124, 214.400], ["M9", 515.124, 220.400], ["M9", 515.124, 226.400]]
+sources.VDD = [["M9", 25.740, 32.240], ["M9", 25.740, 38.240], ["M9", 25.740, 44.240], ["M9", 34.140, 32.240], ["M9", 34.140, 38.240], ["M9", 34.140, 44.240], ["M9", 25.740, 112.240], ["M9", 25.740, 118.240], ["M9", 25.740, 124.240], ["M9", 34.140, 112.240], ["M9", 34.140, 118.240], ["M9", 34.140, 124.240], ["M9", 25.740, 192.240], ["M9", 25.740, 198.240], ["M9", 25.740, 204.240], ["M9", 34.140, 192.240], ["M9", 34.140, 198.240], ["M9", 34.140, 204.240], ["M9", 65.740, 72.240], ["M9", 65.740, 78.240], ["M9", 65.740, 84.240], ["M9", 74.140, 72.240], ["M9", 74.140, 78.240], ["M9", 74.140, 84.240], ["M9", 65.740, 152.240], ["M9", 65.740, 158.240], ["M9", 65.740, 164.240], ["M9", 74.140, 152.240], ["M9", 74.140, 158.240], ["M9", 74.140, 164.240], ["M9", 65.740, 232.240], ["M9", 65.740, 238.240], ["M9", 65.740, 244.240], ["M9", 74.140, 232.240], ["M9", 74.140, 238.240], ["M9", 74.140, 244.240], ["M9", 105.740, 32.240], ["M9", 105.740, 38.240], ["M9", 105.740, 44.240], ["M9", 114.140, 32.240], ["M9", 114.140, 38.240], ["M9", 114.140, 44.240], ["M9", 105.740, 112.240], ["M9", 105.740, 118.240], ["M9", 105.740, 124.240], ["M9", 114.140, 112.240], ["M9", 114.140, 118.240], ["M9", 114.140, 124.240], ["M9", 105.740, 192.240], ["M9", 105.740, 198.240], ["M9", 105.740, 204.240], ["M9", 114.140, 192.240], ["M9", 114.140, 198.240], ["M9", 114.140, 204.240], ["M9", 145.740, 72.240], ["M9", 145.740, 78.240], ["M9", 145.740, 84.240], ["M9", 154.140, 72.240], ["M9", 154.140, 78.240], ["M9", 154.140, 84.240], ["M9", 145.740, 152.240], ["M9", 145.740, 158.240], ["M9", 145.740, 164.240], ["M9", 154.140, 152.240], ["M9", 154.140, 158.240], ["M9", 154.140, 164.240], ["M9", 145.740, 232.240], ["M9", 145.740, 238.240], ["M9", 145.740, 244.240], ["M9", 154.140, 232.240], ["M9", 154.140, 238.240], ["M9", 154.140, 244.240], ["M9", 185.740, 32.240], ["M9", 185.740, 38.240], ["M9", 185.740, 44.240], ["M9", 194.140, 32.240], ["M9", 194.140, 38.240], ["M9", 194.140, 44.240], ["M9", 185.740, 112.240], ["M9", 185.740, 118.240], ["M9", 185.740, 124.240], ["M9", 194.140, 112.240], ["M9", 194.140, 118.240], ["M9", 194.140, 124.240], ["M9", 185.740, 192.240], ["M9", 185.740, 198.240], ["M9", 185.740, 204.240], ["M9", 194.140, 192.240], ["M9", 194.140, 198.240], ["M9", 194.140, 204.240], ["M9", 225.740, 72.240], ["M9", 225.740, 78.240], ["M9", 225.740, 84.240], ["M9", 234.140, 72.240], ["M9", 234.140, 78.240], ["M9", 234.140, 84.240], ["M9", 225.740, 152.240], ["M9", 225.740, 158.240], ["M9", 225.740, 164.240], ["M9", 234.140, 152.240], ["M9", 234.140, 158.240], ["M9", 234.140, 164.240], ["M9", 225.740, 232.240], ["M9", 225.740, 238.240], ["M9", 225.740, 244.240], ["M9", 234.140, 232.240], ["M9", 234.140, 238.240], ["M9", 234.140, 244.240], ["M9", 265.740, 32.240], ["M9", 265.740, 38.240], ["M9", 265.740, 44.240], ["M9", 274.140, 32.240], ["M9", 274.140, 38.240], ["M9", 274.140, 44.240], ["M9", 265.740, 112.240], ["M9", 265.740, 118.240], ["M9", 265.740, 124.240], ["M9", 274.140, 112.240], ["M9", 274.140, 118.240], ["M9", 274.140, 124.240], ["M9", 265.740, 192.240], ["M9", 265.740, 198.240], ["M9", 265.740, 204.240], ["M9", 274.140, 192.240], ["M9", 274.140, 198.240], ["M9", 274.140, 204.240], ["M9", 305.740, 72.240], ["M9", 305.740, 78.240], ["M9", 305.740, 84.240], ["M9", 314.140, 72.240], ["M9", 314.140, 78.240], ["M9", 314.140, 84.240], ["M9", 305.740, 152.240], ["M9", 305.740, 158.240], ["M9", 305.740, 164.240], ["M9", 314.140, 152.240], ["M9", 314.140, 158.240], ["M9", 314.140, 164.240], ["M9", 305.740, 232.240], ["M9", 305.740, 238.240], ["M9", 305.740, 244.240], ["M9", 314.140, 232.240], ["M9", 314.140, 238.240], ["M9", 314.140, 244.240], ["M9", 345.740, 32.240], ["M9", 345.740, 38.240], ["M9", 345.740, 44.240], ["M9", 354.140, 32.240], ["M9", 354.140, 38.240], ["M9", 354.140, 44.240], ["M9", 345.740, 112.240], ["M9", 345.740, 118.240], ["M9", 345.740, 124.240], ["M9", 354.140, 112.240], ["M9", 354.140, 118.240], ["M9", 354.140, 124.240], ["M9", 345.740, 192.240], ["M9", 345.740, 198.240], ["M9", 345.740, 204.240], ["M9", 354.140, 192.240], ["M9", 354.140, 198.240], ["M9", 354.140, 204.240], ["M9", 385.740, 72.240], ["M9", 385.740, 78.240], ["M9", 385.740, 84.240], ["M9", 394.140, 72.240], ["M9", 394.140, 78.240], ["M9", 394.140, 84.240], ["M9", 385.740, 152.240], ["M9", 385.740, 158.240], ["M9", 385.740, 164.240], ["M9", 394.140, 152.240], ["M9", 394.140, 158.240], ["M9", 394.140, 164.240], ["M9", 385.740, 232.240], ["M9", 385.740, 238.240], ["M9", 385.740, 244.240], ["M9", 394.140, 232.240], ["M9", 394.140, 238.240], ["M9", 394.140, 244.240], ["M9", 425.740, 32.240], ["M9", 425.740, 38.240], ["M9", 425.740, 44.240], ["M9", 434.140, 32.240], ["M9", 434.140, 38.240], ["M9", 434.140, 44.240], ["M9", 425.740, 112.240], ["M9", 425.740, 118.240], ["M9", 425.740, 124.240], ["M9", 434.140, 112.240], ["M9", 434.140, 118.240], ["M9", 434.140, 124.240], ["M9", 425.740, 192.240], ["M9", 425.740, 198.240], ["M9", 425.740, 204.240], ["M9", 434.140, 192.240], ["M9", 434.140, 198.240], ["M9", 434.140, 204.240], ["M9", 465.740, 72.240], ["M9", 465.740, 78.240], ["M9", 465.740, 84.240], ["M9", 474.140, 72.240], ["M9", 474.140, 78.240], ["M9", 474.140, 84.240], ["M9", 465.740, 152.240], ["M9", 465.740, 158.240], ["M9", 465.740, 164.240], ["M9", 474.140, 152.240], ["M9", 474.140, 158.240], ["M9", 474.140, 164.240], ["M9", 465.740, 232.240], ["M9", 465.740, 238.240], ["M9", 465.740, 244.240], ["M9", 474.140, 232.240], ["M9", 474.140, 238.240], ["M9", 474.140, 244.240], ["M9", 505.740, 32.240], ["M9", 505.740, 38.240], ["M9", 505.740, 44.240], ["M9", 514.140, 32.240], ["M9", 514.140, 38.240], ["M9", 514.140, 44.240], ["M9", 505.740, 112.240], ["M9", 505.740, 118.240], ["M9", 505.740, 124.240], ["M9", 514.140, 112.240], ["M9", 514.140, 118.240], ["M9", 514.140, 124.240], ["M9", 505.740, 192.240], ["M9", 505.740, 198.240], ["M9", 505.740, 204.240], ["M9", 514.140, 192.240], ["M9", 514.140, 198.240], ["M9", 514.140, 204.240]]
+sources.VSS = [["M9", 21.540, 72.240], ["M9", 21.540, 78.240], ["M9", 21.540, 84.240], ["M9", 29.940, 72.240], ["M9", 29.940, 78.240], ["M9", 29.940, 84.240], ["M9", 21.540, 152.240], ["M9", 21.540, 158.240], ["M9", 21.540, 164.240], ["M9", 29.940, 152.240], ["M9", 29.940, 158.240], ["M9", 29.940, 164.240], ["M9", 21.540, 232.240], ["M9", 21.540, 238.240], ["M9", 21.540, 244.240], ["M9", 29.940, 232.240], ["M9", 29.940, 238.240], ["M9", 29.940, 244.240], ["M9", 61.540, 32.240], ["M9", 61.540, 38.240], ["M9", 61.540, 44.240], ["M9", 69.940, 32.240], ["M9", 69.940, 38.240], ["M9", 69.940, 44.240], ["M9", 61.540, 112.240], ["M9", 61.540, 118.240], ["M9", 61.540, 124.240], ["M9", 69.940, 112.240], ["M9", 69.940, 118.240], ["M9", 69.940, 124.240], ["M9", 61.540, 192.240], ["M9", 61.540, 198.240], ["M9", 61.540, 204.240], ["M9", 69.940, 192.240], ["M9", 69.940, 198.240], ["M9", 69.940, 204.240], ["M9", 101.540, 72.240], ["M9", 101.540, 78.240], ["M9", 101.540, 84.240], ["M9", 109.940, 72.240], ["M9", 109.940, 78.240], ["M9", 109.940, 84.240], ["M9", 101.540, 152.240], ["M9", 101.540, 158.240], ["M9", 101.540, 164.240], ["M9", 109.940, 152.240], ["M9", 109.940, 158.240], ["M9", 109.940, 164.240], ["M9", 101.540, 232.240], ["M9", 101.540, 238.240], ["M9", 101.540, 244.240], ["M9", 109.940, 232.240], ["M9", 109.940, 238.240], ["M9", 109.940, 244.240], ["M9", 141.540, 32.240], ["M9", 141.540, 38.240], ["M9", 141.540, 44.240], ["M9", 149.940, 32.240], ["M9", 149.940, 38.240], ["M9", 149.940, 44.240], ["M9", 141.540, 112.240], ["M9", 141.540, 118.240], ["M9", 141.540, 124.240], ["M9", 149.940, 112.240], ["M9", 149.940, 118.240], ["M9", 149.940, 124.240], ["M9", 141.540, 192.240], ["M9", 141.540, 198.240], ["M9", 141.540, 204.240], ["M9", 149.940, 192.240], ["M9", 149.940, 198.240], ["M9", 149.940, 204.240], ["M9", 181.540, 72.240], ["M9", 181.540, 78.240], ["M9", 181.540, 84.240], ["M9", 189.940, 72.240], ["M9", 189.940, 78.240], ["M9", 189.940, 84.240], ["M9", 181.540, 152.240], ["M9", 181.540, 158.240], ["M9", 181.540, 164.240], ["M9", 189.940, 152.240], ["M9", 189.940, 158.240], ["M9", 189.940, 164.240], ["M9", 181.540, 232.240], ["M9", 181.540, 238.240], ["M9", 181.540, 244.240], ["M9", 189.940, 232.240], ["M9", 189.940, 238.240], ["M9", 189.940, 244.240], ["M9", 221.540, 32.240], ["M9", 221.540, 38.240], ["M9", 221.540, 44.240], ["M9", 229.940, 32.240], ["M9", 229.940, 38.240], ["M9", 229.940, 44.240], ["M9", 221.540, 112.240], ["M9", 221.540, 118.240], ["M9", 221.540, 124.240], ["M9", 229.940, 112.240], ["M9", 229.940, 118.240], ["M9", 229.940, 124.240], ["M9", 221.540, 192.240], ["M9", 221.540, 198.240], ["M9", 221.540, 204.240], ["M9", 229.940, 192.240], ["M9", 229.940, 198.240], ["M9", 229.940, 204.240], ["M9", 261.540, 72.240], ["M9", 261.540, 78.240], ["M9", 261.540, 84.240], ["M9", 269.940, 72.240], ["M9", 269.940, 78.240], ["M9", 269.940, 84.240], ["M9", 261.540, 152.240], ["M9", 261.540, 158.240], ["M9", 261.540, 164.240], ["M9", 269.940, 152.240], ["M9", 269.940, 158.240], ["M9", 269.940, 164.240], ["M9", 261.540, 232.240], ["M9", 261.540, 238.240], ["M9", 261.540, 244.240], ["M9", 269.940, 232.240], ["M9", 269.940, 238.240], ["M9", 269.940, 244.240], ["M9", 301.540, 32.240], ["M9", 301.540, 38.240], ["M9", 301.540, 44.240], ["M9", 309.940, 32.240], ["M9", 309.940, 38.240], ["M9", 309.940, 44.240], ["M9", 301.540, 112.240], ["M9", 301.540, 118.240], ["M9", 301.540, 124.240], ["M9", 309.940, 112.240], ["M9", 309.940, 118.240], ["M9", 309.940, 124.240], ["M9", 301.540, 192.240], ["M9", 301.540, 198.240], ["M9", 301.540, 204.240], ["M9", 309.940, 192.240], ["M9", 309.940, 198.240], ["M9", 309.940, 204.240], ["M9", 341.540, 72.240], ["M9", 341.540, 78.240], ["M9", 341.540, 84.240], ["M9", 349.940, 72.240], ["M9", 349.940, 78.240], ["M9", 349.940, 84.240], ["M9", 341.540, 152.240], ["M9", 341.540, 158.240], ["M9", 341.540, 164.240], ["M9", 349.940, 152.240], ["M9", 349.940, 158.240], ["M9", 349.940, 164.240], ["M9", 341.540, 232.240], ["M9", 341.540, 238.240], ["M9", 341.540, 244.240], ["M9", 349.940, 232.240], ["M9", 349.940, 238.240], ["M9", 349.940, 244.240], ["M9", 381.540, 32.240], ["M9", 381.540, 38.240], ["M9", 381.540, 44.240], ["M9", 389.940, 32.240], ["M9", 389.940, 38.240], ["M9", 389.940, 44.240], ["M9", 381.540, 112.240], ["M9", 381.540, 118.240], ["M9", 381.540, 124.240], ["M9", 389.940, 112.240], ["M9", 389.940, 118.240], ["M9", 389.940, 124.240], ["M9", 381.540, 192.240], ["M9", 381.540, 198.240], ["M9", 381.540, 204.240], ["M9", 389.940, 192.240], ["M9", 389.940, 198.240], ["M9", 389.940, 204.240], ["M9", 421.540, 72.240], ["M9", 421.540, 78.240], ["M9", 421.540, 84.240], ["M9", 429.940, 72.240], ["M9", 429.940, 78.240], ["M9", 429.940, 84.240], ["M9", 421.540, 152.240], ["M9", 421.540, 158.240], ["M9", 421.540, 164.240], ["M9", 429.940, 152.240], ["M9", 429.940, 158.240], ["M9", 429.940, 164.240], ["M9", 421.540, 232.240], ["M9", 421.540, 238.240], ["M9", 421.540, 244.240], ["M9", 429.940, 232.240], ["M9", 429.940, 238.240], ["M9", 429.940, 244.240], ["M9", 461.540, 32.240], ["M9", 461.540, 38.240], ["M9", 461.540, 44.240], ["M9", 469.940, 32.240], ["M9", 469.940, 38.240], ["M9", 469.940, 44.240], ["M9", 461.540, 112.240], ["M9", 461.540, 118.240], ["M9", 461.540, 124.240], ["M9", 469.940, 112.240], ["M9", 469.940, 118.240], ["M9", 469.940, 124.240], ["M9", 461.540, 192.240], ["M9", 461.540, 198.240], ["M9", 461.540, 204.240], ["M9", 469.940, 192.240], ["M9", 469.940, 198.240], ["M9", 469.940, 204.240], ["M9", 501.540, 72.240], ["M9", 501.540, 78.240], ["M9", 501.540, 84.240], ["M9", 509.940, 72.240], ["M9", 509.940, 78.240], ["M9", 509.940, 84.240], ["M9", 501.540, 152.240], ["M9", 501.540, 158.240], ["M9", 501.540, 164.240], ["M9", 509.940, 152.240], ["M9", 509.940, 158.240], ["M9", 509.940, 164.240], ["M9", 501.540, 232.240], ["M9", 501.540, 238.240], ["M9", 501.540, 244.240], ["M9", 509.940, 232.240], ["M9", 509.940, 238.240], ["M9", 509.940, 244.240]]
