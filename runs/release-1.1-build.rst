@@ -1,12 +1,13 @@
 Release 1.1 candidate build
 ===========================
 
-Both levels were built to GDS with two area recoveries together: clock gates that synthesis
-infers for enable registers (runs cg-synth-1 and cg-place-1) and the register output phase
-mapping after synthesis (runs phase-synth-1 and phase-place-1), in the tile outline derived
-again from the resulting netlist. The final layouts are those of commit ddb4e12 (runs
-r11-trial-scan-1 to -3), which the later fix of the flat check leaves unchanged, built with
-``NUM_CORES=4`` for every step.
+Both levels were first built to GDS with two area recoveries together: clock gates that
+synthesis infers for enable registers (runs cg-synth-1 and cg-place-1) and the register output
+phase mapping after synthesis (runs phase-synth-1 and phase-place-1), in the tile outline
+derived again from the resulting netlist (runs ``r11-*``, the sections up to Cells by class). The
+lane arithmetic changes and the top's hold repair with the kit's delay cells then came in,
+and the outline was derived once more (runs r12-build-1 to r15-build-1, section Final
+candidate). Every step ran with ``NUM_CORES=4``.
 
 Synthesis
 ---------
@@ -209,3 +210,59 @@ No whole sign-off ran, so power, IR drop, DRC, LVS, the bench on netlists and th
 check of the new netlists are not known for this build, and ``make cell-classes`` (which
 compares with a whole sign-off's count) was replaced by the script run directly. Top IR and
 the hand-off views were not run.
+
+Final candidate
+---------------
+
+Run r12-build-1 added the lane arithmetic changes (attempt 3 of *Area recovery*), the top's
+hold repair after the tree with the kit's delay cells, the top's trunk nets marked as clock
+nets (attempt 4) and an SLVT target of 15% for the tile's ECO. The tile closed at +18.8 ps
+in the ECO with 13.9% SLVT and 45,119 cells as placed, and signed off (run signoff-tile-12,
+24.40 mW against 36.26 mW at release 1.0). Two results sent it back:
+
+- The smaller netlist started at 58.73% in the 112.86 um outline, outside the 61 to 63% of
+  the floorplan check.
+- At the top the tree stage left 1,186 hold cells, but the route stage read the paths from
+  the state-in registers into the tiles about 45 ps later than before (its repair started
+  at -131.8 ps against -87.5 ps in r11-route-2) and inserted 5,889 setup buffers and 3,738
+  hold buffers. Marked as clock nets, the trunk's nets are priced on the clock layers after
+  the tree and on the global routes after routing, and the two disagree.
+
+Without the delay cells the top kept 11,533 setup and 8,010 hold buffers (r13-build-1). With
+the delay cells and the trunk left as signal nets, the route stage needed no setup buffers
+and the top held 31,167 cells as placed (r14-build-1), so the marking was dropped and the
+delay cells kept.
+
+The outline was then derived again. With placement growth of 3.4%, as measured on
+r12-build-1, the floorplan's estimate at 62% is 110.70 um, and the outline is 110.16 um, one
+row pair under it, where the estimate gives 62.3%. The placed tile starts at 62.47% there
+(7,286.6 um2 over 11,664.0 um2, run r15-build-1).
+
+====================  ===========  ===========  ===========
+figure                release 1.0  r11 build    r15-build-1
+====================  ===========  ===========  ===========
+tile outline, um      118.80       112.86       110.16
+cluster die, um       570.24 x     546.05 x     535.68 x
+                      293.76       280.80       276.48
+tile pitch, um        128.736 x    122.688 x    120.096 x
+                      127.44       120.96       118.800
+channels, um          9.94, 8.64   9.83, 8.10   9.94, 8.64
+M7 strap pitch, um    10.728       10.224       10.008
+bumps                 98           91           78
+tile placed, %        61.15        61.53        62.47
+tile ECO setup, ps                 +28.3        +21.8
+top ECO setup, ps                  +27.2        +21.4
+top ECO hold, ps                   +6.2         +5.1
+tile SLVT after ECO   24.0%        24.0%        15.0%
+top SLVT after ECO    23.9%        22.9%        24.0%
+tile cells as placed  58,248       48,116       45,615
+top cells as placed   34,579       33,613       29,987
+cluster cells         500,563      418,541      394,907
+====================  ===========  ===========  ===========
+
+The cells as placed of r15-build-1 were counted with ``scripts/cell_classes.tcl`` on the final
+DEFs: at the tile 9,177 registers, 393 clock gates and muxes, 247 clock-tree buffers, 2,566
+hold, 1,829 setup-repair, 468 port and 463 slew, fanout and length buffers, 12 ties and
+30,460 logic cells; at the top 4,316 registers, 4 clock gates and muxes, 283 clock-tree
+buffers, 4,831 hold, 7,967 setup-repair, 2,778 port and 795 slew, fanout and length buffers,
+60 patch cells and 8,953 logic cells.
