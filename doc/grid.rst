@@ -6,10 +6,12 @@ The cluster ``ssm_cluster`` is fed from bumps on a 40 um pitch over its whole ar
 VSS alternating in a checkerboard. Each bump lands on two M9 straps of its own net, M8 and
 M9 spread the current over the cluster, and M7 drops it onto the M6 power pins of the eight
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
-The supply is 0.7 V. Sizes were counted on the layouts tile-route-6 and cluster-route-21,
-and the grid steps and outlines are unchanged in the signed-off layouts tile-route-12 and
-cluster-route-32 (sign-off runs signoff-tile-10 and signoff-cluster-15), as the grid steps
-``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl`` build them. The reasons for the
+The supply is 0.7 V. Sizes were counted on the routed layouts of release 1.1, r12-build-1
+(tile) and r14-build-1 (cluster top), as the grid steps ``flow/ssm_tile/pdn.tcl`` and
+``flow/ssm_cluster/pdn.tcl`` build them. The power and IR figures are those of the layouts
+tile-route-12 and cluster-route-32 of release 1.0 (sign-off runs signoff-tile-10 and
+signoff-cluster-15), which have the same grid steps in a 118.80 um tile and a 570.24 x
+293.76 um cluster. The reasons for the
 sizes are given in *Bloedite-SSM specification*, section Power grid.
 
 Grid
@@ -22,7 +24,7 @@ tracks that a signal wire of minimum width cannot use, which counts the kit's sp
 wide wire (0.072 um on M5 to M7, 1.0 um on M8 and M9) on both sides of each pair. Straps
 are counted on the routed DEF of each level.
 
-Tile (tile-route-6):
+Tile (r12-build-1):
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +44,7 @@ Tile (tile-route-6):
      - 0.018
      -
      - 0.54
-     - 216, 217
+     - 205, 206
      -
      -
      - cell rails on every row boundary
@@ -51,7 +53,7 @@ Tile (tile-route-6):
      - 0.12
      - 0.072
      - 5.4
-     - 22
+     - 21
      - 4.4%
      - 8.9%
      - over the core
@@ -60,12 +62,12 @@ Tile (tile-route-6):
      - 0.288
      - 0.096
      - 5.4
-     - 22
+     - 21
      - 10.7%
      - 15.7%
      - the tile's power pins
 
-Top (cluster-route-21):
+Top (r14-build-1):
 
 .. list-table::
    :header-rows: 1
@@ -93,17 +95,17 @@ Top (cluster-route-21):
      - vertical
      - 0.544
      - 0.544
-     - 10.728
+     - 10.224
      - 53
-     - 10.1%
-     - 16.9%
+     - 10.6%
+     - 17.7%
      - over tiles and strips alike
    * - M8
      - horizontal
      - 2.0
      - 1.0
      - 6.0
-     - 48 VDD, 49 VSS
+     - 46
      - 66.7%
      - 100%
      - along the bump rows
@@ -112,18 +114,18 @@ Top (cluster-route-21):
      - 2.0
      - 2.2
      - 40
-     - 28
+     - 26
      - 20.0%
      - 41.6%
      - a group of four straps (VSS, VDD, VSS, VDD) under each bump column
 
 In the tile, M5 and M6 cover the core, and the cluster has the same M1 to M6 grid over its
-strips and channels for its own cells. The M7 pitch is 10.728 um, a twelfth of the
-128.736 um tile pitch, so every tile instance meets the same M7 pattern. The M7 pair stands
+strips and channels for its own cells. The M7 pitch is 10.224 um, a twelfth of the
+122.688 um tile pitch, so every tile instance meets the same M7 pattern. The M7 pair stands
 over the middle of each tile (VSS 0.58 um west of it and VDD 0.51 um east, on the
 manufacturing grid). M8 leaves no signal track, and M7 is the top's highest signal layer.
-The M9 groups are 14.6 um wide, centred under the bump columns, and run from 5.16 um to
-289.16 um over the cluster's height.
+The M9 groups are 14.6 um wide, centred under the bump columns, and run over the cluster's
+height, the VSS straps from 2.16 um to 274.16 um and the VDD straps from 5.16 um to 277.16 um.
 
 Vias
 ~~~~
@@ -175,15 +177,15 @@ broke the kit's cut spacing there.
 Tile power pins
 ~~~~~~~~~~~~~~~
 
-The tile's power pins are its M6 straps, 22 of each net, each 0.288 um tall and 116.64 um
-long (x = 1.08 um to 117.72 um in the tile). The pairs repeat every 5.4 um with VSS 0.384 um
-below VDD, and the lowest VDD pin lies at y = 1.833 um. Every M7 strap of the cluster that
+The tile's power pins are its M6 straps, 21 of each net, each 0.288 um tall and 110.70 um
+long (x = 1.08 um to 111.78 um in the tile). The pairs repeat every 5.4 um with VSS 0.384 um
+below VDD, and the lowest VDD pin lies at y = 1.977 um. Every M7 strap of the cluster that
 crosses a tile meets each pin of its net through a V6 array. Eleven M7 straps of each net
-cross every tile, so each tile has 242 V6 arrays a net on its pins (counted on the routed DEF
-of cluster-route-21).
+cross every tile, so each tile has 231 V6 arrays a net on its pins (counted on the routed DEF
+of r14-build-1).
 
 Over the upper row of tiles, eight of the top's own M6 pairs also run across the whole
-cluster, at y = 202.857 um to 240.657 um. They lie inside the tiles' band for the state buses
+cluster, with their VDD straps at y = 192.057 um to 229.857 um. They lie inside the tiles' band for the state buses
 (*Bloedite-SSM specification*, section State bus band), where they take about 104 of its M6
 tracks, and are joined to M7 there. They touch no tile pin. The lower row has none.
 
@@ -192,148 +194,141 @@ tracks, and are joined to M7 there. They touch no tile pin. The lower row has no
    :widths: 30 35 35
 
    * - Arrays
-     - Tile (tile-route-6)
-     - Top (cluster-route-21)
+     - Tile (r12-build-1)
+     - Top (r14-build-1)
    * - V1
-     - 433
-     - 4,657
+     - 411
+     - 4,433
    * - V2 to V4 stacks
-     - 9,526
-     - 32,473
+     - 8,631
+     - 31,105
    * - V5
-     - 968
-     - 3,375
+     - 882
+     - 3,194
    * - V6
      -
-     - 6,384, of which 3,872 on tile pins
+     - 6,128, of which 3,696 on tile pins
    * - V7
      -
-     - 5,141
+     - 4,876
    * - V8
      -
-     - 2,716
+     - 2,392
 
 Bumps
 -----
 
-The bumps stand on a 40 um grid centred on the cluster's 570.24 x 293.76 um outline: 14
-columns from x = 25.12 um and 7 rows from y = 26.88 um, 98 bumps in all. Column 0 is the
+The bumps stand on a 40 um grid centred on the cluster's 546.05 x 280.80 um outline: 13
+columns from x = 33.02 um and 7 rows from y = 20.40 um, 91 bumps in all. Column 0 is the
 west edge and row 0 the south edge. A bump is VDD where its column plus its row is even, so
-there are 49 of each net. Each bump lands on the two M9 straps of its net in the group under
-its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take three points
-6 um apart along each of those two straps, at the bump's height and 6 um above and below it,
-as the bump's feed points: six a bump and 294 a rail. The grid step writes them to
-``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them
-into the cluster's sign-off configuration.
+there are 46 VDD and 45 VSS bumps. Each bump lands on the two M9 straps of its net in the
+group under its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take
+three points 6 um apart along each of those two straps, at the bump's height and 6 um above
+and below it, as the bump's feed points: six a bump, 276 on VDD and 270 on VSS
+(r14-build-1). The grid step writes them to ``build/ssm_cluster/floorplan/bumps.toml``, and
+``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration. The IR
+figures below are from release 1.0, whose 98 bumps gave 294 feed points a rail.
 
-The table below is the output of ``scripts/bump_table.py`` (``make bump-table``, run
-bump-table-3) on the grid step's feed points and the M9 straps of the routed DEF of
-cluster-route-32, the same as on cluster-route-21 (run bump-table-1). The script places each
-feed point on the M9 strap under it and fails where a point lies on no strap or on a strap of
-the other net. Positions are the bump centres and the strap centres, in um from the
+The table below is the output of ``scripts/bump_table.py``, the script of ``make
+bump-table``, run directly on the grid step's feed points and the M9 straps of the routed DEF
+of r14-build-1. The script places each feed point on the M9 strap under it and fails where a
+point lies on no strap or on a strap of the other net. Positions are the bump centres and the strap centres, in um from the
 cluster's lower left corner.
 
 ======  ===  ========  ========  ===  =================
 column  row  x (um)    y (um)    net  M9 straps x (um)
 ======  ===  ========  ========  ===  =================
-0       0    25.12     26.88     VDD  23.02, 31.42
-1       0    65.12     26.88     VSS  58.82, 67.22
-2       0    105.12    26.88     VDD  103.02, 111.42
-3       0    145.12    26.88     VSS  138.82, 147.22
-4       0    185.12    26.88     VDD  183.02, 191.42
-5       0    225.12    26.88     VSS  218.82, 227.22
-6       0    265.12    26.88     VDD  263.02, 271.42
-7       0    305.12    26.88     VSS  298.82, 307.22
-8       0    345.12    26.88     VDD  343.02, 351.42
-9       0    385.12    26.88     VSS  378.82, 387.22
-10      0    425.12    26.88     VDD  423.02, 431.42
-11      0    465.12    26.88     VSS  458.82, 467.22
-12      0    505.12    26.88     VDD  503.02, 511.42
-13      0    545.12    26.88     VSS  538.82, 547.22
-0       1    25.12     66.88     VSS  18.82, 27.22
-1       1    65.12     66.88     VDD  63.02, 71.42
-2       1    105.12    66.88     VSS  98.82, 107.22
-3       1    145.12    66.88     VDD  143.02, 151.42
-4       1    185.12    66.88     VSS  178.82, 187.22
-5       1    225.12    66.88     VDD  223.02, 231.42
-6       1    265.12    66.88     VSS  258.82, 267.22
-7       1    305.12    66.88     VDD  303.02, 311.42
-8       1    345.12    66.88     VSS  338.82, 347.22
-9       1    385.12    66.88     VDD  383.02, 391.42
-10      1    425.12    66.88     VSS  418.82, 427.22
-11      1    465.12    66.88     VDD  463.02, 471.42
-12      1    505.12    66.88     VSS  498.82, 507.22
-13      1    545.12    66.88     VDD  543.02, 551.42
-0       2    25.12     106.88    VDD  23.02, 31.42
-1       2    65.12     106.88    VSS  58.82, 67.22
-2       2    105.12    106.88    VDD  103.02, 111.42
-3       2    145.12    106.88    VSS  138.82, 147.22
-4       2    185.12    106.88    VDD  183.02, 191.42
-5       2    225.12    106.88    VSS  218.82, 227.22
-6       2    265.12    106.88    VDD  263.02, 271.42
-7       2    305.12    106.88    VSS  298.82, 307.22
-8       2    345.12    106.88    VDD  343.02, 351.42
-9       2    385.12    106.88    VSS  378.82, 387.22
-10      2    425.12    106.88    VDD  423.02, 431.42
-11      2    465.12    106.88    VSS  458.82, 467.22
-12      2    505.12    106.88    VDD  503.02, 511.42
-13      2    545.12    106.88    VSS  538.82, 547.22
-0       3    25.12     146.88    VSS  18.82, 27.22
-1       3    65.12     146.88    VDD  63.02, 71.42
-2       3    105.12    146.88    VSS  98.82, 107.22
-3       3    145.12    146.88    VDD  143.02, 151.42
-4       3    185.12    146.88    VSS  178.82, 187.22
-5       3    225.12    146.88    VDD  223.02, 231.42
-6       3    265.12    146.88    VSS  258.82, 267.22
-7       3    305.12    146.88    VDD  303.02, 311.42
-8       3    345.12    146.88    VSS  338.82, 347.22
-9       3    385.12    146.88    VDD  383.02, 391.42
-10      3    425.12    146.88    VSS  418.82, 427.22
-11      3    465.12    146.88    VDD  463.02, 471.42
-12      3    505.12    146.88    VSS  498.82, 507.22
-13      3    545.12    146.88    VDD  543.02, 551.42
-0       4    25.12     186.88    VDD  23.02, 31.42
-1       4    65.12     186.88    VSS  58.82, 67.22
-2       4    105.12    186.88    VDD  103.02, 111.42
-3       4    145.12    186.88    VSS  138.82, 147.22
-4       4    185.12    186.88    VDD  183.02, 191.42
-5       4    225.12    186.88    VSS  218.82, 227.22
-6       4    265.12    186.88    VDD  263.02, 271.42
-7       4    305.12    186.88    VSS  298.82, 307.22
-8       4    345.12    186.88    VDD  343.02, 351.42
-9       4    385.12    186.88    VSS  378.82, 387.22
-10      4    425.12    186.88    VDD  423.02, 431.42
-11      4    465.12    186.88    VSS  458.82, 467.22
-12      4    505.12    186.88    VDD  503.02, 511.42
-13      4    545.12    186.88    VSS  538.82, 547.22
-0       5    25.12     226.88    VSS  18.82, 27.22
-1       5    65.12     226.88    VDD  63.02, 71.42
-2       5    105.12    226.88    VSS  98.82, 107.22
-3       5    145.12    226.88    VDD  143.02, 151.42
-4       5    185.12    226.88    VSS  178.82, 187.22
-5       5    225.12    226.88    VDD  223.02, 231.42
-6       5    265.12    226.88    VSS  258.82, 267.22
-7       5    305.12    226.88    VDD  303.02, 311.42
-8       5    345.12    226.88    VSS  338.82, 347.22
-9       5    385.12    226.88    VDD  383.02, 391.42
-10      5    425.12    226.88    VSS  418.82, 427.22
-11      5    465.12    226.88    VDD  463.02, 471.42
-12      5    505.12    226.88    VSS  498.82, 507.22
-13      5    545.12    226.88    VDD  543.02, 551.42
-0       6    25.12     266.88    VDD  23.02, 31.42
-1       6    65.12     266.88    VSS  58.82, 67.22
-2       6    105.12    266.88    VDD  103.02, 111.42
-3       6    145.12    266.88    VSS  138.82, 147.22
-4       6    185.12    266.88    VDD  183.02, 191.42
-5       6    225.12    266.88    VSS  218.82, 227.22
-6       6    265.12    266.88    VDD  263.02, 271.42
-7       6    305.12    266.88    VSS  298.82, 307.22
-8       6    345.12    266.88    VDD  343.02, 351.42
-9       6    385.12    266.88    VSS  378.82, 387.22
-10      6    425.12    266.88    VDD  423.02, 431.42
-11      6    465.12    266.88    VSS  458.82, 467.22
-12      6    505.12    266.88    VDD  503.02, 511.42
-13      6    545.12    266.88    VSS  538.82, 547.22
+0       0    33.02     20.40     VDD  30.92, 39.32
+1       0    73.02     20.40     VSS  66.72, 75.12
+2       0    113.02    20.40     VDD  110.92, 119.32
+3       0    153.02    20.40     VSS  146.72, 155.12
+4       0    193.02    20.40     VDD  190.92, 199.32
+5       0    233.02    20.40     VSS  226.72, 235.12
+6       0    273.02    20.40     VDD  270.92, 279.32
+7       0    313.02    20.40     VSS  306.72, 315.12
+8       0    353.02    20.40     VDD  350.92, 359.32
+9       0    393.02    20.40     VSS  386.72, 395.12
+10      0    433.02    20.40     VDD  430.92, 439.32
+11      0    473.02    20.40     VSS  466.72, 475.12
+12      0    513.02    20.40     VDD  510.92, 519.32
+0       1    33.02     60.40     VSS  26.72, 35.12
+1       1    73.02     60.40     VDD  70.92, 79.32
+2       1    113.02    60.40     VSS  106.72, 115.12
+3       1    153.02    60.40     VDD  150.92, 159.32
+4       1    193.02    60.40     VSS  186.72, 195.12
+5       1    233.02    60.40     VDD  230.92, 239.32
+6       1    273.02    60.40     VSS  266.72, 275.12
+7       1    313.02    60.40     VDD  310.92, 319.32
+8       1    353.02    60.40     VSS  346.72, 355.12
+9       1    393.02    60.40     VDD  390.92, 399.32
+10      1    433.02    60.40     VSS  426.72, 435.12
+11      1    473.02    60.40     VDD  470.92, 479.32
+12      1    513.02    60.40     VSS  506.72, 515.12
+0       2    33.02     100.40    VDD  30.92, 39.32
+1       2    73.02     100.40    VSS  66.72, 75.12
+2       2    113.02    100.40    VDD  110.92, 119.32
+3       2    153.02    100.40    VSS  146.72, 155.12
+4       2    193.02    100.40    VDD  190.92, 199.32
+5       2    233.02    100.40    VSS  226.72, 235.12
+6       2    273.02    100.40    VDD  270.92, 279.32
+7       2    313.02    100.40    VSS  306.72, 315.12
+8       2    353.02    100.40    VDD  350.92, 359.32
+9       2    393.02    100.40    VSS  386.72, 395.12
+10      2    433.02    100.40    VDD  430.92, 439.32
+11      2    473.02    100.40    VSS  466.72, 475.12
+12      2    513.02    100.40    VDD  510.92, 519.32
+0       3    33.02     140.40    VSS  26.72, 35.12
+1       3    73.02     140.40    VDD  70.92, 79.32
+2       3    113.02    140.40    VSS  106.72, 115.12
+3       3    153.02    140.40    VDD  150.92, 159.32
+4       3    193.02    140.40    VSS  186.72, 195.12
+5       3    233.02    140.40    VDD  230.92, 239.32
+6       3    273.02    140.40    VSS  266.72, 275.12
+7       3    313.02    140.40    VDD  310.92, 319.32
+8       3    353.02    140.40    VSS  346.72, 355.12
+9       3    393.02    140.40    VDD  390.92, 399.32
+10      3    433.02    140.40    VSS  426.72, 435.12
+11      3    473.02    140.40    VDD  470.92, 479.32
+12      3    513.02    140.40    VSS  506.72, 515.12
+0       4    33.02     180.40    VDD  30.92, 39.32
+1       4    73.02     180.40    VSS  66.72, 75.12
+2       4    113.02    180.40    VDD  110.92, 119.32
+3       4    153.02    180.40    VSS  146.72, 155.12
+4       4    193.02    180.40    VDD  190.92, 199.32
+5       4    233.02    180.40    VSS  226.72, 235.12
+6       4    273.02    180.40    VDD  270.92, 279.32
+7       4    313.02    180.40    VSS  306.72, 315.12
+8       4    353.02    180.40    VDD  350.92, 359.32
+9       4    393.02    180.40    VSS  386.72, 395.12
+10      4    433.02    180.40    VDD  430.92, 439.32
+11      4    473.02    180.40    VSS  466.72, 475.12
+12      4    513.02    180.40    VDD  510.92, 519.32
+0       5    33.02     220.40    VSS  26.72, 35.12
+1       5    73.02     220.40    VDD  70.92, 79.32
+2       5    113.02    220.40    VSS  106.72, 115.12
+3       5    153.02    220.40    VDD  150.92, 159.32
+4       5    193.02    220.40    VSS  186.72, 195.12
+5       5    233.02    220.40    VDD  230.92, 239.32
+6       5    273.02    220.40    VSS  266.72, 275.12
+7       5    313.02    220.40    VDD  310.92, 319.32
+8       5    353.02    220.40    VSS  346.72, 355.12
+9       5    393.02    220.40    VDD  390.92, 399.32
+10      5    433.02    220.40    VSS  426.72, 435.12
+11      5    473.02    220.40    VDD  470.92, 479.32
+12      5    513.02    220.40    VSS  506.72, 515.12
+0       6    33.02     260.40    VDD  30.92, 39.32
+1       6    73.02     260.40    VSS  66.72, 75.12
+2       6    113.02    260.40    VDD  110.92, 119.32
+3       6    153.02    260.40    VSS  146.72, 155.12
+4       6    193.02    260.40    VDD  190.92, 199.32
+5       6    233.02    260.40    VSS  226.72, 235.12
+6       6    273.02    260.40    VDD  270.92, 279.32
+7       6    313.02    260.40    VSS  306.72, 315.12
+8       6    353.02    260.40    VDD  350.92, 359.32
+9       6    393.02    260.40    VSS  386.72, 395.12
+10      6    433.02    260.40    VDD  430.92, 439.32
+11      6    473.02    260.40    VSS  466.72, 475.12
+12      6    513.02    260.40    VDD  510.92, 519.32
 ======  ===  ========  ========  ===  =================
 
 IR drop limit and its shares
