@@ -265,7 +265,9 @@ Scan and test
 
 Every register is on a scan chain. The cluster has 136 chains from ``scan_in`` to
 ``scan_out``, each within one clock tree, so no chain has a lockup latch. Clock gates pass
-the clock while ``scan_en`` is 1.
+the clock while ``scan_en`` is 1. Besides its two lane clock gates, each tile has 391 clock
+gates that synthesis inferred for groups of enable registers (run r12-build-1), with
+``scan_en`` as their test enable, so shift needs no setting beyond ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +298,13 @@ the clock while ``scan_en`` is 1.
      - ``axi_clk``
      - the top's chain on ``axi_clk``
 
-Chain lengths are those of the scan flush (run gate-checks-4) on the layouts of
-tile-route-12 and cluster-route-32. The scan flops drive the chain from their inverted
-output, so a chain of an odd number of flops inverts its data: bits 16k + 15 (567 flops)
-arrive at ``scan_out`` inverted, and every other chain arrives as shifted in. The chains are stitched by location, so their order
-within a chain follows the layout, and the netlist is the reference for it.
+Chain lengths are those that the scan stitching printed in runs r12-build-1 and
+r14-build-1, the same as in the scan flush of release 1.0 (run gate-checks-4). The scan flops
+drive the chain from their inverted output, so a chain of an odd number of flops inverts its
+data: bits 16k + 15 (567 flops) arrive at ``scan_out`` inverted, and every other chain
+arrives as shifted in. The chains are stitched by location, and in a tile the registers
+behind one inferred clock gate follow one another, so the order within a chain follows the
+layout and the gate groups, and the netlist is the reference for it.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +336,8 @@ Bumps and power
 ---------------
 
 The cluster expects bumps on a 40 um pitch over its whole area, VDD and VSS alternating in a
-checkerboard, 98 in all, with each bump landing on the two M9 straps of its net under it. M8
+checkerboard, 91 in all (13 columns and 7 rows, 46 VDD and 45 VSS, run r14-build-1) on the
+546.05 x 280.80 um outline, with each bump landing on the two M9 straps of its net under it. M8
 and M9 inside the outline carry the cluster's grid and nothing else, and M7 is its highest
 signal layer. The bump table, the grid of each level, the peak power and the IR drop at
 every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
@@ -357,10 +362,10 @@ Four lanes have no routed layout and no sign-off.
 Known limitations
 -----------------
 
-* The cells as placed in the eight tiles and the top, 500,563 as sign-off counts them (run
-  cell-classes-2), exceed the 330,000 of the statement of work. A tile synthesizes to 52,791
-  cells against 38,000 planned (run signoff-tile-10, and *Bloedite-SSM specification*,
-  section Cluster).
+* The cells as placed in the eight tiles and the top, 392,119 (8 x 45,119 + 31,167, runs
+  r12-build-1 and r14-build-1, counted by the classes of *Bloedite-SSM specification*,
+  section Cluster), exceed the 330,000 of the statement of work. A tile synthesizes to 40,432
+  cells against 38,000 planned (run r12-build-1).
 * The ``axi_clk`` tree tracks the ``clk`` tree within 7.4 ps at the slow corner and 18.1 ps
   at the fast corner (run own-checks-4), inside the 30 ps bound.
 * Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
