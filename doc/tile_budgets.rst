@@ -9,8 +9,8 @@ together give a full cycle to each path between a top register and a tile regist
 The figures follow the floorplan of the cluster. The top's registers sit in the west, east and south strips,
 and the farthest tile lies about 450 um from the strip that serves it, counted along the channels and the M6
 band over the nearer tiles. Repeaters for the long wires sit in the channels. The budgets hold while the farthest tile stays
-within that distance. At ``LANES`` = 2 the tile is 112.86 um a side (run r12-build-1) and the far column of tiles starts
-about 368 um east of the nearest column (run r14-build-1), against 386 um at release 1.0, so the operand bus reaches the
+within that distance. At ``LANES`` = 2 the tile is 110.16 um a side and the far column of tiles starts
+about 360 um east of the nearest column (run r15-build-1), against 386 um at release 1.0, so the operand bus reaches the
 middle of the far tile's west edge within the 450 um that the budgets assume.
 At ``LANES`` = 4 the tile was 158.76 um a side (run tile-lanes4-place), the far column started about 520 um from the
 west strip, and the cluster failed setup by 563 ps (run cluster-lanes4-place), mostly on these long wires and on the
