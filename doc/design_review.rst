@@ -202,8 +202,8 @@ Findings after the first synthesis
      - high
      - ``LANES`` = 2: 52,267 cells and 9,040 registers (run tile-synth), chains of at most
        565 flops, an outline of 118.80 um and a cluster of 570.24 x 293.76 um (runs
-       tile-place and cluster-place-2). The release 1.1 layouts have a 112.86 um tile and a
-       546.05 x 280.80 um cluster (runs r12-build-1 and r14-build-1).
+       tile-place and cluster-place-2). The release 1.1 layouts have a 110.16 um tile and a
+       535.68 x 276.48 um cluster (run r15-build-1).
        A group is 8 columns, a head 8 groups in 1,024K cycles, and the latency is exactly
        8 + 4(K-1).
      - synthesis and placement of the two-lane tile, floorplan check script, scan flush,
