@@ -6,13 +6,12 @@ The cluster ``ssm_cluster`` is fed from bumps on a 40 um pitch over its whole ar
 VSS alternating in a checkerboard. Each bump lands on two M9 straps of its own net, M8 and
 M9 spread the current over the cluster, and M7 drops it onto the M6 power pins of the eight
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
-The supply is 0.7 V. Sizes were counted on the routed layouts of release 1.1, r12-build-1
-(tile) and r14-build-1 (cluster top), as the grid steps ``flow/ssm_tile/pdn.tcl`` and
-``flow/ssm_cluster/pdn.tcl`` build them. The power and IR figures are those of the layouts
-tile-route-12 and cluster-route-32 of release 1.0 (sign-off runs signoff-tile-10 and
-signoff-cluster-15), which have the same grid steps in a 118.80 um tile and a 570.24 x
-293.76 um cluster. The reasons for the
-sizes are given in *Bloedite-SSM specification*, section Power grid.
+The supply is 0.7 V. Sizes were counted on the routed layouts of release 1.1 (run
+r15-build-1), as the grid steps ``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl``
+build them. The power and IR figures are those of the layouts tile-route-12 and
+cluster-route-32 of release 1.0 (sign-off runs signoff-tile-10 and signoff-cluster-15), which
+have the same grid steps in a 118.80 um tile and a 570.24 x 293.76 um cluster. The reasons
+for the sizes are given in *Bloedite-SSM specification*, section Power grid.
 
 Grid
 ----
@@ -24,7 +23,7 @@ tracks that a signal wire of minimum width cannot use, which counts the kit's sp
 wide wire (0.072 um on M5 to M7, 1.0 um on M8 and M9) on both sides of each pair. Straps
 are counted on the routed DEF of each level.
 
-Tile (r12-build-1):
+Tile (r15-build-1):
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +43,7 @@ Tile (r12-build-1):
      - 0.018
      -
      - 0.54
-     - 205, 206
+     - 200, 201
      -
      -
      - cell rails on every row boundary
@@ -53,7 +52,7 @@ Tile (r12-build-1):
      - 0.12
      - 0.072
      - 5.4
-     - 21
+     - 20
      - 4.4%
      - 8.9%
      - over the core
@@ -62,12 +61,12 @@ Tile (r12-build-1):
      - 0.288
      - 0.096
      - 5.4
-     - 21
+     - 20
      - 10.7%
      - 15.7%
      - the tile's power pins
 
-Top (r14-build-1):
+Top (r15-build-1):
 
 .. list-table::
    :header-rows: 1
@@ -95,17 +94,17 @@ Top (r14-build-1):
      - vertical
      - 0.544
      - 0.544
-     - 10.224
+     - 10.008
      - 53
-     - 10.6%
-     - 17.7%
+     - 10.9%
+     - 18.1%
      - over tiles and strips alike
    * - M8
      - horizontal
      - 2.0
      - 1.0
      - 6.0
-     - 46
+     - 45 VDD, 46 VSS
      - 66.7%
      - 100%
      - along the bump rows
@@ -120,12 +119,12 @@ Top (r14-build-1):
      - a group of four straps (VSS, VDD, VSS, VDD) under each bump column
 
 In the tile, M5 and M6 cover the core, and the cluster has the same M1 to M6 grid over its
-strips and channels for its own cells. The M7 pitch is 10.224 um, a twelfth of the
-122.688 um tile pitch, so every tile instance meets the same M7 pattern. The M7 pair stands
+strips and channels for its own cells. The M7 pitch is 10.008 um, a twelfth of the
+120.096 um tile pitch, so every tile instance meets the same M7 pattern. The M7 pair stands
 over the middle of each tile (VSS 0.58 um west of it and VDD 0.51 um east, on the
 manufacturing grid). M8 leaves no signal track, and M7 is the top's highest signal layer.
 The M9 groups are 14.6 um wide, centred under the bump columns, and run over the cluster's
-height, the VSS straps from 2.16 um to 274.16 um and the VDD straps from 5.16 um to 277.16 um.
+height, the VSS straps from 2.16 um to 274.16 um and the VDD straps from 5.16 um to 271.16 um.
 
 Vias
 ~~~~
@@ -177,158 +176,144 @@ broke the kit's cut spacing there.
 Tile power pins
 ~~~~~~~~~~~~~~~
 
-The tile's power pins are its M6 straps, 21 of each net, each 0.288 um tall and 110.70 um
-long (x = 1.08 um to 111.78 um in the tile). The pairs repeat every 5.4 um with VSS 0.384 um
+The tile's power pins are its M6 straps, 20 of each net, each 0.288 um tall and 108.00 um
+long (x = 1.08 um to 109.08 um in the tile). The pairs repeat every 5.4 um with VSS 0.384 um
 below VDD, and the lowest VDD pin lies at y = 1.977 um. Every M7 strap of the cluster that
 crosses a tile meets each pin of its net through a V6 array. Eleven M7 straps of each net
-cross every tile, so each tile has 231 V6 arrays a net on its pins (counted on the routed DEF
-of r14-build-1).
+cross every tile, so each tile has 220 V6 arrays a net on its pins (counted on the routed DEF
+of r15-build-1).
 
-Over the upper row of tiles, eight of the top's own M6 pairs also run across the whole
-cluster, with their VDD straps at y = 192.057 um to 229.857 um. They lie inside the tiles' band for the state buses
-(*Bloedite-SSM specification*, section State bus band), where they take about 104 of its M6
-tracks, and are joined to M7 there. They touch no tile pin. The lower row has none.
+The top's own M6 pairs stop at the tile edges and run only over the strips and channels, so
+none of them crosses a tile or takes a track of the tiles' band for the state buses
+(*Bloedite-SSM specification*, section State bus band). This was counted on the routed DEF
+of r15-build-1.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Arrays
-     - Tile (r12-build-1)
-     - Top (r14-build-1)
+     - Tile (r15-build-1)
+     - Top (r15-build-1)
    * - V1
-     - 411
-     - 4,433
+     - 401
+     - 4,337
    * - V2 to V4 stacks
-     - 8,631
-     - 31,105
+     - 8,020
+     - 30,835
    * - V5
-     - 882
-     - 3,194
+     - 800
+     - 3,126
    * - V6
      -
-     - 6,128, of which 3,696 on tile pins
+     - 5,230, of which 3,520 on tile pins
    * - V7
      -
-     - 4,876
+     - 4,823
    * - V8
      -
-     - 2,392
+     - 2,366
 
 Bumps
 -----
 
-The bumps stand on a 40 um grid centred on the cluster's 546.05 x 280.80 um outline: 13
-columns from x = 33.02 um and 7 rows from y = 20.40 um, 91 bumps in all. Column 0 is the
+The bumps stand on a 40 um grid centred on the cluster's 535.68 x 276.48 um outline: 13
+columns from x = 27.84 um and 6 rows from y = 38.24 um, 78 bumps in all. Column 0 is the
 west edge and row 0 the south edge. A bump is VDD where its column plus its row is even, so
-there are 46 VDD and 45 VSS bumps. Each bump lands on the two M9 straps of its net in the
-group under its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take
-three points 6 um apart along each of those two straps, at the bump's height and 6 um above
-and below it, as the bump's feed points: six a bump, 276 on VDD and 270 on VSS
-(r14-build-1). The grid step writes them to ``build/ssm_cluster/floorplan/bumps.toml``, and
-``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration. The IR
+there are 39 of each net. Each bump lands on the two M9 straps of its net in the group under
+its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take three points
+6 um apart along each of those two straps, at the bump's height and 6 um above and below it,
+as the bump's feed points: six a bump and 234 a rail (run r15-build-1). The grid step writes
+them to ``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration. The IR
 figures below are from release 1.0, whose 98 bumps gave 294 feed points a rail.
 
-The table below is the output of ``scripts/bump_table.py``, the script of ``make
-bump-table``, run directly on the grid step's feed points and the M9 straps of the routed DEF
-of r14-build-1. The script places each feed point on the M9 strap under it and fails where a
-point lies on no strap or on a strap of the other net. Positions are the bump centres and the strap centres, in um from the
-cluster's lower left corner.
+The table below is the output of ``make bump-table`` (``scripts/bump_table.py``) on the grid
+step's feed points and the M9 straps of the routed DEF of r15-build-1. The script places each
+feed point on the M9 strap under it and fails where a point lies on no strap or on a strap of
+the other net. Positions are the bump centres and the strap centres, in um from the cluster's
+lower left corner.
 
 ======  ===  ========  ========  ===  =================
 column  row  x (um)    y (um)    net  M9 straps x (um)
 ======  ===  ========  ========  ===  =================
-0       0    33.02     20.40     VDD  30.92, 39.32
-1       0    73.02     20.40     VSS  66.72, 75.12
-2       0    113.02    20.40     VDD  110.92, 119.32
-3       0    153.02    20.40     VSS  146.72, 155.12
-4       0    193.02    20.40     VDD  190.92, 199.32
-5       0    233.02    20.40     VSS  226.72, 235.12
-6       0    273.02    20.40     VDD  270.92, 279.32
-7       0    313.02    20.40     VSS  306.72, 315.12
-8       0    353.02    20.40     VDD  350.92, 359.32
-9       0    393.02    20.40     VSS  386.72, 395.12
-10      0    433.02    20.40     VDD  430.92, 439.32
-11      0    473.02    20.40     VSS  466.72, 475.12
-12      0    513.02    20.40     VDD  510.92, 519.32
-0       1    33.02     60.40     VSS  26.72, 35.12
-1       1    73.02     60.40     VDD  70.92, 79.32
-2       1    113.02    60.40     VSS  106.72, 115.12
-3       1    153.02    60.40     VDD  150.92, 159.32
-4       1    193.02    60.40     VSS  186.72, 195.12
-5       1    233.02    60.40     VDD  230.92, 239.32
-6       1    273.02    60.40     VSS  266.72, 275.12
-7       1    313.02    60.40     VDD  310.92, 319.32
-8       1    353.02    60.40     VSS  346.72, 355.12
-9       1    393.02    60.40     VDD  390.92, 399.32
-10      1    433.02    60.40     VSS  426.72, 435.12
-11      1    473.02    60.40     VDD  470.92, 479.32
-12      1    513.02    60.40     VSS  506.72, 515.12
-0       2    33.02     100.40    VDD  30.92, 39.32
-1       2    73.02     100.40    VSS  66.72, 75.12
-2       2    113.02    100.40    VDD  110.92, 119.32
-3       2    153.02    100.40    VSS  146.72, 155.12
-4       2    193.02    100.40    VDD  190.92, 199.32
-5       2    233.02    100.40    VSS  226.72, 235.12
-6       2    273.02    100.40    VDD  270.92, 279.32
-7       2    313.02    100.40    VSS  306.72, 315.12
-8       2    353.02    100.40    VDD  350.92, 359.32
-9       2    393.02    100.40    VSS  386.72, 395.12
-10      2    433.02    100.40    VDD  430.92, 439.32
-11      2    473.02    100.40    VSS  466.72, 475.12
-12      2    513.02    100.40    VDD  510.92, 519.32
-0       3    33.02     140.40    VSS  26.72, 35.12
-1       3    73.02     140.40    VDD  70.92, 79.32
-2       3    113.02    140.40    VSS  106.72, 115.12
-3       3    153.02    140.40    VDD  150.92, 159.32
-4       3    193.02    140.40    VSS  186.72, 195.12
-5       3    233.02    140.40    VDD  230.92, 239.32
-6       3    273.02    140.40    VSS  266.72, 275.12
-7       3    313.02    140.40    VDD  310.92, 319.32
-8       3    353.02    140.40    VSS  346.72, 355.12
-9       3    393.02    140.40    VDD  390.92, 399.32
-10      3    433.02    140.40    VSS  426.72, 435.12
-11      3    473.02    140.40    VDD  470.92, 479.32
-12      3    513.02    140.40    VSS  506.72, 515.12
-0       4    33.02     180.40    VDD  30.92, 39.32
-1       4    73.02     180.40    VSS  66.72, 75.12
-2       4    113.02    180.40    VDD  110.92, 119.32
-3       4    153.02    180.40    VSS  146.72, 155.12
-4       4    193.02    180.40    VDD  190.92, 199.32
-5       4    233.02    180.40    VSS  226.72, 235.12
-6       4    273.02    180.40    VDD  270.92, 279.32
-7       4    313.02    180.40    VSS  306.72, 315.12
-8       4    353.02    180.40    VDD  350.92, 359.32
-9       4    393.02    180.40    VSS  386.72, 395.12
-10      4    433.02    180.40    VDD  430.92, 439.32
-11      4    473.02    180.40    VSS  466.72, 475.12
-12      4    513.02    180.40    VDD  510.92, 519.32
-0       5    33.02     220.40    VSS  26.72, 35.12
-1       5    73.02     220.40    VDD  70.92, 79.32
-2       5    113.02    220.40    VSS  106.72, 115.12
-3       5    153.02    220.40    VDD  150.92, 159.32
-4       5    193.02    220.40    VSS  186.72, 195.12
-5       5    233.02    220.40    VDD  230.92, 239.32
-6       5    273.02    220.40    VSS  266.72, 275.12
-7       5    313.02    220.40    VDD  310.92, 319.32
-8       5    353.02    220.40    VSS  346.72, 355.12
-9       5    393.02    220.40    VDD  390.92, 399.32
-10      5    433.02    220.40    VSS  426.72, 435.12
-11      5    473.02    220.40    VDD  470.92, 479.32
-12      5    513.02    220.40    VSS  506.72, 515.12
-0       6    33.02     260.40    VDD  30.92, 39.32
-1       6    73.02     260.40    VSS  66.72, 75.12
-2       6    113.02    260.40    VDD  110.92, 119.32
-3       6    153.02    260.40    VSS  146.72, 155.12
-4       6    193.02    260.40    VDD  190.92, 199.32
-5       6    233.02    260.40    VSS  226.72, 235.12
-6       6    273.02    260.40    VDD  270.92, 279.32
-7       6    313.02    260.40    VSS  306.72, 315.12
-8       6    353.02    260.40    VDD  350.92, 359.32
-9       6    393.02    260.40    VSS  386.72, 395.12
-10      6    433.02    260.40    VDD  430.92, 439.32
-11      6    473.02    260.40    VSS  466.72, 475.12
-12      6    513.02    260.40    VDD  510.92, 519.32
+0       0    27.84     38.24     VDD  25.74, 34.14
+1       0    67.84     38.24     VSS  61.54, 69.94
+2       0    107.84    38.24     VDD  105.74, 114.14
+3       0    147.84    38.24     VSS  141.54, 149.94
+4       0    187.84    38.24     VDD  185.74, 194.14
+5       0    227.84    38.24     VSS  221.54, 229.94
+6       0    267.84    38.24     VDD  265.74, 274.14
+7       0    307.84    38.24     VSS  301.54, 309.94
+8       0    347.84    38.24     VDD  345.74, 354.14
+9       0    387.84    38.24     VSS  381.54, 389.94
+10      0    427.84    38.24     VDD  425.74, 434.14
+11      0    467.84    38.24     VSS  461.54, 469.94
+12      0    507.84    38.24     VDD  505.74, 514.14
+0       1    27.84     78.24     VSS  21.54, 29.94
+1       1    67.84     78.24     VDD  65.74, 74.14
+2       1    107.84    78.24     VSS  101.54, 109.94
+3       1    147.84    78.24     VDD  145.74, 154.14
+4       1    187.84    78.24     VSS  181.54, 189.94
+5       1    227.84    78.24     VDD  225.74, 234.14
+6       1    267.84    78.24     VSS  261.54, 269.94
+7       1    307.84    78.24     VDD  305.74, 314.14
+8       1    347.84    78.24     VSS  341.54, 349.94
+9       1    387.84    78.24     VDD  385.74, 394.14
+10      1    427.84    78.24     VSS  421.54, 429.94
+11      1    467.84    78.24     VDD  465.74, 474.14
+12      1    507.84    78.24     VSS  501.54, 509.94
+0       2    27.84     118.24    VDD  25.74, 34.14
+1       2    67.84     118.24    VSS  61.54, 69.94
+2       2    107.84    118.24    VDD  105.74, 114.14
+3       2    147.84    118.24    VSS  141.54, 149.94
+4       2    187.84    118.24    VDD  185.74, 194.14
+5       2    227.84    118.24    VSS  221.54, 229.94
+6       2    267.84    118.24    VDD  265.74, 274.14
+7       2    307.84    118.24    VSS  301.54, 309.94
+8       2    347.84    118.24    VDD  345.74, 354.14
+9       2    387.84    118.24    VSS  381.54, 389.94
+10      2    427.84    118.24    VDD  425.74, 434.14
+11      2    467.84    118.24    VSS  461.54, 469.94
+12      2    507.84    118.24    VDD  505.74, 514.14
+0       3    27.84     158.24    VSS  21.54, 29.94
+1       3    67.84     158.24    VDD  65.74, 74.14
+2       3    107.84    158.24    VSS  101.54, 109.94
+3       3    147.84    158.24    VDD  145.74, 154.14
+4       3    187.84    158.24    VSS  181.54, 189.94
+5       3    227.84    158.24    VDD  225.74, 234.14
+6       3    267.84    158.24    VSS  261.54, 269.94
+7       3    307.84    158.24    VDD  305.74, 314.14
+8       3    347.84    158.24    VSS  341.54, 349.94
+9       3    387.84    158.24    VDD  385.74, 394.14
+10      3    427.84    158.24    VSS  421.54, 429.94
+11      3    467.84    158.24    VDD  465.74, 474.14
+12      3    507.84    158.24    VSS  501.54, 509.94
+0       4    27.84     198.24    VDD  25.74, 34.14
+1       4    67.84     198.24    VSS  61.54, 69.94
+2       4    107.84    198.24    VDD  105.74, 114.14
+3       4    147.84    198.24    VSS  141.54, 149.94
+4       4    187.84    198.24    VDD  185.74, 194.14
+5       4    227.84    198.24    VSS  221.54, 229.94
+6       4    267.84    198.24    VDD  265.74, 274.14
+7       4    307.84    198.24    VSS  301.54, 309.94
+8       4    347.84    198.24    VDD  345.74, 354.14
+9       4    387.84    198.24    VSS  381.54, 389.94
+10      4    427.84    198.24    VDD  425.74, 434.14
+11      4    467.84    198.24    VSS  461.54, 469.94
+12      4    507.84    198.24    VDD  505.74, 514.14
+0       5    27.84     238.24    VSS  21.54, 29.94
+1       5    67.84     238.24    VDD  65.74, 74.14
+2       5    107.84    238.24    VSS  101.54, 109.94
+3       5    147.84    238.24    VDD  145.74, 154.14
+4       5    187.84    238.24    VSS  181.54, 189.94
+5       5    227.84    238.24    VDD  225.74, 234.14
+6       5    267.84    238.24    VSS  261.54, 269.94
+7       5    307.84    238.24    VDD  305.74, 314.14
+8       5    347.84    238.24    VSS  341.54, 349.94
+9       5    387.84    238.24    VDD  385.74, 394.14
+10      5    427.84    238.24    VSS  421.54, 429.94
+11      5    467.84    238.24    VDD  465.74, 474.14
+12      5    507.84    238.24    VSS  501.54, 509.94
 ======  ===  ========  ========  ===  =================
 
 IR drop limit and its shares
@@ -587,7 +572,7 @@ safe side.
 What the analyses leave out
 ---------------------------
 
-* The chip's own drop above the bumps. Every analysis holds the 294 feed points of a rail
+* The chip's own drop above the bumps. Every analysis holds the feed points of each rail
   at the ideal supply, so the drop in the chip's package, bumps and redistribution is not in
   the figures and is not part of the 3%.
 * The current along the tile pins. The top's analyses, sign-off's and the project's, feed
