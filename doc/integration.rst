@@ -266,7 +266,7 @@ Scan and test
 Every register is on a scan chain. The cluster has 136 chains from ``scan_in`` to
 ``scan_out``, each within one clock tree, so no chain has a lockup latch. Clock gates pass
 the clock while ``scan_en`` is 1. Besides its two lane clock gates, each tile has 391 clock
-gates that synthesis inferred for groups of enable registers (run r12-build-1), with
+gates that synthesis inferred for groups of enable registers (run r15-build-1), with
 ``scan_en`` as their test enable, so shift needs no setting beyond ``scan_en``.
 
 .. list-table::
@@ -298,8 +298,8 @@ gates that synthesis inferred for groups of enable registers (run r12-build-1), 
      - ``axi_clk``
      - the top's chain on ``axi_clk``
 
-Chain lengths are those that the scan stitching printed in runs r12-build-1 and
-r14-build-1, the same as in the scan flush of release 1.0 (run gate-checks-4). The scan flops
+Chain lengths are those that the scan stitching printed in run r15-build-1, the same as in
+the scan flush of release 1.0 (run gate-checks-4). The scan flops
 drive the chain from their inverted output, so a chain of an odd number of flops inverts its
 data: bits 16k + 15 (567 flops) arrive at ``scan_out`` inverted, and every other chain
 arrives as shifted in. The chains are stitched by location, and in a tile the registers
@@ -336,15 +336,15 @@ Bumps and power
 ---------------
 
 The cluster expects bumps on a 40 um pitch over its whole area, VDD and VSS alternating in a
-checkerboard, 91 in all (13 columns and 7 rows, 46 VDD and 45 VSS, run r14-build-1) on the
-546.05 x 280.80 um outline, with each bump landing on the two M9 straps of its net under it. M8
+checkerboard, 78 in all (13 columns and 6 rows, 39 of each net, run r15-build-1) on the
+535.68 x 276.48 um outline, with each bump landing on the two M9 straps of its net under it. M8
 and M9 inside the outline carry the cluster's grid and nothing else, and M7 is its highest
 signal layer. The bump table, the grid of each level, the peak power and the IR drop at
 every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
 3% per rail at 1.25 times peak power is shared between the tile (0.6% at peak) and the top
 (1.8% at peak). It covers the drop from the bumps down, and the chip's own drop above the
-bumps is not part of it. Peak power is 324.8 mW for the cluster with its tiles (run
-signoff-cluster-15), over the K = 1 phase of the testbench's sustained workload.
+bumps is not part of it. Peak power was 324.8 mW for the cluster with its tiles at release
+1.0 (run signoff-cluster-15), over the K = 1 phase of the testbench's sustained workload.
 
 Lane count
 ----------
@@ -362,14 +362,17 @@ Four lanes have no routed layout and no sign-off.
 Known limitations
 -----------------
 
-* The cells as placed in the eight tiles and the top, 392,119 (8 x 45,119 + 31,167, runs
-  r12-build-1 and r14-build-1, counted by the classes of *Bloedite-SSM specification*,
-  section Cluster), exceed the 330,000 of the statement of work. A tile synthesizes to 40,432
-  cells against 38,000 planned (run r12-build-1).
-* The ``axi_clk`` tree tracks the ``clk`` tree within 7.4 ps at the slow corner and 18.1 ps
-  at the fast corner (run own-checks-4), inside the 30 ps bound.
+* The cells as placed in the eight tiles and the top, 394,907 (8 x 45,615 + 29,987, run
+  r15-build-1, counted by the classes of *Bloedite-SSM specification*, section Cluster),
+  exceed the 330,000 of the statement of work. A tile synthesizes to 40,432 cells against
+  38,000 planned (run r15-build-1).
+* On the layouts of release 1.0 the ``axi_clk`` tree tracked the ``clk`` tree within 7.4 ps
+  at the slow corner and 18.1 ps at the fast corner (run own-checks-4), inside the 30 ps
+  bound.
 * Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
-  which reaches the top's registers at about 490 ps (run clock-insertion-3).
+  which reached the top's registers at about 490 ps on the layout of release 1.0 (run
+  clock-insertion-3). In run r15-build-1 the ECO's clock balance found the top's ``clk``
+  registers at 491.5 ps and its ``axi_clk`` registers at 487.1 ps at the slow corner.
 * The IR analyses feed each tile pin at its midpoint, and the project's analysis propagates
   the workload's activity from the top's registers, ports and tile pins through the timer
   (*Bloedite-SSM power grid and bumps*, section What the analyses leave out).
