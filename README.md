@@ -36,8 +36,8 @@ run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
 | Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,791 synthesized, 58,248 as placed (tile-route-12) | 13,282 synthesized, 34,579 as placed at the top (cluster-route-32); **500,563 in all** (cell-classes-2) |
-| Tile outline | square, 62% starting utilization | 112.86 um square (r12-build-1); 58.73% placed with scan and taps, outside the 62 +/- 1% that the floorplan check holds it to (floorplan-checks-4) | 8 tiles in a 2 x 4 array, 546.05 x 280.80 um (r14-build-1) |
-| Channels between tiles | at most 10 um | | 9.83 um across and 8.10 um upwards (r14-build-1, floorplan-checks-4) |
+| Tile outline | square, 62% starting utilization | 110.16 um square (r15-build-1); 62.47% placed with scan and taps, within the 62 +/- 1% that the floorplan check holds it to (r15-build-1, floorplan-checks-4) | 8 tiles in a 2 x 4 array, 535.68 x 276.48 um (r15-build-1) |
+| Channels between tiles | at most 10 um | | 9.94 um across and 8.64 um upwards (r15-build-1, floorplan-checks-4) |
 | Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-12) | M2 to M7, no router violation (cluster-route-32) |
 | SLVT cells | at most 25% at each level | 24.00% (own-checks-4) | 23.90% (own-checks-4) |
 | Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.346% VDD, 0.371% VSS (signoff-tile-10) | 1.141% VDD at `u_tile0`, 1.131% VSS at `u_tile3` (signoff-cluster-15); per instance at most 1.051% at the top and 1.778% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-5) |
