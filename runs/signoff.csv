@@ -28,15 +28,15 @@ ssm_tile,bench_power_k1_end_ns,1637.1
 ssm_tile,bench_power_k1_start_ns,142.6
 ssm_tile,bench_power_k4_end_ns,5160
 ssm_tile,bench_power_k4_start_ns,2170.9
-ssm_tile,cell_area_um2,8572.08
-ssm_tile,core_area_um2,13604.9
-ssm_tile,die_area_um2,14113.4
+ssm_tile,cell_area_um2,7454.97
+ssm_tile,core_area_um2,11664
+ssm_tile,die_area_um2,12135.2
 ssm_tile,excepted_endpoints,0
 ssm_tile,exceptions,4
-ssm_tile,hold_slack_ns,0.015925
+ssm_tile,hold_slack_ns,0.016079
 ssm_tile,period_ns,0.8333
-ssm_tile,power_mw,36.262
-ssm_tile,setup_slack_ns,0.083691
-ssm_tile,synth_cells,52791
-ssm_tile,timed_endpoints,37058
-ssm_tile,wire_length_um,261358
+ssm_tile,power_mw,25.049
+ssm_tile,setup_slack_ns,0.022481
+ssm_tile,synth_cells,40432
+ssm_tile,timed_endpoints,37840
+ssm_tile,wire_length_um,231335
