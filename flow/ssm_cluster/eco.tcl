@@ -76,6 +76,11 @@ balance_group [register_pins axi_clk] [mean_arrival [register_pins clk]] [get_ce
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# The tree stage's setup repair can take out a port's own buffer, which sign-off requires of every port (out_ready[1]
+# in run r15-build-1), so each port left bare gets one again and keeps it.
+buffer_bare_ports
+set_dont_touch [get_cells -quiet port_buffer*]
+
 # In shift mode the reset ports reach the synchronizers' first stages at the scan clock's mean arrival, and sign-off
 # found them 62 ps short of hold (run signoff-cluster-1). The flow's functional constraints leave these paths without
 # a hold check, so four buffers in front of each first stage are placed here, well inside the functional bound of
