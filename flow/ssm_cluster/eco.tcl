@@ -77,9 +77,32 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # The tree stage's setup repair can take out a port's own buffer, which sign-off requires of every port (out_ready[1]
-# in run r15-build-1), so each port left bare gets one again and keeps it.
-buffer_bare_ports
-set_dont_touch [get_cells -quiet port_buffer*]
+# in run r15-build-1). A port whose logic is reached without a buffer or delay cell between gets one again.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set bare_ports 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net == "NULL" || [$net isSpecial] || [$port getName] in $clock_ports} {
+    continue
+  }
+  set bare 0
+  foreach term [$net getITerms] {
+    set buffer [regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]
+    if {!$buffer && ([$port getIoType] == "OUTPUT" || [$term isInputSignal])} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name eco_port_buffer -net_name eco_port_buffer
+    incr bare_ports
+  }
+}
+puts "eco: $bare_ports bare ports buffered again"
 
 # In shift mode the reset ports reach the synchronizers' first stages at the scan clock's mean arrival, and sign-off
 # found them 62 ps short of hold (run signoff-cluster-1). The flow's functional constraints leave these paths without
