@@ -1,5 +1,5 @@
 // a gate-level tile beside each RTL tile of the cluster bench, on the same inputs, with every
-// known output of the RTL tile compared at each falling clock edge once the first reset ends
+// known output of the RTL tile compared at each falling clock edge from the first reset edge on
 module ssm_tile_shadow (
   input logic         clk,
   input logic         rst_n,
@@ -69,13 +69,15 @@ module ssm_tile_shadow (
   );
 
   // scan_out is left out, since the synthesized netlist has no chains yet
-  logic [299:0] expected;
-  logic [299:0] actual;
+  localparam int WIDTH = 169;
+
+  logic [WIDTH-1:0] expected;
+  logic [WIDTH-1:0] actual;
   assign expected = {state_in_grant, state_out_valid, state_out_data, op_pair_room, op_queue_room, out_valid, out_data,
-                     sts_busy, sts_beat_done, sts_kind_error, sts_format_error, 132'd0};
+                     sts_busy, sts_beat_done, sts_kind_error, sts_format_error};
   assign actual = {gate_state_in_grant, gate_state_out_valid, gate_state_out_data, gate_op_pair_room, gate_op_queue_room,
                    gate_out_valid, gate_out_data, gate_sts_busy, gate_sts_beat_done, gate_sts_kind_error,
-                   gate_sts_format_error, 132'd0};
+                   gate_sts_format_error};
 
   logic reset_seen = 1'b0;
   int compared = 0;
@@ -89,9 +91,9 @@ module ssm_tile_shadow (
 
   // a bit that the RTL leaves unknown is not compared
   always @(negedge clk) begin
-    if (reset_seen && rst_n === 1'b1) begin
+    if (reset_seen) begin
       compared++;
-      for (int bit_index = 0; bit_index < 300; bit_index++) begin
+      for (int bit_index = 0; bit_index < WIDTH; bit_index++) begin
         if (!$isunknown(expected[bit_index]) && actual[bit_index] !== expected[bit_index]) begin
           mismatches++;
           if (mismatches <= 5) begin
