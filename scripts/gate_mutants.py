@@ -5,6 +5,7 @@ import json
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -212,6 +213,10 @@ def main():
         netlist = os.path.join(folder, "ssm_tile.v")
         write_netlist(set_pin(text, gate, pin, value), netlist, arguments.shadow)
         results = simulate(folder, netlist, models, root, runs, True, arguments.shadow)
+
+        # a mutant's build takes about half a gigabyte, and only its logs are kept
+        shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
+        os.remove(netlist)
         return index, results[-1] if not results[-1][1] else None
 
     caught = 0
