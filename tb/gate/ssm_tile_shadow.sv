@@ -1,5 +1,6 @@
 // a gate-level tile beside each RTL tile of the cluster bench, on the same inputs, with every
-// known output of the RTL tile compared at each falling clock edge from the first reset edge on
+// known output of the RTL tile compared at each falling clock edge from the first reset edge on,
+// and the state and output data only while their valid is 1, as the interface defines them
 module ssm_tile_shadow (
   input logic         clk,
   input logic         rst_n,
@@ -73,11 +74,26 @@ module ssm_tile_shadow (
 
   logic [WIDTH-1:0] expected;
   logic [WIDTH-1:0] actual;
-  assign expected = {state_in_grant, state_out_valid, state_out_data, op_pair_room, op_queue_room, out_valid, out_data,
-                     sts_busy, sts_beat_done, sts_kind_error, sts_format_error};
+  assign expected = {state_in_grant, state_out_valid, state_out_valid === 1'b1 ? state_out_data : 128'bx, op_pair_room,
+                     op_queue_room, out_valid, out_valid === 1'b1 ? out_data : 32'bx, sts_busy, sts_beat_done,
+                     sts_kind_error, sts_format_error};
   assign actual = {gate_state_in_grant, gate_state_out_valid, gate_state_out_data, gate_op_pair_room, gate_op_queue_room,
                    gate_out_valid, gate_out_data, gate_sts_busy, gate_sts_beat_done, gate_sts_kind_error,
                    gate_sts_format_error};
+
+  function automatic string output_name(int bit_index);
+    if (bit_index == 168) return "state_in_grant";
+    if (bit_index == 167) return "state_out_valid";
+    if (bit_index >= 39) return $sformatf("state_out_data[%0d]", bit_index - 39);
+    if (bit_index == 38) return "op_pair_room";
+    if (bit_index == 37) return "op_queue_room";
+    if (bit_index == 36) return "out_valid";
+    if (bit_index >= 4) return $sformatf("out_data[%0d]", bit_index - 4);
+    if (bit_index == 3) return "sts_busy";
+    if (bit_index == 2) return "sts_beat_done";
+    if (bit_index == 1) return "sts_kind_error";
+    return "sts_format_error";
+  endfunction
 
   logic reset_seen = 1'b0;
   int compared = 0;
@@ -97,7 +113,7 @@ module ssm_tile_shadow (
         if (!$isunknown(expected[bit_index]) && actual[bit_index] !== expected[bit_index]) begin
           mismatches++;
           if (mismatches <= 5) begin
-            $error("shadow %m: output bit %0d is %b in the netlist, %b in the RTL", bit_index, actual[bit_index], expected[bit_index]);
+            $error("shadow %m: %s is %b in the netlist, %b in the RTL", output_name(bit_index), actual[bit_index], expected[bit_index]);
           end
           break;
         end
