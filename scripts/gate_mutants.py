@@ -147,10 +147,9 @@ def simulate(work, tile, models, root, runs, stop_at_failure, shadow):
             counts = [int(count) for count in re.findall(r"^shadow .*: (\d+) cycles compared", output, re.M)]
             if len(counts) != 8 or min(counts) == 0:
                 raise CannotRun(f"the shadow tiles did not all compare, see {log}")
-        if status != 0 and not re.search(r"^BENCH (PASS|FAIL)$", output, re.M):
-            # a run that never reached the bench's verdict did not run
-            if re.search(r"^test \S+ seed", output, re.M) is None:
-                raise CannotRun(f"the bench did not start, see {log}")
+        # the bench's watchdog ends every run with a verdict, so a run without one did not run
+        if not re.search(r"^BENCH (PASS|FAIL)$", output, re.M):
+            raise CannotRun(f"the run reached no verdict (exit {status}), see {log}")
         first = re.search(r"^.*(ERROR|[Ee]rror|time limit).*$", output, re.M)
         results.append((plusargs, bool(passed), first.group(0)[:160] if first else f"exit {status}"))
         if not passed and stop_at_failure:
@@ -167,6 +166,7 @@ def main():
     parser.add_argument("--equivalent", help="gate, kind and reason of each mutant shown equivalent")
     parser.add_argument("--runs", nargs="*", help="plusargs of each bench run, by default the design's")
     parser.add_argument("--shadow", action="store_true", help="run the netlist beside each RTL tile, compared at its outputs")
+    parser.add_argument("--then-shadow", action="store_true", help="run the survivors of the bench again with --shadow")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", "1")))
     parser.add_argument("--work", default="build/gate_mutants")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -196,52 +196,66 @@ def main():
     models, _ = cell_models(work, arguments.platform)
     print(f"{len(units)} inferred gates, {len(mutants)} mutants, {len(runs)} bench runs")
 
-    # the netlist as it is must pass every run, or no mutant can be judged
-    baseline = os.path.join(work, "baseline")
-    os.makedirs(baseline, exist_ok=True)
-    write_netlist(text, os.path.join(baseline, "ssm_tile.v"), arguments.shadow)
-    failed = [result for result in simulate(baseline, os.path.join(baseline, "ssm_tile.v"), models, root, runs, False, arguments.shadow) if not result[1]]
-    if failed:
-        raise CannotRun(f"the unchanged netlist fails {failed[0][0]}: {failed[0][2]}")
-    print(f"baseline passes {len(runs)} runs")
+    # the bench alone first, then with --then-shadow the survivors beside the RTL tiles
+    modes = [arguments.shadow] + ([True] if arguments.then_shadow and not arguments.shadow else [])
+    pending = list(range(len(mutants)))
+    caught = {}
+    shown_equivalent = []
+    for shadow in modes:
+        label = "shadow" if shadow else "bench"
+        work_mode = os.path.join(work, label)
 
-    def judge(index):
-        gate, kind = mutants[index]
-        folder = os.path.join(work, f"mutant{index:03d}")
-        os.makedirs(folder, exist_ok=True)
-        pin, value = KINDS[kind]
-        netlist = os.path.join(folder, "ssm_tile.v")
-        write_netlist(set_pin(text, gate, pin, value), netlist, arguments.shadow)
-        results = simulate(folder, netlist, models, root, runs, True, arguments.shadow)
+        # the netlist as it is must pass every run, or no mutant can be judged
+        baseline = os.path.join(work_mode, "baseline")
+        os.makedirs(baseline, exist_ok=True)
+        write_netlist(text, os.path.join(baseline, "ssm_tile.v"), shadow)
+        failed = [result for result in simulate(baseline, os.path.join(baseline, "ssm_tile.v"), models, root, runs, False, shadow) if not result[1]]
+        if failed:
+            raise CannotRun(f"the unchanged netlist fails {failed[0][0]} ({label}): {failed[0][2]}")
+        print(f"{label}: baseline passes {len(runs)} runs, {len(pending)} mutants to judge")
 
-        # a mutant's build takes about half a gigabyte, and only its logs are kept
-        shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
-        os.remove(netlist)
-        return index, results[-1] if not results[-1][1] else None
-
-    caught = 0
-    survivors = []
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        for index, failure in pool.map(judge, range(len(mutants))):
+        def judge(index):
             gate, kind = mutants[index]
-            where = f"{gate:<16} {kind:<17} {units[gate]:<28} {sizes[gate]:>3} registers"
-            if failure:
-                caught += 1
-                print(f"caught    {where}  {failure[0]}: {failure[2]}")
-            elif (gate, kind) in equivalent:
-                print(f"equivalent {where}  {equivalent[(gate, kind)]}")
-            else:
-                survivors.append((gate, kind))
-                print(f"SURVIVES  {where}")
+            folder = os.path.join(work_mode, f"mutant{index:03d}")
+            os.makedirs(folder, exist_ok=True)
+            pin, value = KINDS[kind]
+            netlist = os.path.join(folder, "ssm_tile.v")
+            write_netlist(set_pin(text, gate, pin, value), netlist, shadow)
+            results = simulate(folder, netlist, models, root, runs, True, shadow)
 
-    judged = len(mutants) - len(survivors) - caught
-    print(f"caught {caught} of {len(mutants)} mutants, {judged} shown equivalent, {len(survivors)} survive; run time {time.time() - start:.0f} s")
+            # a mutant's build takes about half a gigabyte, and only its logs are kept
+            shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
+            os.remove(netlist)
+            return index, results[-1] if not results[-1][1] else None
+
+        survivors = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            for index, failure in pool.map(judge, pending):
+                gate, kind = mutants[index]
+                where = f"{gate:<16} {kind:<17} {units[gate]:<28} {sizes[gate]:>3} registers"
+                if failure:
+                    caught[index] = label
+                    print(f"caught    {where}  {label} {failure[0]}: {failure[2]}")
+                elif (gate, kind) in equivalent:
+                    shown_equivalent.append(index)
+                    print(f"equivalent {where}  {equivalent[(gate, kind)]}")
+                else:
+                    survivors.append(index)
+                    print(f"SURVIVES  {where}  {label}")
+        pending = survivors
+
+    by_bench = sum(1 for label in caught.values() if label == "bench")
+    by_shadow = len(caught) - by_bench
+    print(f"{len(mutants)} mutants: {by_bench} caught by the bench, {by_shadow} by the shadow comparison, "
+          f"{len(shown_equivalent)} shown equivalent, {len(pending)} survive; run time {time.time() - start:.0f} s")
     for kind in KINDS:
         total = sum(1 for mutant in mutants if mutant[1] == kind)
-        lost = sum(1 for mutant in survivors if mutant[1] == kind)
+        lost = sum(1 for index in pending if mutants[index][1] == kind)
         print(f"  {kind:<17} {total - lost} of {total} caught or equivalent")
-    if survivors:
-        print(f"FAIL  {len(survivors)} mutants survive the bench")
+    for index in pending:
+        print(f"survivor  {mutants[index][0]} {mutants[index][1]}")
+    if pending:
+        print(f"FAIL  {len(pending)} mutants survive")
         return FAULT
     print("pass  every mutant caught or shown equivalent")
     return 0
