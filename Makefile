@@ -444,3 +444,26 @@ placed-power-rejects: place-ssm_tile
 	fi
 
 .PHONY: bench-probe bench-rejects lane-test lane-rejects lane-equiv placed-power placed-power-rejects
+
+# the synthesized tile's inferred clock gates stuck open or closed, each run against the cluster bench until a run
+# fails, then the survivors again with the netlist beside each RTL tile and compared at its outputs
+GATE_MUTANTS_DIR = $(BUILD_DIR)/gate_mutants
+GATE_MUTANT_NETLIST = $(BUILD_DIR)/ssm_tile/synth/netlist.v
+
+gate-mutants: synth-ssm_tile
+	$(PYTHON_EXE) scripts/gate_mutants.py --netlist $(GATE_MUTANT_NETLIST) --sample 40 --seed 1 --then-shadow \
+	  --jobs $(NUM_CORES) --equivalent tb/gate/gate_mutants_equivalent.txt --work $(GATE_MUTANTS_DIR)
+
+gate-mutants-rejects: synth-ssm_tile
+	GATE_MUTANT_NETLIST=$(GATE_MUTANT_NETLIST) GATE_MUTANT_REJECTS_DIR=$(GATE_MUTANTS_DIR)/rejects tests/check_gate_mutants_rejects.sh
+
+.PHONY: gate-mutants gate-mutants-rejects
+
+# the lane's update rounding with no leading zero and bit 12 as its only sticky bit, and a lane that drops that bit
+lane-round:
+	tools/lane_round.sh . $(BUILD_DIR)/lane_round
+
+lane-round-rejects:
+	LANE_ROUND_REJECTS_DIR=$(BUILD_DIR)/lane_round_rejects tests/check_lane_round_rejects.sh
+
+.PHONY: lane-round lane-round-rejects

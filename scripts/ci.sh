@@ -33,6 +33,10 @@ step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,be
 step bench-probe make bench-probe
 step bench-rejects make bench-rejects
 
+# the lane's update rounding with no leading zero, and a lane that drops its last sticky bit
+step lane-round make lane-round
+step lane-round-rejects make lane-round-rejects
+
 # the flow at full size through routing, with its own checks
 step flow make flow-ci
 step flow-rejects tests/check_flow_rejects.sh
@@ -48,6 +52,10 @@ step floorplan-rejects tests/check_floorplan_rejects.sh
 
 # scan flush and four-state reset check on the final netlists, and their bad cases
 step gate-checks make gate-checks
+
+# the synthesized tile's inferred clock gates stuck open and closed, and a mutant list that names no inferred gate
+step gate-mutants make gate-mutants
+step gate-mutants-rejects make gate-mutants-rejects
 
 # clock trees and SLVT share on the final layouts, and the bad cases of those and of flat timing
 step own-checks make own-checks
