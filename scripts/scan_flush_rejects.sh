@@ -32,6 +32,8 @@ expect_rejection() {
 
 expect_rejection scan_broken_link "chain [0-9]+: link after .* reaches 0 " "chain [0-9]+: the flush pattern never arrives" ssm_tile
 expect_rejection scan_swapped_flops "chain [0-9]+: ends at scan_out" "chain [0-9]+: the flush pattern never arrives" ssm_tile
+# the links are intact, so only the flush finds the gate whose registers hold through shift
+expect_rejection scan_gate_test_enable_low "chain [0-9]+: the flush pattern never arrives" "chain [0-9]+: the flush pattern never arrives" ssm_tile
 # the chain that the clk flop sits on follows the placement, so only the axi_clk chain is named
 expect_rejection scan_cluster_crossing "chain [0-9]+: passes from .* without a lockup latch" "chain 135: the flush pattern never arrives" ssm_cluster
 
