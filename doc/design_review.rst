@@ -385,3 +385,182 @@ Lesser findings
   divides the tile pitch.
 * Each tile column meets the bumps at another offset, so the top's IR analysis covers every
   instance.
+
+Findings on the area recovery of release 1.1
+--------------------------------------------
+
+Three changes of release 1.1 were reviewed from the requirements, the specification and the
+changes alone: the clock gates that synthesis infers for the tile's enable registers, with
+their test enable and the scan chains stitched by gate group, the mapping that folds register
+output inverters into the gates that read them, and the lane arithmetic of the lane attempt
+(weight times x formed once, the sticky bit from the unshifted magnitude under a mask of the
+leading zeros, one adder with a negation in each carry stage). The cases worked were shift
+with gated groups, a reset in mid-traffic, a stalled tile, a change of K and the rounding
+corners of the lane. Every case was run where a run could show it.
+
+The bench passes all eleven runs with the candidate build's synthesized tile netlist (42,959
+cells with 391 inferred gates) as every tile of the cluster, from unknown registers in the four-state simulator (run
+review-gatemut-1). The same netlist beside each RTL tile, fed the RTL tile's inputs and
+compared with it at all 169 output bits in every cycle from the first reset edge on, resets
+included, differs in none (tb/gate/ssm_tile_shadow.sv, run review-gatemut-3). The reset,
+stall and mixed-K cases raised nothing beyond the findings below. During a reset a gated
+register with a synchronous reset loads at the second edge of the synchronized reset, as the
+specification's two-edge minimum needs, because synthesis folds the reset into the gate's
+enable and the gate's latch passes it while ``clk`` is low. Registers without a reset hold
+behind their gate as they held behind their multiplexer. With ``state_out_ready`` or
+``out_ready`` low, the egress and collection groups hold. Every stuck-closed gate of either
+fails a run, and so does every stuck-open gate but those listed equivalent and the survivors
+below. The column banks' groups hold K and the weights of
+a group across a change of K, and their gate faults fail the sustained run. The register
+phase mapping changes no register, and the scan flush reads the chains' parity from the
+netlist, so the 50 inverters that it folds in the tile need no review beyond the
+equivalence proof (r11-equiv-synth-1).
+
+Weight times x and the single adder were worked through bit for bit. The 10-bit exponent
+sums are the same modulo 2^10 in either order of addition. E4M3 has no infinity, and a BF16
+weight that is infinite is not NaN, so the shared flags give the same special terms. The
+negation after one adder equals the inversion of the total less one for every 39-bit total,
+-2^38 included, which the sum never reaches. The sticky mask takes magnitude bit i exactly
+when a shift by the leading-zero count moves it below the guard bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - Sequencer gate ``clockgate$_5`` stuck open (enable or test enable at 1). The
+       ``final_distance`` register, which the RTL holds at 0 while no grant is given, loads
+       0 - 1 and counts down from 15 round and round. A grant then waits until the count is
+       below 4K, up to 16 - 4K cycles after an idle period (a cycle at K = 3 in cycle 65 of
+       the core reset run on tile 0). Data, order and latency are unchanged and the
+       sustained windows keep their rate, so every run of the bench passes (run
+       review-gatemut-1), although the core reset run takes 3,096 cycles against 3,022.
+     - medium
+     - None in the design, since the netlist as built is proven equal to the RTL. The gate
+       faults now run with the netlist beside each RTL tile as well, compared at the tile's
+       outputs in every cycle.
+     - shadow comparison of ``make gate-mutants``: the random stall run fails on
+       ``state_in_grant`` (run review-gatemut-3). The equivalence checker rejects the
+       faulty netlist at ``state_in_grant`` (run review-gatemut-equiv-1)
+   * - 33
+     - A gate that keeps the test enable that synthesis tied low holds its registers through
+       shift, so their chain never flushes. The scan swap connects every inferred gate's
+       test enable to ``scan_en`` and stops on any other net, and the flush passes at both
+       levels (r11-gate-checks-2), but the bad cases of ``make gate-rejects`` had none of
+       this kind.
+     - low
+     - Case ``scan_gate_test_enable_low``: the test enable of one column bank gate of the
+       final tile netlist goes back to the tile's tie-low cell.
+     - ``scripts/scan_flush_rejects.sh``: the tile flush of the final netlist fails on
+       chains 1 to 3 (run review-flush-rejects-1). The cluster flush with this fault in the
+       tile was not run.
+   * - 34
+     - The specification names only the lane clock gates. The tile's inferred gates, their
+       sets of 4 to 16 registers, their test enable (``scan_en`` alone, so that capture
+       with ``test_mode`` 1 and ``scan_en`` 0 follows the functional enables), the chain
+       order by gate group, and why the reset's two-edge minimum still holds are not stated.
+     - low (text)
+     - Sections Lane clock gates and Scan to state them. Not made in this review.
+     - open
+   * - 35
+     - Lane attempt, sticky mask position 12 (commit 5d87ce9): with bit 0 of its constant
+       inverted the rounding drops magnitude bit 12 from the sticky bit when the sum has no
+       leading zero. The attempt's record lists it as a survivor that the lane test does not
+       reach. It is reachable. Two rotation terms below 2^34 and four input terms of 57,375
+       x 2^19, all positive at one exponent, reach 4.498 x 2^35, over 2^37. It needs K of 2
+       or more, since a BF16 state leaves bits 17 to 0 of a rotation term zero. The output
+       sum stays below 2^36 (the partial sum below 2^33, two output terms below 2^34), so
+       mask positions 11 and 12 act in the update roundings only.
+     - medium
+     - Test ``tb/ssm_lane_round_tb.sv`` (``make lane-round``): K = 2, token 0's FP32 state
+       found with the reference model so that token 1's real sum is 0x21131BB000, with
+       bit 37 set, guard bit 1 and bit 12 its only sticky bit.
+     - passes on the release RTL (run review-lane-round-1) and on the lane attempt at
+       56f68f8 (review-lane-round-2). It fails on the attempt with the survivor (output
+       0x42044C6E against 0x42044C6F, review-lane-round-3) and on the patch
+       ``lane_round_sticky_bit12`` (``make lane-round-rejects``, review-lane-round-rejects-1)
+   * - 36
+     - Lane 0 gate ``clockgate$_324`` stuck open: ``y_token``, ``y_column`` and
+       ``y_value[31:24]`` load in every cycle. The collection reads them only in the cycle
+       after ``y_valid`` rises, and ``y_valid`` loads with them. The other gates of both
+       lanes' ``y`` registers are alike.
+     - none
+     - None. The fault is equivalent at the ports.
+     - the equivalence checker proves the faulty netlist equal to the RTL (run
+       review-gatemut-equiv-2), and the shadow comparison sees no difference (run
+       review-gatemut-3). Listed in ``tb/gate/gate_mutants_equivalent.txt``
+
+Faults on the inferred clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants of the bench come from the RTL, so the gates that synthesis infers bring none. Gate
+faults are run on the synthesized tile netlist by ``scripts/gate_mutants.py`` (``make
+gate-mutants``). It ties a gate's enable or test enable to a constant, runs the bench's
+eleven runs with the faulty netlist as every tile, from unknown registers, until one fails,
+and runs each survivor again with the netlist beside each RTL tile, compared with it at the
+tile's outputs in every cycle (``tb/gate/ssm_tile_shadow.sv``). State and output data are
+compared only while their valid is 1, as the interface defines them. A fault that no run
+can see is listed with its reason in ``tb/gate/gate_mutants_equivalent.txt``. A mutant list
+that names a register or a lane clock gate of the RTL stops the runner
+(``tests/check_gate_mutants_rejects.sh``, run review-gate-mutants-rejects-1). A test enable
+at 1 acts in function mode as the enable at 1, because the gate's latch takes the OR of the
+two, so both give the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 12 12 12 12
+
+   * - Run
+     - Mutants
+     - Caught by the bench
+     - Caught by the shadow
+     - Equivalent
+     - Survive
+   * - review-gatemut-1, -3
+     - 40 gates drawn with seed 1 from every unit (column banks, collection, pair buffer,
+       ingress, egress, both lanes, sequencer and the two gates shared by two units), each
+       stuck open, stuck closed and with its test enable at 1: 120
+     - 116
+     - 2
+     - 2
+     - 0
+   * - review-gatemut-4, -5, -7, -8
+     - every one of the 391 gates stuck open
+     - 370
+     - 1
+     - 16
+     - 4
+
+Stuck closed, every sampled gate fails the bench, mostly the sustained run, since its
+registers never load. Stuck open, a gate fails the bench wherever its registers are read
+after a cycle in which the RTL holds them. The faults shown equivalent, each with its reason
+in ``tb/gate/gate_mutants_equivalent.txt``, are the lanes' ``y`` registers (read only in the
+cycle after ``y_valid`` rises, proven for ``clockgate$_324`` by the equivalence checker), the
+egress register for a first half (finding 23), the collection entry (0, 0), which is drained
+at the edge after its write, and the entries (3, 3) and (3, 7), each lane's last write of a
+K = 4 group, which keep their value until the group has drained. Each of these passed the
+shadow comparison in all eleven runs (review-gatemut-7 and -8).
+
+Survivors, neither caught nor shown equivalent (run review-gatemut-8):
+
+* ``clockgate$_310`` to ``clockgate$_313`` stuck open, the low 64 bits (the first half) of
+  the egress queue's entry 3. Open, the entry loads the register for a first half in every
+  cycle, so a beat that waits in entry 3 while the next beat's first half arrives leaves
+  with that half. The high half of the same entry (``clockgate$_314`` to ``_317``) fails
+  the random stall run. No run of the bench holds ``state_out_ready`` low while a beat waits
+  in entry 3 and the next beat's first half is written, and the shadow comparison, which
+  sees only the bench's stimulus, cannot reach it either. A run that does so (a beat in
+  entry 3 with the head waiting, then ``state_out_ready`` low for the two cycles of the
+  next beat) was not written in this review.
+
+One run was not a result and was repeated. In review-gatemut-4 the disk filled after 38
+mutants, and a log cut short counted ``clockgate$_38`` as caught. The runner now removes each
+mutant's build and refuses a run without the bench's verdict, and review-gatemut-8 judged
+that gate again. Not run: the gate faults on the placed or routed tile netlist, whose gates
+are the same instances with the test enable on ``scan_en``, and faults at the top, which
+infers no gates.
