@@ -521,7 +521,7 @@ two, so both give the same figures.
      - Caught by the shadow
      - Equivalent
      - Survive
-   * - review-gatemut-1, -3
+   * - review-gatemut-1, -3, -9
      - 40 gates drawn with seed 1 from every unit (column banks, collection, pair buffer,
        ingress, egress, both lanes, sequencer and the two gates shared by two units), each
        stuck open, stuck closed and with its test enable at 1: 120
