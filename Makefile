@@ -277,11 +277,17 @@ clock-insertion: gds-ssm_cluster
 bump-table: gds-ssm_cluster
 	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(BUILD_DIR)/ssm_cluster/final.def
 
+cluster-picture: gds-ssm_cluster
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(BUILD_DIR)/ssm_cluster/final.def \
+	  -rd gds=$(BUILD_DIR)/ssm_cluster/final.gds -rd tile_lef=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
+	  -rd bumps=$(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml -rd out=doc/images/ssm_cluster_route.png \
+	  -r scripts/cluster_picture.py
+
 bump-table-rejects:
 	if $(PYTHON_EXE) scripts/bump_table.py tests/cases/bump_table_swapped.toml tests/cases/bump_table_straps.def; then \
 	  echo "bump_table passed a bump on the other net's straps"; exit 1; fi
 
-.PHONY: clock-insertion bump-table bump-table-rejects
+.PHONY: clock-insertion bump-table bump-table-rejects cluster-picture
 
 # placed cells by class at each level, which must add to sign-off's count of cells as placed
 CELL_CLASS_DIR ?= $(CHECK_DIR)/cell_classes
