@@ -14,10 +14,13 @@ Release 1.0.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
-The routed cluster (run cluster-route-32, drawn by `scripts/layout_picture.tcl`): eight tiles
-in a 2 x 4 array with the state stages in the west and east strips, the output pipeline and
-AXI registers in the south strip, under the M7 to M9 grid. The routed tile (run
-tile-route-12) is in `doc/images/ssm_tile_route.png`.
+The routed cluster of run r16-build-1 with the tile of run r15-build-1, drawn by
+`make cluster-picture`. The eight tiles (blue) stand in a 2 x 4 array, with channels of
+9.94 and 8.64 um between them. The west strip holds the state-in stage and the distributor, the
+east strip the state-out stage, and the south strip the AXI registers, the output pipeline and
+the clock and reset roots. The M7, M8 and M9 straps are drawn in their own colours, solid for VDD
+and dashed for VSS, with the VDD (red) and VSS (blue) bumps on the 40 um grid. The routed tile
+(run tile-route-12) is in `doc/images/ssm_tile_route.png`.
 
 ## Targets and results
 
