@@ -7,19 +7,19 @@ ssm_cluster,bench_power_k1_end_ns,1637.1
 ssm_cluster,bench_power_k1_start_ns,142.6
 ssm_cluster,bench_power_k4_end_ns,5160
 ssm_cluster,bench_power_k4_start_ns,2170.9
-ssm_cluster,cell_area_um2,4529.35
-ssm_cluster,core_area_um2,163800
-ssm_cluster,die_area_um2,167514
+ssm_cluster,cell_area_um2,4265.51
+ssm_cluster,core_area_um2,144615
+ssm_cluster,die_area_um2,148105
 ssm_cluster,excepted_endpoints,560
 ssm_cluster,exceptions,11
-ssm_cluster,hold_slack_ns,0.005175
+ssm_cluster,hold_slack_ns,0.005148
 ssm_cluster,max_delays_ns,12.4999
 ssm_cluster,period_ns,0.8333
-ssm_cluster,power_mw,324.826
-ssm_cluster,setup_slack_ns,0.012729
+ssm_cluster,power_mw,232.449
+ssm_cluster,setup_slack_ns,0.021122
 ssm_cluster,synth_cells,13282
 ssm_cluster,timed_endpoints,24746
-ssm_cluster,wire_length_um,1.11471e+06
+ssm_cluster,wire_length_um,1.01857e+06
 ssm_tile,bench_cycles,6748
 ssm_tile,bench_dense_lane_cycles_per_update,1
 ssm_tile,bench_k_change_stall_max,0
