@@ -317,6 +317,18 @@ unit-breakdown-rejects:
 
 .PHONY: unit-breakdown unit-breakdown-rejects
 
+# the five worst setup and hold paths of each mode and corner, excerpted from the sign-off run's timing reports
+WORST_PATHS_RUN_ssm_tile ?= signoff-tile-13
+WORST_PATHS_RUN_ssm_cluster ?= signoff-cluster-17
+
+worst-paths-%:
+	$(PYTHON_EXE) scripts/worst_paths.py $(BUILD_DIR)/signoff/$*/timing --level $* --run $(WORST_PATHS_RUN_$*) \
+	  --out signoff/reports/$*.paths.txt
+
+worst-paths: $(foreach level,$(LEVELS),worst-paths-$(level))
+
+.PHONY: worst-paths
+
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
 # every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
