@@ -327,7 +327,10 @@ worst-paths-%:
 
 worst-paths: $(foreach level,$(LEVELS),worst-paths-$(level))
 
-.PHONY: worst-paths
+worst-paths-rejects:
+	PYTHON_EXE=$(PYTHON_EXE) tests/check_worst_paths_rejects.sh
+
+.PHONY: worst-paths worst-paths-rejects
 
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
