@@ -8,9 +8,11 @@ output pipeline and the AXI4-Lite registers. Each tile has two lanes, and each l
 one state-element update a cycle.
 
 Both levels sign off: the sign-off command gives SIGNOFF PASS for the tile (run
-signoff-tile-10) and for the cluster with the tiles' current (run signoff-cluster-15). What
-stays open is listed under Open items and in `signoff/pending`; the release record is under
-Release 1.0.
+signoff-tile-13) and for the cluster with the tiles' current (run signoff-cluster-17), on the
+layouts of the release 1.1 candidate, after an area and power recovery that took the cluster
+from 500,563 to 394,911 cells as placed. What stays open is listed under Open items and in
+`signoff/pending`; the release records are under Release 1.0, Release 1.0.1 and Release 1.1
+candidate.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
@@ -24,89 +26,92 @@ and dashed for VSS, with the VDD (red) and VSS (blue) bumps on the 40 um grid. T
 
 ## Targets and results
 
-The layouts are those of commit 06bf3a1 (tile-route-12 and cluster-route-32), on which the
-sign-off command ran with `--record` (signoff-tile-10 and signoff-cluster-15). A clean clone
-of that commit rebuilt both layouts identically (the GDS files differ only in their time
-stamps) and ran `make signoff` (run make-signoff-4, under Release 1.0). Each figure names the
-run that made it (see `runs/runs.csv` and the records in `runs/`); sign-off runs are the
-`signoff` command's.
+The layouts are those of runs r15-build-1 (tile) and r16-build-1 (cluster), built from the
+RTL, flow and constraints of commit 69855d3, on which the sign-off command ran with
+`--record` (signoff-tile-13 and signoff-cluster-17). Each figure names the run that made it
+(see `runs/runs.csv` and the records in `runs/`); sign-off runs are the `signoff` command's.
+The figures of release 1.0 are in `runs/release-1.0.rst`, and the comparison with them under
+Release 1.1 candidate.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +83.7 ps (signoff-tile-10) | +12.7 ps (signoff-cluster-15); flat across the hierarchy +12.7 ps (flat-timing-8) |
-| Hold slack at every corner and mode | at least 0 | +15.9 ps (signoff-tile-10) | +5.2 ps (signoff-cluster-15); flat across the hierarchy +5.2 ps (flat-timing-8) |
-| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-10) | met (signoff-cluster-15) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +22.5 ps (signoff-tile-13) | +21.1 ps (signoff-cluster-17); flat across the hierarchy +21.1 ps (flat-timing-9) |
+| Hold slack at every corner and mode | at least 0 | +16.1 ps (signoff-tile-13) | +5.1 ps (signoff-cluster-17); flat across the hierarchy +5.1 ps (flat-timing-9) |
+| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-13) | met (signoff-cluster-17) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
-| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 52,791 synthesized, 58,248 as placed (tile-route-12) | 13,282 synthesized, 34,579 as placed at the top (cluster-route-32); **500,563 in all** (cell-classes-2) |
+| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 40,432 synthesized, 45,615 as placed (signoff-tile-13) | 13,282 synthesized, 29,991 as placed at the top (signoff-cluster-17); **394,911 in all** |
 | Tile outline | square, 62% starting utilization | 110.16 um square (r15-build-1); 62.47% placed with scan and taps, within the 62 +/- 1% that the floorplan check holds it to (r15-build-1, floorplan-checks-4) | 8 tiles in a 2 x 4 array, 535.68 x 276.48 um (r15-build-1) |
 | Channels between tiles | at most 10 um | | 9.94 um across and 8.64 um upwards (r15-build-1, floorplan-checks-4) |
-| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (tile-route-12) | M2 to M7, no router violation (cluster-route-32) |
-| SLVT cells | at most 25% at each level | 24.00% (own-checks-4) | 23.90% (own-checks-4) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.346% VDD, 0.371% VSS (signoff-tile-10) | 1.141% VDD at `u_tile0`, 1.131% VSS at `u_tile3` (signoff-cluster-15); per instance at most 1.051% at the top and 1.778% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-5) |
-| Power at the workload's peak window | | 36.26 mW at K = 4 (signoff-tile-10) | 324.83 mW at K = 1 with the tiles (signoff-cluster-15) |
-| `clk` insertion at the top's registers | | | 490 ps at SS, 304 ps at FF (clock-insertion-3) |
-| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 7.4 ps at SS, 18.1 ps at FF (own-checks-4) |
-| Scan chains | 16 a tile of at most 800 flops | 16, at most 574 flops, flushed (floorplan-checks-3, gate-checks-4) | 8 top chains of at most 604 and 136 through the cluster's ports, flushed |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20 on the tile's own set (signoff-tile-10) | 29 of 30 and 19 of 20 (signoff-cluster-15) |
-| Coverage | 90% of lines and branches | | 100% of lines, 99.0% of branches (signoff-cluster-15) |
-| Equivalence of the final netlist to the RTL | | EQUIVALENT (equiv-tile-6) | EQUIVALENT (equiv-cluster-2) |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-10) | **SIGNOFF PASS** (signoff-cluster-15) |
+| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (signoff-tile-13) | M2 to M7, no router violation (signoff-cluster-17) |
+| SLVT cells | at most 25% at each level | 15.00% (own-checks-5) | 23.91% (own-checks-5) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.317% VDD, 0.318% VSS (signoff-tile-13) | 0.914% VDD at `u_tile7`, 0.920% VSS at `u_tile5` (signoff-cluster-17); per instance at most 0.844% at the top and 1.453% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-6) |
+| Power at the workload's peak window | | 25.05 mW at K = 4 (signoff-tile-13) | 232.45 mW at K = 1 with the tiles (signoff-cluster-17) |
+| `clk` insertion at the top's registers | | | 459 ps at SS, 282 ps at FF (own-checks-5) |
+| `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 0.1 ps at SS, 18.8 ps at FF (own-checks-5) |
+| Scan chains | 16 a tile of at most 800 flops | 16 of 567 to 574 flops, flushed (gate-checks-5) | 136 through the cluster of 94 to 604 flops, flushed (gate-checks-5) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 on the tile's own set (signoff-tile-13) | 29 of 30 and 19 of 20 (signoff-cluster-17) |
+| Inferred clock gates stuck open or closed | | 118 of 120 sampled faults caught by the bench, 2 shown harmless (review-gatemut-10) | |
+| Coverage | 90% of lines and branches | | 100% of lines, 99.0% of branches (signoff-cluster-17) |
+| Equivalence of the final netlist to the RTL | | EQUIVALENT (equiv-tile-7) | EQUIVALENT (equiv-cluster-3) |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-13) | **SIGNOFF PASS** (signoff-cluster-17) |
 
 ## Closed in this version
 
-- The input queue's read index is held in range and each entry has its own write enable, so
-  that the queue pointers' values 5 to 7, which no reset reaches, read a defined entry. The
-  equivalence checker now proves the tile's final netlist equal to the RTL (equiv-tile-6),
-  and both levels were rebuilt and signed off again.
-- The hand-off readback reads the constraints as sign-off does in shift mode, and bounds the
-  stand-alone SDC's port hold by its reference register (*Bloedite-SSM integration notes*,
-  section Hand-off views).
-- A probe beside the bench checks each tile's operand rooms through every reset, and covers
-  the tile mutant that ignores the pair room's reset (`make bench-probe`,
-  `make bench-rejects`).
-- The tiles' operand rooms land on registers in the distributor, with a pair room, a queue
-  room and a fifth queue entry as the credit for the extra cycle (*Bloedite-SSM
-  specification*, section Operand room; `make room-model`).
-- The top's `clk` tree is a designed trunk, balanced again on the extracted layout in the
-  ECO (*Bloedite-SSM specification*, section Top clock distribution; `runs/cluster-clock.rst`).
-- The ECO times the layout on sign-off's extraction, and its margins follow from the measured
-  residual (`runs/timer-correlation.rst`).
-- Each level's power check takes its own peak window (`runs/power-window.rst`).
-- Hand-off views for both levels (`make handoff`), whose readback gives sign-off's slack
-  within 0.1 ps from the views at both levels (run handoff-4), the grid note and the
-  integration notes.
+- Area and power recovery (`runs/area-recovery.rst`): synthesis turns the tile's groups of
+  enable registers into clock gates with the scan enable as their test enable, a mapping step
+  folds the inverters at register outputs into the gates that read them, the lane forms its
+  sums with fewer adders, and the top's hold repair after the tree uses the kit's delay
+  cells. The cluster holds 394,911 cells as placed against 500,563, and draws 232.45 mW
+  against 324.83 mW.
+- The tile outline was derived again at 62% starting utilization (110.16 um), and the
+  cluster floorplan, the clock trunk, the grid and the bump assignment follow from it
+  (`runs/release-1.1-build.rst`).
+- The tile's ECO takes its SLVT share back to 15%.
+- The flat timing check counts the top's port budgets from the cluster's own reference
+  registers (release 1.0.1).
+- The project's top IR analysis gives the top's cells the workload's activity
+  (`make activity`).
+- Scan chains take the registers of each inferred gate in turn, and the scan flush's bad
+  cases include a gate whose test enable is left tied low.
+- Gate faults on the inferred clock gates run against the bench (`make gate-mutants`), with a
+  shadow comparison of the gate-level tile against the RTL tile in every cycle.
+- The five worst setup and hold paths of each level, mode and corner are excerpted in
+  `signoff/reports/` (`make worst-paths`).
 
 ## Open items
 
 What is not met or not done, with its figure where there is one:
 
-- The cells as placed (500,563) exceed the statement's 330,000 (`signoff/pending`). The tile
-  synthesizes to 52,791 cells with 9,177 registers at two lanes against 38,000 planned;
-  buffers of every kind, the clock trees' included, are 14% of the cells as placed
-  (*Bloedite-SSM specification*, section Cluster).
-- Sign-off's RTL check proves 8,629 of the tile's 9,177 registers (signoff-tile-10), and the
-  lanes' significand products rest on its 64 random runs of 20,000 cycles: synthesis builds
-  them in radix-4 digits and the check's reference as rows of ANDs, and no setting tried
-  closes the gap. The project's equivalence checker proves them (equiv-tile-6).
-- The tile's SLVT share is 24.00% against the limit of 25% (own-checks-4): the route stage's
-  repair took more SLVT cells on this layout than on the last (15.0%), and the ECO takes them
-  back to LVT only down to 24%.
-- The `axi_clk` tree tracks `clk` within 7.4 ps at SS but 18.1 ps at FF, since its delay
+- The cells as placed (394,911) exceed the statement's 330,000 (`signoff/pending`). The
+  lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
+  bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,991
+  cells (`runs/area-recovery.rst`).
+- Release 1.1 is a candidate: `signoff run --release`, the further DRC draws and `make views`
+  have not been run on its layouts, and the hand-off views, the grid note's IR figures and the
+  integration notes' hand-off section still describe release 1.0.
+- Four stuck-open faults on inferred clock gates (the low half of the egress queue's entry 3)
+  were neither caught by the bench nor shown harmless when every gate of the first candidate's
+  netlist was run (review-gatemut-5, -7 and -8); on this candidate's netlist only the sample of
+  40 gates was run (review-gatemut-10). The list of faults shown harmless names gates of the
+  synthesized netlist, so it has to be read again after each synthesis
+  (`doc/design_review.rst`).
+- Sign-off's RTL check rests 686 of its 27,700 compare points, the lanes' exponent maxima
+  among them, on 20,000 random cycles (signoff-tile-13); the project's equivalence checker
+  proves the final netlists (equiv-tile-7, equiv-cluster-3).
+- The `axi_clk` tree tracks `clk` within 0.1 ps at SS but 18.8 ps at FF, since its delay
   chain is cells and the `clk` trunk long wires, and the ECO balances at SS only.
-- The top holds 8,080 hold buffers (cell-classes-2), most on the state ports, whose hold
-  budget is 0 ps against the mean arrival.
+- The top's hold is +5.1 ps at sign-off, on paths between the state-in stage's registers.
 - The IR analyses, sign-off's and the project's, feed each tile pin shape at its midpoint.
   The project's analysis takes the workload's activity at the top's registers, ports and tile
-  pins, and the timer propagates the rest, which draws the top's cells at 37.00 mW against
-  sign-off's 34.73 mW (top-ir-5, signoff-cluster-15; *Bloedite-SSM power grid and bumps*,
-  section Activity of the top's cells).
+  pins, and the timer propagates the rest (*Bloedite-SSM power grid and bumps*, section
+  Activity of the top's cells).
 - Mutant survivors that the ports cannot see are listed with their reasons in
   `doc/design_review.rst`; the lane clock survivors and the pair room's reset are caught by
   the probes of `make bench-probe` and `make bench-rejects`, which sign-off's bench may not
   hold.
 - Coverage misses the `test_mode` arms of the reset synchronizer and the arm of the queue's
-  read index that holds it in range, which no reset reaches (signoff-cluster-15).
+  read index that holds it in range, which no reset reaches (signoff-cluster-17).
 
 ## Release 1.0
 
