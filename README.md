@@ -149,6 +149,28 @@ release 1.0 (netlists and DEF byte for byte), gave SIGNOFF PASS at both levels w
 record check passing, passed every project check and exited 0 in 5,542 s (run
 make-signoff-5). The `flat_timing_shift_hold` row left `signoff/pending`.
 
+## Release 1.1 candidate
+
+The release 1.1 candidate recovers area and power at their causes, with the function, the
+bench and every target held (`runs/area-recovery.rst`), in a tile outline derived again at
+110.16 um. Its layouts are those of r15-build-1 and r16-build-1, built from commit 74a5f97,
+and both levels give SIGNOFF PASS on them (signoff-tile-13 and signoff-cluster-17);
+`runs/release-1.1.rst` is its record.
+
+| Figure | Release 1.0 | Candidate |
+|---|---|---|
+| Cells as placed, tile / top / cluster | 58,248 / 34,579 / 500,563 | 45,615 / 29,991 / 394,911 |
+| Tile and cluster die, um2 | 14,113.4 and 167,513.7 | 12,135.2 and 148,104.8 |
+| Power, tile / cluster, mW | 36.26 / 324.83 | 25.05 / 232.45 |
+| Setup and hold, tile, ps | +83.7, +15.9 | +22.5, +16.1 |
+| Setup and hold, cluster, ps | +12.7, +5.2 | +21.1, +5.1 |
+| SLVT share, tile / top | 24.00% / 23.90% | 15.00% / 23.91% |
+
+Not yet run on the candidate: `signoff run --release`, sign-off's DRC on further draws,
+`make views` with its readback, and gate faults on every inferred gate of its netlist; the
+hand-off section of the integration notes still describes release 1.0. The candidate is
+therefore not released as 1.1.
+
 ## Documents
 
 | Document | Content |
