@@ -212,7 +212,15 @@ levels with their readback and manifest, after a sign-off run of each level.
 `make flat-timing` flat timing across the hierarchy, `make clock-insertion` the insertion
 delays, `make cell-classes` the cells by class, and `make bench-probe` and
 `make bench-rejects` the bench with the lane clock and operand room probes and its bad
-cases. `make signoff`
+cases. `make unit-breakdown` counts the synthesized cells of each unit, `make lane-test`,
+`make lane-round` and `make lane-equiv` test one lane against the model and prove it equal
+to release 1.0's, `make gate-mutants` runs faults on the tile's inferred clock gates against
+the bench, `make activity` writes the workload's activity for the top IR analysis,
+`make worst-paths` excerpts the worst paths of the sign-off reports into `signoff/reports/`,
+and `make cluster-picture` draws the cluster. The checks among them fail on their bad inputs
+in `make lane-rejects`, `lane-round-rejects`, `gate-mutants-rejects`,
+`unit-breakdown-rejects` and `worst-paths-rejects`, and `make lane-equiv` on a lane that
+rounds ties away from zero. `make signoff`
 rebuilds both levels to GDS and runs the sign-off command on each and every project check;
 it fails while any of them fails.
 
@@ -224,6 +232,7 @@ It runs the bench under sign-off with coverage and mutants, the bench with the l
 and operand room probes and its bad cases, the flow at full size through routing and ECO at both levels with
 its own checks (unconstrained endpoints, unmatched constraints, supplies, unrouted nets,
 router violations and slack against `signoff/pending`), `signoff run --early` on each placed
-layout, the floorplan and scan check, the scan flush and reset check, the clock-tree and SLVT
-checks, the equivalence check of the last netlist against the RTL, and each of the project's
-checks on a bad input. It takes about 40 minutes on four threads.
+layout, the floorplan and scan check, the scan flush and reset check, the lane rounding case,
+the faults on a sample of the tile's inferred clock gates, the clock-tree and SLVT checks, the
+equivalence check of the last netlist against the RTL, and each of the project's checks on a
+bad input. It takes about 40 minutes on four threads.
