@@ -8,10 +8,13 @@ M9 spread the current over the cluster, and M7 drops it onto the M6 power pins o
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
 The supply is 0.7 V. Sizes were counted on the routed layouts of release 1.1 (run
 r15-build-1), as the grid steps ``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl``
-build them. The power and IR figures are those of the layouts tile-route-12 and
-cluster-route-32 of release 1.0 (sign-off runs signoff-tile-10 and signoff-cluster-15), which
-have the same grid steps in a 118.80 um tile and a 570.24 x 293.76 um cluster. The reasons
-for the sizes are given in *Bloedite-SSM specification*, section Power grid.
+build them. The power and IR figures are those of the release 1.1 candidate. Sign-off ran on
+the tile of r15-build-1 (run signoff-tile-13) and on the cluster of r16-build-1 (run
+signoff-cluster-17), which adds one port buffer to the cluster of r15-build-1. The project's
+top IR analysis ran on the same layouts (run top-ir-6). Release 1.0's figures (runs
+signoff-tile-10, signoff-cluster-15 and top-ir-5, on a 118.80 um tile and a 570.24 x
+293.76 um cluster with the same grid steps) are given where they explain a difference. The
+reasons for the sizes are given in *Bloedite-SSM specification*, section Power grid.
 
 Grid
 ----
@@ -224,8 +227,9 @@ there are 39 of each net. Each bump lands on the two M9 straps of its net in the
 its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take three points
 6 um apart along each of those two straps, at the bump's height and 6 um above and below it,
 as the bump's feed points: six a bump and 234 a rail (run r15-build-1). The grid step writes
-them to ``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration. The IR
-figures below are from release 1.0, whose 98 bumps gave 294 feed points a rail.
+them to ``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration, where
+both IR analyses of the top read them (234 points a rail in signoff-cluster-17 and top-ir-6).
+Release 1.0 had 98 bumps and 294 feed points a rail.
 
 The table below is the output of ``make bump-table`` (``scripts/bump_table.py``) on the grid
 step's feed points and the M9 straps of the routed DEF of r15-build-1. The script places each
