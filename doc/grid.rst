@@ -399,8 +399,8 @@ IR drop
 Figures are the worst node of each rail, in percent of 0.7 V, at peak power. The figure at
 1.25 times peak is 1.25 times the figure at peak.
 
-Tile alone, from its M6 pins with ideal supplies over its 22 pin shapes of each net (run
-signoff-tile-10):
+Tile alone, from its M6 pins with ideal supplies over its 20 pin shapes of each net (run
+signoff-tile-13):
 
 .. list-table::
    :header-rows: 1
@@ -412,19 +412,24 @@ signoff-tile-10):
      - mV at peak
      - Share at peak
    * - VDD
-     - 0.346
-     - 0.433
-     - 2.42
+     - 0.317
+     - 0.396
+     - 2.22
      - 0.6
    * - VSS
-     - 0.371
-     - 0.464
-     - 2.60
+     - 0.318
+     - 0.398
+     - 2.23
      - 0.6
 
+The worst nodes are the clock buffers ``clkbuf_leaf_0__09179_`` at (92.232, 86.13) on VDD and
+``clkbuf_2_2__f__09179_`` at (75.114, 91.26) on VSS, in um from the tile's lower left corner.
+Release 1.0's tile reached 0.346% and 0.371% (signoff-tile-10). The drop fell with the tile's
+power (25.05 against 36.26 mW) on the same M5 and M6 straps.
+
 Top, from the bump feed points to the tile pins and the top's own cells, with each tile
-drawing its sign-off power of 36.26 mW through its pins and the top's cells the workload's
-power (run signoff-cluster-15):
+drawing its sign-off power of 25.05 mW through its pins and the top's cells the workload's
+power (run signoff-cluster-17):
 
 .. list-table::
    :header-rows: 1
@@ -436,18 +441,21 @@ power (run signoff-cluster-15):
      - Worst node
      - Share at peak
    * - VDD
-     - 1.141
-     - 1.426
-     - ``u_tile0``, 7.99 mV
+     - 0.914
+     - 1.142
+     - ``u_tile7``, 6.40 mV
      - 1.8
    * - VSS
-     - 1.131
-     - 1.414
-     - ``u_tile3``, 7.91 mV
+     - 0.920
+     - 1.150
+     - ``u_tile5``, 6.44 mV
      - 1.8
 
 With the tile's own drop added at 1.25 times peak, the worst of these is
-1.25 x (1.141 + 0.371) = 1.89% on VDD, against 3%.
+1.25 x (0.920 + 0.318) = 1.55% on VSS, against 3%. Release 1.0 reached 1.141% on VDD at
+``u_tile0`` and 1.131% on VSS at ``u_tile3`` (signoff-cluster-15), or 1.89% with the tile at
+1.25 times peak. The cluster's power fell from 324.83 to 232.45 mW, and the feed points from
+294 to 234 a rail.
 
 The sign-off command gives only the worst node of each rail. The project's analysis,
 ``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-5 on the layout of cluster-route-32),
