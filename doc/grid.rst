@@ -425,7 +425,7 @@ signoff-tile-13):
 The worst nodes are the clock buffers ``clkbuf_leaf_0__09179_`` at (92.232, 86.13) on VDD and
 ``clkbuf_2_2__f__09179_`` at (75.114, 91.26) on VSS, in um from the tile's lower left corner.
 Release 1.0's tile reached 0.346% and 0.371% (signoff-tile-10). The drop fell with the tile's
-power (25.05 against 36.26 mW) on the same M5 and M6 straps.
+power (25.05 against 36.26 mW), with the same grid steps over a smaller core.
 
 Top, from the bump feed points to the tile pins and the top's own cells, with each tile
 drawing its sign-off power of 25.05 mW through its pins and the top's cells the workload's
