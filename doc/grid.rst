@@ -458,12 +458,15 @@ With the tile's own drop added at 1.25 times peak, the worst of these is
 294 to 234 a rail.
 
 The sign-off command gives only the worst node of each rail. The project's analysis,
-``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-5 on the layout of cluster-route-32),
-feeds the same 294 points a rail, lets each tile draw 36.26 mW, gives the top's own cells the
+``make top-ir`` (``scripts/top_ir.tcl``, run top-ir-6 on the layout of r16-build-1), feeds
+the same 234 points a rail, lets each tile draw 25.05 mW, gives the top's own cells the
 workload's activity over the cluster's window (section Activity of the top's cells), and
 reports the worst node of the top's own cells and of each tile instance. The rows with the
-tile add the tile's own drop of signoff-tile-10 (0.371%, its worse rail, on both rails) and
-scale the sum to 1.25 times peak.
+tile add the tile's own drop of signoff-tile-13 (0.318%, its worse rail, on both rails) and
+scale the sum to 1.25 times peak. The log of top-ir-6 was not kept. The figures below were
+read from the voltage files that it wrote for each rail, with the analysis's own rule (the
+worst node of each instance, and of all other cells for the top's own), and they agree with
+the figures of top-ir-6 in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -475,61 +478,70 @@ scale the sum to 1.25 times peak.
      - VSS at the top
      - VSS with the tile, 1.25 x peak
    * - ``u_tile0``
-     - 1.051
-     - 1.778
-     - 0.985
-     - 1.696
+     - 0.817
+     - 1.420
+     - 0.832
+     - 1.438
    * - ``u_tile1``
-     - 0.840
-     - 1.514
-     - 0.813
-     - 1.481
+     - 0.806
+     - 1.406
+     - 0.809
+     - 1.409
    * - ``u_tile2``
-     - 0.850
-     - 1.526
      - 0.821
-     - 1.490
+     - 1.424
+     - 0.832
+     - 1.438
    * - ``u_tile3``
-     - 0.986
-     - 1.696
-     - 1.044
-     - 1.770
+     - 0.809
+     - 1.409
+     - 0.812
+     - 1.413
    * - ``u_tile4``
-     - 1.017
-     - 1.736
-     - 1.028
-     - 1.749
+     - 0.822
+     - 1.426
+     - 0.822
+     - 1.426
    * - ``u_tile5``
-     - 0.870
-     - 1.552
-     - 0.723
-     - 1.367
+     - 0.831
+     - 1.436
+     - 0.844
+     - 1.453
    * - ``u_tile6``
-     - 0.762
-     - 1.417
-     - 0.914
-     - 1.606
+     - 0.819
+     - 1.421
+     - 0.821
+     - 1.424
    * - ``u_tile7``
-     - 1.009
-     - 1.725
-     - 0.997
-     - 1.710
+     - 0.836
+     - 1.443
+     - 0.844
+     - 1.452
 
-The top's own cells reach 0.783% on VDD and 0.830% on VSS at peak (0.979% and 1.037% at 1.25
-times peak). The worst instance is ``u_tile0`` on VDD, 1.051% at the top and 1.778% with the
-tile at 1.25 times peak. Every instance meets the top's share of 1.8% and the limit of 3%.
-The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9 sheet
-resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform leaves
-out. It reads 0.09 points lower than sign-off's at ``u_tile0`` on VDD (1.051% against
-1.141%).
+The top's own cells reach 0.782% on VDD and 0.768% on VSS at peak (0.977% and 0.961% at 1.25
+times peak), at two ``BUFx16f`` buffers of the clock trunk in the south strip, at about
+x = 276 to 281 um and y = 29 um. The worst instance is
+``u_tile5`` on VSS, 0.844% at the top and 1.453% with the tile at 1.25 times peak, with
+``u_tile7`` within 0.001 points of it. Every instance meets the top's share of 1.8% and the
+limit of 3%. The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9
+sheet resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform
+leaves out. At the nodes where sign-off finds its worst drop it reads 0.08 points lower,
+0.836% against 0.914% at ``u_tile7`` on VDD and 0.844% against 0.920% at ``u_tile5`` on VSS.
 
-Before run top-ir-5 the analysis gave the top's cells about 19 mW (run top-ir-4, 0.584% and
-0.566% at their worst node). The bump pins that it adds to the supply nets dropped the
-parasitics that it had read, so the cells drew their power into pin loads alone, at the
-timer's default activity. The analysis now reads the constraints and parasitics after the
-bump pins, and fails where the timer's power of the top's cells after the grid analysis
-differs by more than 1% from the power that it reports before. The tile instances moved by
-at most 0.009 points, since the tiles draw 290.1 of the 327.1 mW.
+The instances lie within 0.04 points of each other at the top, against 0.33 points in release
+1.0 (top-ir-5, from 0.723% to 1.051%). The candidate's tile pitch of 120.096 by 118.800 um is
+within 1.2 um of three bump pitches in each direction, so every instance meets the bumps at
+nearly the same offset, with the nets exchanged from one tile to the next. Release 1.0's
+worst instance was ``u_tile0`` on VDD, 1.051% at the top and 1.778% with the tile at 1.25
+times peak, and its top's own cells reached 0.783% and 0.830%.
+
+On release 1.0's layout, before run top-ir-5, the analysis gave the top's cells about 19 mW
+(run top-ir-4, 0.584% and 0.566% at their worst node). The bump pins that it adds to the
+supply nets dropped the parasitics that it had read, so the cells drew their power into pin
+loads alone, at the timer's default activity. The analysis now reads the constraints and
+parasitics after the bump pins, and fails where the timer's power of the top's cells after
+the grid analysis differs by more than 1% from the power that it reports before. The tile
+instances moved by at most 0.009 points, since the tiles drew 290.1 of the 327.1 mW.
 
 Activity of the top's cells
 ---------------------------
