@@ -553,53 +553,72 @@ cluster's sign-off configuration names, 142.6 to 1,637.1 ns (the K = 1 phase, as
 the run). It writes them as a SAIF in the names of the final layout: each of the top's 4,316
 registers on its QN pin, inverted, since synthesis names a register after its RTL bit; each
 of the 2,879 ports; and each of the 470 pins of each tile. The analysis reads it with
-``read_saif`` and fails where it annotates fewer than 99% of the top's registers (run
-top-ir-5: 4,316 of 4,316). The timer propagates the activity through the rest of the top's
+``read_saif`` and fails where it annotates fewer than 99% of the top's registers. The SAIF
+of top-ir-6 holds all 4,316 registers, 2,879 ports and 470 pins of each tile, over 1,494.5 ns.
+The count that the analysis annotated is in its log, which was not kept, and the run passed
+(top-ir-5 annotated 4,316 of 4,316). The timer propagates the activity through the rest of the top's
 cells. The tiles are read without their timing view, because the timer takes activity only at
 an input or a register, never at a macro output behind a clock arc, and would otherwise give
 every net that a tile drives its default activity.
 
-The power of the top's cells in mW, at the typical corner, with the workload's activity:
+The power of the top's cells in mW, at the typical corner, with the workload's activity. The
+analysis prints its own figures by group in its log, so for the candidate only sign-off's are
+given:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 24 24 24
 
    * - Group
-     - Project's analysis (top-ir-5)
-     - Sign-off (signoff-cluster-15)
+     - Sign-off (signoff-cluster-17)
+     - Sign-off, release 1.0 (signoff-cluster-15)
+     - Project's analysis, release 1.0 (top-ir-5)
    * - sequential
-     - 8.72
+     - 8.82
      - 8.52
+     - 8.72
    * - combinational
-     - 24.75
+     - 19.95
      - 22.66
+     - 24.75
    * - clock network
-     - 3.53
+     - 3.29
      - 3.55
+     - 3.53
    * - internal
-     - 18.59
+     - 15.80
      - 16.52
+     - 18.59
    * - switching
-     - 18.25
+     - 16.11
      - 18.06
+     - 18.25
    * - leakage
+     - 0.14
      - 0.15
      - 0.15
    * - total
-     - 37.00
+     - 32.06
      - 34.73
+     - 37.00
 
-The project's analysis gives 2.27 mW (6.5%) more than sign-off. Instance by instance against
-sign-off's power report (run top-power-2), the registers, the clock tree, the repair and port
-buffers and the inverters agree within 0.5 mW a class. The difference lies in the enable
-registers' hold multiplexers (4,097 ``AO32`` cells, 2.18 against 1.57 mW) and in the hold
-buffer chains between these and the register D pins (8,080 buffers, 4.54 against 2.37 mW).
-The timer propagates activity through a hold multiplexer as if its inputs were independent,
-but a register's output changes only in the cycle after its enable was high, so the
-multiplexer's output toggles less often than that estimate. Sign-off counts every pin from a
-simulation of the final netlist. The project's figure for the top's cells is therefore on the
-safe side.
+The candidate's top draws 2.67 mW less than release 1.0's, 2.71 mW of it combinational. Its
+logic and registers are those of release 1.0 (8,953 and 4,316 cells), and it has 4,834 hold
+buffers and delay cells against 8,080, 7,967 setup repair buffers against 8,892, and 795
+slew, fanout and length buffers against 1,195 (*Release 1.1 candidate*, section Against
+release 1.0).
+
+In release 1.0 the project's analysis gave 2.27 mW (6.5%) more than sign-off. Instance by
+instance against sign-off's power report (run top-power-2), the registers, the clock tree,
+the repair and port buffers and the inverters agree within 0.5 mW a class. The difference
+lies in the enable registers' hold multiplexers (4,097 ``AO32`` cells, 2.18 against
+1.57 mW) and in the hold buffer chains between these and the register D pins (8,080
+buffers, 4.54 against 2.37 mW). The timer propagates activity through a hold multiplexer as
+if its inputs were independent, but a register's output changes only in the cycle after its
+enable was high, so the multiplexer's output toggles less often than that estimate.
+Sign-off counts every pin from a simulation of the final netlist. The project's figure for
+the top's cells is therefore on the safe side. The candidate's top keeps these hold
+multiplexers.
 
 What the analyses leave out
 ---------------------------
