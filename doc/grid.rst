@@ -637,7 +637,7 @@ What the analyses leave out
   drop along a pin between two M7 straps, which the specification estimates at 0.40 mV
   (section Power grid).
 * Activity that the timer propagates. The project's analysis takes the workload's activity
-  at the top's registers, ports and tile pins only, and the timer estimates the rest, which
-  reads 2.27 mW above sign-off's count (section Activity of the top's cells). Neither
-  analysis counts glitches.
+  at the top's registers, ports and tile pins only, and the timer estimates the rest. In
+  release 1.0 that read 2.27 mW above sign-off's count, and the candidate's figure was not
+  kept (section Activity of the top's cells). Neither analysis counts glitches.
 * Dynamic drop. Both analyses are static, at the typical corner.
