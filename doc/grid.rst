@@ -227,9 +227,10 @@ there are 39 of each net. Each bump lands on the two M9 straps of its net in the
 its column, within a landing 14.6 um wide and 12 um tall. The IR analyses take three points
 6 um apart along each of those two straps, at the bump's height and 6 um above and below it,
 as the bump's feed points: six a bump and 234 a rail (run r15-build-1). The grid step writes
-them to ``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies them into the cluster's sign-off configuration, where
-both IR analyses of the top read them (234 points a rail in signoff-cluster-17 and top-ir-6).
-Release 1.0 had 98 bumps and 294 feed points a rail.
+them to ``build/ssm_cluster/floorplan/bumps.toml``, and ``scripts/bump_sources.tcl`` copies
+them into the cluster's sign-off configuration, where both IR analyses of the top read them
+(234 points a rail in signoff-cluster-17 and top-ir-6). Release 1.0 had 98 bumps and 294
+feed points a rail.
 
 The table below is the output of ``make bump-table`` (``scripts/bump_table.py``) on the grid
 step's feed points and the M9 straps of the routed DEF of r15-build-1. The script places each
@@ -554,10 +555,10 @@ the run). It writes them as a SAIF in the names of the final layout: each of the
 registers on its QN pin, inverted, since synthesis names a register after its RTL bit; each
 of the 2,879 ports; and each of the 470 pins of each tile. The analysis reads it with
 ``read_saif`` and fails where it annotates fewer than 99% of the top's registers. The SAIF
-of top-ir-6 holds all 4,316 registers, 2,879 ports and 470 pins of each tile, over 1,494.5 ns.
-The count that the analysis annotated is in its log, which was not kept, and the run passed
-(top-ir-5 annotated 4,316 of 4,316). The timer propagates the activity through the rest of the top's
-cells. The tiles are read without their timing view, because the timer takes activity only at
+of top-ir-6 holds all 4,316 registers, 2,879 ports and 470 pins of each tile, over
+1,494.5 ns. The count that the analysis annotated is in its log, which was not kept, and the
+run passed (top-ir-5 annotated 4,316 of 4,316). The timer propagates the activity through
+the rest of the top's cells. The tiles are read without their timing view, because the timer takes activity only at
 an input or a register, never at a macro output behind a clock arc, and would otherwise give
 every net that a tile drives its default activity.
 
