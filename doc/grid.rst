@@ -558,9 +558,9 @@ of the 2,879 ports; and each of the 470 pins of each tile. The analysis reads it
 of top-ir-6 holds all 4,316 registers, 2,879 ports and 470 pins of each tile, over
 1,494.5 ns. The count that the analysis annotated is in its log, which was not kept, and the
 run passed (top-ir-5 annotated 4,316 of 4,316). The timer propagates the activity through
-the rest of the top's cells. The tiles are read without their timing view, because the timer takes activity only at
-an input or a register, never at a macro output behind a clock arc, and would otherwise give
-every net that a tile drives its default activity.
+the rest of the top's cells. The tiles are read without their timing view, because the
+timer takes activity only at an input or a register, never at a macro output behind a clock
+arc, and would otherwise give every net that a tile drives its default activity.
 
 The power of the top's cells in mW, at the typical corner, with the workload's activity. The
 analysis prints its own figures by group in its log, so for the candidate only sign-off's are
