@@ -359,9 +359,9 @@ phase, from the first beat of the second group to the first beat of the last, ta
 latest start and the earliest end over the tiles, with every lane of every tile busy on
 random data. The tile's window is the K = 4 phase (2,170.9 to 5,160 ns) and the cluster's the
 K = 1 phase (142.6 to 1,637.1 ns), where the top's state buses carry four times as many beats.
-Both were chosen on release 1.0's layouts, where a tile drew 1.7% more at K = 4 and the
-cluster 2.2% more at K = 1 (*Power window*). The other phase of each level has not been run
-on the candidate. The cluster's check counts each tile with the tile's own figure, so it adds
+Both were chosen on layouts built before release 1.0, where a tile drew 1.7% more at K = 4
+and the cluster 2.2% more at K = 1 (*Power window*). The other phase of each level has not
+been run on the candidate. The cluster's check counts each tile with the tile's own figure, so it adds
 the tiles' K = 4 power to the top's K = 1 power (8 x 25.049 = 200.39 mW of the cluster's
 232.45 mW in signoff-cluster-17).
 
@@ -388,9 +388,10 @@ the tiles' K = 4 power to the top's K = 1 power (8 x 25.049 = 200.39 mW of the c
 
 Release 1.0 drew 36.26 mW a tile and 324.83 mW in the cluster (signoff-tile-10 and
 signoff-cluster-15). Of the tile's 11.21 mW less, 7.56 mW is in its registers (16.05 against
-8.49 mW) and 1.81 mW in its clock tree (5.45 against 3.64 mW), since the candidate's tile
-gates the clock of its enable registers (*Area recovery*, section Attempt 1: register
-enables as clock gates). The top's own cells draw 32.06 mW against 34.73 mW.
+8.49 mW) and 1.81 mW in its clock tree (5.45 against 3.64 mW). That is within the 7 to
+10 mW estimated for gating the clock of the tile's enable registers (*Area recovery*,
+section Attempt 1: register enables as clock gates). The top's own cells draw 32.06 mW
+against 34.73 mW.
 
 The activity comes from a simulation without cell delays, so glitch power is not counted.
 
