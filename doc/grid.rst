@@ -354,16 +354,16 @@ Peak power
 
 Peak power is the power that sign-off's power check computes on the testbench's sustained
 workload run (``+test=workload``), at the typical corner in functional mode, over the window
-of that run in which the level draws most. The testbench prints the steady part of each
-phase, from the first beat of the second group to the first beat of the last, taking the
-latest start and the earliest end over the tiles, with every lane of every tile busy on
-random data. The tile's window is the K = 4 phase (2,170.9 to 5,160 ns) and the cluster's the
-K = 1 phase (142.6 to 1,637.1 ns), where the top's state buses carry four times as many beats.
-Both were chosen on layouts built before release 1.0, where a tile drew 1.7% more at K = 4
-and the cluster 2.2% more at K = 1 (*Power window*). The other phase of each level has not
-been run on the candidate. The cluster's check counts each tile with the tile's own figure, so it adds
-the tiles' K = 4 power to the top's K = 1 power (8 x 25.049 = 200.39 mW of the cluster's
-232.45 mW in signoff-cluster-17).
+of that run in which the level draws most. The testbench prints the steady part of each phase,
+from the first beat of the second group to the first beat of the last, taking the latest start
+and the earliest end over the tiles, with every lane of every tile busy on random data. The
+tile's window is the K = 4 phase (2,170.9 to 5,160 ns) and the cluster's the K = 1 phase
+(142.6 to 1,637.1 ns), where the top's state buses carry four times as many beats. Both were
+chosen on layouts built before release 1.0, where a tile drew 1.7% more at K = 4 and the
+cluster 2.2% more at K = 1 (*Power window*). The other phase of each level has not been run on
+the candidate. The cluster's check counts each tile with the tile's own figure, so it adds the
+tiles' K = 4 power to the top's K = 1 power (8 x 25.049 = 200.39 mW of the cluster's 232.45 mW
+in signoff-cluster-17).
 
 .. list-table::
    :header-rows: 1
@@ -521,12 +521,12 @@ the figures of top-ir-6 in the run table.
      - 1.452
 
 The top's own cells reach 0.782% on VDD and 0.768% on VSS at peak (0.977% and 0.961% at 1.25
-times peak), at two ``BUFx16f`` buffers of the clock trunk in the south strip, at about
-x = 276 to 281 um and y = 29 um. The worst instance is
-``u_tile5`` on VSS, 0.844% at the top and 1.453% with the tile at 1.25 times peak, with
-``u_tile7`` within 0.001 points of it. Every instance meets the top's share of 1.8% and the
-limit of 3%. The analysis reads the typical corner, the SPEF of the flow, and the M8 and M9
-sheet resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform
+times peak). The worst nodes are two ``BUFx16f`` buffers of the clock trunk at about x = 276
+to 281 um and y = 29 um, between the south strip and the lower row of tiles. The worst
+instance is ``u_tile5`` on VSS, 0.844% at the top and 1.453% with the tile at 1.25 times peak,
+with ``u_tile7`` within 0.001 points of it. Every instance meets the top's share of 1.8% and
+the limit of 3%. The analysis reads the typical corner, the SPEF of the flow, and the M8 and
+M9 sheet resistance of the extraction rules (8.4 and 8.9 mohm a square), which the platform
 leaves out. At the nodes where sign-off finds its worst drop it reads 0.08 points lower,
 0.836% against 0.914% at ``u_tile7`` on VDD and 0.844% against 0.920% at ``u_tile5`` on VSS.
 
