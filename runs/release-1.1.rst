@@ -68,5 +68,6 @@ Not run on the candidate
 
 ``signoff run --release``, sign-off's DRC on further draws of windows, ``make views`` with
 its readback, the gate faults on every inferred gate of this netlist, and a DRC of every
-window. The grid note's IR tables, the integration notes' hand-off section and the hand-off
-manifest still give release 1.0's figures. The candidate is therefore not released as 1.1.
+window. The integration notes' hand-off section and the hand-off manifest still give release
+1.0's figures. The grid note's power and IR tables give the candidate's (signoff-tile-13,
+signoff-cluster-17 and top-ir-6). The candidate is therefore not released as 1.1.

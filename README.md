@@ -88,8 +88,8 @@ What is not met or not done, with its figure where there is one:
   bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,991
   cells (`runs/area-recovery.rst`).
 - Release 1.1 is a candidate: `signoff run --release`, the further DRC draws and `make views`
-  have not been run on its layouts, and the hand-off views, the grid note's IR figures and the
-  integration notes' hand-off section still describe release 1.0.
+  have not been run on its layouts, and the hand-off views and the integration notes'
+  hand-off section still describe release 1.0.
 - Four stuck-open faults on inferred clock gates (the low half of the egress queue's entry 3)
   were neither caught by the bench nor shown harmless when every gate of the first candidate's
   netlist was run (review-gatemut-5, -7 and -8); on this candidate's netlist only the sample of
