@@ -6,7 +6,7 @@ levels, with the tile outline derived again. Its layouts are those of runs r15-b
 and r16-build-1 (cluster), built with ``NUM_CORES=4`` from commit 74a5f97, and the sign-off
 command gave SIGNOFF PASS on them with ``--record`` (signoff-tile-13 and signoff-cluster-17,
 recorded in commit 69855d3). The RTL of the candidate differs from release 1.0 in the lane's
-input terms and roundings only (commits bbaf1fb, 1ed0668 and cf6eb75), which the project's
+input terms and roundings only (commits ccaea3b, 65d6ce2 and 3ce197a), which the project's
 proof shows equal to release 1.0's lane register by register (``make lane-equiv``).
 
 Against release 1.0
