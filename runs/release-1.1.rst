@@ -66,8 +66,8 @@ Checks run on the candidate
 Not run on the candidate
 ------------------------
 
-``signoff run --release``, sign-off's DRC on further draws of windows, ``make views`` with
-its readback, the gate faults on every inferred gate of this netlist, and a DRC of every
-window. The integration notes' hand-off section and the hand-off manifest still give release
-1.0's figures. The grid note's power and IR tables give the candidate's (signoff-tile-13,
-signoff-cluster-17 and top-ir-6). The candidate is therefore not released as 1.1.
+``signoff run --release`` at either level, sign-off's DRC on further draws of the cluster's
+windows, the gate faults on every inferred gate of this netlist, and a DRC of every window.
+``make views`` built and read back the hand-off views of both levels (handoff-6), and the DRC
+passed on two further draws of the tile's windows (drc-tile-cand-2 and -3). The candidate is
+therefore not released as 1.1.

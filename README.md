@@ -87,9 +87,12 @@ What is not met or not done, with its figure where there is one:
   lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
   bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,991
   cells (`runs/area-recovery.rst`).
-- Release 1.1 is a candidate: `signoff run --release`, the further DRC draws and `make views`
-  have not been run on its layouts, and the hand-off views and the integration notes'
-  hand-off section still describe release 1.0.
+- Release 1.1 is a candidate: `signoff run --release` and further DRC draws at the cluster
+  have not been run on its layouts.
+- The cluster's stand-alone hand-off SDC reads hold in shift mode at FF at -3.0 ps against
+  sign-off's +5.1 ps, within the readback's bound of 21.2 ps, because it gives no credit for
+  the clock path that a port register shares with the reference register (handoff-6); the
+  views give sign-off's figures.
 - Four stuck-open faults on inferred clock gates (the low half of the egress queue's entry 3)
   were neither caught by the bench nor shown harmless when every gate of the first candidate's
   netlist was run (review-gatemut-5, -7 and -8); on this candidate's netlist only the sample of
@@ -166,10 +169,11 @@ and both levels give SIGNOFF PASS on them (signoff-tile-13 and signoff-cluster-1
 | Setup and hold, cluster, ps | +12.7, +5.2 | +21.1, +5.1 |
 | SLVT share, tile / top | 24.00% / 23.90% | 15.00% / 23.91% |
 
-Not yet run on the candidate: `signoff run --release`, sign-off's DRC on further draws,
-`make views` with its readback, and gate faults on every inferred gate of its netlist; the
-hand-off section of the integration notes still describes release 1.0. The candidate is
-therefore not released as 1.1.
+`make views` built and read back the hand-off views of both levels, manifests included
+(handoff-6), and sign-off's DRC passed on two further draws of the tile's windows
+(drc-tile-cand-2 and -3). Not yet run on the candidate: `signoff run --release` at either
+level, further DRC draws at the cluster, and gate faults on every inferred gate of its
+netlist. The candidate is therefore not released as 1.1.
 
 ## Documents
 
