@@ -7,8 +7,39 @@ inside it. It abuts the state-cache partition on its west and east edges and tak
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
 in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
 bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
-them. The sign-off runs are signoff-tile-10 and signoff-cluster-15, on the layouts of
-tile-route-12 and cluster-route-32.
+them. They are those of the release 1.1 candidate, whose layouts are r15-build-1 (tile) and
+r16-build-1 (cluster, with the tile of r15-build-1). Sign-off gave SIGNOFF PASS on both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 26
+
+   * - Run
+     - Setup, SS
+     - Hold, FF
+     - Power
+     - Scope
+   * - signoff-tile-13
+     - +22.5 ps
+     - +16.1 ps
+     - 25.05 mW
+     - tile alone
+   * - signoff-cluster-17
+     - +21.1 ps
+     - +5.1 ps
+     - 232.45 mW
+     - cluster, tiles by their views
+   * - flat-timing-9
+     - +21.1 ps
+     - +5.1 ps
+     -
+     - cluster with the tiles' netlists
+
+Setup is that of functional mode at the slow corner, and hold the worse of the two modes at
+the fast corner. Power is over each level's peak window of the testbench's sustained workload,
+K = 4 for the tile and K = 1 for the cluster, which counts each tile at 25.05 mW. Flat timing
+passes in all eight of its sessions, the tile alone and the flat cluster in both modes at the
+slow and fast corners.
 
 Clocks
 ------
