@@ -53,8 +53,8 @@ edges within 20 ps of each other at every corner. The two are timed as related c
 without a synchronizer between them, and the cluster's constraints carry the 20 ps as
 uncertainty on the paths between them (45 ps for setup and 30 ps for hold in all). Inside,
 the ``axi_clk`` tree is built to the insertion delay of the ``clk`` tree. The two trees differ
-by 7.4 ps in their mean insertion at the slow corner and by 18.1 ps at the fast corner (run
-own-checks-4), against a bound of 30 ps, so the chip needs no offset between the two pins.
+by 0.1 ps in their mean insertion at the slow corner and by 18.8 ps at the fast corner (run
+own-checks-5), against a bound of 30 ps, so the chip needs no offset between the two pins.
 
 The clock multiplexers at the roots of ``clk`` and ``axi_clk`` are built from kit cells, so
 chip-level timing sees an ordinary AO22 on each clock path. Case analysis on ``test_mode``
@@ -75,8 +75,8 @@ earliest and latest register) are nominal, without the 5% derates. The mean arri
 figure that the port budgets below count from, as the constraints compute it: the mean over
 the registers of the midpoint between the early and the late arrival, with the derates. In
 shift mode ``scan_clk`` drives both trees and has one mean. Figures are in ps, from run
-clock-insertion-3 on the layouts of tile-route-12 and cluster-route-32. The final layout's
-parasitics come from the same extraction as sign-off's.
+clock-insertion-4 on the layout of r16-build-1 with the tile of r15-build-1. The final
+layout's parasitics come from the same extraction as sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -91,79 +91,80 @@ parasitics come from the same extraction as sign-off's.
    * - ``clk``
      - func
      - slow
-     - 468 to 510
-     - 447 to 510
-     - 489.7
+     - 440.8 to 479.7
+     - 419.4 to 476.2
+     - 458.9
    * - ``axi_clk``
      - func
      - slow
-     - 490 to 504
+     - 452.1 to 465.0
      -
-     - 497.1
+     - 458.8
    * - ``clk``
      - func
      - typical
-     - 349 to 390
-     - 339 to 386
-     - 371.8
+     - 323.5 to 358.9
+     - 313.6 to 360.0
+     - 346.6
    * - ``axi_clk``
      - func
      - typical
-     - 359 to 369
+     - 331.6 to 340.5
      -
-     - 364.4
+     - 336.1
    * - ``clk``
      - func
      - fast
-     - 276 to 320
-     - 277 to 317
-     - 303.7
+     - 256.2 to 294.2
+     - 253.2 to 296.3
+     - 282.1
    * - ``axi_clk``
      - func
      - fast
-     - 282 to 289
+     - 259.9 to 266.6
      -
-     - 285.5
+     - 263.3
    * - ``scan_clk``, ``clk`` tree
      - shift
      - slow
-     - 538 to 582
-     - 518 to 582
-     - 561.5
+     - 505.7 to 546.4
+     - 484.3 to 542.9
+     - 524.8
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - slow
-     - 561 to 576
+     - 516.8 to 531.5
      -
-     - 561.5
+     - 524.8
    * - ``scan_clk``, ``clk`` tree
      - shift
      - typical
-     - 395 to 437
-     - 385 to 434
-     - 418.6
+     - 366.1 to 402.7
+     - 356.1 to 403.8
+     - 389.6
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - typical
-     - 406 to 416
+     - 373.9 to 384.1
      -
-     - 418.6
+     - 389.6
    * - ``scan_clk``, ``clk`` tree
      - shift
      - fast
-     - 309 to 354
-     - 310 to 350
-     - 336.5
+     - 286.3 to 325.1
+     - 283.3 to 327.2
+     - 312.1
    * - ``scan_clk``, ``axi_clk`` tree
      - shift
      - fast
-     - 315 to 322
+     - 289.8 to 297.3
      -
-     - 336.5
+     - 312.1
 
-The top's tree is balanced against the tiles' own trees of about 200 ps at the slow corner,
-so the registers of the top and of the tiles are reached within the ranges above. Chip-level
-timing must count this delay on every path to and from the cluster's ports.
+The top's tree is balanced against the tiles' own trees, whose mean arrival is 190.4 ps at the
+slow corner (run handoff-6), so the registers of the top and of the tiles are reached within
+the ranges above. Chip-level timing must count this delay on every path to and from the
+cluster's ports.
 
 Port budgets
 ------------
