@@ -177,7 +177,7 @@ launching edge. For an output, the chip's wire and setup take at most the budget
 mean arrival of the capturing edge, and its hold requirement is at most 0 ps. A chip register
 at the far end of a port that is clocked at the cluster's mean arrival therefore sees the full
 budget. Sign-off holds the registers on port paths within 30 ps of the mean arrival, and
-its clocks check passes (run signoff-cluster-15).
+its clocks check passes (run signoff-cluster-17).
 
 .. list-table::
    :header-rows: 1
@@ -330,9 +330,10 @@ gates that synthesis inferred for groups of enable registers (run r15-build-1), 
      - ``axi_clk``
      - the top's chain on ``axi_clk``
 
-Chain lengths are those that the scan stitching printed in run r15-build-1, the same as in
-the scan flush of release 1.0 (run gate-checks-4). The scan flops
-drive the chain from their inverted output, so a chain of an odd number of flops inverts its
+Chain lengths are those that the scan stitching printed in run r15-build-1, unchanged from
+release 1.0. The scan flush shifted through every chain of both levels on the candidate's
+layouts (run gate-checks-5), 16 tile chains of 567 to 574 flops and 136 cluster chains of 94
+to 604. The scan flops drive the chain from their inverted output, so a chain of an odd number of flops inverts its
 data: bits 16k + 15 (567 flops) arrive at ``scan_out`` inverted, and every other chain
 arrives as shifted in. The chains are stitched by location, and in a tile the registers
 behind one inferred clock gate follow one another, so the order within a chain follows the
@@ -375,8 +376,36 @@ signal layer. The bump table, the grid of each level, the peak power and the IR 
 every tile instance are given in *Bloedite-SSM power grid and bumps*. The IR drop limit of
 3% per rail at 1.25 times peak power is shared between the tile (0.6% at peak) and the top
 (1.8% at peak). It covers the drop from the bumps down, and the chip's own drop above the
-bumps is not part of it. Peak power was 324.8 mW for the cluster with its tiles at release
-1.0 (run signoff-cluster-15), over the K = 1 phase of the testbench's sustained workload.
+bumps is not part of it. Peak power is 232.45 mW for the cluster with each tile at 25.05 mW,
+over the K = 1 phase of the testbench's sustained workload (run signoff-cluster-17), against
+324.8 mW in release 1.0 (run signoff-cluster-15). The IR drop below is the worst node of each
+rail in percent of 0.7 V, from sign-off and from the project's own analysis of every tile
+instance (``make top-ir``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Figure
+     - VDD
+     - VSS
+     - Run
+   * - tile alone, at peak
+     - 0.317%
+     - 0.318%
+     - signoff-tile-13
+   * - top, sign-off, at peak
+     - 0.914% (``u_tile7``)
+     - 0.920% (``u_tile5``)
+     - signoff-cluster-17
+   * - top, own analysis, worst tile instance, at peak
+     - 0.836% (``u_tile7``)
+     - 0.844% (``u_tile5``)
+     - top-ir-6
+   * - own analysis with the tile's own drop, at 1.25 times peak
+     - 1.443% (``u_tile7``)
+     - 1.453% (``u_tile5``)
+     - top-ir-6
 
 Lane count
 ----------
