@@ -423,17 +423,14 @@ Four lanes have no routed layout and no sign-off.
 Known limitations
 -----------------
 
-* The cells as placed in the eight tiles and the top, 394,907 (8 x 45,615 + 29,987, run
-  r15-build-1, counted by the classes of *Bloedite-SSM specification*, section Cluster),
-  exceed the 330,000 of the statement of work. A tile synthesizes to 40,432 cells against
-  38,000 planned (run r15-build-1).
-* On the layouts of release 1.0 the ``axi_clk`` tree tracked the ``clk`` tree within 7.4 ps
-  at the slow corner and 18.1 ps at the fast corner (run own-checks-4), inside the 30 ps
-  bound.
-* Port paths lose about 40 ps at the slow corner to the 5% derates on the top's clock tree,
-  which reached the top's registers at about 490 ps on the layout of release 1.0 (run
-  clock-insertion-3). In run r15-build-1 the ECO's clock balance found the top's ``clk``
-  registers at 491.5 ps and its ``axi_clk`` registers at 487.1 ps at the slow corner.
+* The cells as placed in the eight tiles and the top, 394,911 (8 x 45,615 + 29,991, runs
+  signoff-tile-13 and signoff-cluster-17, counted as sign-off counts them), exceed the 330,000
+  of the statement of work. A tile synthesizes to 40,432 cells against 38,000 planned (run
+  r15-build-1).
+* Port paths lose part of their budget to the 5% derates on the clock tree, in proportion to
+  the insertion. The top's ``clk`` registers are reached at 440.8 to 479.7 ps at the slow
+  corner (run clock-insertion-4), against about 490 ps in release 1.0 (run
+  clock-insertion-3).
 * The IR analyses feed each tile pin at its midpoint, and the project's analysis propagates
   the workload's activity from the top's registers, ports and tile pins through the timer
   (*Bloedite-SSM power grid and bumps*, section What the analyses leave out).
@@ -441,7 +438,7 @@ Known limitations
   taken, while ``axil_rvalid`` is 0.
 * Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the
   input queue's read index in range, which no state after a reset takes (99.0% of branches,
-  run signoff-cluster-15).
+  run signoff-cluster-17).
 
 Hand-off views
 --------------
