@@ -497,8 +497,35 @@ With the hand-off SDC, hold at the ports may read worse than sign-off's by at mo
 reference register's late arrival less the mean arrival, at each mode and corner. Sign-off
 launches a port path at that register's early arrival and credits the clock path that it
 shares with the capturing register, where the hand-off SDC launches at the mean arrival and
-credits nothing. In run handoff-4, with the constraints as signed off, the readback gave
-sign-off's setup and hold at every mode and corner within 0.1 ps at both levels. With the
-hand-off SDC, setup agreed within 0.1 ps at both levels and hold at the tile exactly; hold at
-the cluster read up to 5.1 ps worse, in shift mode at the fast corner (+0.1 ps against
-sign-off's +5.2 ps, where the bound is 22.6 ps).
+credits nothing.
+
+Run handoff-6 wrote the views of both levels after signoff-tile-13 and signoff-cluster-17 and
+read them back. Every readback item passes at both levels, and the manifests pass with 60
+files (tile) and 64 files (cluster). Slack is read against sign-off's at every mode and
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Level
+     - Views, as signed off
+     - Hand-off SDC, setup
+     - Hand-off SDC, hold
+   * - ``ssm_tile``
+     - sign-off's exactly
+     - sign-off's exactly
+     - sign-off's exactly
+   * - ``ssm_cluster``
+     - sign-off's exactly
+     - within 0.1 ps
+     - -3.0 ps against sign-off's +5.1 ps in shift mode at the fast corner (bound 21.2 ps),
+       sign-off's elsewhere
+
+An integrator who times the cluster with its stand-alone hand-off SDC will therefore see hold
+fail at -3.0 ps in shift mode at the fast corner, where sign-off reads +5.1 ps. The layout is
+not at fault. The SDC gives no credit for the clock path that a port register shares with the
+reference register, and that lost credit is within the bound. To time the cluster as it was
+signed off, time it with the views' Liberty, or add the clock reconvergence pessimism removal
+that the SDC cannot give. In release 1.0 the same reading was
++0.1 ps against sign-off's +5.2 ps (run handoff-4).
