@@ -51,6 +51,9 @@ IR drop at the top, worst rail, %     1.141         0.920         signoff-cluste
 Checks run on the candidate
 ---------------------------
 
+* ``make signoff`` in a clean clone of commit e26864d: both levels rebuilt, SIGNOFF PASS at
+  both with the record check passing, every project check passing, exit 0 in 4,732 s (run
+  make-signoff-6).
 * Sign-off, with ``--record``: SIGNOFF PASS on the tile (27 checks passed) and the cluster (29
   checks passed), signoff-tile-13 and signoff-cluster-17.
 * The project's checks on the same layouts: the scan flush and reset check (gate-checks-5),

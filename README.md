@@ -169,8 +169,10 @@ and both levels give SIGNOFF PASS on them (signoff-tile-13 and signoff-cluster-1
 | Setup and hold, cluster, ps | +12.7, +5.2 | +21.1, +5.1 |
 | SLVT share, tile / top | 24.00% / 23.90% | 15.00% / 23.91% |
 
-`make views` built and read back the hand-off views of both levels, manifests included
-(handoff-6), and sign-off's DRC passed on two further draws of the tile's windows
+In a clean clone of commit e26864d, `make signoff` rebuilt both levels, gave SIGNOFF PASS at
+both with the record check passing, passed every project check and exited 0 in 4,732 s (run
+make-signoff-6). `make views` built and read back the hand-off views of both levels,
+manifests included (handoff-6), and sign-off's DRC passed on two further draws of the tile's windows
 (drc-tile-cand-2 and -3). Not yet run on the candidate: `signoff run --release` at either
 level, further DRC draws at the cluster, and gate faults on every inferred gate of its
 netlist. The candidate is therefore not released as 1.1.
