@@ -41,11 +41,14 @@ def gate_units(instances):
     gates = {name: pins for name, (cell, pins) in instances.items() if CLOCK_GATE.match(cell) and not RTL_GATE.search(name)}
     clock_of = {pins.get("GCLK"): name for name, pins in gates.items()}
     units = collections.defaultdict(collections.Counter)
+    registers = collections.defaultdict(set)
     for name, (cell, pins) in instances.items():
         gate = clock_of.get(pins.get("CLK"))
         if gate and not CLOCK_GATE.match(cell):
             units[gate][name.split(".")[0]] += 1
-    return {gate: "+".join(sorted(units[gate])) or "none" for gate in gates}, {gate: sum(units[gate].values()) for gate in gates}
+            registers[gate].add(name.split("$")[0])
+    return ({gate: "+".join(sorted(units[gate])) or "none" for gate in gates},
+            {gate: sum(units[gate].values()) for gate in gates}, registers)
 
 
 def sample(units, count, seed):
@@ -85,16 +88,24 @@ def read_list(path, instances, units):
     return mutants
 
 
-def read_equivalent(path):
+# Each line names a register that the gate clocks, since synthesis numbers its gates anew: a
+# line whose gate no longer clocks that register stops the run, and the list is read again.
+def read_equivalent(path, units, registers):
     equivalent = {}
     if path:
         with open(path) as handle:
-            for line in handle:
-                words = line.split("#")[0].split(None, 2)
-                if len(words) == 3:
-                    equivalent[(words[0], words[1])] = words[2].strip()
-                elif words:
-                    raise CannotRun(f"{path}: a line gives a gate, a kind and the reason that it is equivalent")
+            for number, line in enumerate(handle, 1):
+                words = line.split("#")[0].split(None, 3)
+                if not words:
+                    continue
+                if len(words) != 4 or words[1] not in KINDS:
+                    raise CannotRun(f"{path}:{number}: a line gives a gate, a kind, a register that the gate clocks and the reason that the fault is equivalent")
+                gate, kind, register, reason = words
+                if gate not in units:
+                    raise CannotRun(f"{path}:{number}: {gate} is not a clock gate that synthesis inferred in this netlist")
+                if register not in registers[gate]:
+                    raise CannotRun(f"{path}:{number}: {gate} does not clock {register} in this netlist; read the list again against it")
+                equivalent[(gate, kind)] = reason.strip()
     return equivalent
 
 
@@ -180,7 +191,7 @@ def main():
         raise CannotRun(f"no netlist: {arguments.netlist}")
     text = open(arguments.netlist).read()
     instances = read_instances(text)
-    units, sizes = gate_units(instances)
+    units, sizes, registers = gate_units(instances)
     if not units:
         raise CannotRun("the netlist has no clock gate that synthesis inferred")
 
@@ -190,7 +201,7 @@ def main():
         mutants = [(gate, kind) for gate in sample(units, arguments.sample, arguments.seed) for kind in KINDS]
         with open(os.path.join(work, "mutants.txt"), "w") as handle:
             handle.writelines(f"{gate} {kind}\n" for gate, kind in mutants)
-    equivalent = read_equivalent(arguments.equivalent)
+    equivalent = read_equivalent(arguments.equivalent, units, registers)
     _, runs = bench_files(root, "", "", False)
     runs = arguments.runs or runs
     models, _ = cell_models(work, arguments.platform)

@@ -8,8 +8,9 @@ failed=0
 expect_rejection() {
   local name=$1
   local message=$2
+  shift 2
   local output
-  output=$(python3 scripts/gate_mutants.py --netlist "$netlist" --list "tests/cases/$name.txt" --work "$work/$name" 2>&1)
+  output=$(python3 scripts/gate_mutants.py --netlist "$netlist" "$@" --work "$work/$name" 2>&1)
   local status=$?
   if [ $status -ne 2 ] || ! echo "$output" | grep -q "$message"; then
     echo "$output" | tail -n 3
@@ -20,6 +21,10 @@ expect_rejection() {
   fi
 }
 
-expect_rejection gate_mutants_not_a_gate "is a DFF.*, not a clock gate that synthesis inferred"
-expect_rejection gate_mutants_lane_gate "is a ICG.*, not a clock gate that synthesis inferred"
+expect_rejection gate_mutants_not_a_gate "is a DFF.*, not a clock gate that synthesis inferred" \
+  --list tests/cases/gate_mutants_not_a_gate.txt
+expect_rejection gate_mutants_lane_gate "is a ICG.*, not a clock gate that synthesis inferred" \
+  --list tests/cases/gate_mutants_lane_gate.txt
+expect_rejection gate_mutants_equivalent_wrong_register "does not clock u_egress.queue_data\[384\] in this netlist" \
+  --list tests/cases/gate_mutants_one_gate.txt --equivalent tests/cases/gate_mutants_equivalent_wrong_register.txt
 exit $failed
