@@ -110,8 +110,9 @@ def read_equivalent(path, units, registers):
 
 
 # The netlist stands in for the tile, or with --shadow runs beside each RTL tile and is compared
-# with it at the tile's outputs in every cycle.
-def bench_files(root, models, tile, shadow):
+# with it at the tile's outputs in every cycle. Files of further runs follow the bench, and act
+# only where a run's plusargs ask for them.
+def bench_files(root, models, tile, shadow, more_files=()):
     design = json.load(open(os.path.join(root, "designs", "ssm_cluster.json")))
     tile_files = set(json.load(open(os.path.join(root, "designs", "ssm_tile.json")))["files"])
     packages = [name for name in design["files"] if name.endswith("_pkg.sv")]
@@ -121,6 +122,7 @@ def bench_files(root, models, tile, shadow):
     files += [os.path.join(root, name) for name in rest] + [os.path.join(root, bench[-1])]
     if shadow:
         files.append(os.path.join(root, "tb", "gate", "ssm_tile_shadow.sv"))
+    files += [os.path.join(root, name) for name in more_files]
     return files, design["bench"]["plusargs"]
 
 
@@ -137,8 +139,8 @@ def write_netlist(source_text, path, shadow):
             handle.write(re.sub(r"^module ssm_tile\b", "module ssm_tile_gates", text, flags=re.M))
 
 
-def simulate(work, tile, models, root, runs, stop_at_failure, shadow):
-    files, _ = bench_files(root, models, tile, shadow)
+def simulate(work, tile, models, root, runs, stop_at_failure, shadow, more_files):
+    files, _ = bench_files(root, models, tile, shadow, more_files)
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
         handle.writelines(path + "\n" for path in files)
@@ -176,6 +178,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--equivalent", help="gate, kind and reason of each mutant shown equivalent")
     parser.add_argument("--runs", nargs="*", help="plusargs of each bench run, by default the design's")
+    parser.add_argument("--more-runs", nargs="*", default=[], help="plusargs of further runs after the bench's")
+    parser.add_argument("--more-files", nargs="*", default=[], help="files compiled after the bench for every run")
     parser.add_argument("--shadow", action="store_true", help="run the netlist beside each RTL tile, compared at its outputs")
     parser.add_argument("--then-shadow", action="store_true", help="run the survivors of the bench again with --shadow")
     parser.add_argument("--jobs", type=int, default=int(os.environ.get("NUM_CORES", "1")))
@@ -203,9 +207,13 @@ def main():
             handle.writelines(f"{gate} {kind}\n" for gate, kind in mutants)
     equivalent = read_equivalent(arguments.equivalent, units, registers)
     _, runs = bench_files(root, "", "", False)
-    runs = arguments.runs or runs
+    runs = (arguments.runs or runs) + arguments.more_runs
+    for name in arguments.more_files:
+        if not os.path.isfile(os.path.join(root, name)):
+            raise CannotRun(f"no bench file: {name}")
     models, _ = cell_models(work, arguments.platform)
-    print(f"{len(units)} inferred gates, {len(mutants)} mutants, {len(runs)} bench runs")
+    print(f"{len(units)} inferred gates, {len(mutants)} mutants, {len(runs)} bench runs "
+          f"({len(arguments.more_runs)} beside the bench's)")
 
     # the bench alone first, then with --then-shadow the survivors beside the RTL tiles
     modes = [arguments.shadow] + ([True] if arguments.then_shadow and not arguments.shadow else [])
@@ -220,7 +228,7 @@ def main():
         baseline = os.path.join(work_mode, "baseline")
         os.makedirs(baseline, exist_ok=True)
         write_netlist(text, os.path.join(baseline, "ssm_tile.v"), shadow)
-        failed = [result for result in simulate(baseline, os.path.join(baseline, "ssm_tile.v"), models, root, runs, False, shadow) if not result[1]]
+        failed = [result for result in simulate(baseline, os.path.join(baseline, "ssm_tile.v"), models, root, runs, False, shadow, arguments.more_files) if not result[1]]
         if failed:
             raise CannotRun(f"the unchanged netlist fails {failed[0][0]} ({label}): {failed[0][2]}")
         print(f"{label}: baseline passes {len(runs)} runs, {len(pending)} mutants to judge")
@@ -232,7 +240,7 @@ def main():
             pin, value = KINDS[kind]
             netlist = os.path.join(folder, "ssm_tile.v")
             write_netlist(set_pin(text, gate, pin, value), netlist, shadow)
-            results = simulate(folder, netlist, models, root, runs, True, shadow)
+            results = simulate(folder, netlist, models, root, runs, True, shadow, arguments.more_files)
 
             # a mutant's build takes about half a gigabyte, and only its logs are kept
             shutil.rmtree(os.path.join(folder, "cache"), ignore_errors=True)
