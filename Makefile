@@ -466,14 +466,17 @@ placed-power-rejects: place-ssm_tile
 
 .PHONY: bench-probe bench-rejects lane-test lane-rejects lane-equiv placed-power placed-power-rejects
 
-# the synthesized tile's inferred clock gates stuck open or closed, each run against the cluster bench until a run
-# fails, then the survivors again with the netlist beside each RTL tile and compared at its outputs
+# the synthesized tile's inferred clock gates stuck open or closed, each run against the cluster bench and its
+# egress stall runs until a run fails, then the survivors again with the netlist beside each RTL tile and compared
+# at its outputs
 GATE_MUTANTS_DIR = $(BUILD_DIR)/gate_mutants
 GATE_MUTANT_NETLIST = $(BUILD_DIR)/ssm_tile/synth/netlist.v
+GATE_MUTANT_MORE_RUNS = --more-files tb/gate/ssm_egress_stall.sv \
+  --more-runs "+test=stalls +egress_stall" "+test=stalls +egress_stall +seed=2"
 
 gate-mutants: synth-ssm_tile
 	$(PYTHON_EXE) scripts/gate_mutants.py --netlist $(GATE_MUTANT_NETLIST) --sample 40 --seed 1 --then-shadow \
-	  --jobs $(NUM_CORES) --equivalent tb/gate/gate_mutants_equivalent.txt --work $(GATE_MUTANTS_DIR)
+	  --jobs $(NUM_CORES) --equivalent tb/gate/gate_mutants_equivalent.txt --work $(GATE_MUTANTS_DIR) $(GATE_MUTANT_MORE_RUNS)
 
 gate-mutants-rejects: synth-ssm_tile
 	GATE_MUTANT_NETLIST=$(GATE_MUTANT_NETLIST) GATE_MUTANT_REJECTS_DIR=$(GATE_MUTANTS_DIR)/rejects tests/check_gate_mutants_rejects.sh
