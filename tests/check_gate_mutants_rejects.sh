@@ -27,4 +27,9 @@ expect_rejection gate_mutants_lane_gate "is a ICG.*, not a clock gate that synth
   --list tests/cases/gate_mutants_lane_gate.txt
 expect_rejection gate_mutants_equivalent_wrong_register "does not clock u_egress.queue_data\[384\] in this netlist" \
   --list tests/cases/gate_mutants_one_gate.txt --equivalent tests/cases/gate_mutants_equivalent_wrong_register.txt
+
+# the register run ends before the egress stall windows have run through their spacings
+expect_rejection gate_mutants_short_stall "the unchanged netlist fails +test=registers +egress_stall.*egress stall" \
+  --list tests/cases/gate_mutants_short_stall.txt --runs "+test=registers" --more-files tb/gate/ssm_egress_stall.sv \
+  --more-runs "+test=registers +egress_stall"
 exit $failed
