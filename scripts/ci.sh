@@ -53,7 +53,8 @@ step floorplan-rejects tests/check_floorplan_rejects.sh
 # scan flush and four-state reset check on the final netlists, and their bad cases
 step gate-checks make gate-checks
 
-# the synthesized tile's inferred clock gates stuck open and closed, and a mutant list that names no inferred gate
+# the synthesized tile's inferred clock gates stuck open and closed, mutant lists that name no inferred gate, and
+# egress stall windows cut short
 step gate-mutants make gate-mutants
 step gate-mutants-rejects make gate-mutants-rejects
 
