@@ -474,8 +474,11 @@ GATE_MUTANT_NETLIST = $(BUILD_DIR)/ssm_tile/synth/netlist.v
 GATE_MUTANT_MORE_RUNS = --more-files tb/gate/ssm_egress_stall.sv \
   --more-runs "+test=stalls +egress_stall" "+test=stalls +egress_stall +seed=2"
 
+# gates drawn from every unit in turn; a sample as large as the gates takes them all
+GATE_MUTANT_SAMPLE ?= 40
+
 gate-mutants: synth-ssm_tile
-	$(PYTHON_EXE) scripts/gate_mutants.py --netlist $(GATE_MUTANT_NETLIST) --sample 40 --seed 1 --then-shadow \
+	$(PYTHON_EXE) scripts/gate_mutants.py --netlist $(GATE_MUTANT_NETLIST) --sample $(GATE_MUTANT_SAMPLE) --seed 1 --then-shadow \
 	  --jobs $(NUM_CORES) --equivalent tb/gate/gate_mutants_equivalent.txt --work $(GATE_MUTANTS_DIR) $(GATE_MUTANT_MORE_RUNS)
 
 gate-mutants-rejects: synth-ssm_tile
