@@ -465,8 +465,10 @@ when a shift by the leading-zero count moves it below the guard bit.
        with ``test_mode`` 1 and ``scan_en`` 0 follows the functional enables), the chain
        order by gate group, and why the reset's two-edge minimum still holds are not stated.
      - low (text)
-     - Sections Lane clock gates and Scan to state them. Not made in this review.
-     - open
+     - Section Lane clock gates states the gates, their sets, their test enable and the
+       reset's two edges; section Scan states the chain order by gate group.
+     - text; the scan flush and the four-state reset check run on the final netlists
+       (gate-checks-5)
    * - 35
      - Lane attempt, sticky mask position 12 (commit 5d87ce9): with bit 0 of its constant
        inverted the rounding drops magnitude bit 12 from the sticky bit when the sum has no
@@ -494,6 +496,18 @@ when a shift by the leading-zero count moves it below the guard bit.
      - the equivalence checker proves the faulty netlist equal to the RTL (run
        review-gatemut-equiv-2), and the shadow comparison sees no difference (run
        review-gatemut-3). Listed in ``tb/gate/gate_mutants_equivalent.txt``
+   * - 37
+     - Egress gates ``clockgate$_310`` to ``_313`` stuck open: entry 3 of the egress queue
+       loads the register for a first half in every cycle, so a beat that waits there while
+       the next beat's first half is held leaves with that half. No run of the locked bench
+       keeps a beat in entry 3 across the next beat's hold, and the shadow comparison, fed
+       the bench's stimulus, cannot reach it either (run review-gatemut-8).
+     - medium (bench)
+     - None in the design. Egress stall runs beside the bench (``tb/gate/ssm_egress_stall.sv``,
+       ``+egress_stall``): single-cycle readies after every tile's egress queue has filled.
+     - the egress stall run catches all four and every fault of the queue's 32 gates
+       (egress-stall-2 and -5); with it no gate fault of the release netlist survives
+       (review-gatemut-11)
 
 Faults on the inferred clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,15 +515,19 @@ Faults on the inferred clock gates
 Mutants of the bench come from the RTL, so the gates that synthesis infers bring none. Gate
 faults are run on the synthesized tile netlist by ``scripts/gate_mutants.py`` (``make
 gate-mutants``). It ties a gate's enable or test enable to a constant, runs the bench's
-eleven runs with the faulty netlist as every tile, from unknown registers, until one fails,
-and runs each survivor again with the netlist beside each RTL tile, compared with it at the
-tile's outputs in every cycle (``tb/gate/ssm_tile_shadow.sv``). State and output data are
-compared only while their valid is 1, as the interface defines them. A fault that no run
-can see is listed with its reason in ``tb/gate/gate_mutants_equivalent.txt``. A mutant list
-that names a register or a lane clock gate of the RTL stops the runner
-(``tests/check_gate_mutants_rejects.sh``, run review-gate-mutants-rejects-1). A test enable
-at 1 acts in function mode as the enable at 1, because the gate's latch takes the OR of the
-two, so both give the same figures.
+eleven runs and the two egress stall runs below with the faulty netlist as every tile, from
+unknown registers, until one fails, and runs each survivor again with the netlist beside each
+RTL tile, compared with it at the tile's outputs in every cycle
+(``tb/gate/ssm_tile_shadow.sv``). State and output data are compared only while their valid
+is 1, as the interface defines them. A fault that no run can see is listed with its reason in
+``tb/gate/gate_mutants_equivalent.txt``, which names a register that each listed gate clocks.
+Synthesis numbers its gates anew in each run, so the runner stops where a listed gate no
+longer clocks its register, and the list is then read again against the new netlist. A
+mutant list that names a register or a lane clock gate of the RTL, a list of harmless faults
+whose gate clocks another register, and egress stall windows cut short each stop the runner
+(``tests/check_gate_mutants_rejects.sh``, runs review-gate-mutants-rejects-1 and -2). A
+test enable at 1 acts in function mode as the enable at 1, because the gate's latch takes the
+OR of the two, so both give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -530,33 +548,62 @@ two, so both give the same figures.
      - 2
      - 0
    * - review-gatemut-4, -5, -7, -8
-     - every one of the 391 gates stuck open
+     - every one of the 391 gates of the first candidate's netlist stuck open, the bench's
+       eleven runs only
      - 370
      - 1
      - 16
      - 4
+   * - egress-stall-5
+     - the 32 gates of the egress queue, stuck open and stuck closed: 64
+     - 64
+     - 0
+     - 0
+     - 0
+   * - review-gatemut-11
+     - every one of the 391 gates of the release netlist, stuck open, stuck closed and with
+       its test enable at 1: 1,173
+     - 1,139
+     - 2
+     - 32
+     - 0
 
-Stuck closed, every sampled gate fails the bench, mostly the sustained run, since its
-registers never load. Stuck open, a gate fails the bench wherever its registers are read
-after a cycle in which the RTL holds them. The faults shown equivalent, each with its reason
-in ``tb/gate/gate_mutants_equivalent.txt``, are the lanes' ``y`` registers (read only in the
-cycle after ``y_valid`` rises, proven for ``clockgate$_324`` by the equivalence checker), the
-egress register for a first half (finding 23), the collection entry (0, 0), which is drained
-at the edge after its write, and the entries (3, 3) and (3, 7), each lane's last write of a
-K = 4 group, which keep their value until the group has drained. Each of these passed the
-shadow comparison in all eleven runs (review-gatemut-7 and -8).
+Stuck closed, every gate fails the bench, mostly the sustained run, since its registers never
+load. Stuck open, a gate fails the bench wherever its registers are read after a cycle in
+which the RTL holds them. In review-gatemut-11 the workload run caught 921 faults, the random
+stall run 120, the queue room run 90 and the egress stall run the last 8. The faults shown
+equivalent, each with its reason in ``tb/gate/gate_mutants_equivalent.txt``, are the lanes'
+``y`` registers (read only in the cycle after ``y_valid`` rises, proven for
+``clockgate$_324`` by the equivalence checker), the egress register for a first half
+(finding 23), the collection entry (0, 0), which is drained at the edge after its write, and
+the entries (3, 3) and (3, 7), each lane's last write of a K = 4 group, which keep their
+value until the group has drained, each with its enable and its test enable at 1. The
+enable faults passed the shadow comparison in all eleven runs on the first candidate's
+netlist (review-gatemut-7 and -8); in review-gatemut-11 the listed faults passed all thirteen
+runs of the bench and were not run beside the RTL tiles again. The sequencer's
+``final_distance`` gate (``clockgate$_5``) open passes every run of the bench and fails the
+shadow comparison at ``state_in_grant`` in the stall run; the equivalence checker also finds
+it (review-gatemut-equiv-1).
 
-Survivors, neither caught nor shown equivalent (run review-gatemut-8):
-
-* ``clockgate$_310`` to ``clockgate$_313`` stuck open, the low 64 bits (the first half) of
-  the egress queue's entry 3. Open, the entry loads the register for a first half in every
-  cycle, so a beat that waits in entry 3 while the next beat's first half arrives leaves
-  with that half. The high half of the same entry (``clockgate$_314`` to ``_317``) fails
-  the random stall run. No run of the bench holds ``state_out_ready`` low while a beat waits
-  in entry 3 and the next beat's first half is written, and the shadow comparison, which
-  sees only the bench's stimulus, cannot reach it either. A run that does so (a beat in
-  entry 3 with the head waiting, then ``state_out_ready`` low for the two cycles of the
-  next beat) was not written in this review.
+The egress stall runs answer the four survivors of review-gatemut-8, ``clockgate$_310`` to
+``_313`` stuck open: the low 64 bits (the first half) of the egress queue's entry 3. Open,
+the entry loads the register for a first half in every cycle, so a beat that waits in entry 3
+while the next beat's first half arrives leaves with that half. No run of the bench keeps a
+beat waiting in entry 3 across the next beat's hold: once it raises ``state_out_ready`` the
+queue drains a beat a cycle, faster than beats arrive. ``tb/gate/ssm_egress_stall.sv`` is
+bound into the bench and, with ``+egress_stall``, holds ``state_out_ready`` of every tile in
+windows during the stall run. The readies stay low for 128 cycles, so that each tile's egress
+queue fills and its credits are spent, and then rise for single cycles, twelve times, 9 to 40
+cycles apart. Each such cycle lets one beat leave and one new beat in, so every queue entry
+holds a beat while the next beats' first halves arrive. The bench's scoreboard checks every
+beat. A run in which a tile's single-cycle readies take fewer than 200 beats, or which ends
+before all eight spacings have had a window, fails. Both runs (``+test=stalls
++egress_stall``, seeds 1 and 2) pass on the RTL cluster in the simulator and in Verilator
+(egress-stall-1 and -9) and on the unchanged netlist, and catch ``clockgate$_310`` to
+``_313`` stuck open at cycle 572, with the netlist as every tile and beside the RTL tiles
+(egress-stall-2 to -4). Of the 64 faults on the queue's 32 gates the locked stall run catches
+60 and the egress stall run the other four (egress-stall-5); the egress stall run alone
+catches all 64 in its first window (egress-stall-6).
 
 One run was not a result and was repeated. In review-gatemut-4 the disk filled after 38
 mutants, and a log cut short counted ``clockgate$_38`` as caught. The runner now removes each
