@@ -8,7 +8,7 @@ M9 spread the current over the cluster, and M7 drops it onto the M6 power pins o
 tiles and onto the lower grid of the top's own cells. A tile has its own grid from M1 to M6.
 The supply is 0.7 V. Sizes were counted on the routed layouts of release 1.1 (run
 r15-build-1), as the grid steps ``flow/ssm_tile/pdn.tcl`` and ``flow/ssm_cluster/pdn.tcl``
-build them. The power and IR figures are those of the release 1.1 candidate. Sign-off ran on
+build them. The power and IR figures are those of release 1.1. Sign-off ran on
 the tile of r15-build-1 (run signoff-tile-13) and on the cluster of r16-build-1 (run
 signoff-cluster-17), which adds one port buffer to the cluster of r15-build-1. The project's
 top IR analysis ran on the same layouts (run top-ir-6). Release 1.0's figures (runs
@@ -361,7 +361,7 @@ tile's window is the K = 4 phase (2,170.9 to 5,160 ns) and the cluster's the K =
 (142.6 to 1,637.1 ns), where the top's state buses carry four times as many beats. Both were
 chosen on layouts built before release 1.0, where a tile drew 1.7% more at K = 4 and the
 cluster 2.2% more at K = 1 (*Power window*). The other phase of each level has not been run on
-the candidate. The cluster's check counts each tile with the tile's own figure, so it adds the
+release 1.1. The cluster's check counts each tile with the tile's own figure, so it adds the
 tiles' K = 4 power to the top's K = 1 power (8 x 25.049 = 200.39 mW of the cluster's 232.45 mW
 in signoff-cluster-17).
 
@@ -531,7 +531,7 @@ leaves out. At the nodes where sign-off finds its worst drop it reads 0.08 point
 0.836% against 0.914% at ``u_tile7`` on VDD and 0.844% against 0.920% at ``u_tile5`` on VSS.
 
 The instances lie within 0.04 points of each other at the top, against 0.33 points in release
-1.0 (top-ir-5, from 0.723% to 1.051%). The candidate's tile pitch of 120.096 by 118.800 um is
+1.0 (top-ir-5, from 0.723% to 1.051%). Release 1.1's tile pitch of 120.096 by 118.800 um is
 within 1.2 um of three bump pitches in each direction, so every instance meets the bumps at
 nearly the same offset, with the nets exchanged from one tile to the next. Release 1.0's
 worst instance was ``u_tile0`` on VDD, 1.051% at the top and 1.778% with the tile at 1.25
@@ -564,7 +564,7 @@ timer takes activity only at an input or a register, never at a macro output beh
 arc, and would otherwise give every net that a tile drives its default activity.
 
 The power of the top's cells in mW, at the typical corner, with the workload's activity. The
-analysis prints its own figures by group in its log, so for the candidate only sign-off's are
+analysis prints its own figures by group in its log, so for release 1.1 only sign-off's are
 given:
 
 .. list-table::
@@ -604,10 +604,10 @@ given:
      - 34.73
      - 37.00
 
-The candidate's top draws 2.67 mW less than release 1.0's, 2.71 mW of it combinational. Its
+Release 1.1's top draws 2.67 mW less than release 1.0's, 2.71 mW of it combinational. Its
 logic and registers are those of release 1.0 (8,953 and 4,316 cells), and it has 4,834 hold
 buffers and delay cells against 8,080, 7,967 setup repair buffers against 8,892, and 795
-slew, fanout and length buffers against 1,195 (*Release 1.1 candidate*, section Against
+slew, fanout and length buffers against 1,195 (*Release 1.1*, section Against
 release 1.0).
 
 In release 1.0 the project's analysis gave 2.27 mW (6.5%) more than sign-off. Instance by
@@ -619,7 +619,7 @@ buffers, 4.54 against 2.37 mW). The timer propagates activity through a hold mul
 if its inputs were independent, but a register's output changes only in the cycle after its
 enable was high, so the multiplexer's output toggles less often than that estimate.
 Sign-off counts every pin from a simulation of the final netlist. The project's figure for
-the top's cells is therefore on the safe side. The candidate's top keeps these hold
+the top's cells is therefore on the safe side. Release 1.1's top keeps these hold
 multiplexers.
 
 What the analyses leave out
@@ -640,6 +640,6 @@ What the analyses leave out
   (section Power grid).
 * Activity that the timer propagates. The project's analysis takes the workload's activity
   at the top's registers, ports and tile pins only, and the timer estimates the rest. In
-  release 1.0 that read 2.27 mW above sign-off's count, and the candidate's figure was not
+  release 1.0 that read 2.27 mW above sign-off's count, and release 1.1's figure was not
   kept (section Activity of the top's cells). Neither analysis counts glitches.
 * Dynamic drop. Both analyses are static, at the typical corner.

@@ -7,7 +7,7 @@ inside it. It abuts the state-cache partition on its west and east edges and tak
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
 in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
 bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
-them. They are those of the release 1.1 candidate, whose layouts are r15-build-1 (tile) and
+them. They are those of release 1.1, whose layouts are r15-build-1 (tile) and
 r16-build-1 (cluster, with the tile of r15-build-1). Sign-off gave SIGNOFF PASS on both levels.
 
 .. list-table::
@@ -331,7 +331,7 @@ gates that synthesis inferred for groups of enable registers (run r15-build-1), 
      - the top's chain on ``axi_clk``
 
 Chain lengths are those that the scan stitching printed in run r15-build-1, unchanged from
-release 1.0. The scan flush shifted through every chain of both levels on the candidate's
+release 1.0. The scan flush shifted through every chain of both levels on release 1.1's
 layouts (run gate-checks-5), 16 tile chains of 567 to 574 flops and 136 cluster chains of 94
 to 604. The scan flops drive the chain from their inverted output, so a chain of an odd number of flops inverts its
 data: bits 16k + 15 (567 flops) arrive at ``scan_out`` inverted, and every other chain

@@ -9,10 +9,10 @@ one state-element update a cycle.
 
 Both levels sign off: the sign-off command gives SIGNOFF PASS for the tile (run
 signoff-tile-13) and for the cluster with the tiles' current (run signoff-cluster-17), on the
-layouts of the release 1.1 candidate, after an area and power recovery that took the cluster
-from 500,563 to 394,911 cells as placed. What stays open is listed under Open items and in
-`signoff/pending`; the release records are under Release 1.0, Release 1.0.1 and Release 1.1
-candidate.
+layouts of release 1.1, with and without the release bars, after an area and power recovery
+that took the cluster from 500,563 to 394,911 cells as placed. What stays open is listed
+under Open items and in `signoff/pending`; the release records are under Release 1.0,
+Release 1.0.1 and Release 1.1.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
@@ -31,7 +31,7 @@ RTL, flow and constraints of commit 69855d3, on which the sign-off command ran w
 `--record` (signoff-tile-13 and signoff-cluster-17). Each figure names the run that made it
 (see `runs/runs.csv` and the records in `runs/`); sign-off runs are the `signoff` command's.
 The figures of release 1.0 are in `runs/release-1.0.rst`, and the comparison with them under
-Release 1.1 candidate.
+Release 1.1.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
@@ -51,7 +51,7 @@ Release 1.1 candidate.
 | `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 0.1 ps at SS, 18.8 ps at FF (own-checks-5) |
 | Scan chains | 16 a tile of at most 800 flops | 16 of 567 to 574 flops, flushed (gate-checks-5) | 136 through the cluster of 94 to 604 flops, flushed (gate-checks-5) |
 | Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 on the tile's own set (signoff-tile-13) | 29 of 30 and 19 of 20 (signoff-cluster-17) |
-| Inferred clock gates stuck open or closed | | 118 of 120 sampled faults caught by the bench, 2 shown harmless (review-gatemut-10) | |
+| Inferred clock gates stuck open or closed | | every one of 391 gates: 1,139 of 1,173 faults caught by the bench and its egress stall runs, 2 by the shadow comparison, 32 shown harmless, none survives (review-gatemut-11) | |
 | Coverage | 90% of lines and branches | | 100% of lines, 99.0% of branches (signoff-cluster-17) |
 | Equivalence of the final netlist to the RTL | | EQUIVALENT (equiv-tile-7) | EQUIVALENT (equiv-cluster-3) |
 | Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-13) | **SIGNOFF PASS** (signoff-cluster-17) |
@@ -78,6 +78,11 @@ Release 1.1 candidate.
   shadow comparison of the gate-level tile against the RTL tile in every cycle.
 - The five worst setup and hold paths of each level, mode and corner are excerpted in
   `signoff/reports/` (`make worst-paths`).
+- Egress stall runs beside the bench (`tb/gate/ssm_egress_stall.sv`) catch the faults on the
+  egress queue's gates that the bench's own runs miss, and the gate faults ran on every
+  inferred gate of the release netlist with none surviving. The list of faults shown
+  harmless names a register of each gate, and the runner stops where a new synthesis
+  numbered the gates otherwise.
 
 ## Open items
 
@@ -87,18 +92,16 @@ What is not met or not done, with its figure where there is one:
   lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
   bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,991
   cells (`runs/area-recovery.rst`).
-- Release 1.1 is a candidate: `signoff run --release` and further DRC draws at the cluster
-  have not been run on its layouts.
 - The cluster's stand-alone hand-off SDC reads hold in shift mode at FF at -3.0 ps against
   sign-off's +5.1 ps, within the readback's bound of 21.2 ps, because it gives no credit for
   the clock path that a port register shares with the reference register (handoff-6); the
   views give sign-off's figures.
-- Four stuck-open faults on inferred clock gates (the low half of the egress queue's entry 3)
-  were neither caught by the bench nor shown harmless when every gate of the first candidate's
-  netlist was run (review-gatemut-5, -7 and -8); on this candidate's netlist only the sample of
-  40 gates was run (review-gatemut-10). The list of faults shown harmless names gates of the
-  synthesized netlist, so it has to be read again after each synthesis
-  (`doc/design_review.rst`).
+- Gate faults ran on the synthesized tile netlist only, not on the placed or routed one,
+  and the faults shown harmless were run beside the RTL tiles on the first candidate's
+  netlist, not again on the release's. The sequencer's `final_distance` gate held open
+  delays grants after an idle period without changing data, order or latency, so the
+  bench's checks pass; the shadow comparison and the equivalence checker catch it
+  (`doc/design_review.rst`, finding 32).
 - Sign-off's RTL check rests 686 of its 27,700 compare points, the lanes' exponent maxima
   among them, on 20,000 random cycles (signoff-tile-13); the project's equivalence checker
   proves the final netlists (equiv-tile-7, equiv-cluster-3).
@@ -152,15 +155,14 @@ release 1.0 (netlists and DEF byte for byte), gave SIGNOFF PASS at both levels w
 record check passing, passed every project check and exited 0 in 5,542 s (run
 make-signoff-5). The `flat_timing_shift_hold` row left `signoff/pending`.
 
-## Release 1.1 candidate
+## Release 1.1
 
-The release 1.1 candidate recovers area and power at their causes, with the function, the
-bench and every target held (`runs/area-recovery.rst`), in a tile outline derived again at
-110.16 um. Its layouts are those of r15-build-1 and r16-build-1, built from commit 74a5f97,
-and both levels give SIGNOFF PASS on them (signoff-tile-13 and signoff-cluster-17);
-`runs/release-1.1.rst` is its record.
+Release 1.1 is commit 36cf77f. Its RTL is frozen at commit 3ce197a, and its layouts are those
+of r15-build-1 and r16-build-1, built from commit 74a5f97; it recovers area and power at
+their causes, with the function, the bench and every target held (`runs/area-recovery.rst`),
+in a tile outline derived again at 110.16 um. `runs/release-1.1.rst` is its record.
 
-| Figure | Release 1.0 | Candidate |
+| Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
 | Cells as placed, tile / top / cluster | 58,248 / 34,579 / 500,563 | 45,615 / 29,991 / 394,911 |
 | Tile and cluster die, um2 | 14,113.4 and 167,513.7 | 12,135.2 and 148,104.8 |
@@ -171,11 +173,20 @@ and both levels give SIGNOFF PASS on them (signoff-tile-13 and signoff-cluster-1
 
 In a clean clone of commit e26864d, `make signoff` rebuilt both levels, gave SIGNOFF PASS at
 both with the record check passing, passed every project check and exited 0 in 4,732 s (run
-make-signoff-6). `make views` built and read back the hand-off views of both levels,
-manifests included (handoff-6), and sign-off's DRC passed on two further draws of the tile's windows
-(drc-tile-cand-2 and -3). Not yet run on the candidate: `signoff run --release` at either
-level, further DRC draws at the cluster, and gate faults on every inferred gate of its
-netlist. The candidate is therefore not released as 1.1.
+make-signoff-6); the later commits change no input of the layouts or of `make signoff`.
+`signoff run --release` gave SIGNOFF PASS on the tile (release-tile-2) and on the cluster
+(release-cluster-2) in that clone, and its bars rejected nothing. Sign-off's DRC passed on
+two further draws of windows at each level, 36 of the tile's 144 (drc-tile-cand-2 and -3)
+and 303 of the cluster's 1,512 (release-drc-cluster-4 and -5). `make views` built and read
+back the hand-off views of both levels, manifests included (handoff-6). Every inferred clock
+gate of the tile was run stuck open, stuck closed and with its test enable at 1, and no
+fault survives (review-gatemut-11).
+
+Signed off: both levels, by the sign-off command, with and without the release bars. Open:
+the cells as placed (`signoff/pending`) and the items above. Not run: a DRC of every window
+of either level, and any analysis of dynamic drop. Release 1.0 stays buildable from commit
+65a14fb: a clean clone of release 1.0.1 (commit e1de80a), which keeps release 1.0's RTL, flow
+and constraints, rebuilt its layouts byte for byte (make-signoff-5).
 
 ## Documents
 
