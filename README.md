@@ -90,8 +90,8 @@ What is not met or not done, with its figure where there is one:
 
 - The cells as placed (394,911) exceed the statement's 330,000 (`signoff/pending`). The
   lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
-  bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,991
-  cells (`runs/area-recovery.rst`).
+  bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,990
+  cells by class (`runs/area-recovery.rst`).
 - The cluster's stand-alone hand-off SDC reads hold in shift mode at FF at -3.0 ps against
   sign-off's +5.1 ps, within the readback's bound of 21.2 ps, because it gives no credit for
   the clock path that a port register shares with the reference register (handoff-6); the
