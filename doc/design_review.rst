@@ -567,6 +567,13 @@ OR of the two, so both give the same figures.
      - 2
      - 32
      - 0
+   * - review-gatemut-12
+     - the same 1,173 on the routed release tile, with its scan flops, test enables on
+       ``scan_en``, clock tree and repair buffers
+     - 1,139
+     - 2
+     - 32
+     - 0
 
 Stuck closed, every gate fails the bench, mostly the sustained run, since its registers never
 load. Stuck open, a gate fails the bench wherever its registers are read after a cycle in
@@ -608,6 +615,4 @@ catches all 64 in its first window (egress-stall-6).
 One run was not a result and was repeated. In review-gatemut-4 the disk filled after 38
 mutants, and a log cut short counted ``clockgate$_38`` as caught. The runner now removes each
 mutant's build and refuses a run without the bench's verdict, and review-gatemut-8 judged
-that gate again. Not run: the gate faults on the placed or routed tile netlist, whose gates
-are the same instances with the test enable on ``scan_en``, and faults at the top, which
-infers no gates.
+that gate again. Not run: faults at the top, which infers no gates.

@@ -1,18 +1,19 @@
 Release 1.1
 ===========
 
-Release 1.1 is the area and power recovery of *Area recovery* built into both levels, with
-the tile outline derived again. Its RTL is frozen at commit 3ce197a: the RTL of release 1.1
-differs from release 1.0 in the lane's input terms and roundings only (commits ccaea3b,
-65d6ce2 and 3ce197a), which the project's proof shows equal to release 1.0's lane register
-by register (``make lane-equiv``), and no file under ``rtl/`` has changed since. Its layouts
-are those of runs r15-build-1 (tile) and r16-build-1 (cluster), built with ``NUM_CORES=4``
-from commit 74a5f97, and the sign-off command gave SIGNOFF PASS on them with ``--record``
-(signoff-tile-13 and signoff-cluster-17, recorded in commit 69855d3). A clean clone of
-commit e26864d rebuilt both layouts, and ``make signoff`` passed there (make-signoff-6).
-The commits after e26864d change the gate-fault runner, add a stall run beside the bench
-and bring the records and documents to the release; none of them changes the RTL, the
-constraints, the flow, the sign-off configuration or any step of ``make signoff``.
+Release 1.1 is commit 4b902a7: the area and power recovery of *Area recovery* built into both
+levels, with the tile outline derived again. Its RTL is frozen at commit 3ce197a: the RTL of
+release 1.1 differs from release 1.0 in the lane's input terms and roundings only (commits
+ccaea3b, 65d6ce2 and 3ce197a), which the project's proof shows equal to release 1.0's lane
+register by register (``make lane-equiv``), and no file under ``rtl/`` has changed since. Its
+layouts are those of runs r15-build-1 (tile) and r16-build-1 (cluster), built with
+``NUM_CORES=4`` from commit 74a5f97, and the sign-off command gave SIGNOFF PASS on them with
+``--record`` (signoff-tile-13 and signoff-cluster-17, recorded in commit 69855d3). A clean
+clone of commit e26864d rebuilt both layouts, and ``make signoff`` passed there
+(make-signoff-6), as it did in a clean clone of the release commit (make-signoff-7). The
+commits after e26864d change the gate-fault runner, add a stall run beside the bench and bring
+the records and documents to the release; none of them changes the RTL, the constraints, the
+flow, the sign-off configuration or any step of ``make signoff``.
 
 Against release 1.0
 -------------------
@@ -60,6 +61,10 @@ Sign-off
   both with the record check passing, every project check passing, exit 0 in 4,732 s (run
   make-signoff-6). Excerpts of its sign-off logs are in ``signoff/reports/ssm_tile.txt`` and
   ``ssm_cluster.txt``.
+* ``make signoff`` in a clean clone of commit 4b902a7, the release commit: netlists and DEF of
+  both levels byte for byte those of r15-build-1 and r16-build-1, SIGNOFF PASS at both with
+  the record check passing, every project check passing, exit 0 in 5,615 s (run
+  make-signoff-7).
 * Sign-off, with ``--record``: SIGNOFF PASS on the tile (27 checks passed) and the cluster (29
   checks passed), signoff-tile-13 and signoff-cluster-17.
 * The project's checks on the same layouts: the scan flush and reset check (gate-checks-5),
@@ -170,11 +175,10 @@ runs and the two egress stall runs beside it, and each survivor again beside the
 the bench, 8 of them (the low half of the egress queue's entry 3) only the egress stall run,
 2 (the sequencer's ``final_distance`` gate) fail the shadow comparison, and 32 are listed as
 harmless with their reasons; none survives (*Bloedite-SSM design review*, section Faults on
-the inferred clock gates).
+the inferred clock gates). The routed tile netlist, with its scan flops, its test enables on
+``scan_en`` and its clock tree and repair buffers, gave the same figures (review-gatemut-12).
 
 Not run
 -------
 
-A DRC of every window of either level, any analysis of dynamic drop, and the gate faults on
-the placed or routed tile netlist, whose gates are the same instances with the test enable
-on ``scan_en``.
+A DRC of every window of either level, and any analysis of dynamic drop.

@@ -96,8 +96,7 @@ What is not met or not done, with its figure where there is one:
   sign-off's +5.1 ps, within the readback's bound of 21.2 ps, because it gives no credit for
   the clock path that a port register shares with the reference register (handoff-6); the
   views give sign-off's figures.
-- Gate faults ran on the synthesized tile netlist only, not on the placed or routed one,
-  and the faults shown harmless were run beside the RTL tiles on the first candidate's
+- The gate faults shown harmless were run beside the RTL tiles on the first candidate's
   netlist, not again on the release's. The sequencer's `final_distance` gate held open
   delays grants after an idle period without changing data, order or latency, so the
   bench's checks pass; the shadow comparison and the equivalence checker catch it
@@ -157,10 +156,11 @@ make-signoff-5). The `flat_timing_shift_hold` row left `signoff/pending`.
 
 ## Release 1.1
 
-Release 1.1 is commit 36cf77f. Its RTL is frozen at commit 3ce197a, and its layouts are those
-of r15-build-1 and r16-build-1, built from commit 74a5f97; it recovers area and power at
-their causes, with the function, the bench and every target held (`runs/area-recovery.rst`),
-in a tile outline derived again at 110.16 um. `runs/release-1.1.rst` is its record.
+Release 1.1 is commit 4b902a7, the commit on which the clean clone of make-signoff-7 ran. Its
+RTL is frozen at commit 3ce197a, and its layouts are those of r15-build-1 and r16-build-1,
+built from commit 74a5f97; it recovers area and power at their causes, with the function, the
+bench and every target held (`runs/area-recovery.rst`), in a tile outline derived again at
+110.16 um. `runs/release-1.1.rst` is its record.
 
 | Figure | Release 1.0 | Release 1.1 |
 |---|---|---|
@@ -173,14 +173,15 @@ in a tile outline derived again at 110.16 um. `runs/release-1.1.rst` is its reco
 
 In a clean clone of commit e26864d, `make signoff` rebuilt both levels, gave SIGNOFF PASS at
 both with the record check passing, passed every project check and exited 0 in 4,732 s (run
-make-signoff-6); the later commits change no input of the layouts or of `make signoff`.
+make-signoff-6), and it did the same in a clean clone of commit 4b902a7, with netlists and
+DEF byte for byte those of r15-build-1 and r16-build-1 (make-signoff-7, 5,615 s).
 `signoff run --release` gave SIGNOFF PASS on the tile (release-tile-2) and on the cluster
 (release-cluster-2) in that clone, and its bars rejected nothing. Sign-off's DRC passed on
 two further draws of windows at each level, 36 of the tile's 144 (drc-tile-cand-2 and -3)
 and 303 of the cluster's 1,512 (release-drc-cluster-4 and -5). `make views` built and read
 back the hand-off views of both levels, manifests included (handoff-6). Every inferred clock
-gate of the tile was run stuck open, stuck closed and with its test enable at 1, and no
-fault survives (review-gatemut-11).
+gate of the tile was run stuck open, stuck closed and with its test enable at 1, on the
+synthesized and on the routed netlist, and no fault survives (review-gatemut-11 and -12).
 
 Signed off: both levels, by the sign-off command, with and without the release bars. Open:
 the cells as placed (`signoff/pending`) and the items above. Not run: a DRC of every window
