@@ -35,7 +35,8 @@ figure = "bench_lane_cycles_per_update"
 max = 1.0
 
 # tile outline: square, from 62% starting utilization with scan flops and taps, fixed at each RTL freeze;
-# the first freeze gave 118.80 um square (14,113.44 um2), and an area recovery may only shrink it
+# the freeze of release 1.1 gave 110.16 um square (12,135.23 um2), which ECOs on that release keep
 [[goal]]
 figure = "die_area_um2"
-max = 14113.6
+min = 12135.0
+max = 12135.5
