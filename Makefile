@@ -179,8 +179,22 @@ check-floorplan-%: place-%
 	DEF=$(BUILD_DIR)/$*/place/place.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_floorplan.tcl
 
+# The final layouts that the project's checks read. An ECO's checks point these at its own layouts, views, sign-off
+# runs and design.
+TILE_FINAL ?= $(BUILD_DIR)/ssm_tile
+CLUSTER_FINAL ?= $(BUILD_DIR)/ssm_cluster
+FINAL_ssm_tile = $(TILE_FINAL)
+FINAL_ssm_cluster = $(CLUSTER_FINAL)
+TILE_VIEW_DIR ?= $(BUILD_DIR)/ssm_tile/views
+SIGNOFF_TILE ?= ssm_tile
+SIGNOFF_CLUSTER ?= ssm_cluster
+SIGNOFF_ssm_tile = $(SIGNOFF_TILE)
+SIGNOFF_ssm_cluster = $(SIGNOFF_CLUSTER)
+CLUSTER_CONFIG ?= signoff/ssm_cluster.toml
+CLUSTER_DESIGN ?= designs/ssm_cluster.json
+
 # scan flush and four-state reset check on the final netlists
-GATE_NETLISTS = --tile-netlist $(BUILD_DIR)/ssm_tile/final.v --cluster-netlist $(BUILD_DIR)/ssm_cluster/final.v
+GATE_NETLISTS = --tile-netlist $(TILE_FINAL)/final.v --cluster-netlist $(CLUSTER_FINAL)/final.v
 
 scan-flush-%: gds-%
 	$(PYTHON_EXE) scripts/scan_flush.py $* $(GATE_NETLISTS)
@@ -189,8 +203,8 @@ reset-xcheck-%: gds-%
 	$(PYTHON_EXE) scripts/reset_xcheck.py $* $(GATE_NETLISTS)
 
 gate-rejects: gds-ssm_cluster
-	TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v scripts/scan_flush_rejects.sh
-	TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v scripts/reset_xcheck_rejects.sh
+	TILE_NETLIST=$(TILE_FINAL)/final.v CLUSTER_NETLIST=$(CLUSTER_FINAL)/final.v scripts/scan_flush_rejects.sh
+	TILE_NETLIST=$(TILE_FINAL)/final.v CLUSTER_NETLIST=$(CLUSTER_FINAL)/final.v scripts/reset_xcheck_rejects.sh
 
 gate-checks: $(foreach level,$(LEVELS),scan-flush-$(level) reset-xcheck-$(level)) gate-rejects
 
@@ -199,16 +213,16 @@ ci:
 	scripts/ci.sh
 
 # clock trees, SLVT share and flat timing on the final layouts, each corner and mode in a session of its own
-CHECK_DIR := $(BUILD_DIR)/checks
-FINAL_TILE := TILE_NETLIST=$(BUILD_DIR)/ssm_tile/final.v TILE_SPEF=$(BUILD_DIR)/ssm_tile/final.spef
-FINAL_CLUSTER := CLUSTER_NETLIST=$(BUILD_DIR)/ssm_cluster/final.v CLUSTER_SPEF=$(BUILD_DIR)/ssm_cluster/final.spef
+CHECK_DIR ?= $(BUILD_DIR)/checks
+FINAL_TILE := TILE_NETLIST=$(TILE_FINAL)/final.v TILE_SPEF=$(TILE_FINAL)/final.spef
+FINAL_CLUSTER := CLUSTER_NETLIST=$(CLUSTER_FINAL)/final.v CLUSTER_SPEF=$(CLUSTER_FINAL)/final.spef
 
 clock-trees: gds-ssm_cluster
-	DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views \
+	DEF=$(CLUSTER_FINAL)/final.def SPEF=$(CLUSTER_FINAL)/final.spef TILE_VIEWS=$(TILE_VIEW_DIR) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) scripts/timing_sessions.sh openroad scripts/clock_trees.tcl $(CHECK_DIR)/clock_trees
 
 slvt-share-%: gds-%
-	DESIGN=$(BUILD_DIR)/$*/final.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN=$(FINAL_$*)/final.def TILE_LEF=$(TILE_VIEW_DIR)/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/slvt_share.tcl
 
 tile-timing: gds-ssm_tile
@@ -221,8 +235,8 @@ FLAT_REFERENCES := $(CHECK_DIR)/flat_timing/references
 flat-timing: gds-ssm_cluster views-ssm_tile
 	rm -rf $(FLAT_REFERENCES)
 	mkdir -p $(FLAT_REFERENCES)
-	ln -s $(abspath $(BUILD_DIR)/ssm_cluster/final.v) $(FLAT_REFERENCES)/ssm_cluster.v
-	ln -s $(abspath $(BUILD_DIR)/ssm_cluster/final.spef) $(FLAT_REFERENCES)/ssm_cluster.spef
+	ln -s $(abspath $(CLUSTER_FINAL)/final.v) $(FLAT_REFERENCES)/ssm_cluster.v
+	ln -s $(abspath $(CLUSTER_FINAL)/final.spef) $(FLAT_REFERENCES)/ssm_cluster.spef
 	$(ssm_cluster_HANDOFF_ENV) scripts/handoff_timing.sh constraints ssm_cluster $(FLAT_REFERENCES)
 	$(FINAL_TILE) $(FINAL_CLUSTER) REFERENCES=$(FLAT_REFERENCES)/readback PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/flat_timing
@@ -231,13 +245,13 @@ timing-rejects: gds-ssm_cluster
 	BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) tests/check_timing_scripts_reject.sh
 
 # IR drop at the top over each tile instance, with each tile drawing its sign-off power and adding its own drop
-TILE_REPORT := $(BUILD_DIR)/signoff/ssm_tile/report.json
+TILE_REPORT = $(BUILD_DIR)/signoff/$(SIGNOFF_TILE)/report.json
 tile_figure = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(TILE_REPORT) $(1)
 
 top-ir: gds-ssm_cluster activity
 	TILE_POWER_MW=$$($(call tile_figure,power_mw)) TILE_IR_PCT=$$($(call tile_figure,ir_drop_pct)) \
-	  DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef SDC=$(SDC_DIR)/ssm_cluster.func.sdc \
-	  TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef SOURCES=signoff/ssm_cluster.toml \
+	  DEF=$(CLUSTER_FINAL)/final.def SPEF=$(CLUSTER_FINAL)/final.spef SDC=$(SDC_DIR)/ssm_cluster.func.sdc \
+	  TILE_LEF=$(TILE_VIEW_DIR)/ssm_tile.lef SOURCES=$(CLUSTER_CONFIG) \
 	  ACTIVITY=$(ACTIVITY_DIR)/activity.saif ACTIVITY_SCOPE=ssm_cluster_tb/dut PLATFORM_DIR=$(PLATFORM_DIR) \
 	  OUT=$(CHECK_DIR)/top_ir openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/top_ir.tcl
 
@@ -251,10 +265,10 @@ power_window = $(PYTHON_EXE) -c 'import sys, tomllib; power = tomllib.load(open(
   print(power["from_ns"], power["to_ns"])' signoff/ssm_cluster.toml
 
 activity: gds-ssm_cluster
-	tools/activity.sh . $(ACTIVITY_DIR)
+	tools/activity.sh . $(ACTIVITY_DIR) $(CLUSTER_DESIGN)
 	window=($$($(power_window))); \
 	$(PYTHON_EXE) scripts/activity_saif.py --vcd $(ACTIVITY_DIR)/activity.vcd --log $(ACTIVITY_DIR)/workload.log \
-	  --from-figure $${window[0]} --to-figure $${window[1]} --def $(BUILD_DIR)/ssm_cluster/final.def \
+	  --from-figure $${window[0]} --to-figure $${window[1]} --def $(CLUSTER_FINAL)/final.def \
 	  --scope ssm_cluster_tb.dut --design ssm_cluster --macro ssm_tile --register-pin QN --register-inverted \
 	  --out $(ACTIVITY_DIR)/activity.saif
 	rm -f $(ACTIVITY_DIR)/activity.vcd
@@ -265,8 +279,8 @@ clock-insertion: gds-ssm_cluster
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
 	    log=$(CHECK_DIR)/clock_insertion/$$mode.$$corner.log; \
-	    MODE=$$mode CORNER=$$corner DEF=$(BUILD_DIR)/ssm_cluster/final.def SPEF=$(BUILD_DIR)/ssm_cluster/final.spef \
-	      TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MODE=$$mode CORNER=$$corner DEF=$(CLUSTER_FINAL)/final.def SPEF=$(CLUSTER_FINAL)/final.spef \
+	      TILE_VIEWS=$(TILE_VIEW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/clock_insertion.tcl > $$log 2>&1 || true; \
 	    grep '^clock_insertion ' $$log; \
 	    grep -q '^clock_insertion pass$$' $$log || { echo "clock_insertion failed, see $$log"; exit 1; }; \
@@ -275,11 +289,11 @@ clock-insertion: gds-ssm_cluster
 
 # the bump table of the grid note, from the grid step's feed points and the routed M9 straps
 bump-table: gds-ssm_cluster
-	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(BUILD_DIR)/ssm_cluster/final.def
+	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(CLUSTER_FINAL)/final.def
 
 cluster-picture: gds-ssm_cluster
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(BUILD_DIR)/ssm_cluster/final.def \
-	  -rd gds=$(BUILD_DIR)/ssm_cluster/final.gds -rd tile_lef=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(CLUSTER_FINAL)/final.def \
+	  -rd gds=$(CLUSTER_FINAL)/final.gds -rd tile_lef=$(TILE_VIEW_DIR)/ssm_tile.lef \
 	  -rd bumps=$(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml -rd out=doc/images/ssm_cluster_route.png \
 	  -r scripts/cluster_picture.py
 
@@ -291,12 +305,12 @@ bump-table-rejects:
 
 # placed cells by class at each level, which must add to sign-off's count of cells as placed
 CELL_CLASS_DIR ?= $(CHECK_DIR)/cell_classes
-signoff_figure = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(BUILD_DIR)/signoff/$(1)/report.json $(2)
+signoff_figure = $(PYTHON_EXE) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' $(BUILD_DIR)/signoff/$(SIGNOFF_$(1))/report.json $(2)
 
 cell-classes-%:
 	mkdir -p $(CELL_CLASS_DIR)
 	placed=$$($(call signoff_figure,$*,placed_cells)); \
-	DEF=$(BUILD_DIR)/$*/final.def TILE_LEF=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(FINAL_$*)/final.def TILE_LEF=$(TILE_VIEW_DIR)/ssm_tile.lef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  PLACED_CELLS=$$placed OUT=$(CELL_CLASS_DIR)/$*.txt openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/cell_classes.tcl
 
 cell-classes-rejects:
@@ -494,3 +508,118 @@ lane-round-rejects:
 	LANE_ROUND_REJECTS_DIR=$(BUILD_DIR)/lane_round_rejects tests/check_lane_round_rejects.sh
 
 .PHONY: lane-round lane-round-rejects
+
+# ECO 1 on release 1.1: the frozen RTL and bench, copied and patched from eco/
+ECO1_DIR := $(BUILD_DIR)/eco1
+ECO1_SOURCES := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1-*.patch))
+ECO1_SOURCES_KEY := $(call digest,$(ECO1_PATCHES) $(shell find rtl tb -type f),eco1)
+
+$(ECO1_SOURCES)/done.$(ECO1_SOURCES_KEY):
+	rm -rf $(ECO1_SOURCES)
+	mkdir -p $(ECO1_SOURCES)
+	cp -r rtl tb $(ECO1_SOURCES)/
+	for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch --quiet -d $(ECO1_SOURCES) < $$patch; done
+	touch $@
+
+eco1-sources: $(ECO1_SOURCES)/done.$(ECO1_SOURCES_KEY)
+
+.PHONY: eco1-sources
+
+# The patched tile: synthesis of the patched RTL, the changed cones found against the released tile's netlist, and
+# the functional ECO on the released tile's routed database. Each step runs again when the content of its inputs
+# changes, which the stamps hold as digests taken when the step runs.
+ECO1_TILE := $(ECO1_DIR)/ssm_tile
+ECO1_CLUSTER := $(ECO1_DIR)/ssm_cluster
+ECO1_LIBERTY := $(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(SLOW_LIB_DIR)/asap7sc7p5t_$(family)_RVT_SS_nldm_2*.lib.gz))
+content_key = cat $(1) | sha256sum | cut -c1-16
+ECO1_ENV := $(subst RESULTS_DIR=$(ssm_tile_OUT),RESULTS_DIR=$(ECO1_TILE),$(ssm_tile_ENV))
+
+eco1-synth: eco1-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) RTL_DIR=$(ECO1_SOURCES)/rtl synth-ssm_tile synth-ssm_cluster
+
+eco1-cones: eco1-synth gds-ssm_tile
+	key=$$($(call content_key,scripts/eco_cones.py $(ECO1_TILE)/synth/netlist.v $(ssm_tile_OUT)/final.v $(ECO1_LIBERTY))); \
+	test -f $(ECO1_TILE)/cones/done.$$key || { \
+	  rm -rf $(ECO1_TILE)/cones && mkdir -p $(ECO1_TILE)/cones && \
+	  $(call run_logged,python3 scripts/eco_cones.py --layout $(ssm_tile_OUT)/final.v --synth $(ECO1_TILE)/synth/netlist.v \
+	    --liberty $(ECO1_LIBERTY) --out $(ECO1_TILE)/cones/patch.txt --report $(ECO1_TILE)/cones/report.json,$(ECO1_TILE)/cones/cones.log) && \
+	  touch $(ECO1_TILE)/cones/done.$$key; }
+
+eco1-tile: eco1-cones
+	key=$$($(call content_key,$(ECO1_TILE)/cones/patch.txt flow/steps/functional_eco.tcl flow/ssm_tile/functional_eco.tcl \
+	  $(STEP_DIR)/extract.tcl $(LIBRARY_FILES) $(ssm_tile_SETUP) \
+	  $(ssm_tile_OUT)/final.odb $(ssm_tile_SDC))); \
+	test -f $(ECO1_TILE)/patch/done.$$key || { \
+	  rm -rf $(ECO1_TILE)/patch $(ECO1_TILE)/final.* && mkdir -p $(ECO1_TILE)/patch && \
+	  $(call run_logged,$(ECO1_ENV) START_ODB=$(ssm_tile_OUT)/final.odb ECO_PATCH=$(ECO1_TILE)/cones/patch.txt \
+	    ECO_STAGE=patch ECO_PREFIX=eco1_ $(LAYOUT) flow/steps/functional_eco.tcl,$(ECO1_TILE)/patch/patch.log) && \
+	  for suffix in odb def v sdc spef; do cp $(ECO1_TILE)/patch/patch.$$suffix $(ECO1_TILE)/final.$$suffix; done && \
+	  touch $(ECO1_TILE)/patch/done.$$key; }
+
+.PHONY: eco1-synth eco1-cones eco1-tile
+
+# the patched tile's GDS and views, written from its final database as the release's are
+eco1-tile-gds: eco1-tile
+	key=$$($(call content_key,$(ECO1_TILE)/final.def $(KIT_GDS))); \
+	test -f $(ECO1_TILE)/gds/done.$$key || { \
+	  rm -rf $(ECO1_TILE)/gds $(ECO1_TILE)/final.gds && mkdir -p $(ECO1_TILE)/gds && \
+	  $(call run_logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO1_TILE)/gds/layout.lyt --reference-dir $(ECO1_TILE) --lef-files $(KIT_LEFS),$(ECO1_TILE)/gds/tech.log) && \
+	  $(call run_logged,klayout -zz -rd design_name=ssm_tile -rd in_def=$(ECO1_TILE)/final.def -rd in_files="$(KIT_GDS)" \
+	    -rd seal_file="" -rd out_file=$(ECO1_TILE)/final.gds -rd tech_file=$(ECO1_TILE)/gds/layout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py,$(ECO1_TILE)/gds/merge.log) && \
+	  touch $(ECO1_TILE)/gds/done.$$key; }
+
+eco1-tile-views: eco1-tile
+	key=$$($(call content_key,$(ECO1_TILE)/patch/patch.odb $(ECO1_TILE)/patch/patch.spef $(STEP_DIR)/abstract.tcl \
+	  $(STEP_DIR)/timing_view.tcl $(LIBRARY_FILES) $(ssm_tile_SETUP) $(ssm_tile_SDC))); \
+	test -f $(ECO1_TILE)/views/done.$$key || { \
+	  rm -rf $(ECO1_TILE)/views && mkdir -p $(ECO1_TILE)/views && \
+	  $(call run_logged,$(ECO1_ENV) STAGE=patch $(LAYOUT) $(STEP_DIR)/abstract.tcl,$(ECO1_TILE)/views/abstract.log) && \
+	  for corner in slow fast typical; do \
+	    $(call run_logged,$(ECO1_ENV) STAGE=patch CORNER=$$corner $(LAYOUT) $(STEP_DIR)/timing_view.tcl,$(ECO1_TILE)/views/$$corner.log); \
+	  done && \
+	  touch $(ECO1_TILE)/views/done.$$key; }
+
+# The cluster keeps release 1.1's layout whole: its database, netlist, parasitics and constraints are the release's,
+# and its GDS merges the patched tile.
+eco1-cluster: eco1-tile-gds eco1-tile-views gds-ssm_cluster
+	key=$$($(call content_key,$(ssm_cluster_OUT)/final.def $(ECO1_TILE)/final.gds $(ECO1_TILE)/views/ssm_tile.lef $(KIT_GDS))); \
+	test -f $(ECO1_CLUSTER)/gds/done.$$key || { \
+	  rm -rf $(ECO1_CLUSTER)/gds $(ECO1_CLUSTER)/final.* && mkdir -p $(ECO1_CLUSTER)/gds && \
+	  for suffix in odb def v sdc spef; do cp $(ssm_cluster_OUT)/final.$$suffix $(ECO1_CLUSTER)/final.$$suffix; done && \
+	  $(call run_logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(ECO1_CLUSTER)/gds/layout.lyt --reference-dir $(ECO1_CLUSTER) \
+	    --lef-files $(KIT_LEFS) $(ECO1_TILE)/views/ssm_tile.lef,$(ECO1_CLUSTER)/gds/tech.log) && \
+	  $(call run_logged,klayout -zz -rd design_name=ssm_cluster -rd in_def=$(ECO1_CLUSTER)/final.def \
+	    -rd in_files="$(KIT_GDS) $(ECO1_TILE)/final.gds" -rd seal_file="" -rd out_file=$(ECO1_CLUSTER)/final.gds \
+	    -rd tech_file=$(ECO1_CLUSTER)/gds/layout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,$(ECO1_CLUSTER)/gds/merge.log) && \
+	  touch $(ECO1_CLUSTER)/gds/done.$$key; }
+
+eco1: eco1-cluster
+
+# the project's own checks on the patched layouts, after the sign-off runs of both ECO configurations
+ECO1_CHECKS := gate-checks own-checks top-ir tile-timing flat-timing
+ECO1_CHECK_SETTINGS := TILE_FINAL=$(ECO1_TILE) CLUSTER_FINAL=$(ECO1_CLUSTER) TILE_VIEW_DIR=$(ECO1_TILE)/views \
+  SIGNOFF_TILE=ssm_tile_eco1 SIGNOFF_CLUSTER=ssm_cluster_eco1 CLUSTER_CONFIG=signoff/ssm_cluster_eco1.toml \
+  CLUSTER_DESIGN=designs/ssm_cluster_eco1.json CHECK_DIR=$(ECO1_DIR)/checks
+
+eco1-checks: eco1
+	status=0; \
+	for target in $(ECO1_CHECKS); do \
+	  $(MAKE) --no-print-directory $(ECO1_CHECK_SETTINGS) $$target || { echo "eco1-checks: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: eco1-tile-gds eco1-tile-views eco1-cluster eco1 eco1-checks
+
+# the ECO'd tile with the cells that the ECO added, resized and removed, drawn from the layouts as they stand
+eco1-picture:
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd release_def=$(ssm_tile_OUT)/final.def -rd eco_def=$(ECO1_TILE)/final.def \
+	  -rd lefs="$(KIT_LEFS)" -rd out=doc/images/ssm_tile_eco1.png -r scripts/eco_picture.py
+
+eco1-picture-rejects:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_eco_picture_rejects.sh
+
+.PHONY: eco1-picture eco1-picture-rejects
