@@ -1,18 +1,20 @@
 #!/bin/bash
-# activity.sh ROOT OUT
+# activity.sh ROOT OUT [DESIGN]
 # The bench's workload run of ROOT in the simulator, at the first clock's period, with the cluster
-# top and the tiles' ports dumped to OUT/activity.vcd. The run's log is OUT/workload.log.
+# top and the tiles' ports dumped to OUT/activity.vcd. The run's log is OUT/workload.log. DESIGN is
+# the cluster's design file, designs/ssm_cluster.json unless given.
 set -u
 root=$(cd "$1" && pwd) || exit 1
 out=$2
+design=${3:-designs/ssm_cluster.json}
 mkdir -p "$out" || exit 1
 out=$(cd "$out" && pwd)
 
 # the package first, then the bench's packages, the kit cells' models, the rest of the RTL, the bench and the dump
-python3 - "$root" "$out/files.f" "$out/plusargs.txt" <<'PYTHON' || exit 1
+python3 - "$root" "$out/files.f" "$out/plusargs.txt" "$design" <<'PYTHON' || exit 1
 import glob, json, os, sys
-root, files, plusargs = sys.argv[1:]
-design = json.load(open(os.path.join(root, "designs/ssm_cluster.json")))
+root, files, plusargs, design_file = sys.argv[1:]
+design = json.load(open(os.path.join(root, design_file)))
 rtl = design["files"]
 bench = design["bench"]["files"]
 packages = [name for name in rtl if name.endswith("_pkg.sv")]

@@ -47,3 +47,10 @@ equiv-selftest: $$(if $$(EQUIVALENCE_NETLIST),,ssm_cluster-$$(CI_STAGE))
 	$(call equivalence_run,ssm_cluster,$(EQUIVALENCE_DIR)/selftest,--swap-one-gate,1)
 
 .PHONY: equiv-ssm_tile equiv-ssm_cluster equiv-selftest
+
+# the patched tile's final netlist against the patched RTL
+equiv-eco1-ssm_tile: eco1-tile
+	$(MAKE) --no-print-directory RTL_DIR=$(ECO1_SOURCES)/rtl EQUIVALENCE_DIR=$(ECO1_DIR)/equivalence \
+	  EQUIVALENCE_NETLIST=$(ECO1_TILE)/final.v equiv-ssm_tile
+
+.PHONY: equiv-eco1-ssm_tile
