@@ -291,10 +291,14 @@ clock-insertion: gds-ssm_cluster
 bump-table: gds-ssm_cluster
 	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(CLUSTER_FINAL)/final.def
 
+# the bumps are drawn at their centres in the bump table
 cluster-picture: gds-ssm_cluster
+	mkdir -p $(BUILD_DIR)/ssm_cluster/picture
+	$(PYTHON_EXE) scripts/bump_table.py $(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml $(CLUSTER_FINAL)/final.def \
+	  > $(BUILD_DIR)/ssm_cluster/picture/bump_table.txt || { cat $(BUILD_DIR)/ssm_cluster/picture/bump_table.txt; exit 1; }
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_file=$(CLUSTER_FINAL)/final.def \
 	  -rd gds=$(CLUSTER_FINAL)/final.gds -rd tile_lef=$(TILE_VIEW_DIR)/ssm_tile.lef \
-	  -rd bumps=$(BUILD_DIR)/ssm_cluster/floorplan/bumps.toml -rd out=doc/images/ssm_cluster_route.png \
+	  -rd bump_table=$(BUILD_DIR)/ssm_cluster/picture/bump_table.txt -rd out=doc/images/ssm_cluster_route.png \
 	  -r scripts/cluster_picture.py
 
 bump-table-rejects:
@@ -366,9 +370,8 @@ SUPPLY_LAYER_ssm_tile := M6
 SUPPLY_LAYER_ssm_cluster := M9
 HANDOFF_FROM_VIEWS := ssm_tile
 
-# The hand-off SDC times port paths from the clock port, with the mean arrival added, and so gives no credit for the
-# clock path that a port register shares with the reference register. Its port hold reads worse than sign-off's, by at
-# most that register's late arrival less the mean, which the readback takes as the bound at each mode and corner.
+# The hand-off SDC of each mode and corner holds the reference register's arrival in its port delays, so the readback
+# holds it to sign-off's slack at the worst paths and at the ports alike.
 HANDOFF_VIEWS_TOLERANCE_PS ?= 1
 HANDOFF_SDC_TOLERANCE_PS ?= 1
 
@@ -401,7 +404,7 @@ endif
 	for mode in func shift; do \
 	  $$(call run_logged,$(PYTHON_EXE) scripts/handoff_sdc.py --constraints $(SDC_DIR)/$(1).$$$$mode.sdc \
 	    --sessions $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/readback/constraints.$$$$mode.$$(corner).tsv) \
-	    --out $$($(1)_HANDOFF)/$(1).$$$$mode.sdc --timed $$($(1)_HANDOFF)/readback,$$($(1)_HANDOFF)/readback/$$$$mode.sdc.log); \
+	    --out $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1).$$$$mode.$$(corner).sdc),$$($(1)_HANDOFF)/readback/$$$$mode.sdc.log); \
 	done
 	status=0; \
 	$$($(1)_HANDOFF_ENV) scripts/handoff_timing.sh handoff $(1) $$($(1)_HANDOFF) > $$($(1)_HANDOFF)/readback/handoff.log 2>&1 || status=1; \
@@ -429,7 +432,7 @@ $(foreach level,ssm_tile ssm_cluster,$(eval $(call handoff_rules,$(level))))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
-handoff-rejects: handoff-ssm_tile
+handoff-rejects: handoff-ssm_tile handoff-ssm_cluster
 	BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) tests/check_handoff_rejects.sh
 
 .PHONY: handoff handoff-rejects $(foreach level,$(LEVELS),handoff-$(level))

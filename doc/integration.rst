@@ -465,8 +465,9 @@ Hand-off views
      - the final netlist
    * - ``LEVEL.spef``
      - the parasitics, one extraction for every corner, since the kit has one set of RC rules
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints of each mode, which source no file of the sign-off command
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - the constraints of each mode (``func``, ``shift``) at each corner, with the port budgets
+       as numbers, which source no file of the sign-off command
    * - ``manifest.txt``, ``readback.txt``
      - each file with its size, SHA-256, run and commit, and the readback of the views
        against sign-off
@@ -477,55 +478,126 @@ the chip's own clock drivers are counted once. The cluster's signal pins lie on 
 given in the specification (section Floorplan); the ``out_*`` pins lie on the south edge at
 its east end.
 
-In the SDC every port delay is a number against its clock. Where it is a port budget, it
-counts from the clock's mean arrival at the level's registers, and the SDC gives that
-arrival at each corner, with the early and late arrival at the register nearest to it. To
-time the level as it was signed off, that arrival must be added to the input delays and taken
-off the output delays. Hold on the ports then reads worse than at sign-off, because the timer
-gives no credit for the clock path that a port's register shares with the reference
-register.
+Port budgets in the hand-off SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readback in ``readback.txt`` times each level's netlist, Liberty and SPEF with the
-constraints of each mode in OpenROAD, one corner a session, reads the LEF against the routed
-DEF and the GDS in KLayout against the LEF. In shift mode the constraints hold the test
-enable of the tile's two lane clock gates at 1, and the timer then passes no clock edge
-through them. The readback frees the two gates, holding that enable at 0 with the functional
-enable free, and reads the constraints again, so that the reference register is chosen among
-the registers behind the gates too, as sign-off chooses it.
+Sign-off counts each port budget from one register of the budget's clock, the one whose arrival
+is nearest the clock's mean arrival, chosen at each mode and corner. The constraints name that
+register's clock pin as the reference of every port delay, and the timer counts each -max delay
+from the register's late arrival and each -min delay from its early arrival, on inputs and
+outputs alike. An input is launched at that arrival plus its delay, and an output is required
+by that arrival less its delay. The hand-off SDC writes the same budgets as numbers against the
+clock port: each -max delay holds the reference register's late arrival and each -min delay its
+early arrival, added to an input delay and taken off an output delay. The register and its
+arrivals change with the corner, so there is one file for each mode and corner, which gives
+them in a comment and sets the clocks propagated. The reset ports in functional mode count from
+the clock port alone, as in the constraints.
 
-With the hand-off SDC, hold at the ports may read worse than sign-off's by at most the
-reference register's late arrival less the mean arrival, at each mode and corner. Sign-off
-launches a port path at that register's early arrival and credits the clock path that it
-shares with the capturing register, where the hand-off SDC launches at the mean arrival and
-credits nothing.
+No clock reconvergence credit is due on a port path, and neither sign-off nor the hand-off SDC
+gives one. The register at the chip's end of a port is not clocked through the cluster's tree,
+so no part of that tree is common to both ends of the path. In shift mode at the fast corner,
+for example, sign-off reads +11.3 ps of hold from ``op_valid`` to
+``u_distributor.write_pointer`` (run signoff-cluster-17), whose clock path shares the trunk of
+the ``clk`` tree with the reference register's down to a buffer reached at 235.9 ps early and
+269.2 ps late. A credit would have added 33.3 ps there.
 
-Run handoff-6 wrote the views of both levels after signoff-tile-13 and signoff-cluster-17 and
-read them back. Every readback item passes at both levels, and the manifests pass with 60
-files (tile) and 64 files (cluster). Slack is read against sign-off's at every mode and
-corner.
+Release 1.1's hand-off SDC read hold in shift mode at the fast corner at -3.0 ps against
+sign-off's +5.1 ps (run handoff-6). In that mode and corner the reference register is
+``u_distributor.entry_data[157]``, reached at 290.9 ps early and 333.4 ps late, a spread of
+42.5 ps from the 5% derates on its tree. The path that read -3.0 ps ends at
+``scan_out[135]``. It is launched by ``u_axi.error_clear_request[2]`` on the ``axi_clk`` tree
+and reaches the port at 340.4 ps. Sign-off requires it after 290.9 ps plus the 10 ps hold
+uncertainty, which leaves +39.5 ps. The launching clock path and the reference register's
+share only the ``scan_clk`` pin and its input buffer, 24.1 ps early and 27.1 ps late, so a
+reconvergence credit could be worth at most 3.0 ps there. Release 1.1's SDC took the late
+arrival off the -min output delay, required the data after 343.4 ps and read -3.0 ps. The
+difference of 42.5 ps is the reference register's own spread, not a missing credit. Counted
+from the mean arrival of 312.1 ps, from which the budget is defined, the port keeps +18.3 ps.
+
+The numbers mean the same in any timer that propagates the clocks, where a reference pin
+leaves to each timer which side of its arrival to take and what credit to give.
+An integrator who times a level as a block reads its netlist, its SPEF and the kit's Liberty
+(the cluster also the tile's view of the same corner) with the SDC of each mode and corner, one
+corner a session.
+
+Readback
+~~~~~~~~
+
+The readback in ``readback.txt`` times each level's netlist and SPEF in OpenROAD, one corner
+a session, with the constraints of each mode as signed off and with the hand-off SDC of each
+mode and corner as written. It holds the worst setup and hold slack of both to sign-off's at
+each mode and corner, and the worst setup and hold of the paths from the inputs and to the
+outputs of the hand-off SDC to those of the constraints, within 1 ps each. It also reads the
+Liberty views one corner a session, the LEF against the routed DEF and the GDS in KLayout
+against the LEF. In shift mode the constraints hold the test enable of the tile's clock gates
+at 1, and the timer then passes no clock edge through them. The readback frees the gates,
+holding that enable at 0 with the functional enable free, and reads the constraints again, so
+that the reference register is chosen among the registers behind the gates too, as sign-off
+chooses it.
+
+Run handoff-7 wrote the views of both levels from the layouts of release 1.1 after
+signoff-tile-13 and signoff-cluster-17 and read them back. Every readback item passes at both
+levels, and the manifests pass with 58 files (tile) and 62 files (cluster). The views and the
+hand-off SDC give sign-off's setup and hold slack exactly at every mode and corner, and the
+hand-off SDC gives the constraints' slack exactly on the paths from the inputs and to the
+outputs. Hold in ps at the cluster:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 24 24 36
+   :widths: 12 12 16 16 14 14 16
 
-   * - Level
-     - Views, as signed off
-     - Hand-off SDC, setup
-     - Hand-off SDC, hold
-   * - ``ssm_tile``
-     - sign-off's exactly
-     - sign-off's exactly
-     - sign-off's exactly
-   * - ``ssm_cluster``
-     - sign-off's exactly
-     - within 0.1 ps
-     - -3.0 ps against sign-off's +5.1 ps in shift mode at the fast corner (bound 21.2 ps),
-       sign-off's elsewhere
+   * - Mode
+     - Corner
+     - Sign-off
+     - Hand-off SDC
+     - Inputs
+     - Outputs
+     - handoff-6
+   * - func
+     - slow
+     - +17.7
+     - +17.7
+     - +37.8
+     - +133.6
+     - +17.7
+   * - func
+     - typical
+     - +10.7
+     - +10.7
+     - +19.3
+     - +87.0
+     - +10.7
+   * - func
+     - fast
+     - +5.1
+     - +5.1
+     - +6.5
+     - +60.0
+     - +5.1
+   * - shift
+     - slow
+     - +17.7
+     - +17.7
+     - +25.3
+     - +126.5
+     - +17.7
+   * - shift
+     - typical
+     - +10.7
+     - +10.7
+     - +18.9
+     - +72.7
+     - +10.7
+   * - shift
+     - fast
+     - +5.1
+     - +5.1
+     - +11.3
+     - +39.5
+     - -3.0
 
-An integrator who times the cluster with its stand-alone hand-off SDC will therefore see hold
-fail at -3.0 ps in shift mode at the fast corner, where sign-off reads +5.1 ps. The layout is
-not at fault. The SDC gives no credit for the clock path that a port register shares with the
-reference register, and that lost credit is within the bound. To time the cluster as it was
-signed off, time it with the views' Liberty, or add the clock reconvergence pessimism removal
-that the SDC cannot give. In release 1.0 the same reading was
-+0.1 ps against sign-off's +5.2 ps (run handoff-4).
+Inputs and Outputs are the worst hold on the paths from the inputs and to the outputs, which
+the constraints as signed off read alike, and handoff-6 is the worst hold that release 1.1's
+hand-off SDC read. In the tile, port hold is at least +18.3 ps on inputs and +48.3 ps on
+outputs, at the fast corner. The readback fails on release 1.1's reading of the cluster in
+shift mode at the fast corner, which ``make handoff-rejects`` keeps as a bad input.

@@ -73,17 +73,18 @@ for name, x, y, orient in sorted(tiles, key=lambda tile: int(tile[0].rsplit("til
     tile_boxes.append((name, pya.DBox(x, y, x + (tile_height if turned else tile_width),
                                       y + (tile_width if turned else tile_height))))
 
-# bumps at the centre of their six feed points
+# bumps at their centres, as the grid note's bump table gives them
 bump_sites = []
-with open(bumps) as stream:
-    for line in stream:
-        found = re.match(r"sources\.(VDD|VSS) = \[(.*)\]\s*$", line)
-        if not found:
-            continue
-        points = [(float(x), float(y)) for x, y in re.findall(r'\["M9", ([-0-9.]+), ([-0-9.]+)\]', found.group(2))]
-        for index in range(0, len(points), 6):
-            feed = points[index:index + 6]
-            bump_sites.append((found.group(1), sum(p[0] for p in feed) / len(feed), sum(p[1] for p in feed) / len(feed)))
+with open(bump_table) as stream:
+    listing = stream.read()
+for found in re.finditer(r"^\d+\s+\d+\s+([0-9.]+)\s+([0-9.]+)\s+(VDD|VSS)\s", listing, re.MULTILINE):
+    bump_sites.append((found.group(3), float(found.group(1)), float(found.group(2))))
+counted = re.search(r"^bump_table (\d+) bumps", listing, re.MULTILINE)
+if not bump_sites or counted is None or int(counted.group(1)) != len(bump_sites):
+    raise RuntimeError(f"{bump_table}: no bump table, or not the count that it states")
+bump_columns = sorted({x for _, x, _ in bump_sites})
+bump_rows = sorted({y for _, _, y in bump_sites})
+pitches = sorted({round(high - low, 2) for line in (bump_columns, bump_rows) for low, high in zip(line, line[1:])})
 
 # lower metals of the merged layout as a grey background
 margin = 24
@@ -285,4 +286,5 @@ painter.end()
 if not canvas.save(out, "PNG"):
     raise RuntimeError(f"cannot write {out}")
 print(f"{out}: {width} x {height} px, {len(tile_boxes)} tiles, {len(regions)} strips, {len(straps)} straps, "
-      f"{len(bump_sites)} bumps")
+      f"{len(bump_sites)} bumps in {len(bump_columns)} columns and {len(bump_rows)} rows, "
+      f"pitch {', '.join(f'{value:.2f}' for value in pitches)} um")

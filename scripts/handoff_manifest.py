@@ -21,10 +21,12 @@ def describe(design, name):
         "slow.lib": "timing view, Liberty, slow corner (SS, 0.63 V, 100 C)",
         "typical.lib": "timing view, Liberty, typical corner (TT)",
         "fast.lib": "timing view, Liberty, fast corner (FF)",
-        "func.sdc": "constraints of the functional mode, sourcing no file of the sign-off command",
-        "shift.sdc": "constraints of the scan shift mode, sourcing no file of the sign-off command",
         "readback.txt": "readback summary against sign-off",
     }
+    for mode, title in (("func", "functional"), ("shift", "scan shift")):
+        for corner in ("slow", "typical", "fast"):
+            kinds[f"{mode}.{corner}.sdc"] = (f"constraints of the {title} mode at the {corner} corner, port budgets"
+                                             " with the layout's reference arrival, sourcing no file of the sign-off command")
     if stem in kinds:
         return kinds[stem]
     if name == "readback.txt":

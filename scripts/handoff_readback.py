@@ -64,22 +64,9 @@ def main():
     same = judged is not None and os.path.isfile(gds) and sha256(gds) == judged
     record("sign-off run on this GDS", f"verdict {report.get('verdict')}", "same SHA-256", "pass" if same else "FAIL")
 
-    # The hand-off SDC counts a port's budget from the clock port plus the mean arrival, where sign-off counts from the
-    # reference register's own clock pin. For hold, sign-off launches at that register's early arrival and credits the
-    # clock path that it shares with the capturing register (up to the register's late arrival less its early one);
-    # the hand-off SDC launches at the mean and credits nothing. Its hold may thus read worse by at most the reference
-    # register's late arrival less the mean arrival, which is the bound at each mode and corner.
-    def hold_bound(mode, corner):
-        facts = read_facts(os.path.join(readback, f"constraints.{mode}.{corner}.tsv"))
-        if facts is None or not facts["reference"]:
-            return None
-        bounds = [late - facts["arrival"][clock] for clock, (_, _, late) in facts["reference"].items()
-                  if clock in facts["arrival"]]
-        return max(bounds) if len(bounds) == len(facts["reference"]) else None
-
-    # timing: the views with the constraints as signed off, then with the hand-off SDC
+    # timing: the views with the constraints as signed off, then with the hand-off SDC, whose port delays hold the
+    # reference register's arrival as numbers and must read as sign-off does, at the level's worst paths and at its ports
     worst = {}
-    bounds = []
     for kind, tolerance in (("constraints", args.views_tolerance_ps), ("handoff", args.sdc_tolerance_ps)):
         for mode in MODES:
             for corner, kit in CORNERS:
@@ -92,17 +79,9 @@ def main():
                         continue
                     ours = float(facts[f"{side}_slack_ps"])
                     theirs = figures[key] * 1000
-                    low = tolerance
-                    if kind == "handoff" and side == "hold":
-                        low = hold_bound(mode, corner)
-                        if low is None:
-                            record(item, f"{ours:.1f} ps", f"{theirs:.1f} ps", "FAIL, no reference register read back")
-                            continue
-                        bounds.append(f"{mode} {corner} {low:.1f}")
-                        item += f" (bound {low:.1f} ps)"
-                    worst.setdefault((kind, side), []).append((ours, low))
+                    worst.setdefault((kind, side), []).append(ours)
                     record(item, f"{ours:.1f} ps", f"{theirs:.1f} ps",
-                           "pass" if -low <= ours - theirs <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
+                           "pass" if abs(ours - theirs) <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
                 if kind == "constraints" and facts is not None:
                     for clock, ours in sorted(facts["arrival"].items()):
                         key = f"clock_arrival_{clock}_{mode}_{kit}_ns"
@@ -111,13 +90,29 @@ def main():
                         theirs = figures[key] * 1000
                         record(f"mean arrival of {clock}, {mode} {corner}", f"{ours:.1f} ps", f"{theirs:.1f} ps",
                                "pass" if abs(ours - theirs) <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
+                if kind == "handoff":
+                    views = read_facts(os.path.join(readback, f"constraints.{mode}.{corner}.tsv"))
+                    for port in ("input", "output"):
+                        for side in ("setup", "hold"):
+                            item = f"{port} {side} {mode} {corner}, hand-off SDC"
+                            key = f"{port}_{side}_slack_ps"
+                            if facts is None or views is None or key not in facts or key not in views:
+                                record(item, "missing", "views", "FAIL")
+                                continue
+                            ours, theirs = facts[key], views[key]
+                            if "none" in (ours, theirs):
+                                record(item, ours, f"{theirs} (views)", "pass" if ours == theirs else "FAIL")
+                                continue
+                            difference = float(ours) - float(theirs)
+                            record(item, f"{float(ours):.1f} ps", f"{float(theirs):.1f} ps (views)",
+                                   "pass" if abs(difference) <= tolerance else f"FAIL, {difference:+.1f} ps")
     for kind, tolerance in (("constraints", args.views_tolerance_ps), ("handoff", args.sdc_tolerance_ps)):
         for side in ("setup", "hold"):
             if (kind, side) in worst and f"{side}_slack_ns" in figures:
-                ours, low = min(worst[(kind, side)])
+                ours = min(worst[(kind, side)])
                 theirs = figures[f"{side}_slack_ns"] * 1000
                 record(f"worst {side}, {'views' if kind == 'constraints' else 'hand-off SDC'}", f"{ours:.1f} ps",
-                       f"{theirs:.1f} ps", "pass" if -low <= ours - theirs <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
+                       f"{theirs:.1f} ps", "pass" if abs(ours - theirs) <= tolerance else f"FAIL, {ours - theirs:+.1f} ps")
 
     # Liberty: each corner read alone, and the fast view faster than the slow one
     late = {}
@@ -150,8 +145,7 @@ def main():
     widths = [max(len(row[column]) for row in rows + [("Item", "Read back", "Sign-off", "Result")]) for column in range(4)]
     lines = [f"Readback of the {args.design} hand-off against sign-off ({args.signoff})",
              f"tolerance {args.views_tolerance_ps:g} ps with the constraints as signed off, "
-             f"{args.sdc_tolerance_ps:g} ps with the hand-off SDC, whose hold may read worse by up to the reference "
-             f"register's late arrival less the mean arrival (ps: {', '.join(bounds) if bounds else 'none read'})", ""]
+             f"{args.sdc_tolerance_ps:g} ps with the hand-off SDC, at the worst paths and at the ports", ""]
     for row in [("Item", "Read back", "Sign-off", "Result")] + rows:
         lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
     lines.append("")

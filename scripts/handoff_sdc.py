@@ -80,48 +80,40 @@ def ports_of(text):
     return found.group(1).split() if found else []
 
 
-def statement(body, clocks, sessions):
+def statement(body, clocks, facts, corner):
     used = sorted({clock for _, clock in body if clock}, key=list(clocks.values()).index)
     if not used:
         return []
-    lines = [
-        "# The port delays below are numbers against their clock. Where the constraints counted them from the clock's mean",
-        "# arrival at the registers, they count from that arrival in this layout, given here in ps, with the early and late",
-        "# arrival under OCV at the register nearest to it.",
-        "#   clock      corner    mean   early    late",
-    ]
-    for clock in used:
-        for corner in CORNERS:
-            _, early, late = sessions[corner]["reference"][clock]
-            mean = sessions[corner]["arrival"][clock]
-            lines.append(f"#   {clock:<9}  {corner:<7}  {mean:6.1f}  {early:6.1f}  {late:6.1f}")
     direct = sorted({port for text, clock in body if DELAY.match(text) and not clock for port in ports_of(text)})
     advice = (
-        "A timer that propagates the clock counts these delays from the clock port. To time the block as it was signed off,"
-        " add the late arrival to each -max input delay and the early one to each -min input delay, and take the early"
-        " arrival off each -max output delay and the late one off each -min output delay"
-        + (f", on every port but {', '.join(direct)}, whose delays count from the clock port." if direct else ".")
-        + " Hold on those ports then reads worse than at sign-off, as no credit is given for the clock path that the"
-        " port's register shares with the register nearest the mean."
+        "Port delays count from the clock port. Where the constraints counted a budget from the clock's mean arrival at"
+        " the registers, the delay holds the arrival at the register nearest that mean, in this layout at the"
+        f" {corner} corner: its late arrival in each -max delay and its early arrival in each -min delay, added to"
+        " inputs and taken off outputs, as sign-off times a port from that register. No reconvergence credit is due"
+        " on these paths, and sign-off gives none."
+        + (f" The delays of {' and '.join([', '.join(direct[:-1]), direct[-1]] if len(direct) > 1 else direct)} count"
+           " from the clock port alone." if direct else "")
     )
-    lines += ["# " + line for line in textwrap.wrap(advice, 116)]
+    lines = ["# " + line for line in textwrap.wrap(advice, 116)]
+    lines.append("#   clock      mean   early    late  register")
+    for clock in used:
+        pin, early, late = facts["reference"][clock]
+        mean = facts["arrival"][clock]
+        lines.append(f"#   {clock:<8} {mean:6.1f}  {early:6.1f}  {late:6.1f}  {pin}")
+    lines += ["", "# the layout's clock tree", "set_propagated_clock [all_clocks]"]
     return lines
 
 
-def timed(body, arrivals, references):
+def timed(body, references):
     lines = []
     for text, clock in body:
         if clock:
             _, early, late = references[clock]
-            output = text.lstrip().startswith("set_output_delay")
+            sign = -1 if text.lstrip().startswith("set_output_delay") else 1
 
             def shifted(match):
-                side = match.group(1).strip()
-                if output:
-                    shift = -early if side == "-max" else -late
-                else:
-                    shift = late if side == "-max" else early
-                return match.group(1) + f"{float(match.group(2)) + shift:.1f}"
+                arrival = late if match.group(1).strip() == "-max" else early
+                return match.group(1) + f"{float(match.group(2)) + sign * arrival:.3f}"
 
             text, count = VALUE.subn(shifted, text)
             if count != 1:
@@ -135,8 +127,8 @@ def main():
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--sessions", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"),
                         help="the timer's facts at each corner, from handoff_timing.tcl on the constraints")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--timed", required=True, help="folder for the readback copies with the arrivals added")
+    parser.add_argument("--out", nargs=3, required=True, metavar=("SLOW", "TYPICAL", "FAST"),
+                        help="the hand-off SDC of each corner")
     args = parser.parse_args()
 
     sessions = {corner: read_session(path) for corner, path in zip(CORNERS, args.sessions)}
@@ -150,17 +142,13 @@ def main():
     if clocks and statement_at is None:
         fail("the constraints use at_mean_arrival without sourcing its file")
 
-    texts = [text for text, _ in body]
-    if statement_at is not None:
-        texts[statement_at:statement_at] = statement(body, clocks, sessions)
-    with open(args.out, "w") as stream:
-        stream.write("\n".join(texts).rstrip("\n") + "\n")
-
-    stem = args.out.rsplit("/", 1)[-1].removesuffix(".sdc")
-    for corner in CORNERS:
-        with open(f"{args.timed}/{stem}.{corner}.sdc", "w") as stream:
-            stream.write("\n".join(timed(body, sessions[corner]["arrival"], sessions[corner]["reference"])).rstrip("\n") + "\n")
-    print(f"handoff_sdc pass {args.out}")
+    for corner, out in zip(CORNERS, args.out):
+        texts = timed(body, sessions[corner]["reference"])
+        if statement_at is not None:
+            texts[statement_at:statement_at] = statement(body, clocks, sessions[corner], corner)
+        with open(out, "w") as stream:
+            stream.write("\n".join(texts).rstrip("\n") + "\n")
+        print(f"handoff_sdc pass {out}")
 
 
 if __name__ == "__main__":

@@ -19,7 +19,7 @@ session() {
   if [ "$kind" = constraints ]; then
     sdc=${SDC_DIR:-constraints}/$design.$mode.sdc
   else
-    sdc=$readback/$design.$mode.$corner.sdc
+    sdc=$handoff/$design.$mode.$corner.sdc
   fi
   env DESIGN="$design" MODE="$mode" CORNER="$corner" SDC="$sdc" NETLIST="$handoff/$design.v" SPEF="$handoff/$design.spef" \
     ${BLOCK_LIBRARY_STEM:+BLOCK_LIB=$BLOCK_LIBRARY_STEM.$corner.lib} OUT="$readback/$kind.$mode.$corner.tsv" \

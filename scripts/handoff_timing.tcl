@@ -178,6 +178,18 @@ puts $out "unannotated_drivers\t$unannotated"
 puts $out "gates_freed\t$held_gates"
 puts $out "setup_slack_ps\t[format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
 puts $out "hold_slack_ps\t[format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+
+# the worst port paths, which the level's worst slack can hide
+foreach {kind selection} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
+  foreach {side delay} {setup max hold min} {
+    set ends [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set figure none
+    if {[llength $ends]} {
+      set figure [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+    }
+    puts $out "${kind}_${side}_slack_ps\t$figure"
+  }
+}
 close $out
 
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1
