@@ -353,14 +353,32 @@ worst-paths-rejects:
 own-checks: clock-trees $(foreach level,$(LEVELS),slvt-share-$(level)) timing-rejects ir-rejects
 
 # every level to GDS, the sign-off command on each, and the project's own checks; each part runs, and any failure fails
-signoff: $(foreach level,$(LEVELS),gds-$(level))
+# Release 1.1 is rebuilt from its frozen files and held byte for byte to its record, which stands for its sign-off.
+# ECO 1 is then applied, and both ECO configurations are signed off, the patched tile is proven against the patched
+# RTL, and the project's checks run on the patched layouts.
+signoff: eco1
 	status=0; \
-	signoff run signoff/ssm_tile.toml --out $(BUILD_DIR)/signoff/ssm_tile || status=1; \
-	signoff run signoff/ssm_cluster.toml --out $(BUILD_DIR)/signoff/ssm_cluster || status=1; \
-	for target in gate-checks own-checks top-ir tile-timing flat-timing check-floorplan-ssm_tile check-floorplan-ssm_cluster; do \
+	$(MAKE) --no-print-directory release-1.1-check || status=1; \
+	signoff run signoff/ssm_tile_eco1.toml --out $(BUILD_DIR)/signoff/ssm_tile_eco1 || status=1; \
+	signoff run signoff/ssm_cluster_eco1.toml --out $(BUILD_DIR)/signoff/ssm_cluster_eco1 || status=1; \
+	for target in equiv-eco1-ssm_tile eco1-checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# release 1.1's netlists and layouts as digests, written from the release build and checked against a rebuild
+RELEASE_1.1_FILES := $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/synth/netlist.v $(BUILD_DIR)/$(level)/final.v \
+  $(BUILD_DIR)/$(level)/final.def)
+
+release-1.1-record: $(foreach level,$(LEVELS),gds-$(level))
+	sha256sum $(RELEASE_1.1_FILES) > runs/release-1.1.sha256
+
+release-1.1-check: $(foreach level,$(LEVELS),gds-$(level))
+	sha256sum --check --strict runs/release-1.1.sha256
+
+release-1.1-check-rejects:
+	if sha256sum --check --strict --status tests/cases/release_1.1_changed.sha256; then \
+	  echo "release-1.1-check passed a record with a changed digest"; exit 1; fi
 
 # hand-off views of each level from its final layout, each read back by the tool that consumes it
 HANDOFF_CORNERS := slow typical fast
@@ -546,7 +564,7 @@ eco1-cones: eco1-synth gds-ssm_tile
 	test -f $(ECO1_TILE)/cones/done.$$key || { \
 	  rm -rf $(ECO1_TILE)/cones && mkdir -p $(ECO1_TILE)/cones && \
 	  $(call run_logged,python3 scripts/eco_cones.py --layout $(ssm_tile_OUT)/final.v --synth $(ECO1_TILE)/synth/netlist.v \
-	    --liberty $(ECO1_LIBERTY) --out $(ECO1_TILE)/cones/patch.txt --report $(ECO1_TILE)/cones/report.json,$(ECO1_TILE)/cones/cones.log) && \
+	    --liberty $(ECO1_LIBERTY) --inserted-ports 'scan_out*' --out $(ECO1_TILE)/cones/patch.txt --report $(ECO1_TILE)/cones/report.json,$(ECO1_TILE)/cones/cones.log) && \
 	  touch $(ECO1_TILE)/cones/done.$$key; }
 
 eco1-tile: eco1-cones
@@ -585,13 +603,17 @@ eco1-tile-views: eco1-tile
 	  done && \
 	  touch $(ECO1_TILE)/views/done.$$key; }
 
-# The cluster keeps release 1.1's layout whole: its database, netlist, parasitics and constraints are the release's,
-# and its GDS merges the patched tile.
+# The cluster keeps release 1.1's layout whole. Its database is the release's, read against the patched tile's
+# abstract and written again, its parasitics and constraints are the release's, and its GDS merges the patched tile.
 eco1-cluster: eco1-tile-gds eco1-tile-views gds-ssm_cluster
-	key=$$($(call content_key,$(ssm_cluster_OUT)/final.def $(ECO1_TILE)/final.gds $(ECO1_TILE)/views/ssm_tile.lef $(KIT_GDS))); \
+	key=$$($(call content_key,$(ssm_cluster_OUT)/final.def $(ECO1_TILE)/final.gds $(ECO1_TILE)/views/ssm_tile.lef $(KIT_GDS) \
+	  $(STEP_DIR)/eco_top.tcl)); \
 	test -f $(ECO1_CLUSTER)/gds/done.$$key || { \
 	  rm -rf $(ECO1_CLUSTER)/gds $(ECO1_CLUSTER)/final.* && mkdir -p $(ECO1_CLUSTER)/gds && \
-	  for suffix in odb def v sdc spef; do cp $(ssm_cluster_OUT)/final.$$suffix $(ECO1_CLUSTER)/final.$$suffix; done && \
+	  $(call run_logged,$(subst RESULTS_DIR=$(ssm_cluster_OUT),RESULTS_DIR=$(ECO1_CLUSTER),$(ssm_cluster_ENV)) \
+	    START_DEF=$(ssm_cluster_OUT)/final.def BLOCK_LEF=$(ECO1_TILE)/views/ssm_tile.lef \
+	    $(LAYOUT) $(STEP_DIR)/eco_top.tcl,$(ECO1_CLUSTER)/gds/eco_top.log) && \
+	  for suffix in sdc spef; do cp $(ssm_cluster_OUT)/final.$$suffix $(ECO1_CLUSTER)/final.$$suffix; done && \
 	  $(call run_logged,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(ECO1_CLUSTER)/gds/layout.lyt --reference-dir $(ECO1_CLUSTER) \
 	    --lef-files $(KIT_LEFS) $(ECO1_TILE)/views/ssm_tile.lef,$(ECO1_CLUSTER)/gds/tech.log) && \
@@ -603,7 +625,7 @@ eco1-cluster: eco1-tile-gds eco1-tile-views gds-ssm_cluster
 eco1: eco1-cluster
 
 # the project's own checks on the patched layouts, after the sign-off runs of both ECO configurations
-ECO1_CHECKS := gate-checks own-checks top-ir tile-timing flat-timing
+ECO1_CHECKS := gate-checks own-checks top-ir tile-timing flat-timing check-floorplan-ssm_tile check-floorplan-ssm_cluster
 ECO1_CHECK_SETTINGS := TILE_FINAL=$(ECO1_TILE) CLUSTER_FINAL=$(ECO1_CLUSTER) TILE_VIEW_DIR=$(ECO1_TILE)/views \
   SIGNOFF_TILE=ssm_tile_eco1 SIGNOFF_CLUSTER=ssm_cluster_eco1 CLUSTER_CONFIG=signoff/ssm_cluster_eco1.toml \
   CLUSTER_DESIGN=designs/ssm_cluster_eco1.json CHECK_DIR=$(ECO1_DIR)/checks
@@ -626,3 +648,10 @@ eco1-picture-rejects:
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_eco_picture_rejects.sh
 
 .PHONY: eco1-picture eco1-picture-rejects
+
+# the cone finder on small netlists: restructured logic, a changed gate, a change that random simulation misses, shared
+# and existing nets, and inputs that it must refuse
+eco-cones-check:
+	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_eco_cones.sh
+
+.PHONY: eco-cones-check

@@ -29,6 +29,14 @@ step() {
 step tile-function signoff run signoff/ssm_tile.toml --only lock,design,bench --out "$log_dir/tile-function"
 step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,bench,coverage,mutants --out "$log_dir/cluster-function"
 
+# ECO 1: the frozen RTL and bench patched, and the patched bench on the patched RTL at both levels
+step eco1-sources make eco1-sources
+step eco-cones-check make eco-cones-check
+step eco-picture-rejects make eco1-picture-rejects
+step release-record-rejects make release-1.1-check-rejects
+step eco1-tile-function signoff run signoff/ssm_tile_eco1.toml --only lock,design,bench --out "$log_dir/eco1-tile-function"
+step eco1-cluster-function signoff run signoff/ssm_cluster_eco1.toml --only lock,design,bench --out "$log_dir/eco1-cluster-function"
+
 # the bench with the lane clock probe, and the bad cases that it must fail
 step bench-probe make bench-probe
 step bench-rejects make bench-rejects

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -13,7 +14,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", re.M)
-MASTER = re.compile(r"^([A-Z]+\d*)(?:x[\dp]*[A-Za-z]*)?_ASAP7_75t_(?:R|L|SL)$")
+MASTER = re.compile(r"^(\w+?)(?:x[\dp]+[A-Za-z]*)?_ASAP7_75t_(?:R|L|SL)$")
+STATEMENT = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(\s*\.", re.M)
 LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
 LIBERTY_PIN = re.compile(r"(?<![\w])pin\s*\(\s*\"?(\w+)\"?\s*\)")
 LIBERTY_FUNCTION = re.compile(r"\bfunction\s*:\s*\"([^\"]+)\"")
@@ -162,6 +164,9 @@ class Netlist:
                     self.loads[net].append((name, pin))
         if not self.cells:
             raise ValueError(f"{path}: no cells read")
+        others = sorted({m for m, _ in STATEMENT.findall(text) if not MASTER.match(m)})
+        if others:
+            raise ValueError(f"{path}: instances of cells that are not the kit's: {others[:5]}")
 
     def is_register(self, name):
         return base_of(self.cells[name][0]).startswith(("DFF", "SDF"))
@@ -393,13 +398,18 @@ def main():
     parser.add_argument("--candidates", type=int, default=8)
     parser.add_argument("--timeout-ms", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--inserted-ports", nargs="*", default=[],
+                        help="output ports that the layout drives and the RTL ties, such as scan outputs")
     parser.add_argument("--out", required=True, help="the patch, one edit a line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     functions = read_functions(args.liberty)
-    layout = Netlist(args.layout)
-    synth = Netlist(args.synth)
+    try:
+        layout = Netlist(args.layout)
+        synth = Netlist(args.synth)
+    except ValueError as error:
+        sys.exit(f"eco_cones: {error}")
     keys = Keys()
     layout_keys = {}
     synth_keys = {}
@@ -489,6 +499,24 @@ def main():
             return aliases[key]
         return None, False
 
+    # The patch moves register inputs alone, so an output port whose function changed is refused.
+    outputs_changed = []
+    for port in sorted(synth.outputs):
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.inserted_ports):
+            continue
+        if port not in layout.outputs:
+            outputs_changed.append(port)
+            continue
+        synth_key = keys.of(synth, port, synth_keys)
+        layout_key = keys.of(layout, port, layout_keys)
+        target, inverted = resolved(synth_key, prover.alias)
+        if synth_key == layout_key or (target == layout_key and not inverted):
+            continue
+        if prover.equal(synth_key, layout_key) != "unsat":
+            outputs_changed.append(port)
+    if outputs_changed:
+        sys.exit(f"eco_cones: output ports change, which the patch does not carry: {outputs_changed[:5]}")
+
     # Registers whose next state changed: not merged with their own layout input, and shown different by simulation
     # or by the solver. An undecided register is taken as changed, so that its cone is copied whole.
     changed = []
@@ -510,6 +538,7 @@ def main():
     # copy each changed register's cone down to nets that the layout has
     new_cells = {}
     new_nets = set()
+    cell_inputs = {}
     inverters = {}
     edits = []
 
@@ -528,12 +557,23 @@ def main():
             inverters[name] = (inverter, fresh(args.prefix, name + "_inverted"))
             new_nets.add(inverters[name][1])
             edits.append(f"cell {inverter} INVx1_ASAP7_75t_R A={name} Y={inverters[name][1]}")
+            cell_inputs[inverters[name][1]] = [name]
         return inverters[name][1]
 
     def source(net):
+        if net in ("1'b0", "1'b1"):
+            keys.of(synth, net, synth_keys)
         existing = layout_source(net)
         if existing is not None:
             return existing
+        if net in ("1'b0", "1'b1"):
+            tie = f"{args.prefix}tie_{net[-1]}"
+            if tie not in new_cells:
+                new_cells[tie] = None
+                new_nets.add(tie)
+                master, pin = ("TIEHIx1_ASAP7_75t_R", "H") if net[-1] == "1" else ("TIELOx1_ASAP7_75t_R", "L")
+                edits.append(f"cell {tie} {master} {pin}={tie}")
+            return tie
         cell, _ = synth.driver[net]
         if cell not in new_cells:
             new_cells[cell] = None
@@ -547,6 +587,10 @@ def main():
                 else:
                     connections.append(f"{pin}={source(pin_net)}")
             edits.append(f"cell {fresh(args.prefix, cell)} {master} " + " ".join(connections))
+            read = [c.split("=", 1)[1] for c, (pin, _) in zip(connections, sorted(pins.items())) if pin not in OUTPUT_PINS]
+            for pin, pin_net in pins.items():
+                if pin in OUTPUT_PINS:
+                    cell_inputs[fresh(args.prefix, pin_net)] = read
         return fresh(args.prefix, net)
 
     sys.setrecursionlimit(100000)
@@ -562,6 +606,24 @@ def main():
         groups_of_key[layout_keys[layout.cells[register][1]["D"]]].append(register)
     rewired = []
     driven = []
+    used_drivers = set()
+
+    # the layout nets that the new cells read, from a new net back through the new cells
+    def reads(net):
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin_net in cell_inputs.get(current, []):
+                if pin_net in new_nets:
+                    stack.append(pin_net)
+                else:
+                    found.add(pin_net)
+        return found
     for key, group in sorted(groups_of_key.items()):
         nets = nets_of_key[key]
         roots = [n for n in nets if n in layout.driver and not is_buffer(layout.driver[n][0])]
@@ -572,8 +634,11 @@ def main():
                  and loads == {(r, "D") for r in group}
                  and all(synth.is_register(cell) and pin == "D" for cell, pin in synth.loads[next(iter(sources))]))
         if whole:
-            driven.append(f"drive {roots[0]} {source(next(iter(sources)))}")
-            continue
+            driver = source(next(iter(sources)))
+            if driver in new_nets and driver not in used_drivers and not (reads(driver) & set(nets)):
+                used_drivers.add(driver)
+                driven.append(f"drive {roots[0]} {driver}")
+                continue
         for register in group:
             rewired.append(f"connect {register} D {source(synth.cells[register][1]['D'])}")
 

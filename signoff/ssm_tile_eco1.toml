@@ -18,30 +18,30 @@ start = "$release/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the tile is an ECO on release 1.1, whose hard macro view the cluster places unchanged"
 
-# the copied cones of 1,538 changed registers, their buffers and the hold and setup repair of the patch
+# the cones copied for the 1,104 registers whose next state changes, and the buffers that repair gives them
 [[goal]]
 figure = "cells_added"
-max = 3000
-
-# the dead gates of the old rounding outputs
-[[goal]]
-figure = "cells_removed"
 max = 1000
 
-# repair of the routed patch, at the paths through it
+# the gates of the release that the copied cones leave without loads
 [[goal]]
-figure = "cells_resized"
+figure = "cells_removed"
 max = 600
 
-# unchanged cells are held while the new ones are placed
+# cells of the release that repair of the routed patch resizes on the paths through it
+[[goal]]
+figure = "cells_resized"
+max = 50
+
+# the release's cells are held while the new ones are placed
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the nets of new, resized and removed cells and of the moved register inputs
+# the nets of new and removed cells, of the register inputs that moved and of the repaired paths
 [[goal]]
 figure = "nets_rerouted"
-max = 6000
+max = 2500
 
 [[mode]]
 name = "func"

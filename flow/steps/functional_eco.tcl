@@ -347,7 +347,7 @@ write_report $stage placed_slack "setup [format %.1f [worst_slack -max]] ps, hol
 
 # Before routing, repair sizes and buffers the new cells alone, on the estimate from placement, with every cell of
 # the release held. The estimate reads the release's worst path 13 ps under its extraction, so the margin here is
-# the extracted one less that.
+# the extracted one less that. Repair leaves out its last steps, which would change cells of the clock tree.
 repair_design
 set old_cells {}
 foreach inst [$block getInsts] {
@@ -356,7 +356,7 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $old_cells]
-repair_timing -setup -setup_margin $functional_eco_placed_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $functional_eco_placed_setup_margin -skip_pin_swap -skip_last_gasp
 unset_dont_touch [get_cells $old_cells]
 write_report $stage repaired_placed_slack "setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 set held {}
@@ -386,7 +386,7 @@ foreach inst [$block getInsts] {
   dict set before_round [$inst getName] [instance_state $inst]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $functional_eco_setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $functional_eco_setup_margin -skip_pin_swap -skip_last_gasp
 if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 }
@@ -406,7 +406,6 @@ foreach inst $held {
 set nets [changed_nets $before_round {}]
 puts "functional eco: [llength $nets] nets routed again after repair"
 route_changed_nets $nets $out/drc.rpt
-limit_slvt_share $slvt_share_target 10.0
 
 filler_placement $filler_cells
 global_connect
