@@ -168,7 +168,8 @@ $(foreach level,$(LEVELS),$(eval $(level)-eco: eco-$(level)))
 
 synth floorplan place cts route eco gds: %: $(foreach level,$(LEVEL),%-$(level))
 
-views: views-ssm_tile handoff
+# the hand-off views of ECO 1's layouts; make handoff writes release 1.1's
+views: eco1-handoff-ssm_tile eco1-handoff-ssm_cluster
 
 flow-ci: $(foreach level,$(LEVELS),check-$(level))
 
@@ -237,7 +238,7 @@ flat-timing: gds-ssm_cluster views-ssm_tile
 	mkdir -p $(FLAT_REFERENCES)
 	ln -s $(abspath $(CLUSTER_FINAL)/final.v) $(FLAT_REFERENCES)/ssm_cluster.v
 	ln -s $(abspath $(CLUSTER_FINAL)/final.spef) $(FLAT_REFERENCES)/ssm_cluster.spef
-	$(ssm_cluster_HANDOFF_ENV) scripts/handoff_timing.sh constraints ssm_cluster $(FLAT_REFERENCES)
+	$($(SIGNOFF_CLUSTER)_HANDOFF_ENV) scripts/handoff_timing.sh constraints ssm_cluster $(FLAT_REFERENCES)
 	$(FINAL_TILE) $(FINAL_CLUSTER) REFERENCES=$(FLAT_REFERENCES)/readback PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
 	  scripts/timing_sessions.sh sta scripts/flat_timing.tcl $(CHECK_DIR)/flat_timing
 
@@ -393,60 +394,64 @@ HANDOFF_FROM_VIEWS := ssm_tile
 HANDOFF_VIEWS_TOLERANCE_PS ?= 1
 HANDOFF_SDC_TOLERANCE_PS ?= 1
 
+# The hand-off of level $(1) is named $(2), as its sign-off configuration, and is written from the final files in $(3)
+# with the tile's views in $(4). The manifest names the layout's build stamps $(5). The hand-off runs again when the
+# keys $(6) of the layout and the tile's views change, after the targets $(7).
 define handoff_rules
-$(1)_HANDOFF := $(BUILD_DIR)/$(1)/handoff
-$(1)_HANDOFF_KEY := $$(call digest,$(HANDOFF_FILES) $(LIBRARY_FILES) $$($(1)_SETUP) $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc $$($(1)_SDC),$$($(1)_GDS_KEY) $$(ssm_tile_VIEWS_KEY) $(HANDOFF_RUN))
-$(1)_HANDOFF_ENV := $$($(1)_ENV) $$(if $$(BLACKBOXES_$(1)),BLOCK_LEFS=$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef \
-  BLOCK_LIBRARY_STEM=$(BUILD_DIR)/ssm_tile/views/ssm_tile)
+$(2)_HANDOFF := $(3)/handoff
+$(2)_HANDOFF_KEY := $$(call digest,$(HANDOFF_FILES) $(LIBRARY_FILES) $$($(1)_SETUP) $(SDC_DIR)/$(1).func.sdc $(SDC_DIR)/$(1).shift.sdc $$($(1)_SDC),$(6) $(HANDOFF_RUN))
+$(2)_HANDOFF_ENV := $$(subst RESULTS_DIR=$$($(1)_OUT),RESULTS_DIR=$(3),$$(subst TILE_VIEWS=$(BUILD_DIR)/ssm_tile/views,TILE_VIEWS=$(4),$$($(1)_ENV))) \
+  $$(if $$(BLACKBOXES_$(1)),BLOCK_LEFS=$(4)/ssm_tile.lef BLOCK_LIBRARY_STEM=$(4)/ssm_tile)
 
 # the tile's LEF and Liberty are its views, which the cluster was built and signed off with
-$$($(1)_HANDOFF)/done.$$($(1)_HANDOFF_KEY): | gds-$(1) views-ssm_tile
-	rm -rf $$($(1)_HANDOFF)
-	mkdir -p $$($(1)_HANDOFF)/readback
-	for suffix in gds odb def v; do cp $$($(1)_OUT)/final.$$$$suffix $$($(1)_HANDOFF)/$(1).$$$$suffix; done
-	$$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$($(1)_HANDOFF)/$(1).def SPEF=$$($(1)_HANDOFF)/$(1).spef \
-	  MACRO_LEFS="$$(if $$(BLACKBOXES_$(1)),$(BUILD_DIR)/ssm_tile/views/ssm_tile.lef)" \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(STEP_DIR)/extract.tcl,$$($(1)_HANDOFF)/readback/extract.log)
+$$($(2)_HANDOFF)/done.$$($(2)_HANDOFF_KEY): | $(7)
+	rm -rf $$($(2)_HANDOFF)
+	mkdir -p $$($(2)_HANDOFF)/readback
+	for suffix in gds odb def v; do cp $(3)/final.$$$$suffix $$($(2)_HANDOFF)/$(1).$$$$suffix; done
+	$$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$($(2)_HANDOFF)/$(1).def SPEF=$$($(2)_HANDOFF)/$(1).spef \
+	  MACRO_LEFS="$$(if $$(BLACKBOXES_$(1)),$(4)/ssm_tile.lef)" \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(STEP_DIR)/extract.tcl,$$($(2)_HANDOFF)/readback/extract.log)
 ifneq ($(filter $(1),$(HANDOFF_FROM_VIEWS)),)
-	cp $$($(1)_OUT)/views/$(1).lef $$($(1)_HANDOFF)/$(1).lef
-	for corner in $(HANDOFF_CORNERS); do cp $$($(1)_OUT)/views/$(1).$$$$corner.lib $$($(1)_HANDOFF)/$(1).$$$$corner.lib; done
+	cp $(3)/views/$(1).lef $$($(2)_HANDOFF)/$(1).lef
+	for corner in $(HANDOFF_CORNERS); do cp $(3)/views/$(1).$$$$corner.lib $$($(2)_HANDOFF)/$(1).$$$$corner.lib; done
 else
-	$$(call run_logged,$$($(1)_HANDOFF_ENV) SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) OUT=$$($(1)_HANDOFF)/$(1).lef \
-	  $$(LAYOUT) flow/handoff/abstract.tcl,$$($(1)_HANDOFF)/readback/abstract.log)
+	$$(call run_logged,$$($(2)_HANDOFF_ENV) SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) OUT=$$($(2)_HANDOFF)/$(1).lef \
+	  $$(LAYOUT) flow/handoff/abstract.tcl,$$($(2)_HANDOFF)/readback/abstract.log)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $$(call run_logged,$$($(1)_HANDOFF_ENV) CORNER=$$$$corner SPEF=$$($(1)_HANDOFF)/$(1).spef OUT=$$($(1)_HANDOFF)/$(1).$$$$corner.lib \
-	    $$(LAYOUT) flow/handoff/timing_view.tcl,$$($(1)_HANDOFF)/readback/$$$$corner.log); \
+	  $$(call run_logged,$$($(2)_HANDOFF_ENV) CORNER=$$$$corner SPEF=$$($(2)_HANDOFF)/$(1).spef OUT=$$($(2)_HANDOFF)/$(1).$$$$corner.lib \
+	    $$(LAYOUT) flow/handoff/timing_view.tcl,$$($(2)_HANDOFF)/readback/$$$$corner.log); \
 	done
 endif
-	$$(call run_logged,$$($(1)_HANDOFF_ENV) scripts/handoff_timing.sh constraints $(1) $$($(1)_HANDOFF),$$($(1)_HANDOFF)/readback/constraints.log)
+	$$(call run_logged,$$($(2)_HANDOFF_ENV) scripts/handoff_timing.sh constraints $(1) $$($(2)_HANDOFF),$$($(2)_HANDOFF)/readback/constraints.log)
 	for mode in func shift; do \
 	  $$(call run_logged,$(PYTHON_EXE) scripts/handoff_sdc.py --constraints $(SDC_DIR)/$(1).$$$$mode.sdc \
-	    --sessions $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/readback/constraints.$$$$mode.$$(corner).tsv) \
-	    --out $$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_HANDOFF)/$(1).$$$$mode.$$(corner).sdc),$$($(1)_HANDOFF)/readback/$$$$mode.sdc.log); \
+	    --sessions $$(foreach corner,$(HANDOFF_CORNERS),$$($(2)_HANDOFF)/readback/constraints.$$$$mode.$$(corner).tsv) \
+	    --out $$(foreach corner,$(HANDOFF_CORNERS),$$($(2)_HANDOFF)/$(1).$$$$mode.$$(corner).sdc),$$($(2)_HANDOFF)/readback/$$$$mode.sdc.log); \
 	done
 	status=0; \
-	$$($(1)_HANDOFF_ENV) scripts/handoff_timing.sh handoff $(1) $$($(1)_HANDOFF) > $$($(1)_HANDOFF)/readback/handoff.log 2>&1 || status=1; \
+	$$($(2)_HANDOFF_ENV) scripts/handoff_timing.sh handoff $(1) $$($(2)_HANDOFF) > $$($(2)_HANDOFF)/readback/handoff.log 2>&1 || status=1; \
 	for corner in $(HANDOFF_CORNERS); do \
-	  LIB=$$($(1)_HANDOFF)/$(1).$$$$corner.lib NETLIST=$$($(1)_HANDOFF)/$(1).v DESIGN=$(1) CORNER=$$$$corner \
-	    OUT=$$($(1)_HANDOFF)/readback/liberty.$$$$corner.tsv sta -no_init -no_splash -threads 1 -exit scripts/handoff_liberty.tcl \
-	    > $$($(1)_HANDOFF)/readback/liberty.$$$$corner.log 2>&1 || status=1; \
+	  LIB=$$($(2)_HANDOFF)/$(1).$$$$corner.lib NETLIST=$$($(2)_HANDOFF)/$(1).v DESIGN=$(1) CORNER=$$$$corner \
+	    OUT=$$($(2)_HANDOFF)/readback/liberty.$$$$corner.tsv sta -no_init -no_splash -threads 1 -exit scripts/handoff_liberty.tcl \
+	    > $$($(2)_HANDOFF)/readback/liberty.$$$$corner.log 2>&1 || status=1; \
 	done; \
-	$$($(1)_HANDOFF_ENV) DESIGN=$(1) LEF=$$($(1)_HANDOFF)/$(1).lef DEF=$$($(1)_HANDOFF)/$(1).def SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) \
-	  OUT=$$($(1)_HANDOFF)/readback/lef.tsv openroad -no_init -no_splash -threads 1 -exit scripts/handoff_lef.tcl \
-	  > $$($(1)_HANDOFF)/readback/lef.log 2>&1 || status=1; \
-	$(PYTHON_EXE) scripts/handoff_layout.py --design $(1) --gds $$($(1)_HANDOFF)/$(1).gds --lef $$($(1)_HANDOFF)/$(1).lef \
-	  --out $$($(1)_HANDOFF)/readback/gds.tsv > $$($(1)_HANDOFF)/readback/gds.log 2>&1 || status=1; \
-	$(PYTHON_EXE) scripts/handoff_readback.py --design $(1) --handoff $$($(1)_HANDOFF) --signoff $(BUILD_DIR)/signoff/$(1)/report.json \
-	  --views-tolerance-ps $(HANDOFF_VIEWS_TOLERANCE_PS) --sdc-tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) || status=1; \
-	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(1) --handoff $$($(1)_HANDOFF) --run $(HANDOFF_RUN) \
-	  --stamps $$($(1)_OUT)/gds/done.$$($(1)_GDS_KEY) --signoff $(BUILD_DIR)/signoff/$(1)/report.json || status=1; \
+	$$($(2)_HANDOFF_ENV) DESIGN=$(1) LEF=$$($(2)_HANDOFF)/$(1).lef DEF=$$($(2)_HANDOFF)/$(1).def SUPPLY_LAYER=$$(SUPPLY_LAYER_$(1)) \
+	  OUT=$$($(2)_HANDOFF)/readback/lef.tsv openroad -no_init -no_splash -threads 1 -exit scripts/handoff_lef.tcl \
+	  > $$($(2)_HANDOFF)/readback/lef.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/handoff_layout.py --design $(1) --gds $$($(2)_HANDOFF)/$(1).gds --lef $$($(2)_HANDOFF)/$(1).lef \
+	  --out $$($(2)_HANDOFF)/readback/gds.tsv > $$($(2)_HANDOFF)/readback/gds.log 2>&1 || status=1; \
+	$(PYTHON_EXE) scripts/handoff_readback.py --design $(1) --handoff $$($(2)_HANDOFF) --signoff $(BUILD_DIR)/signoff/$(2)/report.json \
+	  --signoff-gds $(3)/final.gds --views-tolerance-ps $(HANDOFF_VIEWS_TOLERANCE_PS) --sdc-tolerance-ps $(HANDOFF_SDC_TOLERANCE_PS) || status=1; \
+	$(PYTHON_EXE) scripts/handoff_manifest.py --design $(1) --handoff $$($(2)_HANDOFF) --run $(HANDOFF_RUN) \
+	  --stamps $(5) --signoff $(BUILD_DIR)/signoff/$(2)/report.json || status=1; \
 	exit $$$$status
 	touch $$@
 
-handoff-$(1): $$($(1)_HANDOFF)/done.$$($(1)_HANDOFF_KEY)
+handoff-$(2): $$($(2)_HANDOFF)/done.$$($(2)_HANDOFF_KEY)
 endef
 
-$(foreach level,ssm_tile ssm_cluster,$(eval $(call handoff_rules,$(level))))
+$(foreach level,ssm_tile ssm_cluster,$(eval $(call handoff_rules,$(level),$(level),$(BUILD_DIR)/$(level),$(BUILD_DIR)/ssm_tile/views,$($(level)_OUT)/gds/done.$($(level)_GDS_KEY),$($(level)_GDS_KEY) \
+  $(ssm_tile_VIEWS_KEY),gds-$(level) views-ssm_tile)))
 
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
@@ -638,6 +643,24 @@ eco1-checks: eco1
 	exit $$status
 
 .PHONY: eco1-tile-gds eco1-tile-views eco1-cluster eco1 eco1-checks
+
+# The hand-off views of the patched layouts, read back against the ECO's sign-off runs. The layouts and their stamps
+# exist only once the ECO's steps have run, so a second make keys each hand-off on those stamps.
+ECO1_HANDOFF_STAMPS_ssm_tile = $(wildcard $(ECO1_TILE)/gds/done.* $(ECO1_TILE)/views/done.*)
+ECO1_HANDOFF_STAMPS_ssm_cluster = $(wildcard $(ECO1_CLUSTER)/gds/done.* $(ECO1_TILE)/views/done.*)
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level),$(level)_eco1,$(ECO1_DIR)/$(level),$(ECO1_TILE)/views,$(ECO1_HANDOFF_STAMPS_$(level)),$(notdir $(ECO1_HANDOFF_STAMPS_$(level))),)))
+
+eco1-handoff-ssm_tile: eco1-tile-gds eco1-tile-views
+	$(MAKE) --no-print-directory handoff-ssm_tile_eco1
+
+eco1-handoff-ssm_cluster: eco1-cluster
+	$(MAKE) --no-print-directory handoff-ssm_cluster_eco1
+
+eco1-handoff-rejects: eco1-handoff-ssm_tile eco1-handoff-ssm_cluster
+	BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PYTHON_EXE=$(PYTHON_EXE) HANDOFF_VARIANT=eco1 tests/check_handoff_rejects.sh
+
+.PHONY: eco1-handoff-rejects $(foreach level,$(LEVELS),eco1-handoff-$(level) handoff-$(level)_eco1)
 
 # the ECO'd tile with the cells that the ECO added, resized and removed, drawn from the layouts as they stand
 eco1-picture:

@@ -443,8 +443,9 @@ Known limitations
 Hand-off views
 --------------
 
-``make handoff`` (also part of ``make views``) writes the hand-off of each level into
-``build/LEVEL/handoff/`` from its final layout, with the level's name for LEVEL:
+``make handoff`` writes the hand-off of each level of release 1.1 into
+``build/LEVEL/handoff/`` from its final layout, with the level's name for LEVEL, and
+``make views`` writes that of ECO 1 into ``build/eco1/LEVEL/handoff/``:
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +474,10 @@ Hand-off views
        against sign-off
 
 The tile's LEF and Liberty are the views that the cluster was built and signed off with.
+ECO 1's hand-off is written in the same way from the ECO's final files, with the patched
+tile's views, and is read back against the sign-off runs of the ECO's configurations. Its
+cluster keeps release 1.1's database, netlist, DEF and parasitics, and its GDS and Liberty
+views take the patched tile.
 The Liberty views are written from an SDC without a driving cell on the clock ports, so that
 the chip's own clock drivers are counted once. The cluster's signal pins lie on the edges
 given in the specification (section Floorplan); the ``out_*`` pins lie on the south edge at
@@ -601,3 +606,4 @@ the constraints as signed off read alike, and handoff-6 is the worst hold that r
 hand-off SDC read. In the tile, port hold is at least +18.3 ps on inputs and +48.3 ps on
 outputs, at the fast corner. The readback fails on release 1.1's reading of the cluster in
 shift mode at the fast corner, which ``make handoff-rejects`` keeps as a bad input.
+``make eco1-handoff-rejects`` runs the same bad inputs against ECO 1's hand-off.

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--handoff", required=True, help="the level's hand-off folder")
     parser.add_argument("--signoff", required=True, help="the sign-off run's report.json")
+    parser.add_argument("--signoff-gds", help="the GDS among the report's inputs, build/DESIGN/final.gds unless given")
     parser.add_argument("--views-tolerance-ps", type=float, required=True)
     parser.add_argument("--sdc-tolerance-ps", type=float, required=True)
     args = parser.parse_args()
@@ -59,7 +60,7 @@ def main():
     with open(args.signoff) as stream:
         report = json.load(stream)
     figures = report.get("figures", {})
-    judged = report.get("inputs", {}).get(f"build/{args.design}/final.gds")
+    judged = report.get("inputs", {}).get(args.signoff_gds or f"build/{args.design}/final.gds")
     gds = os.path.join(args.handoff, f"{args.design}.gds")
     same = judged is not None and os.path.isfile(gds) and sha256(gds) == judged
     record("sign-off run on this GDS", f"verdict {report.get('verdict')}", "same SHA-256", "pass" if same else "FAIL")

@@ -4,8 +4,14 @@ cd "$(dirname "$0")/.."
 build=${BUILD_DIR:-build}
 python=${PYTHON_EXE:-python3}
 export PLATFORM_DIR=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
-handoff=$build/ssm_tile/handoff
-cluster=$build/ssm_cluster/handoff
+
+# release 1.1's hand-off, or with HANDOFF_VARIANT=eco1 the ECO's, each against its own sign-off runs
+variant=${HANDOFF_VARIANT:-}
+variant_dir=${variant:+$variant/}
+handoff=$build/${variant_dir}ssm_tile/handoff
+cluster=$build/${variant_dir}ssm_cluster/handoff
+tile_signoff=$build/signoff/ssm_tile${variant:+_$variant}/report.json
+cluster_signoff=$build/signoff/ssm_cluster${variant:+_$variant}/report.json
 failed=0
 
 # each hand-off check must fail on its bad input, and for the reason that the input carries
@@ -30,7 +36,7 @@ reject() {
 
 for folder in "$handoff" "$cluster"; do
   if [ ! -f "$folder/readback.txt" ]; then
-    echo "no hand-off in $folder: run make handoff first"
+    echo "no hand-off in $folder: run make handoff, or make views for the ECO's"
     exit 1
   fi
 done
@@ -72,7 +78,7 @@ for case in liberty timing hold; do
   fi
   reject "handoff_readback ($case)" "$reason" \
     "$python" scripts/handoff_readback.py --design ssm_tile --handoff "$scratch/$case" \
-    --signoff "$build/signoff/ssm_tile/report.json" --views-tolerance-ps 1 --sdc-tolerance-ps 1
+    --signoff "$tile_signoff" --signoff-gds "build/${variant_dir}ssm_tile/final.gds" --views-tolerance-ps 1 --sdc-tolerance-ps 1
 done
 
 # the cluster's hand-off SDC with its output hold counted from the reference register's late arrival, as release 1.1
@@ -83,6 +89,6 @@ cp "$cluster"/readback/*.tsv "$scratch/cluster/readback/"
 cp tests/cases/handoff_cluster_output_hold_late.tsv "$scratch/cluster/readback/handoff.shift.fast.tsv"
 reject "handoff_readback (cluster output hold)" "^output hold shift fast, hand-off SDC +-3.0 ps +[0-9.]+ ps \\(views\\) +FAIL" \
   "$python" scripts/handoff_readback.py --design ssm_cluster --handoff "$scratch/cluster" \
-  --signoff "$build/signoff/ssm_cluster/report.json" --views-tolerance-ps 1 --sdc-tolerance-ps 1
+  --signoff "$cluster_signoff" --signoff-gds "build/${variant_dir}ssm_cluster/final.gds" --views-tolerance-ps 1 --sdc-tolerance-ps 1
 
 exit $failed

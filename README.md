@@ -222,8 +222,9 @@ module, and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, default
 rebuilt when the content of its inputs changes. The `eco` stage balances the top's clock
 groups on the extracted layout, repairs it on sign-off's extraction and then applies the
 level's own patch, if it has one (`flow/ssm_cluster/eco_patch.tcl`), routing again only the
-nets that it touches. `make views` (or `make handoff`) writes the hand-off views of both
-levels with their readback and manifest, after a sign-off run of each level.
+nets that it touches. `make handoff` writes release 1.1's hand-off views of both levels with
+their readback and manifest, after a sign-off run of each level, and `make views` writes
+ECO 1's into `build/eco1/LEVEL/handoff` after the sign-off runs of the ECO's configurations.
 `make gate-checks` runs the scan flush and the four-state reset check on the final netlists,
 `make own-checks` the clock-tree and SLVT checks and the rejects of the project's checks,
 `make top-ir` the IR drop at the top over every tile instance with the tiles' current,
