@@ -616,3 +616,131 @@ One run was not a result and was repeated. In review-gatemut-4 the disk filled a
 mutants, and a log cut short counted ``clockgate$_38`` as caught. The runner now removes each
 mutant's build and refuses a run without the bench's verdict, and review-gatemut-8 judged
 that gate again. Not run: faults at the top, which infers no gates.
+
+Findings on ECO 1
+-----------------
+
+ECO 1 (saturating overflow) was reviewed from the requirements, the specification and the RTL
+patch alone. The cases were worked through section Fused sum, section ECO 1 and the patched
+rounding, and the method of the ECO through the routed tile of release 1.1. Overflow of the
+real and the imaginary update and of the output sum in either sign, a sum that rounds up to
+2^128, the BF16 rounding of 0x7F7FFFFF, 0x7F7F7FFF, 0x7F7F8000, 0x7F7E8000 and 0x7F7F8001, a
+saturated state carried through four tokens, where it saturates again, cancels to +0 and meets
+a zero factor, with C at its largest on all 32 pairs, and infinities and NaN beside an
+overflow gave the specified results and raised nothing. Findings 38 and 39 were also run, on
+the patched lane in Verilator with a copy of the model that saturates and on the cluster bench
+in the simulator, and these runs are not in the run table. The cone and slack figures of
+findings 40 to 43 are read from the synthesized netlist of the patched RTL, the routed tile of
+run r15-build-1, the timing reports of run signoff-tile-13 and the cone matching of
+``scripts/eco_cones.py`` as it stands, run on those two netlists. No ECO'd tile existed to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - A sum that flushes to zero with a biased exponent of -1 saturates instead. K = 1,
+       state 0x00001F80 and a = 0x00001F80 (2^-64 each) give a real sum of 2^-128, which
+       flushes to 0x00000000 and BF16 0x0000. The patched rounding tests the eight exponent
+       bits of the rounded word, which are 0xFF for an exponent of -1, ahead of the flush,
+       and gives 0x7F7FFFFF and 0x7F7F (0xFF7FFFFF and 0xFF7F against 0x80000000 and 0x8000
+       with a = 0x00009F80). A biased exponent of -2 that rounds up does the same. State and
+       a of 0x17801F80 give 2^-128 - 2^-160 and 0x7F7FFFFF, and state 0x00001F35 with a =
+       0x00001FB5 give FP32 0 and BF16 0x7F7F, where only the BF16 rounding carries. In the
+       output sum, h're = 2^-64 and Cre = 2^-64 give y = 0x7F7FFFFF against 0. Release 1.1
+       gives zero in every case.
+     - high
+     - Saturate only a sum that is not in underflow, in the FP32 and the BF16 result. Taken
+       from the unrounded word and the rounding decision, as the BF16 select already is,
+       the test also stays off the end of the incrementer. Both forms passed the cases
+       above and a sweep of the rounding over every exponent and shift.
+     - bench run saturate, flush case: sums with exponents from -126 down to -156, -128
+       (a biased exponent of -1) among them, in the update and the output sum, both signs
+       (signoff-eco1-tile-5). The special run with a saturating model catches it at seeds
+       2, 3 and 4 but passes at seed 1, the seed that the bench uses by default. The
+       saturation test now excludes underflow and is taken from the unrounded word
+       (``eco/eco1-rtl.patch``)
+   * - 39
+     - The ECO carries no model or bench patch. With the frozen model the special run fails
+       on the patched RTL at its first overflow (tile 0 state beat 190 in cycle 842, with
+       0xFF7FFF7F7F7F in bits 63 to 16 against 0xFF80FF807F80), and ``saturate``, which the
+       ECO's design files list as a run, is an unknown test of the frozen bench.
+     - high (bench)
+     - A bench patch in which the model's rounding step and its BF16 rounding saturate as
+       section ECO 1 states, and the saturate run.
+     - ``eco/eco1-model.patch`` and ``eco/eco1-bench.patch``; every run of the patched bench
+       on the patched RTL passes, saturate included (signoff-eco1-tile-5), and the patched
+       bench fails on release 1.1's netlist (eco1-bench-on-release)
+   * - 40
+     - A register whose next state changes is left out of the cone copy. There are 1,538
+       in the tile, the bits below the sign of ``loop4_state`` (124), ``partial_bank``
+       (992) and ``y_value`` (62) in the lanes, and in the egress those of the first half
+       (60) and of bits 127 to 64 of the head register (60) and the four queue entries
+       (240), which load the lanes' BF16 state at the same edge as L4. The sign bits keep
+       their next state. With the egress left out, K = 1, state 0x00007F7F and a =
+       0x00007F7F give 0x7F7FFFFF in L4 and in y, but the state leaves as 0x7F80. With only
+       the queue entries left out, the beat is right while ``state_out_ready`` is high and
+       wrong when it waits behind the head. With ``y_value`` left out, an output sum that
+       overflows on pair 31 gives 0x7F800000 against 0x7F7FFFFF. With a bank entry (t, c)
+       left out, an overflow on pair n comes back as infinity on pair n+1.
+     - high
+     - The cone matching of ``scripts/eco_cones.py``, run on the patched synthesis and the
+       routed tile, finds exactly these 1,538 and leaves none undecided. The patched
+       synthesis has the same 9,177 register names as release 1.1 and the same 393 gate
+       groups. With the corrected saturation test of finding 38, the exponent's upper seven
+       bits keep their next state too, and the matching finds 1,104 (eco1-build-1).
+     - equivalence proof of the final netlist against the patched RTL (eco1-equiv-1); bench
+       run saturate on every tile and lane, with overflow in each rounding at K = 1 to 4
+       (signoff-eco1-tile-5). A saturate run with ``state_out_ready`` held low, so that
+       such beats wait in each queue entry, was not written
+   * - 41
+     - Old cells removed as a cone rather than by load. In the routed tile 2,718 cells lie
+       in the cones of the 1,538 registers, and 69 of them also drive other logic: the
+       enables of the 32 egress queue gates, the queue pointers and count, the egress valid,
+       the lower halves of the head register and the queue entries, the sign bits, and 13
+       buffers and inverters on lane register outputs that also feed a scan input
+       (``rebuffer2759``, from lane 1's ``loop3_leading_zeros[6]``, reaches the scan input
+       of another ``loop3_leading_zeros`` flop through ``fanout3151``). Removing the cone
+       cuts those chains and the egress control.
+     - medium
+     - Remove only cells left without a load, repeated until none remains, and keep every
+       register.
+     - scan flush of the ECO'd tile (16 chains) and of the cluster (136 chains), and the
+       four-state reset check (eco1-checks-1); equivalence proof of the final netlist
+       (eco1-equiv-1)
+   * - 42
+     - A copied cone added to a register's data net without disconnecting the old driver,
+       or old cells left in place. With two drivers on the real part of ``loop4_state``, the
+       old cone drives 0x7F800000 and the new one 0x7F7FFFFF at the first overflow, so bits
+       23 to 0 fight. Layout and netlist agree, so LVS and DRC pass. Left in place, the
+       2,649 cells that only the old cones use still load the lane registers and toggle
+       with the lane.
+     - medium
+     - Disconnect each changed data net from its old driver before connecting the copy,
+       and remove the cells left without a load.
+     - equivalence proof of the final netlist (eco1-equiv-1); sign-off's gate-level
+       bench, saturate included, on the ECO'd netlist (signoff-eco1-tile-5); the cone
+       finder refuses a netlist with two drivers on a net (``make eco-cones-check``). A
+       check of the final netlist for cells without a load was not written
+   * - 43
+     - The copied cells miss timing. At SS the changed registers had 51.1 ps of slack at the
+       egress head, 61.8 ps at the queue, 62.2 ps at the first half, 66.3 ps at L4 and 171
+       and 175 ps at the bank and ``y_value`` (signoff-tile-13), and the hold slack at FF
+       from the queue to the head is 31.5 ps. The patch adds an AND of the eight exponent
+       bits after the incrementer and a select to each rounding. The routed cones held 811
+       SLVT cells of 2,718. The 1,356 cells that the cone matching copies have none (688
+       LVT, 668 RVT), its new nets drive up to 27 loads, and it adds up to 31 loads to a net
+       of the routed tile. New cells placed before the old ones are removed land away from
+       their registers.
+     - medium
+     - The saturation test from the unrounded word (finding 38). Old cells removed before
+       the new ones are placed, then setup, slew and fanout repair of the new cells within
+       the 25% SLVT limit, and hold repair of the routed nets.
+     - sign-off of the ECO'd tile, setup +23.7 ps at SS and hold +16.1 ps at FF against
+       release 1.1's +22.5 and +16.1 (signoff-eco1-tile-5); SLVT share 15.39%, flat timing
+       at the cluster with the ECO'd tile (eco1-checks-1)

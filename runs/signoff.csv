@@ -40,3 +40,23 @@ ssm_tile,setup_slack_ns,0.022481
 ssm_tile,synth_cells,40432
 ssm_tile,timed_endpoints,37840
 ssm_tile,wire_length_um,231335
+ssm_tile_eco1,bench_cycles,6748
+ssm_tile_eco1,bench_dense_lane_cycles_per_update,1
+ssm_tile_eco1,bench_k_change_stall_max,0
+ssm_tile_eco1,bench_lane_cycles_per_update,1
+ssm_tile_eco1,bench_power_k1_end_ns,1637.1
+ssm_tile_eco1,bench_power_k1_start_ns,142.6
+ssm_tile_eco1,bench_power_k4_end_ns,5160
+ssm_tile_eco1,bench_power_k4_start_ns,2170.9
+ssm_tile_eco1,cell_area_um2,7489.64
+ssm_tile_eco1,core_area_um2,11664
+ssm_tile_eco1,die_area_um2,12135.2
+ssm_tile_eco1,excepted_endpoints,0
+ssm_tile_eco1,exceptions,4
+ssm_tile_eco1,hold_slack_ns,0.016078
+ssm_tile_eco1,period_ns,0.8333
+ssm_tile_eco1,power_mw,25.2522
+ssm_tile_eco1,setup_slack_ns,0.023729
+ssm_tile_eco1,synth_cells,41035
+ssm_tile_eco1,timed_endpoints,37840
+ssm_tile_eco1,wire_length_um,237353
