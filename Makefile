@@ -678,3 +678,21 @@ eco-cones-check:
 	PLATFORM_DIR=$(PLATFORM_DIR) tests/check_eco_cones.sh
 
 .PHONY: eco-cones-check
+
+# The patched bench's saturate run on the patched RTL, and with its real overflow taken out, which it must fail. The
+# bench runs in the simulator with the project's probes, from a copy of the patched sources.
+ECO1_BENCH_DIR := $(ECO1_DIR)/bench
+
+eco1-bench-rejects: eco1-sources
+	rm -rf $(ECO1_BENCH_DIR)
+	for case in good bad; do \
+	  mkdir -p $(ECO1_BENCH_DIR)/$$case/designs && cp -r $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO1_BENCH_DIR)/$$case/ && \
+	  cp designs/ssm_cluster.json $(ECO1_BENCH_DIR)/$$case/designs/ || exit 1; \
+	done
+	patch -p1 --quiet -d $(ECO1_BENCH_DIR)/bad < tests/cases/eco1_saturate_not_reached.patch
+	tools/bench_probe.sh $(ECO1_BENCH_DIR)/good $(ECO1_BENCH_DIR)/good.out +test=saturate
+	if tools/bench_probe.sh $(ECO1_BENCH_DIR)/bad $(ECO1_BENCH_DIR)/bad.out +test=saturate; then \
+	  echo "the saturate run passed with its real overflow taken out"; exit 1; fi
+	grep -m 1 "saturates no real sum" $(ECO1_BENCH_DIR)/bad.out/run.test=saturate.log
+
+.PHONY: eco1-bench-rejects

@@ -32,6 +32,7 @@ step cluster-function signoff run signoff/ssm_cluster.toml --only lock,design,be
 # ECO 1: the frozen RTL and bench patched, and the patched bench on the patched RTL at both levels
 step eco1-sources make eco1-sources
 step eco-cones-check make eco-cones-check
+step eco1-bench-rejects make eco1-bench-rejects
 step eco-picture-rejects make eco1-picture-rejects
 step release-record-rejects make release-1.1-check-rejects
 step eco1-tile-function signoff run signoff/ssm_tile_eco1.toml --only lock,design,bench --out "$log_dir/eco1-tile-function"
