@@ -339,6 +339,8 @@ unit-breakdown-rejects:
 # the five worst setup and hold paths of each mode and corner, excerpted from the sign-off run's timing reports
 WORST_PATHS_RUN_ssm_tile ?= signoff-tile-13
 WORST_PATHS_RUN_ssm_cluster ?= signoff-cluster-17
+WORST_PATHS_RUN_ssm_tile_eco1 ?= signoff-eco1-tile-5
+WORST_PATHS_RUN_ssm_cluster_eco1 ?= signoff-eco1-cluster-2
 
 worst-paths-%:
 	$(PYTHON_EXE) scripts/worst_paths.py $(BUILD_DIR)/signoff/$*/timing --level $* --run $(WORST_PATHS_RUN_$*) \
