@@ -7,8 +7,9 @@ inside it. It abuts the state-cache partition on its west and east edges and tak
 operand broadcast from the sequencer on its west edge. The ports, formats and registers are
 in *Bloedite-SSM interface*, the design in *Bloedite-SSM specification*, and the power grid,
 bumps and IR drop in *Bloedite-SSM power grid and bumps*. Figures name the run that made
-them. They are those of release 1.1, whose layouts are r15-build-1 (tile) and
-r16-build-1 (cluster, with the tile of r15-build-1). Sign-off gave SIGNOFF PASS on both levels.
+them. Those below are of release 1.1, whose layouts are r15-build-1 (tile) and r16-build-1
+(cluster, with the tile of r15-build-1), and sign-off gave SIGNOFF PASS on both levels.
+Release 1.2 follows under its own heading.
 
 .. list-table::
    :header-rows: 1
@@ -439,6 +440,37 @@ Known limitations
 * Coverage misses the ``test_mode`` arms of the reset synchronizer and the arm that holds the
   input queue's read index in range, which no state after a reset takes (99.0% of branches,
   run signoff-cluster-17).
+
+Release 1.2
+-----------
+
+Release 1.2 changes the arithmetic at overflow alone: a finite result that would round to an
+infinity is the largest finite value of its sign, in FP32 (0x7F7FFFFF) and in the BF16 state
+(0x7F7F), as *Bloedite-SSM specification*, section ECO 1: saturating overflow, gives. Ports,
+formats, latency, throughput, registers, port budgets, floorplan, pins and grid are release
+1.1's. The tile is release 1.1's routed tile after a functional ECO, with its outline, pins,
+abstract (LEF) and clock tree unchanged and new timing views. The cluster's database,
+netlist, DEF and parasitics are release 1.1's, and its GDS merges the patched tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 16 26
+
+   * - Run
+     - Setup, SS
+     - Hold, FF
+     - Power
+     - Scope
+   * - signoff-eco1-tile-5
+     - +23.7 ps
+     - +16.1 ps
+     - 25.25 mW
+     - patched tile alone
+   * - signoff-eco1-cluster-2
+     - +21.1 ps
+     - +5.1 ps
+     - 234.07 mW
+     - cluster with the patched tiles' current
 
 Hand-off views
 --------------

@@ -20,6 +20,27 @@ ssm_cluster,setup_slack_ns,0.021122
 ssm_cluster,synth_cells,13282
 ssm_cluster,timed_endpoints,24746
 ssm_cluster,wire_length_um,1.01857e+06
+ssm_cluster_eco1,bench_cycles,6748
+ssm_cluster_eco1,bench_dense_lane_cycles_per_update,1
+ssm_cluster_eco1,bench_k_change_stall_max,0
+ssm_cluster_eco1,bench_lane_cycles_per_update,1
+ssm_cluster_eco1,bench_power_k1_end_ns,1637.1
+ssm_cluster_eco1,bench_power_k1_start_ns,142.6
+ssm_cluster_eco1,bench_power_k4_end_ns,5160
+ssm_cluster_eco1,bench_power_k4_start_ns,2170.9
+ssm_cluster_eco1,cell_area_um2,4265.51
+ssm_cluster_eco1,core_area_um2,144615
+ssm_cluster_eco1,die_area_um2,148105
+ssm_cluster_eco1,excepted_endpoints,560
+ssm_cluster_eco1,exceptions,11
+ssm_cluster_eco1,hold_slack_ns,0.005148
+ssm_cluster_eco1,max_delays_ns,12.4999
+ssm_cluster_eco1,period_ns,0.8333
+ssm_cluster_eco1,power_mw,234.074
+ssm_cluster_eco1,setup_slack_ns,0.021122
+ssm_cluster_eco1,synth_cells,13282
+ssm_cluster_eco1,timed_endpoints,24746
+ssm_cluster_eco1,wire_length_um,1.01857e+06
 ssm_tile,bench_cycles,6748
 ssm_tile,bench_dense_lane_cycles_per_update,1
 ssm_tile,bench_k_change_stall_max,0

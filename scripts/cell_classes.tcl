@@ -44,8 +44,9 @@ set classes {
   register    {master {^(SDF|DFF|DHL|DLL|ASYNC)}}
   hold        {name {^hold[0-9]+$}}
   setup       {name {^(rebuffer|split|gain)[0-9]+$}}
-  port_buffer {name {^(input|output|port_buffer)[0-9]+$}}
+  port_buffer {name {^(input|output|port_buffer|eco_port_buffer)[0-9]+$}}
   electrical  {name {^(load_slew|max_length|fanout|max_cap)[0-9]+$}}
+  eco_logic   {name {^eco[0-9]+_}}
   logic       {name {^(_[0-9]+_$|u_|lane_slice|[a-z_]+\$_)}}
 }
 set labels {
@@ -62,6 +63,7 @@ set labels {
   setup       "setup-repair buffers"
   port_buffer "port buffers"
   electrical  "slew, fanout and length buffers"
+  eco_logic   "logic copied by a functional ECO"
   logic       "logic"
 }
 # sign-off counts cells as placed without fill, decaps, taps and blocks

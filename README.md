@@ -7,12 +7,15 @@ and a cluster top (`ssm_cluster`) holds the state pipeline, the operand distribu
 output pipeline and the AXI4-Lite registers. Each tile has two lanes, and each lane completes
 one state-element update a cycle.
 
-Both levels sign off: the sign-off command gives SIGNOFF PASS for the tile (run
-signoff-tile-13) and for the cluster with the tiles' current (run signoff-cluster-17), on the
-layouts of release 1.1, with and without the release bars, after an area and power recovery
-that took the cluster from 500,563 to 394,911 cells as placed. What stays open is listed
-under Open items and in `signoff/pending`; the release records are under Release 1.0,
-Release 1.0.1 and Release 1.1.
+Release 1.2 is ECO 1 on release 1.1: every fused sum and the state rounding saturate at the
+largest finite value in place of an infinity. It is carried as a functional ECO on release
+1.1's routed tile, with the frozen RTL, constraints, flow and bench left as released and the
+change kept as patches in `eco/`, and the top keeps release 1.1's layout with the patched
+tile. The sign-off command gives SIGNOFF PASS for the patched tile (run signoff-eco1-tile-5)
+and for the cluster with the patched tiles' current (run signoff-eco1-cluster-2). Release 1.1, whose RTL
+and layouts the ECO starts from, signed off at both levels (runs signoff-tile-13 and
+signoff-cluster-17). What stays open is listed under Open items and in `signoff/pending`; the
+release records are under Release 1.0, Release 1.0.1, Release 1.1 and Release 1.2.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
@@ -26,63 +29,56 @@ and dashed for VSS, with the VDD (red) and VSS (blue) bumps on the 40 um grid. T
 
 ## Targets and results
 
-The layouts are those of runs r15-build-1 (tile) and r16-build-1 (cluster), built from the
-RTL, flow and constraints of commit 69855d3, on which the sign-off command ran with
-`--record` (signoff-tile-13 and signoff-cluster-17). Each figure names the run that made it
-(see `runs/runs.csv` and the records in `runs/`); sign-off runs are the `signoff` command's.
-The figures of release 1.0 are in `runs/release-1.0.rst`, and the comparison with them under
-Release 1.1.
+The figures are release 1.2's: the patched tile of run eco1-build-1 and the cluster with
+it, on which the sign-off command ran with `--record` (signoff-eco1-tile-5 and
+signoff-eco1-cluster-2). Each figure names the run that made it (see `runs/runs.csv` and the
+records in `runs/`); sign-off runs are the `signoff` command's. Release 1.1's figures are
+under Release 1.1 and in `runs/release-1.1.rst`, and the comparison with them under
+Release 1.2.
 
 | Target | Specification | Tile (`ssm_tile`) | Cluster (`ssm_cluster`) |
 |---|---|---|---|
-| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +22.5 ps (signoff-tile-13) | +21.1 ps (signoff-cluster-17); flat across the hierarchy +21.1 ps (flat-timing-9) |
-| Hold slack at every corner and mode | at least 0 | +16.1 ps (signoff-tile-13) | +5.1 ps (signoff-cluster-17); flat across the hierarchy +5.1 ps (flat-timing-9) |
-| Slew, capacitance, fanout | Liberty limits | met (signoff-tile-13) | met (signoff-cluster-17) |
+| Setup slack at SS, 0.63 V, 100 C, 5% OCV, 833 ps | at least 0 | +23.7 ps (signoff-eco1-tile-5) | +21.1 ps (signoff-eco1-cluster-2); flat across the hierarchy +21.1 ps (eco1-checks-1) |
+| Hold slack at every corner and mode | at least 0 | +16.1 ps (signoff-eco1-tile-5) | +5.1 ps (signoff-eco1-cluster-2); flat across the hierarchy +5.1 ps (eco1-checks-1) |
+| Slew, capacitance, fanout | Liberty limits | met (signoff-eco1-tile-5) | met (signoff-eco1-cluster-2) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
 | State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
-| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 40,432 synthesized, 45,615 as placed (signoff-tile-13) | 13,282 synthesized, 29,991 as placed at the top (signoff-cluster-17); **394,911 in all** |
+| Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 41,035 synthesized from the patched RTL, 46,004 as placed after the ECO (signoff-eco1-tile-5) | 13,282 synthesized, 29,991 as placed at the top (signoff-eco1-cluster-2); **398,023 in all** |
 | Tile outline | square, 62% starting utilization | 110.16 um square (r15-build-1); 62.47% placed with scan and taps, within the 62 +/- 1% that the floorplan check holds it to (r15-build-1, floorplan-checks-4) | 8 tiles in a 2 x 4 array, 535.68 x 276.48 um (r15-build-1) |
 | Channels between tiles | at most 10 um | | 9.94 um across and 8.64 um upwards (r15-build-1, floorplan-checks-4) |
-| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (signoff-tile-13) | M2 to M7, no router violation (signoff-cluster-17) |
-| SLVT cells | at most 25% at each level | 15.00% (own-checks-5) | 23.91% (own-checks-5) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.317% VDD, 0.318% VSS (signoff-tile-13) | 0.914% VDD at `u_tile7`, 0.920% VSS at `u_tile5` (signoff-cluster-17); per instance at most 0.844% at the top and 1.453% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-6) |
-| Power at the workload's peak window | | 25.05 mW at K = 4 (signoff-tile-13) | 232.45 mW at K = 1 with the tiles (signoff-cluster-17) |
+| Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (signoff-eco1-tile-5) | M2 to M7, no router violation (signoff-eco1-cluster-2) |
+| SLVT cells | at most 25% at each level | 15.39% (eco1-checks-1) | 23.91% (eco1-checks-1) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.323% (signoff-eco1-tile-5) | 0.914% VDD at `u_tile7`, 0.920% VSS at `u_tile5` (signoff-cluster-17); per instance at most 0.844% at the top and 1.453% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-6) |
+| Power at the workload's peak window | | 25.25 mW at K = 4 (signoff-eco1-tile-5) | 234.07 mW at K = 1 with the tiles (signoff-eco1-cluster-2) |
 | `clk` insertion at the top's registers | | | 459 ps at SS, 282 ps at FF (own-checks-5) |
 | `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 0.1 ps at SS, 18.8 ps at FF (own-checks-5) |
-| Scan chains | 16 a tile of at most 800 flops | 16 of 567 to 574 flops, flushed (gate-checks-5) | 136 through the cluster of 94 to 604 flops, flushed (gate-checks-5) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 on the tile's own set (signoff-tile-13) | 29 of 30 and 19 of 20 (signoff-cluster-17) |
-| Inferred clock gates stuck open or closed | | every one of 391 gates: 1,139 of 1,173 faults caught by the bench and its egress stall runs, 2 by the shadow comparison, 32 shown harmless, none survives (review-gatemut-11) | |
-| Coverage | 90% of lines and branches | | 100% of lines, 99.0% of branches (signoff-cluster-17) |
-| Equivalence of the final netlist to the RTL | | EQUIVALENT (equiv-tile-7) | EQUIVALENT (equiv-cluster-3) |
-| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-tile-13) | **SIGNOFF PASS** (signoff-cluster-17) |
+| Scan chains | 16 a tile of at most 800 flops | 16 of 567 to 574 flops, flushed (eco1-checks-1) | 136 through the cluster of 94 to 604 flops, flushed (eco1-checks-1) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 on the tile's own set (signoff-eco1-tile-5) | 29 of 30 and 19 of 20 (signoff-cluster-17) |
+| Inferred clock gates stuck open or closed | | every one of 391 gates on release 1.1's netlists, which the ECO keeps: 1,139 of 1,173 faults caught by the bench and its egress stall runs, 2 by the shadow comparison, 32 shown harmless, none survives (review-gatemut-11 and -12) | |
+| Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (signoff-eco1-tile-5) | 100% of lines, 99.0% of branches (signoff-eco1-cluster-2) |
+| Equivalence of the final netlist to the RTL | | EQUIVALENT to the patched RTL (eco1-equiv-1) | EQUIVALENT (equiv-cluster-3), the top's netlist unchanged |
+| Sign-off command | SIGNOFF PASS | **SIGNOFF PASS** (signoff-eco1-tile-5) | **SIGNOFF PASS** (signoff-eco1-cluster-2) |
 
 ## Closed in this version
 
-- Area and power recovery (`runs/area-recovery.rst`): synthesis turns the tile's groups of
-  enable registers into clock gates with the scan enable as their test enable, a mapping step
-  folds the inverters at register outputs into the gates that read them, the lane forms its
-  sums with fewer adders, and the top's hold repair after the tree uses the kit's delay
-  cells. The cluster holds 394,911 cells as placed against 500,563, and draws 232.45 mW
-  against 324.83 mW.
-- The tile outline was derived again at 62% starting utilization (110.16 um), and the
-  cluster floorplan, the clock trunk, the grid and the bump assignment follow from it
-  (`runs/release-1.1-build.rst`).
-- The tile's ECO takes its SLVT share back to 15%.
-- The flat timing check counts the top's port budgets from the cluster's own reference
-  registers (release 1.0.1).
-- The project's top IR analysis gives the top's cells the workload's activity
-  (`make activity`).
-- Scan chains take the registers of each inferred gate in turn, and the scan flush's bad
-  cases include a gate whose test enable is left tied low.
-- Gate faults on the inferred clock gates run against the bench (`make gate-mutants`), with a
-  shadow comparison of the gate-level tile against the RTL tile in every cycle.
-- The five worst setup and hold paths of each level, mode and corner are excerpted in
-  `signoff/reports/` (`make worst-paths`).
-- Egress stall runs beside the bench (`tb/gate/ssm_egress_stall.sv`) catch the faults on the
-  egress queue's gates that the bench's own runs miss, and the gate faults ran on every
-  inferred gate of the release netlist with none surviving. The list of faults shown
-  harmless names a register of each gate, and the runner stops where a new synthesis
-  numbered the gates otherwise.
+- ECO 1 (`runs/eco1.rst`): the patched RTL is synthesized, `scripts/eco_cones.py` finds the
+  1,104 registers whose next state changes and the nets that the routed tile already has,
+  proving each match with an SMT solver, and the stage `flow/steps/functional_eco.tcl` copies
+  the changed cones into release 1.1's routed tile (823 cells added, 434 removed, 6 resized,
+  none moved), repairs the new cells with the release held and routes what changed. The
+  patched tile keeps release 1.1's outline, pins and clock tree, and its setup and hold
+  margins (+23.7 ps and +16.1 ps against +22.5 ps and +16.1 ps).
+- The design review of ECO 1 found that the first patch saturated sums that must flush
+  (finding 38); the saturation test now excludes underflow and is taken from the unrounded
+  word.
+- The hand-off SDC is written per mode and corner with the reference register's arrivals as
+  sign-off counts them, and the cluster's now reads sign-off's +5.1 ps of hold in shift mode
+  at FF where it read -3.0 ps (*Bloedite-SSM integration notes*, section Port budgets in the
+  hand-off SDC). The readback holds every mode and corner to 1 ps.
+- The cluster picture draws each bump at its centre in the bump table, on the 40 um pitch.
+- `make signoff` rebuilds release 1.1 and holds it byte for byte to its digests
+  (`runs/release-1.1.sha256`), applies the ECO and signs off the ECO configurations with the
+  project's checks.
 
 ## Open items
 
@@ -92,10 +88,11 @@ What is not met or not done, with its figure where there is one:
   lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
   bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,990
   cells by class (`runs/area-recovery.rst`).
-- The cluster's stand-alone hand-off SDC reads hold in shift mode at FF at -3.0 ps against
-  sign-off's +5.1 ps, within the readback's bound of 21.2 ps, because it gives no credit for
-  the clock path that a port register shares with the reference register (handoff-6); the
-  views give sign-off's figures.
+- ECO 1's open items: no saturate run holds `state_out_ready` low so that saturated beats
+  wait in every egress queue entry (the equivalence proof covers those registers), no check
+  of the final netlist looks for cells left without a load, and the hand-off readback's
+  "same GDS" item does not look at the sign-off verdict (*Bloedite-SSM design review*,
+  findings 40 and 42).
 - The gate faults shown harmless were run beside the RTL tiles on the first candidate's
   netlist, not again on the release's. The sequencer's `final_distance` gate held open
   delays grants after an idle period without changing data, order or latency, so the
@@ -189,6 +186,37 @@ of either level, and any analysis of dynamic drop. Release 1.0 stays buildable f
 65a14fb: a clean clone of release 1.0.1 (commit e1de80a), which keeps release 1.0's RTL, flow
 and constraints, rebuilt its layouts byte for byte (make-signoff-5).
 
+## Release 1.2
+
+Release 1.2 is ECO 1 (saturating overflow) on release 1.1, carried as a functional ECO on
+release 1.1's routed tile with the frozen RTL, constraints, flow and bench unchanged
+(`signoff lock` passes). The RTL, model and bench changes are `eco/eco1-*.patch`, which
+`make eco1-sources` applies to a copy in `build/eco1/src`; `make eco1` synthesizes the
+patched RTL, finds the changed cones, patches the routed tile and writes the cluster with
+it. `runs/eco1.rst` is the record of the ECO and `runs/release-1.2.rst` of the release.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Cells as placed, tile / top / cluster | 45,615 / 29,991 / 394,911 | 46,004 / 29,991 / 398,023 |
+| Cells by the ECO, tile | | 823 added, 434 removed, 6 resized, 0 moved, 1,778 nets routed again |
+| Setup and hold, tile, ps | +22.5, +16.1 | +23.7, +16.1 |
+| Setup and hold, cluster, ps | +21.1, +5.1 | +21.1, +5.1 |
+| Power, tile / cluster, mW | 25.05 / 232.45 | 25.25 / 234.07 |
+| IR drop, tile / top's worst rail | 0.318% / 0.920% | 0.323% / 0.927% |
+| SLVT share, tile / top | 15.00% / 23.91% | 15.39% / 23.91% |
+
+The sign-off command gave SIGNOFF PASS on the patched tile with `--record`
+(signoff-eco1-tile-5) and on the cluster (signoff-eco1-cluster-2). The
+equivalence checker proves the patched tile's final netlist equal to the patched RTL
+(eco1-equiv-1), the patched bench fails on release 1.1's netlists (eco1-bench-on-release),
+and the project's checks pass on the patched layouts (eco1-checks-1). The tile's ECO cells
+are drawn in `doc/images/ssm_tile_eco1.png`.
+
+Not run for release 1.2: `make signoff` in a clean clone, `signoff run --release` on either
+ECO configuration, further DRC draws and `make views` with its readback; these remain open.
+Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
+holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
+
 ## Documents
 
 | Document | Content |
@@ -205,14 +233,17 @@ and constraints, rebuilt its layouts byte for byte (make-signoff-5).
 
 The sign-off is the machine's `signoff` command, which the project needs and does not
 contain. Only its verdict SIGNOFF PASS signs a level off. It is configured by
-`signoff/ssm_tile.toml` and `signoff/ssm_cluster.toml`, which include the locked limits
-(`signoff/*.limits.toml`); the open items stand in `signoff/pending`.
+`signoff/ssm_tile.toml` and `signoff/ssm_cluster.toml` for release 1.1 and by
+`signoff/ssm_tile_eco1.toml` and `signoff/ssm_cluster_eco1.toml` for release 1.2, which
+include the locked limits (`signoff/*.limits.toml`); the open items stand in
+`signoff/pending`.
 
 Synthesis, place and route, the simulator and the equivalence checker are named only in
 `tools/`, whose `README.rst` gives their versions and which tool runs each step. The flow
 also needs OpenROAD and OpenSTA, Yosys, Verilator, KLayout and Python 3 with the `klayout`
 module, and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`, default
-`/opt/orfs/flow`).
+`/opt/orfs/flow`). The ECO's cone finder needs the Z3 SMT solver (`z3`) and NumPy, and its
+patches GNU `patch`.
 
 ## Building
 
@@ -239,16 +270,23 @@ the bench, `make activity` writes the workload's activity for the top IR analysi
 and `make cluster-picture` draws the cluster. The checks among them fail on their bad inputs
 in `make lane-rejects`, `lane-round-rejects`, `gate-mutants-rejects`,
 `unit-breakdown-rejects` and `worst-paths-rejects`, and `make lane-equiv` on a lane that
-rounds ties away from zero. `make signoff`
-rebuilds both levels to GDS and runs the sign-off command on each and every project check;
-it fails while any of them fails.
+rounds ties away from zero. ECO 1 has its own targets: `eco1-sources`, `eco1-synth`,
+`eco1-cones`, `eco1-tile`, `eco1-tile-gds`, `eco1-tile-views` and `eco1-cluster` (all of
+them `make eco1`), `equiv-eco1-ssm_tile`, `eco1-checks` (the project's checks on the patched
+layouts), `eco1-picture`, and the bad cases `eco-cones-check`, `eco1-bench-rejects`,
+`eco1-picture-rejects` and `release-1.1-check-rejects`. `make signoff` rebuilds release 1.1
+to GDS and holds it to its digests, applies ECO 1, runs the sign-off command on both ECO
+configurations, proves the patched tile and runs every project check on the patched
+layouts; it fails while any of them fails.
 
 The test command, which CI runs, is:
 
     make ci
 
-It runs the bench under sign-off with coverage and mutants, the bench with the lane clock
-and operand room probes and its bad cases, the flow at full size through routing and ECO at both levels with
+It runs the bench under sign-off with coverage and mutants, ECO 1's patches and its patched
+bench at both levels with the bad cases of the cone finder, the saturate run, the ECO
+picture and the release 1.1 digests, the bench with the lane clock and operand room probes
+and its bad cases, the flow at full size through routing and ECO at both levels with
 its own checks (unconstrained endpoints, unmatched constraints, supplies, unrouted nets,
 router violations and slack against `signoff/pending`), `signoff run --early` on each placed
 layout, the floorplan and scan check, the scan flush and reset check, the lane rounding case,
