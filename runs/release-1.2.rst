@@ -78,9 +78,18 @@ Sign-off
   top IR analysis over every tile instance, at most 1.467% with the tile's own drop at 1.25
   times peak against the 3% budget (eco1-checks-2).
 
+Hand-off and release bars
+-------------------------
+
+``make views`` built the hand-off views of both levels from the ECO's layouts and read them
+back against signoff-eco1-tile-5 and signoff-eco1-cluster-2: every item passes, and the
+views and the hand-off SDC give sign-off's slack at every mode and corner and at the ports,
+with manifests of 58 and 62 files (handoff-eco1-1).
+
+RELEASE_RUNS
+
 Not run
 -------
 
-``make signoff`` in a clean clone, ``signoff run --release`` on either ECO configuration,
-DRC on further draws of windows, and ``make views`` with its readback were not run for this
-release; they stay open. No analysis of dynamic drop was run.
+``make signoff`` in a clean clone was not run for this release (about three hours), nor
+RELEASE_NOT_RUN_RST; they stay open. No analysis of dynamic drop was run.

@@ -84,23 +84,28 @@ Release 1.2.
 
 What is not met or not done, with its figure where there is one:
 
-- The cells as placed (394,911) exceed the statement's 330,000 (`signoff/pending`). The
-  lane's arithmetic, which the specification fixes, needs about 14,600 cells a lane at its
-  bit-width estimate, and the top's hold, setup and port buffers are 15,579 of its 29,990
-  cells by class (`runs/area-recovery.rst`).
+- The cells as placed (398,023 at release 1.2, 394,911 at release 1.1) exceed the
+  statement's 330,000 (`signoff/pending`). The lane's arithmetic, which the specification
+  fixes, needs about 14,600 cells a lane at its bit-width estimate, and the top's hold, setup
+  and port buffers are 15,580 of its 29,991 cells by class (`runs/area-recovery.rst`,
+  `runs/release-1.2.rst`).
+- `make signoff` has not run in a clean clone for release 1.2; its parts ran one by one in
+  the working tree (`runs/release-1.2.rst`).
 - ECO 1's open items: no saturate run holds `state_out_ready` low so that saturated beats
   wait in every egress queue entry (the equivalence proof covers those registers), no check
   of the final netlist looks for cells left without a load, and the hand-off readback's
   "same GDS" item does not look at the sign-off verdict (*Bloedite-SSM design review*,
-  findings 40 and 42).
+  findings 40 and 42). The release's hand-off reject for a late output hold needs release
+  1.1's hand-off written again (`make handoff`) since the readback now compares ports; the
+  one on disk predates it.
 - The gate faults shown harmless were run beside the RTL tiles on the first candidate's
   netlist, not again on the release's. The sequencer's `final_distance` gate held open
   delays grants after an idle period without changing data, order or latency, so the
   bench's checks pass; the shadow comparison and the equivalence checker catch it
   (`doc/design_review.rst`, finding 32).
-- Sign-off's RTL check rests 686 of its 27,700 compare points, the lanes' exponent maxima
-  among them, on 20,000 random cycles (signoff-tile-13); the project's equivalence checker
-  proves the final netlists (equiv-tile-7, equiv-cluster-3).
+- Sign-off's RTL check rests 672 of its 27,700 compare points, the lanes' exponent maxima
+  among them, on 20,000 random cycles (signoff-eco1-tile-5); the project's equivalence
+  checker proves the final netlists (eco1-equiv-1, equiv-cluster-3).
 - The `axi_clk` tree tracks `clk` within 0.1 ps at SS but 18.8 ps at FF, since its delay
   chain is cells and the `clk` trunk long wires, and the ECO balances at SS only.
 - The top's hold is +5.1 ps at sign-off, on paths between the state-in stage's registers.
@@ -113,7 +118,7 @@ What is not met or not done, with its figure where there is one:
   the probes of `make bench-probe` and `make bench-rejects`, which sign-off's bench may not
   hold.
 - Coverage misses the `test_mode` arms of the reset synchronizer and the arm of the queue's
-  read index that holds it in range, which no reset reaches (signoff-cluster-17).
+  read index that holds it in range, which no reset reaches (signoff-eco1-cluster-2).
 
 ## Release 1.0
 
@@ -208,12 +213,14 @@ it. `runs/eco1.rst` is the record of the ECO and `runs/release-1.2.rst` of the r
 The sign-off command gave SIGNOFF PASS on the patched tile with `--record`
 (signoff-eco1-tile-5) and on the cluster (signoff-eco1-cluster-2). The
 equivalence checker proves the patched tile's final netlist equal to the patched RTL
-(eco1-equiv-1), the patched bench fails on release 1.1's netlists (eco1-bench-on-release),
-and the project's checks pass on the patched layouts (eco1-checks-1). The tile's ECO cells
-are drawn in `doc/images/ssm_tile_eco1.png`.
+(eco1-equiv-1), the patched bench fails on release 1.1's netlists (eco1-bench-on-release)
+where the frozen bench passes (frozen-bench-on-release), and the project's checks pass on
+the patched layouts (eco1-checks-1 and -2). `make views` built and read back ECO 1's
+hand-off of both levels with their manifests (handoff-eco1-1). The tile's ECO cells are
+drawn in `doc/images/ssm_tile_eco1.png`.
 
-Not run for release 1.2: `make signoff` in a clean clone, `signoff run --release` on either
-ECO configuration, further DRC draws and `make views` with its readback; these remain open.
+Not run for release 1.2: `make signoff` in a clean clone, RELEASE_NOT_RUN; these remain
+open.
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
