@@ -86,10 +86,18 @@ back against signoff-eco1-tile-5 and signoff-eco1-cluster-2: every item passes, 
 views and the hand-off SDC give sign-off's slack at every mode and corner and at the ports,
 with manifests of 58 and 62 files (handoff-eco1-1).
 
-RELEASE_RUNS
+``signoff run signoff/ssm_tile_eco1.toml --release -j 4`` gave SIGNOFF PASS, 29 checks, with
+the record check passing against signoff-eco1-tile-5, and the bars rejected nothing
+(release-eco1-tile-1, ``signoff/reports/ssm_tile_eco1.release.txt``). Sign-off's DRC
+passed on two further draws of 36 of the tile's 144 windows (release-drc-eco1-tile-2 and
+-3). The release bars on the cluster (release-eco1-cluster-1) were started and had passed 26
+checks, frozen, LVS, slack, power, IR and the gate-level bench among them, with mutants and
+DRC (115 of 303 windows) still running when the work stopped; that run has no verdict and
+is not counted.
 
 Not run
 -------
 
 ``make signoff`` in a clean clone was not run for this release (about three hours), nor
-RELEASE_NOT_RUN_RST; they stay open. No analysis of dynamic drop was run.
+were the release bars on the cluster carried to the end or further DRC draws of the
+cluster's windows; they stay open. No analysis of dynamic drop was run.

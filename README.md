@@ -219,8 +219,11 @@ the patched layouts (eco1-checks-1 and -2). `make views` built and read back ECO
 hand-off of both levels with their manifests (handoff-eco1-1). The tile's ECO cells are
 drawn in `doc/images/ssm_tile_eco1.png`.
 
-Not run for release 1.2: `make signoff` in a clean clone, RELEASE_NOT_RUN; these remain
-open.
+`signoff run --release` gave SIGNOFF PASS on the patched tile with the record check passing
+(release-eco1-tile-1), and sign-off's DRC passed on two further draws of the tile's windows
+(release-drc-eco1-tile-2 and -3). Not done for release 1.2: `make signoff` in a clean clone,
+the release bars on the cluster (started, not finished when the work stopped) and two
+further DRC draws of the cluster's windows; these remain open.
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
