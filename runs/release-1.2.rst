@@ -90,14 +90,12 @@ with manifests of 58 and 62 files (handoff-eco1-1).
 the record check passing against signoff-eco1-tile-5, and the bars rejected nothing
 (release-eco1-tile-1, ``signoff/reports/ssm_tile_eco1.release.txt``). Sign-off's DRC
 passed on two further draws of 36 of the tile's 144 windows (release-drc-eco1-tile-2 and
--3). The release bars on the cluster (release-eco1-cluster-1) were started and had passed 26
-checks, frozen, LVS, slack, power, IR and the gate-level bench among them, with mutants and
-DRC (115 of 303 windows) still running when the work stopped; that run has no verdict and
-is not counted.
+-3). ``signoff run signoff/ssm_cluster_eco1.toml --release -j 4`` gave SIGNOFF PASS, 31 checks,
+with the record check passing against signoff-eco1-cluster-2, and the bars rejected nothing
+(release-eco1-cluster-1, ``signoff/reports/ssm_cluster_eco1.release.txt``).
 
 Not run
 -------
 
 ``make signoff`` in a clean clone was not run for this release (about three hours), nor
-were the release bars on the cluster carried to the end or further DRC draws of the
-cluster's windows; they stay open. No analysis of dynamic drop was run.
+further DRC draws of the cluster's windows; they stay open. No analysis of dynamic drop was run.

@@ -95,9 +95,7 @@ What is not met or not done, with its figure where there is one:
   wait in every egress queue entry (the equivalence proof covers those registers), no check
   of the final netlist looks for cells left without a load, and the hand-off readback's
   "same GDS" item does not look at the sign-off verdict (*Bloedite-SSM design review*,
-  findings 40 and 42). The release's hand-off reject for a late output hold needs release
-  1.1's hand-off written again (`make handoff`) since the readback now compares ports; the
-  one on disk predates it.
+  findings 40 and 42).
 - The gate faults shown harmless were run beside the RTL tiles on the first candidate's
   netlist, not again on the release's. The sequencer's `final_distance` gate held open
   delays grants after an idle period without changing data, order or latency, so the
@@ -219,11 +217,11 @@ the patched layouts (eco1-checks-1 and -2). `make views` built and read back ECO
 hand-off of both levels with their manifests (handoff-eco1-1). The tile's ECO cells are
 drawn in `doc/images/ssm_tile_eco1.png`.
 
-`signoff run --release` gave SIGNOFF PASS on the patched tile with the record check passing
-(release-eco1-tile-1), and sign-off's DRC passed on two further draws of the tile's windows
-(release-drc-eco1-tile-2 and -3). Not done for release 1.2: `make signoff` in a clean clone,
-the release bars on the cluster (started, not finished when the work stopped) and two
-further DRC draws of the cluster's windows; these remain open.
+`signoff run --release` gave SIGNOFF PASS on the patched tile and on the cluster with the
+record check passing (release-eco1-tile-1 and release-eco1-cluster-1), and sign-off's DRC
+passed on two further draws of the tile's windows (release-drc-eco1-tile-2 and -3). Not done
+for release 1.2: `make signoff` in a clean clone and two further DRC draws of the cluster's
+windows; these remain open.
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
