@@ -260,8 +260,9 @@ The cluster is built with ``LANES`` = 2, which the ``ID`` register reports (0x53
 Each tile takes at most one state beat every two cycles, so ``state_in_ready[k]`` is never 1
 in two successive cycles, and a head of 2,048 elements takes 1,024K cycles for a request of
 K tokens. Each updated beat is presented exactly 8 + 4(K-1) cycles after it was accepted
-while ``state_out_ready[k]`` stays high, and beats leave each slice in the order in which
-they were accepted. The state cache's write-back queue must allow for that latency.
+while ``state_out_ready[k]`` is high from two cycles before the acceptance until the
+presentation, and beats leave each slice in the order in which they were accepted. The state
+cache's write-back queue must allow for that latency.
 
 Operands
 --------

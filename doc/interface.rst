@@ -302,7 +302,7 @@ Tile ports
    * - ``sts_busy``
      - out
      - 1
-     - registered, 1 while work is in flight or buffered in the tile
+     - registered, 1 while an operand, a state beat or an output is held in the tile
    * - ``sts_beat_done``
      - out
      - 1
@@ -402,7 +402,8 @@ Pair beat (n, t):
    * - [95:88]
      - Im B_t[n][1], E4M3
    * - [127:96]
-     - B_{t-1}[n] in the layout of [95:64]. For t = 0 it is the previous step's B.
+     - B_{t-1}[n] in the layout of [95:64], which token t uses as its previous B. For t = 0
+       it is the previous step's B.
 
 Column beat (slot s): for i = 0 .. 7, bits [16i+7:16i] hold x[q][0] and bits
 [16i+15:16i+8] hold x[q][1] of column q = i, each E4M3. There is one column beat a token
@@ -424,9 +425,9 @@ operand port.
    slot 0 half 0, slot 0 half 1, slot 1 half 0, and so on to slot K half 1.
 2. Pair beats of a group come in the order n = 0 .. 31, and t = 0 .. K-1 within n. A
    group's pair beats all come before the next group's.
-3. A tile's request and column beats of group g+1 come after the first 12 pair beats of
-   group g and before the first pair beat of group g+1. For the first group they come
-   before its first pair beat.
+3. A tile's request and column beats of a group come after the first 12 pair beats of that
+   tile's previous group and before the group's first pair beat. For a tile's first group
+   they come before its first pair beat.
 4. While groups follow each other without a pause, at most three request or column beats
    come between two successive pair beats.
 5. All tiles run groups of the same K at a time.
@@ -453,7 +454,8 @@ kind, destination, address and strobes presented while their valid is 0 are igno
 take any value.
 
 * ``state_in_ready[k]`` is 1 in cycle G+1 exactly when tile k granted in cycle G. The state
-  cache may present a beat in any cycle, and the cluster takes it only in a cycle with ready.
+  cache may present a beat in any cycle, and then holds ``state_in_valid[k]`` and the data
+  until the cluster takes the beat in a cycle with ready.
   A ready cycle without a beat is lost, and tile k grants the same beat again later.
   ``state_in_ready[k]`` is never 1 in two successive cycles, because each state beat takes
   two cycles of the tile's lanes.
@@ -522,7 +524,8 @@ The registers are 32 bits wide at byte addresses on the AXI4-Lite slave. They ar
      - ``BUSY``
      - RO, ``clk``
      - 0
-     - [7:0] 1 while tile k has work in flight or buffered, other bits read 0
+     - [7:0] 1 while tile k holds an operand, a state beat or an output, other bits read 0.
+       The top's stages are not counted.
    * - 0x014
      - ``BEAT_COUNT``
      - RO, ``clk``
@@ -615,10 +618,9 @@ Resets. The resets may be asserted and released in any order.
      - ``state_in_ready`` and ``op_ready`` fall one cycle before the core logic enters reset
        and stay 0 until it has left. ``state_out_valid`` and ``out_valid`` are 0 while the
        core is in reset, and every beat in flight is discarded. ``ERROR``, ``BUSY``,
-       ``BEAT_COUNT`` and ``CYCLE_COUNT`` read 0 while the core's readies are held low by the
-       reset. ``CTRL`` keeps
-       its value, and AXI transactions continue. A write to ``ERROR`` or ``COUNT_CLEAR``
-       during the reset has no effect and gets OKAY.
+       ``BEAT_COUNT`` and ``CYCLE_COUNT`` read 0 from the cycle before the core's readies fall
+       until they rise. ``CTRL`` keeps its value, and AXI transactions continue. A write to
+       ``ERROR`` or ``COUNT_CLEAR`` during the reset has no effect and gets OKAY.
    * - ``axi_rst_n`` alone
      - ``axil_awready``, ``axil_wready`` and ``axil_arready`` fall one cycle before the AXI
        logic enters reset and stay 0 until it has left. ``axil_bvalid`` and ``axil_rvalid``
@@ -630,6 +632,11 @@ Resets. The resets may be asserted and released in any order.
    * - release
      - Counting the rising edges of the port's own clock, a ready falls at the third edge
        that samples its reset input low, and the logic behind it is cleared at the fourth.
-       After the release, the ready rises at the fourth edge that samples the input high,
+       After the release, the logic runs from the fourth edge that samples the input high,
+       so the ``clk`` cycle that this edge ends is counted, and the ready rises at that edge
        and stays 0 before it. An access presented in the first cycle after the release waits
        for that ready and is then served normally.
+
+``CTRL`` is undefined from power-up until an AXI reset clears it, and the core counts on it
+meanwhile, so ``BEAT_COUNT`` and ``CYCLE_COUNT`` are defined once a ``COUNT_CLEAR`` or a core
+reset has acted after that clear.
