@@ -54,3 +54,12 @@ equiv-eco1-ssm_tile: eco1-tile
 	  EQUIVALENCE_NETLIST=$(ECO1_TILE)/final.v equiv-ssm_tile
 
 .PHONY: equiv-eco1-ssm_tile
+
+# ECO 2 at the build value: the tile synthesized from ECO 2's RTL is proven equal to release 1.2's RTL and to ECO 2's
+equiv-eco2-ssm_tile: eco2-synth
+	$(MAKE) --no-print-directory RTL_DIR=$(ECO1_SOURCES)/rtl EQUIVALENCE_DIR=$(ECO2_DIR)/equivalence/release \
+	  EQUIVALENCE_NETLIST=$(ECO2_DIR)/ssm_tile/synth/netlist.v equiv-ssm_tile
+	$(MAKE) --no-print-directory RTL_DIR=$(ECO2_SOURCES)/rtl EQUIVALENCE_DIR=$(ECO2_DIR)/equivalence/eco2 \
+	  EQUIVALENCE_NETLIST=$(ECO2_DIR)/ssm_tile/synth/netlist.v equiv-ssm_tile
+
+.PHONY: equiv-eco2-ssm_tile
