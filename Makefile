@@ -698,3 +698,63 @@ eco1-bench-rejects: eco1-sources
 	grep -m 1 "saturates no real sum" $(ECO1_BENCH_DIR)/bad.out/run.test=saturate.log
 
 .PHONY: eco1-bench-rejects
+
+# ECO 2 on release 1.2: at four lanes the grant sees a stall at the cluster port in the cycle after it. At the build
+# value the logic stays release 1.2's, which the equivalence checker proves, so release 1.2's layouts stand.
+ECO2_DIR := $(BUILD_DIR)/eco2
+ECO2_SOURCES := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2-*.patch))
+ECO2_SOURCES_KEY := $(call digest,$(ECO2_PATCHES),$(ECO1_SOURCES_KEY))
+
+$(ECO2_SOURCES)/done.$(ECO2_SOURCES_KEY): $(ECO1_SOURCES)/done.$(ECO1_SOURCES_KEY)
+	rm -rf $(ECO2_SOURCES)
+	mkdir -p $(ECO2_SOURCES)
+	cp -r $(ECO1_SOURCES)/rtl $(ECO1_SOURCES)/tb $(ECO2_SOURCES)/
+	for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch --quiet -d $(ECO2_SOURCES) < $$patch; done
+	touch $@
+
+eco2-sources: $(ECO2_SOURCES)/done.$(ECO2_SOURCES_KEY)
+
+# Bench trees for the simulator: ECO 2 at two and four lanes, release 1.2's RTL at four lanes under ECO 2's bench,
+# and ECO 2 at four lanes with one egress credit short. The ready_stalls run must fail the last two.
+ECO2_BENCH_DIR := $(ECO2_DIR)/bench
+ECO2_TREES := lanes2 lanes4 release_lanes4 credit_short
+eco2_tree_rtl = $(if $(filter release_%,$(1)),$(ECO1_SOURCES)/rtl,$(ECO2_SOURCES)/rtl)
+eco2_tree_lanes = $(if $(filter lanes2,$(1)),2,4)
+eco2_tree_patch = $(if $(filter credit_short,$(1)),patch -p1 --quiet -d $(ECO2_BENCH_DIR)/trees/$(1) < tests/cases/eco2_egress_credit_short.patch,true)
+
+eco2-trees: eco2-sources
+	rm -rf $(ECO2_BENCH_DIR)/trees
+	$(foreach tree,$(ECO2_TREES), \
+	  mkdir -p $(ECO2_BENCH_DIR)/trees/$(tree)/designs && \
+	  cp -r $(call eco2_tree_rtl,$(tree)) $(ECO2_SOURCES)/tb $(ECO2_BENCH_DIR)/trees/$(tree)/ && \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] += ["+test=saturate", "+test=ready_stalls"]; json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	    designs/ssm_cluster.json $(ECO2_BENCH_DIR)/trees/$(tree)/designs/ssm_cluster.json && \
+	  sed -i 's/localparam int LANES = 2;/localparam int LANES = $(call eco2_tree_lanes,$(tree));/' \
+	    $(ECO2_BENCH_DIR)/trees/$(tree)/rtl/common/ssm_pkg.sv && \
+	  grep -q 'localparam int LANES = $(call eco2_tree_lanes,$(tree));' $(ECO2_BENCH_DIR)/trees/$(tree)/rtl/common/ssm_pkg.sv && \
+	  $(call eco2_tree_patch,$(tree)) && ) true
+
+# every run of ECO 2's bench at four lanes and at two
+eco2-bench: eco2-trees
+	rm -rf $(ECO2_BENCH_DIR)/lanes4.runs $(ECO2_BENCH_DIR)/lanes2.runs
+	status=0; \
+	tools/bench_probe.sh $(ECO2_BENCH_DIR)/trees/lanes4 $(ECO2_BENCH_DIR)/lanes4.runs || status=1; \
+	tools/bench_probe.sh $(ECO2_BENCH_DIR)/trees/lanes2 $(ECO2_BENCH_DIR)/lanes2.runs || status=1; \
+	exit $$status
+
+# release 1.2's RTL at four lanes misses the latency, and one credit short misses the rate
+eco2-bench-rejects: eco2-trees
+	rm -rf $(ECO2_BENCH_DIR)/release_lanes4.ready_stalls $(ECO2_BENCH_DIR)/credit_short.ready_stalls
+	if tools/bench_probe.sh $(ECO2_BENCH_DIR)/trees/release_lanes4 $(ECO2_BENCH_DIR)/release_lanes4.ready_stalls +test=ready_stalls; then \
+	  echo "the ready_stalls run passed on release 1.2's RTL at four lanes"; exit 1; fi
+	grep -m 1 "state beat latency" $(ECO2_BENCH_DIR)/release_lanes4.ready_stalls/run.test=ready_stalls.log
+	if tools/bench_probe.sh $(ECO2_BENCH_DIR)/trees/credit_short $(ECO2_BENCH_DIR)/credit_short.ready_stalls +test=ready_stalls; then \
+	  echo "the ready_stalls run passed with one egress credit short at four lanes"; exit 1; fi
+	grep -m 1 "last beat accepted" $(ECO2_BENCH_DIR)/credit_short.ready_stalls/run.test=ready_stalls.log
+
+# the tile synthesized from ECO 2's RTL at the build value, for the equivalence checks against both RTLs
+eco2-synth: eco2-sources
+	$(MAKE) --no-print-directory BUILD_DIR=$(ECO2_DIR) RTL_DIR=$(ECO2_SOURCES)/rtl synth-ssm_tile
+
+.PHONY: eco2-sources eco2-trees eco2-bench eco2-bench-rejects eco2-synth

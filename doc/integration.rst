@@ -417,9 +417,10 @@ parameter also allows 4, and 3 is excluded because 64 columns are not a multiple
 four lanes the tile synthesized to 94,390 cells and 15,399 registers (run
 tile-lanes4-synth), which 16 chains of 800 flops cannot hold, the cluster grew to
 729.22 x 373.68 um and missed setup by 563 ps at placement (run cluster-lanes4-place).
-The testbench's random-stall run fails at four lanes on the committed RTL, with a state
-latency of 9 cycles at K = 1 against the limit of 8, from a backlog in the egress and the
-top's skid buffer after ``state_out_ready`` returns (*Lane count at the first synthesis*).
+At four lanes the RTL of ECO 2 passes every run of the bench in the simulator, with each
+beat whose ``state_out_ready`` was high from two cycles before its acceptance presented
+exactly 7 + 4(K-1) cycles after it (run eco2-bench-1). A tile's rate then depends on the
+other tiles' ``state_out_ready`` as well as its own, because the tiles share the pair beats.
 Four lanes have no routed layout and no sign-off.
 
 Known limitations

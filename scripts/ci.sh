@@ -38,6 +38,14 @@ step release-record-rejects make release-1.1-check-rejects
 step eco1-tile-function signoff run signoff/ssm_tile_eco1.toml --only lock,design,bench --out "$log_dir/eco1-tile-function"
 step eco1-cluster-function signoff run signoff/ssm_cluster_eco1.toml --only lock,design,bench --out "$log_dir/eco1-cluster-function"
 
+# ECO 2: the four-lane grant, its bench at four lanes and at two, its bad cases, the patched bench under sign-off at
+# both levels, and the build value's tile proven equal to release 1.2's RTL
+step eco2-bench make eco2-bench
+step eco2-bench-rejects make eco2-bench-rejects
+step eco2-tile-function signoff run signoff/ssm_tile_eco2.toml --only lock,design,bench --out "$log_dir/eco2-tile-function"
+step eco2-cluster-function signoff run signoff/ssm_cluster_eco2.toml --only lock,design,bench --out "$log_dir/eco2-cluster-function"
+step eco2-equivalence make equiv-eco2-ssm_tile
+
 # the bench with the lane clock probe, and the bad cases that it must fail
 step bench-probe make bench-probe
 step bench-rejects make bench-rejects
