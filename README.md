@@ -17,6 +17,12 @@ and layouts the ECO starts from, signed off at both levels (runs signoff-tile-13
 signoff-cluster-17). What stays open is listed under Open items and in `signoff/pending`; the
 release records are under Release 1.0, Release 1.0.1, Release 1.1 and Release 1.2.
 
+ECO 2 on release 1.2 mends the grant at `LANES` = 4, where a state beat accepted just after
+a short `state_out_ready` stall left a cycle late. At the build value, `LANES` = 2, the
+logic stays release 1.2's: the tile synthesizes to the same netlist from both RTLs, which the
+equivalence checker proves equal to each (eco2-equiv-1), so release 1.2's layouts and sign-off
+stand for it. Its record is under ECO 2.
+
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
 The routed cluster of run r16-build-1 with the tile of run r15-build-1, drawn by
@@ -42,7 +48,7 @@ Release 1.2.
 | Hold slack at every corner and mode | at least 0 | +16.1 ps (signoff-eco1-tile-5) | +5.1 ps (signoff-eco1-cluster-2); flat across the hierarchy +5.1 ps (eco1-checks-1) |
 | Slew, capacitance, fanout | Liberty limits | met (signoff-eco1-tile-5) | met (signoff-eco1-cluster-2) |
 | Throughput | 1.0 lane cycles per update | 1.0 at K = 1 and K = 4, and in the dense operand order run (bench) | same bench |
-| State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1), asserted on every beat (bench) | same bench |
+| State latency | 8 + 4(K - 1) cycles | exactly 8 + 4(K - 1) for every beat with `state_out_ready` high from two cycles before its acceptance, asserted by ECO 2's bench (eco2-bench-1); 7 + 4(K - 1) at `LANES` = 4 | same bench |
 | Cells | about 38,000 a tile, 28,000 at the top, 330,000 as placed | 41,035 synthesized from the patched RTL, 46,004 as placed after the ECO (signoff-eco1-tile-5) | 13,282 synthesized, 29,991 as placed at the top (signoff-eco1-cluster-2); **398,023 in all** |
 | Tile outline | square, 62% starting utilization | 110.16 um square (r15-build-1); 62.47% placed with scan and taps, within the 62 +/- 1% that the floorplan check holds it to (r15-build-1, floorplan-checks-4) | 8 tiles in a 2 x 4 array, 535.68 x 276.48 um (r15-build-1) |
 | Channels between tiles | at most 10 um | | 9.94 um across and 8.64 um upwards (r15-build-1, floorplan-checks-4) |
@@ -53,7 +59,7 @@ Release 1.2.
 | `clk` insertion at the top's registers | | | 459 ps at SS, 282 ps at FF (own-checks-5) |
 | `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 0.1 ps at SS, 18.8 ps at FF (own-checks-5) |
 | Scan chains | 16 a tile of at most 800 flops | 16 of 567 to 574 flops, flushed (eco1-checks-1) | 136 through the cluster of 94 to 604 flops, flushed (eco1-checks-1) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 on the tile's own set (signoff-eco1-tile-5) | 29 of 30 and 19 of 20 (signoff-cluster-17) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 in control on the tile's own set (signoff-eco1-tile-5) | 28 of 30 and 19 of 20 in control (signoff-eco1-cluster-2) |
 | Inferred clock gates stuck open or closed | | every one of 391 gates on release 1.1's netlists, which the ECO keeps: 1,139 of 1,173 faults caught by the bench and its egress stall runs, 2 by the shadow comparison, 32 shown harmless, none survives (review-gatemut-11 and -12) | |
 | Coverage | 90% of lines and branches | 100% of lines, 99.5% of branches (signoff-eco1-tile-5) | 100% of lines, 99.0% of branches (signoff-eco1-cluster-2) |
 | Equivalence of the final netlist to the RTL | | EQUIVALENT to the patched RTL (eco1-equiv-1) | EQUIVALENT (equiv-cluster-3), the top's netlist unchanged |
@@ -61,24 +67,18 @@ Release 1.2.
 
 ## Closed in this version
 
-- ECO 1 (`runs/eco1.rst`): the patched RTL is synthesized, `scripts/eco_cones.py` finds the
-  1,104 registers whose next state changes and the nets that the routed tile already has,
-  proving each match with an SMT solver, and the stage `flow/steps/functional_eco.tcl` copies
-  the changed cones into release 1.1's routed tile (823 cells added, 434 removed, 6 resized,
-  none moved), repairs the new cells with the release held and routes what changed. The
-  patched tile keeps release 1.1's outline, pins and clock tree, and its setup and hold
-  margins (+23.7 ps and +16.1 ps against +22.5 ps and +16.1 ps).
-- The design review of ECO 1 found that the first patch saturated sums that must flush
-  (finding 38); the saturation test now excludes underflow and is taken from the unrounded
-  word.
-- The hand-off SDC is written per mode and corner with the reference register's arrivals as
-  sign-off counts them, and the cluster's now reads sign-off's +5.1 ps of hold in shift mode
-  at FF where it read -3.0 ps (*Bloedite-SSM integration notes*, section Port budgets in the
-  hand-off SDC). The readback holds every mode and corner to 1 ps.
-- The cluster picture draws each bump at its centre in the bump table, on the 40 um pitch.
-- `make signoff` rebuilds release 1.1 and holds it byte for byte to its digests
-  (`runs/release-1.1.sha256`), applies the ECO and signs off the ECO configurations with the
-  project's checks.
+- ECO 2 (`runs/eco2.rst`): at `LANES` = 4 a grant takes the credit of a beat that leaves the
+  tile in the grant's own cycle and holds one credit back, so the grant of the cycle after a
+  stall at the cluster port sees it. Every beat with `state_out_ready` high from two cycles
+  before its acceptance now leaves exactly 7 + 4(K - 1) cycles after it at four lanes, where
+  release 1.2's RTL let such beats leave 8 cycles after it at K = 1 (eco2-bench-1).
+- The bench's latency check follows the specification's condition and asserts the exact
+  latency at each lane count. Its `ready_stalls` run fails on release 1.2's RTL at four lanes
+  and on a tile one credit short (`make eco2-bench-rejects`).
+- The interface and the specification state what the design does for register reads at a
+  core reset, a presented state beat (held until taken), `CTRL` from power-up, the latency
+  condition, the pair beat's previous B, what `BUSY` and `sts_busy` count, the edge from
+  which the logic runs after a release, and the operand order rule read per tile.
 
 ## Open items
 
@@ -225,6 +225,30 @@ windows; these remain open.
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
+The review of ECO 1 found that the first patch saturated sums that must flush (*Bloedite-SSM
+design review*, finding 38), and the saturation test now excludes underflow and is taken from
+the unrounded word. Release 1.2 also writes the hand-off SDC per mode and corner with the
+reference register's arrivals as sign-off counts them, so the cluster's reads sign-off's
++5.1 ps of hold in shift mode at FF where it read -3.0 ps (*Bloedite-SSM integration notes*,
+section Port budgets in the hand-off SDC), and the cluster picture draws each bump at its
+centre in the bump table.
+
+## ECO 2
+
+ECO 2 mends the grant at `LANES` = 4 (`runs/eco2.rst`). Its RTL and bench changes are
+`eco/eco2-*.patch`, which `make eco2-sources` applies after ECO 1's to a copy in
+`build/eco2/src`. At the build value the tile synthesized from ECO 2's RTL is byte for byte
+the netlist synthesized from release 1.2's, and the equivalence checker proves it equal to
+both RTLs (eco2-equiv-1). The top's RTL is unchanged. Release 1.2's layouts and sign-off
+therefore stand for ECO 2, and no layout was run.
+
+`make eco2-bench` runs every run of ECO 2's bench in the simulator at four lanes and at two,
+and all 13 pass at each (eco2-bench-1). `make eco2-bench-rejects` shows the `ready_stalls`
+run failing on release 1.2's RTL at four lanes, through the latency, and on a tile one credit
+short, through the rate. `signoff/ssm_tile_eco2.toml` and `signoff/ssm_cluster_eco2.toml`
+name ECO 2's RTL and bench with release 1.2's layouts. Their lock, design and bench checks
+pass (eco2-function-1), with sign-off's twelve runs, which leave out `ready_stalls`.
+
 ## Documents
 
 | Document | Content |
@@ -242,7 +266,8 @@ holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 The sign-off is the machine's `signoff` command, which the project needs and does not
 contain. Only its verdict SIGNOFF PASS signs a level off. It is configured by
 `signoff/ssm_tile.toml` and `signoff/ssm_cluster.toml` for release 1.1 and by
-`signoff/ssm_tile_eco1.toml` and `signoff/ssm_cluster_eco1.toml` for release 1.2, which
+`signoff/ssm_tile_eco1.toml` and `signoff/ssm_cluster_eco1.toml` for release 1.2 and by
+`signoff/ssm_tile_eco2.toml` and `signoff/ssm_cluster_eco2.toml` for ECO 2, which
 include the locked limits (`signoff/*.limits.toml`); the open items stand in
 `signoff/pending`.
 
@@ -282,7 +307,8 @@ rounds ties away from zero. ECO 1 has its own targets: `eco1-sources`, `eco1-syn
 `eco1-cones`, `eco1-tile`, `eco1-tile-gds`, `eco1-tile-views` and `eco1-cluster` (all of
 them `make eco1`), `equiv-eco1-ssm_tile`, `eco1-checks` (the project's checks on the patched
 layouts), `eco1-picture`, and the bad cases `eco-cones-check`, `eco1-bench-rejects`,
-`eco1-picture-rejects` and `release-1.1-check-rejects`. `make signoff` rebuilds release 1.1
+`eco1-picture-rejects` and `release-1.1-check-rejects`. ECO 2's are `eco2-sources`,
+`eco2-bench`, `eco2-bench-rejects`, `eco2-synth` and `equiv-eco2-ssm_tile`. `make signoff` rebuilds release 1.1
 to GDS and holds it to its digests, applies ECO 1, runs the sign-off command on both ECO
 configurations, proves the patched tile and runs every project check on the patched
 layouts; it fails while any of them fails.
@@ -293,7 +319,8 @@ The test command, which CI runs, is:
 
 It runs the bench under sign-off with coverage and mutants, ECO 1's patches and its patched
 bench at both levels with the bad cases of the cone finder, the saturate run, the ECO
-picture and the release 1.1 digests, the bench with the lane clock and operand room probes
+picture and the release 1.1 digests, ECO 2's bench at four and two lanes with its bad cases,
+under sign-off at both levels and its equivalence proofs, the bench with the lane clock and operand room probes
 and its bad cases, the flow at full size through routing and ECO at both levels with
 its own checks (unconstrained endpoints, unmatched constraints, supplies, unrouted nets,
 router violations and slack against `signoff/pending`), `signoff run --early` on each placed
