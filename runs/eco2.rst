@@ -45,7 +45,7 @@ tree                                                   result
 =====================================================  ==============================================
 ECO 2, ``LANES`` = 4, all 13 runs                      pass, 1.0000 lane cycles an update
 ECO 2, ``LANES`` = 2, all 13 runs                      pass, 1.0000 lane cycles an update
-release 1.2's RTL, ``LANES`` = 4, ``ready_stalls``     fails: 34 beats at 8 cycles, K = 1, expected 7
+release 1.2's RTL, ``LANES`` = 4, ``ready_stalls``     fails: 31 beats at 8 cycles, K = 1, expected 7
 ECO 2 with one credit short, ``ready_stalls``          fails on the rate: tile 0 group 0 at K = 1
                                                        takes 172 cycles against a bound of 160
 =====================================================  ==============================================
