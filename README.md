@@ -117,6 +117,11 @@ What is not met or not done, with its figure where there is one:
   hold.
 - Coverage misses the `test_mode` arms of the reset synchronizer and the arm of the queue's
   read index that holds it in range, which no reset reaches (signoff-eco1-cluster-2).
+- ECO 2's `ready_stalls` run holds a group's span to the tile's own stalls only where the
+  tile kept close to every other tile, since the tiles share the pair beats and a tile that
+  runs ahead waits for the others. At four lanes and the default seed that is 12 of 48 tile
+  groups at K = 1, 5 of 16 at K = 2 and 2 of 16 at K = 4 (eco2-bench-1). The run is not in
+  sign-off's bench list, which takes twelve runs at most, and four lanes have no layout.
 
 ## Release 1.0
 
