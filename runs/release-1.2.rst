@@ -94,8 +94,15 @@ passed on two further draws of 36 of the tile's 144 windows (release-drc-eco1-ti
 with the record check passing against signoff-eco1-cluster-2, and the bars rejected nothing
 (release-eco1-cluster-1, ``signoff/reports/ssm_cluster_eco1.release.txt``).
 
+In a clean clone of commit a2df72f with an empty HOME, ``make signoff NUM_CORES=4`` rebuilt
+release 1.1 and held its netlists and DEF to ``runs/release-1.1.sha256`` (all six files
+matched), applied ECO 1, gave SIGNOFF PASS on both ECO configurations with the record check
+passing (signoff-eco1-tile-6, 28 checks, record 22 of 22 figures; signoff-eco1-cluster-3,
+30 checks, record 23 of 23), proved the patched tile equal to the patched RTL and passed every
+project check on the patched layouts. It exited 0 after 6,387 s (run make-signoff-8). The
+cluster's drop in that run is 0.921% on VDD at ``u_tile7`` and 0.927% on VSS at ``u_tile5``.
+
 Not run
 -------
 
-``make signoff`` in a clean clone was not run for this release (about three hours), nor
-further DRC draws of the cluster's windows; they stay open. No analysis of dynamic drop was run.
+Further DRC draws of the cluster's windows, and any analysis of dynamic drop.

@@ -54,7 +54,7 @@ Release 1.2.
 | Channels between tiles | at most 10 um | | 9.94 um across and 8.64 um upwards (r15-build-1, floorplan-checks-4) |
 | Routing layers | tile M1 to M6, top M1 to M7 | M2 to M6, no router violation (signoff-eco1-tile-5) | M2 to M7, no router violation (signoff-eco1-cluster-2) |
 | SLVT cells | at most 25% at each level | 15.39% (eco1-checks-1) | 23.91% (eco1-checks-1) |
-| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.323% (signoff-eco1-tile-5) | 0.914% VDD at `u_tile7`, 0.920% VSS at `u_tile5` (signoff-cluster-17); per instance at most 0.844% at the top and 1.453% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (top-ir-6) |
+| Static IR drop a rail | 3% at 1.25 times peak power, shared 0.6% tile, 1.8% top at peak | 0.323% (signoff-eco1-tile-5) | 0.921% VDD at `u_tile7`, 0.927% VSS at `u_tile5` (signoff-eco1-cluster-3, whose record check holds it to signoff-eco1-cluster-2's 0.927% on the worst rail); per instance at most 0.851% at the top and 1.467% with the tile's own at 1.25 times peak, the top's cells at the workload's activity (eco1-checks-2) |
 | Power at the workload's peak window | | 25.25 mW at K = 4 (signoff-eco1-tile-5) | 234.07 mW at K = 1 with the tiles (signoff-eco1-cluster-2) |
 | `clk` insertion at the top's registers | | | 459 ps at SS, 282 ps at FF (own-checks-5) |
 | `axi_clk` tree against the `clk` tree | insertion within 30 ps at every corner | | 0.1 ps at SS, 18.8 ps at FF (own-checks-5) |
@@ -79,6 +79,9 @@ Release 1.2.
   core reset, a presented state beat (held until taken), `CTRL` from power-up, the latency
   condition, the pair beat's previous B, what `BUSY` and `sts_busy` count, the edge from
   which the logic runs after a release, and the operand order rule read per tile.
+- Release 1.2 in a clean clone: `make signoff` rebuilt release 1.1 byte for byte to its
+  digests, applied ECO 1, signed off both ECO configurations with the record check passing
+  and passed every project check (make-signoff-8).
 
 ## Open items
 
@@ -89,8 +92,6 @@ What is not met or not done, with its figure where there is one:
   fixes, needs about 14,600 cells a lane at its bit-width estimate, and the top's hold, setup
   and port buffers are 15,580 of its 29,991 cells by class (`runs/area-recovery.rst`,
   `runs/release-1.2.rst`).
-- `make signoff` has not run in a clean clone for release 1.2; its parts ran one by one in
-  the working tree (`runs/release-1.2.rst`).
 - ECO 1's open items: no saturate run holds `state_out_ready` low so that saturated beats
   wait in every egress queue entry (the equivalence proof covers those registers), no check
   of the final netlist looks for cells left without a load, and the hand-off readback's
@@ -224,9 +225,12 @@ drawn in `doc/images/ssm_tile_eco1.png`.
 
 `signoff run --release` gave SIGNOFF PASS on the patched tile and on the cluster with the
 record check passing (release-eco1-tile-1 and release-eco1-cluster-1), and sign-off's DRC
-passed on two further draws of the tile's windows (release-drc-eco1-tile-2 and -3). Not done
-for release 1.2: `make signoff` in a clean clone and two further DRC draws of the cluster's
-windows; these remain open.
+passed on two further draws of the tile's windows (release-drc-eco1-tile-2 and -3). In a
+clean clone of commit a2df72f, `make signoff` rebuilt release 1.1 and held it to its digests,
+applied ECO 1, gave SIGNOFF PASS on both ECO configurations with the record check passing
+(signoff-eco1-tile-6 and signoff-eco1-cluster-3), proved the patched tile, passed every
+project check and exited 0 in 6,387 s (make-signoff-8). Not done for release 1.2: two
+further DRC draws of the cluster's windows.
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
