@@ -24,7 +24,10 @@ At four lanes a grant may take the credit of a beat that leaves in the grant's o
 one credit is held back (``outstanding + 1 < free + departure``). While beats leave in every
 cycle this grants as before. In the cycle after a stall the departure is missing and the grant
 waits. At two lanes the sequencer keeps ``outstanding < free`` and the new port is unused.
-Eight plain credits were not taken, since they drop the rate at K = 1.
+Eight plain credits were not taken. With the egress depth of release 1.2's RTL set to 8
+(eight credits and seven queue entries) at four lanes, a K = 1 head took 576 cycles against
+512 in the ``workload`` run, and ``ready_stalls`` read unknown state beats from the queue
+(run eco2-credits8-1).
 
 ``eco/eco2-bench.patch`` adds the ``ready_stalls`` run and brings the bench's latency check to
 the specification's condition. Every beat whose ready was high from two cycles before its
