@@ -19,9 +19,9 @@ release records are under Release 1.0, Release 1.0.1, Release 1.1 and Release 1.
 
 ECO 2 on release 1.2 mends the grant at `LANES` = 4, where a state beat accepted just after
 a short `state_out_ready` stall left a cycle late. At the build value, `LANES` = 2, the
-logic stays release 1.2's: the tile synthesizes to the same netlist from both RTLs, which the
-equivalence checker proves equal to each (eco2-equiv-1), so release 1.2's layouts and sign-off
-stand for it. Its record is under ECO 2.
+logic stays release 1.2's. The tile synthesizes to the same netlist from both RTLs, and the
+equivalence checker proves that netlist equal to each of them (eco2-equiv-1), so release 1.2's
+layouts stand for ECO 2. Its record is under ECO 2.
 
 ![Routed cluster](doc/images/ssm_cluster_route.png)
 
