@@ -76,6 +76,20 @@ build value and proved the netlist equal to release 1.2's RTL and to ECO 2's, ea
 release 1.2's RTL, which ECO 1's cone finder took, so release 1.2's layouts of runs
 eco1-build-1 and r16-build-1 stand for ECO 2. The top's RTL is unchanged.
 
+Sign-off
+--------
+
+``signoff/ssm_tile_eco2.toml`` and ``signoff/ssm_cluster_eco2.toml`` name ECO 2's RTL and bench
+with release 1.2's layouts and synthesized netlists. In the clean clone of make-signoff-8,
+pulled to commit 3b87c41, the first whole run of the tile passed 27 checks and failed the
+record check alone, because ``runs/signoff.csv`` had no row for the configuration
+(signoff-eco2-tile-1), and the cluster's first run was stopped for the same reason
+(signoff-eco2-cluster-1). With ``--record`` both gave SIGNOFF PASS, the tile with 27 checks
+(signoff-eco2-tile-2) and the cluster with 29 (signoff-eco2-cluster-2). Every recorded figure
+equals release 1.2's, and the RTL check, the gate-level bench, the mutants and the frozen
+check ran against ECO 2's RTL. Excerpts are in ``signoff/reports/ssm_tile_eco2.txt`` and
+``ssm_cluster_eco2.txt``.
+
 Limits of the checks
 --------------------
 

@@ -229,8 +229,8 @@ passed on two further draws of the tile's windows (release-drc-eco1-tile-2 and -
 clean clone of commit a2df72f, `make signoff` rebuilt release 1.1 and held it to its digests,
 applied ECO 1, gave SIGNOFF PASS on both ECO configurations with the record check passing
 (signoff-eco1-tile-6 and signoff-eco1-cluster-3), proved the patched tile, passed every
-project check and exited 0 in 6,387 s (make-signoff-8). Not done for release 1.2: two
-further DRC draws of the cluster's windows.
+project check and exited 0 in 6,387 s (make-signoff-8). Sign-off's DRC passed on a further
+draw of 303 of the cluster's 1,512 windows (release-drc-eco1-cluster-2).
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
@@ -255,8 +255,11 @@ therefore stand for ECO 2, and no layout was run.
 and all 13 pass at each (eco2-bench-1). `make eco2-bench-rejects` shows the `ready_stalls`
 run failing on release 1.2's RTL at four lanes, through the latency, and on a tile one credit
 short, through the rate. `signoff/ssm_tile_eco2.toml` and `signoff/ssm_cluster_eco2.toml`
-name ECO 2's RTL and bench with release 1.2's layouts. Their lock, design and bench checks
-pass (eco2-function-1), with sign-off's twelve runs, which leave out `ready_stalls`.
+name ECO 2's RTL and bench with release 1.2's layouts. The sign-off command gave SIGNOFF PASS
+on both with `--record`, on the layouts that make-signoff-8 rebuilt in a clean clone
+(signoff-eco2-tile-2, 27 checks, and signoff-eco2-cluster-2, 29 checks), with every figure
+equal to release 1.2's (`signoff/reports/ssm_tile_eco2.txt`, `ssm_cluster_eco2.txt`). Its
+bench takes twelve runs at most and leaves out `ready_stalls`.
 
 ## Documents
 
