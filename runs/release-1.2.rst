@@ -101,8 +101,10 @@ passing (signoff-eco1-tile-6, 28 checks, record 22 of 22 figures; signoff-eco1-c
 30 checks, record 23 of 23), proved the patched tile equal to the patched RTL and passed every
 project check on the patched layouts. It exited 0 after 6,387 s (run make-signoff-8). The
 cluster's drop in that run is 0.921% on VDD at ``u_tile7`` and 0.927% on VSS at ``u_tile5``.
+In the same clone sign-off's DRC passed on two further draws of 303 of the cluster's 1,512
+windows (release-drc-eco1-cluster-2 and -3, 4,254 s and 3,710 s at ``-j 4``).
 
 Not run
 -------
 
-Further DRC draws of the cluster's windows, and any analysis of dynamic drop.
+A DRC of every window of either level, and any analysis of dynamic drop.

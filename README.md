@@ -229,8 +229,8 @@ passed on two further draws of the tile's windows (release-drc-eco1-tile-2 and -
 clean clone of commit a2df72f, `make signoff` rebuilt release 1.1 and held it to its digests,
 applied ECO 1, gave SIGNOFF PASS on both ECO configurations with the record check passing
 (signoff-eco1-tile-6 and signoff-eco1-cluster-3), proved the patched tile, passed every
-project check and exited 0 in 6,387 s (make-signoff-8). Sign-off's DRC passed on a further
-draw of 303 of the cluster's 1,512 windows (release-drc-eco1-cluster-2).
+project check and exited 0 in 6,387 s (make-signoff-8). Sign-off's DRC passed on two further
+draws of 303 of the cluster's 1,512 windows (release-drc-eco1-cluster-2 and -3).
 Release 1.1 stays buildable from its commit 4b902a7, and `make signoff` rebuilds it and
 holds it to the digests in `runs/release-1.1.sha256` before applying the ECO.
 
