@@ -81,7 +81,10 @@ Release 1.2.
   which the logic runs after a release, and the operand order rule read per tile.
 - Release 1.2 in a clean clone: `make signoff` rebuilt release 1.1 byte for byte to its
   digests, applied ECO 1, signed off both ECO configurations with the record check passing
-  and passed every project check (make-signoff-8).
+  and passed every project check (make-signoff-8). Sign-off's DRC passed on two further
+  draws of the cluster's windows (release-drc-eco1-cluster-2 and -3).
+- ECO 2's configurations signed off on release 1.2's layouts (signoff-eco2-tile-2 and
+  signoff-eco2-cluster-2).
 
 ## Open items
 
